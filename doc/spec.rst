@@ -1,0 +1,867 @@
+Tinkerbird-KVC specification
+============================
+
+Tinkerbird-KVC is the key-value cache engine of the cache-server offload chip.
+The chip carries two engines, one for each 400 GbE port. An engine takes GET and
+SET requests from the protocol engine, finds each key in one of four shard
+partitions, keeps the records in a log-structured value store at the top and
+returns one response per request. It is built on ASAP7 with a core clock of
+1.06 GHz and holds about 98,000 placed cells and 24 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - Level
+     - Module
+     - Copies
+     - Contains
+   * - partition
+     - ``kvc_shard``
+     - 4 (``u_shard0`` to ``u_shard3``)
+     - request queue, bucket pipeline with write buffer, fix-up port, result
+       channel, two bucket macros
+   * - top
+     - ``kvc_engine``
+     - 1
+     - ingress, hash, dispatch, value log (``kvc_log``), value store and ECC,
+       responses, register ring (``kvc_ring``)
+
+We plan 20,000 cells per shard and 18,000 in the top's own logic. The ports and
+registers, with every field and the outcome wherever requests meet, are given in
+the Tinkerbird-KVC interface description.
+
+Function
+--------
+
+Hash
+~~~~
+
+The top hashes the 16 key bytes with CRC-32C (Castagnoli polynomial 0x1EDC6F41,
+reflected, initial value and final XOR 0xFFFFFFFF), byte 0 (key bits 7:0)
+first. Hash bits 1:0 select the shard, bits 9:2 the bucket and bits 21:10 the
+12-bit tag. The CRC-32C of ASCII "123456789" is 0xE3069283.
+
+.. list-table:: Hash check values (key field as a 128-bit hex number)
+   :header-rows: 1
+   :widths: 40 14 10 10 10
+
+   * - Key
+     - CRC-32C
+     - Shard
+     - Bucket
+     - Tag
+   * - 0
+     - 0x42709AEA
+     - 2
+     - 186
+     - 0xC26
+   * - 0x0F0E0D0C0B0A09080706050403020100
+     - 0xD9C908EB
+     - 3
+     - 58
+     - 0x242
+   * - all ones
+     - 0xEF2F4C10
+     - 0
+     - 4
+     - 0xBD3
+   * - 0x19FBD7
+     - 0x4F616840
+     - 0
+     - 16
+     - 0x85A
+   * - 0x200000
+     - 0xE6216840
+     - 0
+     - 16
+     - 0x85A
+
+The last two keys have equal hash bits 21:0, so they share one slot.
+
+Buckets and slots
+~~~~~~~~~~~~~~~~~
+
+A shard holds 256 buckets of eight 32-bit slots in two ``fakeram_256x128``
+macros. Slots 0 to 3 are in the low macro and slots 4 to 7 in the high one,
+slot 0 in bits 31:0, and both macros are read at the bucket's address.
+
+.. list-table:: Slot (``slot_t``)
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Field
+     - Bits
+     - Content
+   * - ``tag``
+     - 11:0
+     - Hash bits 21:10
+   * - ``pointer``
+     - 23:12
+     - First store word of the record
+   * - ``length``
+     - 29:24
+     - Record length, 16 + value bytes (16 to 56), 0 for an empty slot
+   * - ``clock``
+     - 31:30
+     - Clock count, 0 to 3
+
+A cleared row is therefore an empty bucket. A bucket holds at most one slot per
+tag, and slots are searched from slot 0 upwards.
+
+- A GET whose tag matches returns the slot's pointer and length and sets its
+  clock count to 3. This holds also when the top then answers a miss or an
+  error, because the slot is written before the store is read.
+- A SET whose tag matches replaces that slot (new pointer and length, clock 1)
+  and frees the old record, whatever its key.
+- Otherwise a SET takes the first empty slot with clock 1.
+- In a full bucket a SET evicts the first slot with the lowest clock count,
+  decrements every other slot's count (saturating at 0), writes the new slot in
+  the victim's place with clock 1 and frees the victim.
+
+A record of at most 12 value bytes (record length at most 28) is a one-word
+record. One of 13 to 40 value bytes is a two-word record.
+
+Value store
+~~~~~~~~~~~
+
+The value store is sixteen ``fakeram7_2048x39`` macros in two banks of eight.
+A bank row holds eight 39-bit lanes (32 data bits and 7 check bits), so a row
+carries 256 data bits, which we call a store word. Lane *i* of a store word is
+macro *i* of its bank. The 12-bit pointer addresses 4,096 store words.
+
+.. list-table:: Pointer
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Meaning
+   * - 0
+     - Bank
+   * - 11:1
+     - Row within the bank
+   * - 11:7
+     - Segment (128 store words, 4 KB of data, 32 segments)
+
+A two-word record at pointer *p* uses *p* and *p* + 1, which lie in different
+banks, so both words are read or written in one cycle.
+
+.. list-table:: Store word
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Lane
+     - First word of a record
+     - Second word of a two-word record
+   * - 0
+     - Record header
+     - Continuation header
+   * - 1 to 4
+     - Key bytes 0 to 15
+     - Value bytes 12 to 27
+   * - 5 to 7
+     - Value bytes 0 to 11
+     - Value bytes 28 to 39
+
+Bytes fill the lanes in order, lowest byte in bits 7:0 (lane 1 bits 7:0 hold
+key byte 0, lane 5 bits 7:0 value byte 0, lane 1 of the second word value byte
+12). Value bytes beyond the record's length are stored as zero.
+
+Each lane is a Hsiao (39,32) SEC-DED word with its check bits in 38:32. A single
+bit error in a lane is corrected and a double error is detected as
+uncorrectable.
+
+Every store word identifies itself in lane 0. The header takes the tagged word
+of "Architecture of the AI Workstation PSI" (Yamamoto and Ehara, ICOT, 1986),
+section 4, item 1 (word format): an 8-bit tag, of which 2 bits are reserved for
+the garbage collector and 6 give the data type. In PSI the tag stands ahead of
+32 data bits. Here it takes the top byte of a 32-bit lane and leaves 24 bits of
+data.
+
+.. list-table:: Header (``header_t``)
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Field
+     - Bits
+     - Content
+   * - ``shard``
+     - 1:0
+     - Hash bits 1:0
+   * - ``bucket``
+     - 9:2
+     - Hash bits 9:2
+   * - ``tag``
+     - 21:10
+     - Hash bits 21:10
+   * - ``zero``
+     - 23:22
+     - 0
+   * - ``kind``
+     - 29:24
+     - One-word record = 1, two-word record = 2, continuation = 3, pad = 4
+   * - ``moves``
+     - 31:30
+     - Times the compactor has moved the record, saturating at 3
+
+A SET writes its header with ``moves`` 0. A continuation header repeats its
+record header with kind 3. A pad header has kind 4 and every other bit 0.
+
+GET and SET
+~~~~~~~~~~~
+
+A GET whose tag matches in its shard comes back with the slot's pointer and
+length. The top reads one store word, or two for a record length above 28, and
+corrects each lane. The GET hits only if lane 0 is a one-word or two-word record
+header with the request's hash bits 21:0 and the key lanes equal the request's
+key. An uncorrectable lane in any word read turns the answer into an error.
+
+A SET gets the pointer of its new record from the allocator at dispatch. The
+shard updates the bucket and returns the freed record, if any. The top writes the
+record to the store when the result comes back (at channel receive) and then
+answers. A later GET of the same shard reads the store after that write.
+
+Value log
+~~~~~~~~~
+
+The allocator appends at one head for SETs and for compactor copies, at
+consecutive word addresses. After reset all 32 segments are free and the head
+opens the lowest-numbered free segment, as it does every time it moves. A
+two-word record never crosses a segment end. If only the last word of the head
+is left, a pad header is written there and the next segment opened.
+
+A segment is in one of five states:
+
+- Free.
+- Open, when it is the head.
+- Closed, when every word is allocated but record writes are still in flight.
+- Full, when those writes are done.
+- Cleaning, while the compactor empties it.
+
+One free segment is held in reserve. A SET may open a new head only while at
+least two segments are free, and otherwise stalls at dispatch. Compactor copies
+may open the reserve, so a cleaning can always finish whatever the thresholds
+hold.
+
+Live bytes count 32 for each allocated word of a record, in 13 bits per segment.
+They go up at allocation and down when a record is freed, always on the segment
+of the freed pointer. Pad words are not counted.
+
+Compactor
+~~~~~~~~~
+
+A cleaning starts when free segments fall to the low-water mark or below and a
+full segment exists. One segment is cleaned at a time. The victim is the full
+segment with the fewest live bytes, the lowest number on a tie. The compactor
+reads every word of the victim, skips continuation and pad words, and sends a
+CHECK fix-up for each record header to the record's shard.
+
+- After CHECK_DEAD the record is no longer held by a slot, and nothing more is
+  done.
+- After CHECK_LIVE, while free segments are below the effective drop mark (the
+  lower of the drop mark and the low-water mark), the compactor sends DROP.
+  DROP_DONE frees the old record.
+- After CHECK_LIVE otherwise, the compactor allocates at the head, copies the
+  record and sends MOVE with the record's size (``two_word``). MOVE_DONE frees
+  the old record. MOVE_FAIL means that the slot changed in between, and the copy
+  at the new pointer is freed with the size that the result carries.
+
+A copy re-encodes the header with ``moves`` increased by one (saturating at 3).
+Every other lane is copied as its 39 stored bits, so a lane with an
+uncorrectable error stays uncorrectable after the move. After the last record
+the compactor sends BARRIER to all four shards and frees the segment when all
+four BARRIER results are back. Every GET that read a pointer into the segment has
+then issued its store read.
+
+An uncorrectable header is recovered from the next word's lane 0. A continuation
+header there means a two-word record, anything else a one-word record. A header
+in the last word of a segment is always a one-word record. The compactor hashes
+the corrected key lanes and sends a DROP to the slot that they name, so no stale
+slot is left. If a key lane is also uncorrectable, the record
+is left where it is and the error is counted.
+
+Order
+~~~~~
+
+Within one shard, results come back in the order in which requests and fix-ups
+entered the bucket stage. The top passes the frees of SET results to the
+allocator in channel order together with the fix-up results, so a segment is
+never freed ahead of a free that belongs to it.
+
+Register ring
+-------------
+
+The register ring is a daisy chain of node registers on ``clk_ring``, entered
+and left on the north edge. All three nodes sit at the top, so the shards have
+one clock. A frame moves one node register per ring cycle, and the addressed
+node reads or writes and sets the ack bit. ``ring_in_ready`` is a registered
+output, so a frame is never taken while the ring logic is in reset. Frames and
+access rules are given in the interface description, section Register ring.
+
+The thresholds live in the ring domain and are reset to their defaults by
+``rst_ring_n``. A write is clamped to the register's range. They reach the core
+through a two-flop synchronizer on every bit, and the core loads a new value
+only when two successive samples agree. The core uses the lower of the drop
+mark and the low-water mark.
+
+The counters and the per-segment live bytes live in the core domain. A write of 1
+to ``REG_SNAPSHOT`` starts a four-phase request and acknowledge handshake in
+which the core copies all of them, in one cycle, into a hold register that stays
+stable until the next request. The ring reads the hold register. The core side
+of the handshake and the hold register are reset by ``rst_ring_n`` synchronized
+into ``clk``, not by ``rst_n``. A core reset therefore clears the counters but
+cannot disturb a snapshot in progress. The core side of the injection handshake
+and the core's copies of the thresholds, which reset to the defaults, are reset
+in the same way.
+
+Accesses that need the core (a snapshot write, an arming write) get no ack while
+the core is in reset or clearing its buckets. Error injection flips chosen data
+or check bits of one lane of the first word of the next SET record written to the
+store. Copies and pad headers are never affected.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 7 10 24 10 27 22
+
+   * - Node
+     - Address
+     - Register
+     - Access
+     - Range
+     - Reset value
+   * - 0
+     - 0x000
+     - ``REG_LOW_WATER``
+     - RW
+     - 2 to 16
+     - 4
+   * - 0
+     - 0x001
+     - ``REG_DROP_MARK``
+     - RW
+     - 1 to 16
+     - 2
+   * - 0
+     - 0x002
+     - ``REG_SNAPSHOT``
+     - RW
+     - write 1 to start, reads busy
+     - 0
+   * - 0
+     - 0x003
+     - ``REG_STATUS``
+     - R
+     - core ready in bit 0, snapshot busy in bit 1
+     - follows the core
+   * - 0
+     - 0x004
+     - ``REG_INJECT_DATA``
+     - RW
+     - 32 data bits
+     - 0
+   * - 0
+     - 0x005
+     - ``REG_INJECT_CTRL``
+     - RW
+     - check bits 6:0, lane 10:8, arm 16
+     - 0
+   * - 1
+     - 0 to 12
+     - counters
+     - R
+     - 32 bits each
+     - 0 (hold register)
+   * - 2
+     - 0 to 31
+     - live bytes of each segment
+     - R
+     - 0 to 4,096
+     - 0 (hold register)
+
+Reset values are those after ``rst_ring_n``. The counters themselves are cleared
+by ``rst_n``.
+
+Pipelines
+---------
+
+Request path
+~~~~~~~~~~~~
+
+The ingress register takes a request at the handshake. The next stage computes
+the hash and checks the opcode and length, and a request that fails the check
+goes straight to the response stage as an ERROR. The dispatch register holds a
+request until its shard has a dispatch credit and, for a SET, until the
+allocator has given it a pointer. A request waiting there holds the ones behind
+it, and ``req_ready`` falls. Requests leave dispatch in request order, at most
+one a cycle.
+
+In the shard, a request that finds the queue empty bypasses it and drives the
+bucket address to both macros in the same cycle. The bucket stage compares the
+eight tags, picks the hit or the victim and forms the write-back. The result
+register then drives ``chan_data``.
+
+At the top, channel receive takes results from the four shard buffers and passes
+their frees to the allocator. The bank scheduler issues SET record writes and GET
+reads in channel order for each shard, and gives the compactor the bank cycles
+that requests leave idle. Read data is captured in the macro pin channels in the
+cycle after the read, because the macro output is defined only then. ECC
+correction, key compare and formatting follow, and the response register drives
+``resp_data``. Responses of the four shards and the ERRORs of the check are
+merged there.
+
+GET latency
+~~~~~~~~~~~
+
+GET latency is counted in ``clk`` cycles from the edge at which the request is
+taken to the first edge at which ``resp_valid`` is seen high. It must be at most
+14 for a GET hit with nothing else in flight. The budget is 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 1
+     - Ingress register
+     - corridor
+   * - 2
+     - CRC-32C, shard select, request check
+     - corridor
+   * - 3
+     - Dispatch register
+     - band
+   * - 4
+     - Queue bypass, bucket address to the macros
+     - shard
+   * - 5
+     - Tag compare, hit and victim select, forwarding
+     - shard
+   * - 6
+     - Result channel register
+     - shard south edge
+   * - 7
+     - Channel receive, bank schedule
+     - band
+   * - 8
+     - Store read (macro)
+     - value store
+   * - 9
+     - Read capture
+     - macro pin channels
+   * - 10
+     - ECC correction
+     - band
+   * - 11
+     - Key compare, response format
+     - corridor
+   * - 12
+     - Response register
+     - south edge
+
+The two spare cycles are kept for wire stages that placement may add.
+
+Bucket stage
+~~~~~~~~~~~~
+
+The bucket stage is fixed at one cycle, forwarding included, so that a request
+to the same bucket can issue in the next cycle. The bucket macros are
+single-port. A write-back (a SET, a DROP_DONE, a MOVE_DONE, or a GET whose clock
+bits change) goes to a two-entry write buffer, which drains to the macros oldest
+first. A write-back for a bucket that the buffer already holds is merged into
+that entry, so the buffer never holds two versions of a bucket.
+
+At issue the bucket index is compared with the bucket in stage 5 and with the
+buffer. On a match the macro read is skipped, the data is forwarded from that
+one source (stage 5 before the buffer, because it is newer), and the port cycle
+drains the oldest buffer entry instead. Otherwise the read takes the port, and
+the buffer drains in the next cycle with no read, or ahead of the next read when
+it is full.
+
+A shard therefore sustains one request a cycle to a hot bucket, one lookup a
+cycle to different buckets, and one read-modify-write every two cycles to
+different buckets. CHECKs are lookups with no write-back. Fix-ups share the
+stage with requests, which take priority, and a waiting fix-up gets at least one
+issue slot in four.
+
+Throughput
+----------
+
+With the compactor running, the engine must sustain one request a cycle with
+one-word records and one every two cycles with two-word records. The workload
+is 3 GETs to 1 SET over uniformly hashed keys, with a working set of half the
+store's words and overwrites that keep the compactor moving records. The
+testbench measures the rates over 8,192 cycles of steady state, offering
+requests at the target rate, and fails if no record was moved in that window or
+any DROP was sent.
+
+Store bandwidth
+~~~~~~~~~~~~~~~
+
+- A one-word request takes one bank for one cycle and a two-word request takes
+  both. At the target rates the requests leave one bank access a cycle idle,
+  and we reckon the compactor gets about 0.9 of it after bank conflicts.
+- Cleaning a segment with *L* live one-word records costs 128 header reads and
+  2\ *L* accesses to copy, and frees 128 - *L* words.
+- SETs use 0.25 words a cycle at both rates. The compactor keeps up while
+  0.9 (128 - *L*) ≥ 0.25 (128 + 2\ *L*), which gives *L* ≤ 59, or 46% of the
+  segment live.
+- At half occupancy the emptiest full segment stays well below this. Two-word
+  records give the same bound counted in live words.
+
+Bucket port load
+~~~~~~~~~~~~~~~~
+
+At one request a cycle each shard sees 0.25 requests a cycle on average. With
+the write-backs, CHECKs and MOVEs of the 3 to 1 mix its macro port is about 60%
+busy, and the 16-entry queue absorbs bursts. A hot key costs no extra port
+cycles, because of the forwarding rule above.
+
+SET-only streams
+~~~~~~~~~~~~~~~~
+
+SETs alone at one word a cycle take a bank every cycle and leave the compactor
+at most one access a cycle, and it must read every word of a victim to find its
+records. With *L* live one-word records in the victim, cleaning sustains at most
+(128 - *L*) / (128 + 2\ *L*) SET words a cycle, which is below 1 as soon as a
+victim holds any live record (0.5 at *L* = 32). Below the effective drop mark the
+compactor drops live records instead of copying them and frees space faster.
+No change within the memory organisation removes this limit. The SET-only rate
+is therefore a characteristic, not a target. The set_only run measures it at the
+default thresholds, and the figure is recorded beside the targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Bar
+     - Run
+   * - ``one_word_rate``
+     - at least 1.0 per cycle
+     - workload
+   * - ``two_word_rate``
+     - at least 0.5 per cycle
+     - two_word
+   * - ``get_hit_latency``
+     - at most 14 cycles
+     - workload
+   * - ``set_only_rate``
+     - none, recorded
+     - set_only
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Notes
+   * - core
+     - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - both levels, pin in the south corridor
+   * - ring
+     - ``clk_ring``
+     - 10 ns
+     - 10 ns
+     - top only, north edge, asynchronous to ``clk``
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks run at 100 MHz. Uncertainty is 30 ps for setup and 8 ps for hold in every
+mode. Derates are 5% on cells and nets and 10% on the SRAMs, which have a typical
+view only, so SRAM timing figures are estimates. Setup is checked at SS, 0.63 V,
+100 C, and hold also at FF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Ports
+     - Budget
+     - Mode and clock
+   * - ``req_valid``, ``req_data``, ``resp_ready``
+     - 400 ps input delay
+     - ``func``, ``clk``
+   * - ``req_ready``, ``resp_valid``, ``resp_data``
+     - 450 ps output delay
+     - ``func``, ``clk``
+   * - ``ring_*``
+     - 4.0 ns each way
+     - ``func``, ``clk_ring``
+   * - ``scan_*``
+     - 4.0 ns each way
+     - ``shift``
+
+The response budget is larger because its consumer sits across the chip. Each
+port is driven by ``BUFx4_ASAP7_75t_R`` and loads 10 fF. Clock and reset pins
+are not under these budgets.
+
+Every wide register group (queue entries and pipeline data registers of 64 bits
+or more) has its own ``kvc_clock_gate``, which takes ``scan_en`` as test enable.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Signal
+     - Direction
+     - Method
+   * - ``rst_n``
+     - pin to ``clk``
+     - ``kvc_reset_sync``
+   * - ``rst_ring_n``
+     - pin to ``clk_ring`` and to ``clk``
+     - one ``kvc_reset_sync`` in each domain
+   * - Thresholds (two 5-bit values)
+     - ring to core
+     - ``kvc_sync2`` on every bit, loaded when two successive samples agree
+   * - Snapshot request and acknowledge
+     - both ways
+     - ``kvc_sync2`` each, four-phase handshake
+   * - Hold register (counters and live bytes)
+     - core to ring
+     - no synchronizer, stable while the ring may read it
+   * - Core ready
+     - core to ring
+     - ``kvc_sync2``
+   * - Injection arm and taken
+     - both ways
+     - ``kvc_sync2`` each, four-phase handshake, data and control fields
+       stable while armed
+
+Every crossing and asynchronous input is bounded by ``set_max_delay`` of one
+core period, so that a synchronizer sees a settled value within a cycle.
+
+Reset
+-----
+
+``rst_n`` (core) and ``rst_ring_n`` (ring) are active low and asynchronous at
+the pins. Each passes a two-flop synchronizer in its domain and is then used as
+a synchronous reset, so every flop can be a scan flop (ASAP7 has no scan flop
+with an asynchronous clear). The synchronizer flops have no asynchronous clear
+either, so assertion and release both take two edges. ``rst_ring_n`` also has a
+synchronizer on ``clk``, whose output resets the core side of the snapshot and
+injection handshakes, the hold register and the core's copies of the
+thresholds.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset empties the cache. It clears the queues, pipelines, allocator,
+compactor, counters and live bytes, and every segment becomes free. After
+release each shard clears its 256 buckets, one row a cycle, and raises
+``init_done``. ``req_ready`` stays low until all shards are done and the
+allocator is ready. The ring keeps running, and its registers, the hold register
+and any snapshot in progress are untouched, and so are the core's copies of the
+thresholds.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset stops the ring, loses the frames in it and returns every ring
+register to its reset value. It ends a snapshot in progress and clears the hold
+register, and it disarms error injection. The core keeps serving requests, and
+its copies of the thresholds return to the defaults.
+
+Both resets
+~~~~~~~~~~~
+
+The two resets may be asserted and released in any order and overlap in any
+way. Each domain leaves reset on its own release, and an access that needs the
+core is acknowledged only once the ring sees the core ready.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A pin pulse of *D* cycles reaches the synchronizer output as a pulse of at least
+*D* - 1 cycles, because the first sample can be lost to metastability. The
+synchronizer only delays it. The first clearing edge comes at most 4 cycles
+after the pin falls (one uncertain sample, two synchronizer flops, and the edge
+that acts on the synchronized reset).
+
+For ``rst_n`` the items that need the reset held are:
+
+- Valid flags, credit counters and state registers have a synchronous reset
+  and are cleared by one edge. Wide data registers and macro outputs have no
+  reset and are ignored until a valid flag marks them again.
+- The shard registers its ``rst_n`` port, so it enters and leaves reset one
+  cycle after the top.
+- Credit pulses and results already on their way between the levels pass the
+  shard's output register and the top's input register. They must land while
+  the top still holds reset, which takes 1 + 2 = 3 clearing edges at the top.
+- The ring must see the core leave the ready state. ``core_ready`` stays low
+  through the bucket clear (256 cycles, about 24 ring cycles), so this needs no
+  length.
+
+This gives *D* - 1 ≥ 3, or 4 cycles. We specify 16 ``clk`` cycles. The margin of
+12 allows register stages to be added on the reset path to the shards during
+timing closure, each of which adds one cycle of lag between the levels.
+
+For ``rst_ring_n`` the ring's own flops need one clearing edge, so *D* = 2
+would do inside the ring domain. The crossing into ``clk`` sets the length. The
+core side of the snapshot handshake leaves reset 2 to 3 core cycles after the
+pin rises, long before the ring side. The ring side's request must be cleared
+by then, or the core would see a stale request and start a snapshot on its own.
+The ring's first clearing edge comes at most 4 ring cycles after the pin falls,
+so the pin must stay low for 4 ring cycles. The same holds for the injection
+handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum
+     - Set by
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - 4 for the credits in flight between the levels, 12 for reset stages
+       added in timing closure
+   * - ``rst_ring_n``
+     - 4 ``clk_ring`` cycles
+     - the ring's request cleared before the core side of the snapshot
+       handshake leaves reset
+
+Floorplan
+---------
+
+The engine is a rectangle of about 440 x 340 um (aspect 1.3). Its outline is
+fixed at RTL freeze, after the trial synthesis has given the shard's size.
+
+- The four shards stand in one row along the north edge, S0 to S3 from west to
+  east, with plain 10 um channels between them.
+- A band of top logic about 40 um tall runs under the shard row. It holds
+  dispatch, channel receive, the bank scheduler, the value log and ECC, with each
+  shard's ports directly above its part of the band.
+- The value store fills the south part, bank 0 west and bank 1 east. Each bank
+  is four facing pairs of macros (R0 and MY) with pin channels between them, and
+  the read capture flops are placed in those channels.
+- A corridor about 40 um wide between the banks holds ingress, hash and the
+  response stage, above the request and response pins in the middle of the
+  south edge. The ``clk`` pin is there too.
+- The ring pins sit in the middle of the north edge and reach the band through
+  the channel between S1 and S2.
+
+The value store's read path thus never crosses a shard. Top-level nets may cross
+a shard only on M7.
+
+Shard
+~~~~~
+
+Each shard is about 100 um wide and 120 um tall. Its two bucket macros sit
+against its north edge with their pins facing each other, the queue fills the
+south part, and every port is on the south edge on M5 and M3. Utilization is cell
+area over core area less macros and halos, and must be 52%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - Outline, 100 x 120 um
+     - 12,000
+   * - Two ``fakeram_256x128`` macros, 16.72 x 84.0 um each
+     - 2,809
+   * - Halo of 2 um on the three sides away from the edge, 20.72 x 86.0 um less
+       the macro, twice
+     - 755
+   * - Core area less macros and halos
+     - 8,436
+   * - Cell area at 52%
+     - 4,387
+   * - Queue of 16 entries of 504 bits, 8,064 scan flops (``SDFHx1``, 0.3645
+       um\ :sup:`2`)
+     - 2,939
+   * - Left for the other 12,000 planned cells
+     - 1,448
+
+The other cells get about 0.12 um\ :sup:`2` each, which is about the size of a
+two-input NAND, so the estimate of 20,000 cells has no margin. The queue depth
+is chosen within 8 to 24 after trial synthesis to come nearest to 20,000 cells,
+and the outline is set from that result, not from this estimate. Each 4 entries
+of depth move the cell area by about 735 um\ :sup:`2`. Peak throughput does not
+depend on the depth.
+
+Engine
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Size (um)
+   * - Shard row, 4 x 100 + 3 channels x 10
+     - 430 wide
+   * - Outline width, with 5 um at each side
+     - 440
+   * - One bank, 8 ``fakeram7_2048x39`` macros x 20.33 + 4 pin channels x 7
+     - 190.6 wide
+   * - Two banks and the 40 um corridor
+     - 421.3 wide
+   * - Shard row 120 + band 40 + value store 166.6
+     - 326.6 tall
+   * - Outline height, with the macro halo, the south pin strip and the north
+       margin
+     - 340
+
+The 18.7 um left across the store row is shared between the gaps of back-to-back
+macro pairs and the side margins. The channels of 10 um are within the 12 um
+allowed. The outline is 149,600 um\ :sup:`2`, of which the shards take 48,000 and
+the value macros 54,192 (16 x 3,387). The top's 18,000 cells (at most about
+5,000 um\ :sup:`2`) fill about a tenth of the rest, so the engine's size is set
+by the macros and the shard row, not by the top's logic.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Shards route M1 to M6 with their supply pins on M6. The top routes M1 to M7 with
+straps on M8 and M9. The chip reserves every third M7 track over the engine
+(track index 0 mod 3 from the die origin) for a packet-buffer bus. The top
+blocks those tracks for signal and supply shapes alike, and every M6 to M8 via
+stack lands on a free M7 track.
+
+The mesh on M8 and M9 is fed at the chip's bumps, one for each rail every 50 um
+and staggered, each a 16 um pad. The static IR-drop limit of 3% per rail is
+shared as 1% in the shard and 2% at the top, counting 3 mW for each bucket macro
+and 4 mW for each value macro.
+
+Scan
+----
+
+Scan is full scan with chains of at most 2,500 flops that never mix the two
+clocks. The RTL declares the scan ports and the flow substitutes scan flops and
+stitches the chains by location. Shard *s* uses top chains 6\ *s* to 6\ *s* + 5,
+the top's own ``clk`` chains are 24 to 31 and the ``clk_ring`` chain is 32. In
+the RTL the top passes each shard's chain ports straight to its own ports, and
+its own scan outputs are driven 0. The SRAM wrappers force the macro enable off
+while ``scan_en`` is 1.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocols that the compactor and the bucket stage
+share. ``make model`` runs them with Rumur, outside CI.
+
+The relocation model covers CHECK, the copy, MOVE, DROP, BARRIER and the reuse of
+a freed segment, against GETs and SETs in flight to the same slots. It is built
+at the smallest size at which requests collide, and a message that a state does
+not expect is an error.
+
+The bucket-stage model follows the stage cycle by cycle, with the two-entry
+write buffer, merging and forwarding, and with only the stalls and bypasses
+stated in section Bucket stage.
+
+Both models check data, ownership, order and deadlock.

@@ -1,0 +1,18 @@
+include = "signoff/kvc_shard.limits.toml"
+design = "designs/kvc_shard.json"
+
+[files]
+synth = "build/kvc_shard/1_synth.v"
+odb = "build/kvc_shard/6_final.odb"
+gds = "build/kvc_shard/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvc_shard_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvc_shard_shift.sdc"]
