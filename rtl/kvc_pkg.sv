@@ -148,7 +148,7 @@ package kvc_pkg;
   localparam logic [3:0] NODE_LIVE_BYTES = 4'd2;
 
   localparam logic [9:0] REG_LOW_WATER = 10'h000;    // 2 to 16, default 4
-  localparam logic [9:0] REG_DROP_MARK = 10'h001;    // 1 to the low-water mark, default 2
+  localparam logic [9:0] REG_DROP_MARK = 10'h001;    // 1 to 16, default 2; the core uses the lower of this and the low-water mark
   localparam logic [9:0] REG_SNAPSHOT = 10'h002;     // write 1: copy counters and live bytes into the hold register
   localparam logic [9:0] REG_STATUS = 10'h003;
   localparam logic [9:0] REG_INJECT_DATA = 10'h004;  // data bits to flip in the next store write
