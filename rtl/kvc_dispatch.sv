@@ -1,0 +1,142 @@
+// Dispatch to the shards under per-shard credits, with SET space from the log manager.
+module kvc_dispatch
+  import kvc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // CHECKED REQUEST
+  input  logic                   checked_valid,
+  output logic                   checked_taken,
+  input  logic                   checked_error,
+  input  logic                   checked_set,
+  input  logic                   checked_two_word,
+  input  logic [21:0]            checked_hash,
+  input  logic [15:0]            checked_id,
+  input  logic [5:0]             checked_length,
+  input  logic [127:0]           checked_key,
+  input  logic [319:0]           checked_value,
+
+  // SET ALLOCATION
+  output logic                   set_alloc_valid,
+  output logic                   set_alloc_two_word,
+  input  logic                   set_alloc_ready,
+  input  logic [11:0]            set_alloc_pointer,
+
+  // SHARDS
+  output logic [SHARDS-1:0]      disp_valid,
+  output logic [DISPATCH_W-1:0]  disp_data,
+  input  logic [SHARDS-1:0]      disp_credit,
+
+  // CHECK ERRORS
+  output logic                   error_valid,
+  output logic [15:0]            error_id,
+  input  logic                   error_taken
+);
+
+  localparam int CREDIT_W = $clog2(SHARD_QUEUE_DEPTH + 1);
+  localparam int ERROR_DEPTH = 2;
+
+  logic [1:0]                      shard;
+  logic [SHARDS-1:0][CREDIT_W-1:0] credit;
+  logic [SHARDS-1:0]               credit_available;
+  logic                            send;
+  logic                            error_space;
+
+  assign shard = checked_hash[1:0];
+
+  for (genvar s = 0; s < SHARDS; s++) begin : g_credit_available
+    assign credit_available[s] = credit[s] != '0;
+  end
+
+  // A SET holds everything behind it until the log manager gives it space.
+  assign set_alloc_valid = checked_valid & ~checked_error & checked_set & credit_available[shard];
+  assign set_alloc_two_word = checked_two_word;
+  assign send = checked_valid & ~checked_error & credit_available[shard] & (~checked_set | set_alloc_ready);
+  assign checked_taken = send | (checked_valid & checked_error & error_space);
+
+  // CREDITS
+  for (genvar s = 0; s < SHARDS; s++) begin : g_credit
+    logic spend;
+
+    assign spend = send & (shard == 2'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit[s] <= CREDIT_W'(SHARD_QUEUE_DEPTH);
+      end else begin
+        credit[s] <= credit[s] - CREDIT_W'(spend) + CREDIT_W'(disp_credit[s]);
+      end
+    end
+  end
+
+  // DISPATCH REGISTER
+  // One data register serves all four shards. Only the addressed shard sees disp_valid.
+  dispatch_t outgoing;
+  logic      outgoing_clk;
+
+  kvc_clock_gate u_outgoing_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (outgoing_clk)
+  );
+
+  always_ff @(posedge outgoing_clk) begin
+    outgoing.opcode <= checked_set ? OP_SET : OP_GET;
+    outgoing.id <= checked_id;
+    outgoing.length <= checked_length;
+    outgoing.key <= checked_key;
+    outgoing.value <= checked_value;
+    outgoing.pointer <= checked_set ? set_alloc_pointer : 12'd0;
+    outgoing.bucket <= checked_hash[9:2];
+    outgoing.tag <= checked_hash[21:10];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      disp_valid <= '0;
+    end else begin
+      for (int s = 0; s < SHARDS; s++) begin
+        disp_valid[s] <= send & (shard == 2'(s));
+      end
+    end
+  end
+
+  assign disp_data = outgoing;
+
+  // ERROR QUEUE
+  logic [15:0] error_entry [ERROR_DEPTH];
+  logic        error_write_slot;
+  logic        error_read_slot;
+  logic [1:0]  error_count;
+  logic        error_push;
+  logic        error_pop;
+
+  assign error_space = error_count != 2'(ERROR_DEPTH);
+  assign error_push = checked_valid & checked_error & error_space;
+  assign error_pop = error_valid & error_taken;
+
+  always_ff @(posedge clk) begin
+    if (error_push) begin
+      error_entry[error_write_slot] <= checked_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_write_slot <= 1'b0;
+      error_read_slot <= 1'b0;
+      error_count <= 2'd0;
+    end else begin
+      error_write_slot <= error_write_slot ^ error_push;
+      error_read_slot <= error_read_slot ^ error_pop;
+      error_count <= error_count + 2'(error_push) - 2'(error_pop);
+    end
+  end
+
+  assign error_valid = error_count != 2'd0;
+  assign error_id = error_entry[error_read_slot];
+
+endmodule
