@@ -123,6 +123,7 @@ package kvc_pkg;
     logic [4:0]   segment;        // fix-ups
     logic [11:0]  freed_pointer;  // record that this result frees
     logic [5:0]   freed_length;   // its record length, 0 if none
+    logic         evicted;        // SET: the freed record was a victim, not a replaced tag
     logic [127:0] key;            // requests
     logic [319:0] value;          // SET
   } result_t;
