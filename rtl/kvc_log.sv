@@ -59,4 +59,112 @@ module kvc_log
   output logic [SEGMENTS*LIVE_BYTES_W-1:0]      live_bytes,
   output logic [5:0]                            free_segments
 );
+
+  // ALLOCATOR TO COMPACTOR
+  logic                     copy_request;
+  logic                     copy_two_word;
+  logic                     copy_grant;
+  logic                     copy_drop;
+  logic [11:0]              copy_pointer;
+  logic [SHARDS-1:0]        fix_free_valid;
+  logic [SHARDS-1:0][4:0]   fix_free_segment;
+  logic [SHARDS-1:0]        fix_free_two_word;
+  logic                     clean_start;
+  logic [4:0]               clean_victim;
+  logic                     clean_release;
+  logic                     pad_valid;
+  logic [11:0]              pad_pointer;
+  logic                     pad_done;
+
+  kvc_allocator u_allocator (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .ready               (ready),
+    .low_water           (low_water),
+    .drop_mark           (drop_mark),
+    .set_alloc_valid     (set_alloc_valid),
+    .set_alloc_two_word  (set_alloc_two_word),
+    .set_alloc_ready     (set_alloc_ready),
+    .set_alloc_pointer   (set_alloc_pointer),
+    .set_written_valid   (set_written_valid),
+    .set_written_pointer (set_written_pointer),
+    .freed_valid         (freed_valid),
+    .freed_pointer       (freed_pointer),
+    .freed_two_word      (freed_two_word),
+    .copy_request        (copy_request),
+    .copy_two_word       (copy_two_word),
+    .copy_grant          (copy_grant),
+    .copy_drop           (copy_drop),
+    .copy_pointer        (copy_pointer),
+    .fix_free_valid      (fix_free_valid),
+    .fix_free_segment    (fix_free_segment),
+    .fix_free_two_word   (fix_free_two_word),
+    .clean_start         (clean_start),
+    .clean_victim        (clean_victim),
+    .clean_release       (clean_release),
+    .pad_valid           (pad_valid),
+    .pad_pointer         (pad_pointer),
+    .pad_done            (pad_done),
+    .live_bytes          (live_bytes),
+    .free_segments       (free_segments)
+  );
+
+  // COMPACTOR
+  logic         copy_write_valid;
+  logic [11:0]  copy_write_pointer;
+  logic [31:0]  copy_write_header;
+  logic [311:0] copy_write_raw;
+  logic [7:0]   copy_write_keep_raw;
+  logic         copy_write_ready;
+
+  kvc_compactor u_compactor (
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .clean_start              (clean_start),
+    .clean_victim             (clean_victim),
+    .clean_release            (clean_release),
+    .copy_request             (copy_request),
+    .copy_two_word            (copy_two_word),
+    .copy_grant               (copy_grant),
+    .copy_drop                (copy_drop),
+    .copy_pointer             (copy_pointer),
+    .fix_free_valid           (fix_free_valid),
+    .fix_free_segment         (fix_free_segment),
+    .fix_free_two_word        (fix_free_two_word),
+    .fix_result_valid         (fix_result_valid),
+    .fix_result               (fix_result),
+    .fix_valid                (fix_valid),
+    .fix_data                 (fix_data),
+    .fix_credit               (fix_credit),
+    .store_read_valid         (store_read_valid),
+    .store_read_pointer       (store_read_pointer),
+    .store_read_ready         (store_read_ready),
+    .store_read_done          (store_read_done),
+    .store_read_data          (store_read_data),
+    .store_read_raw           (store_read_raw),
+    .store_read_uncorrectable (store_read_uncorrectable),
+    .copy_write_valid         (copy_write_valid),
+    .copy_write_pointer       (copy_write_pointer),
+    .copy_write_header        (copy_write_header),
+    .copy_write_raw           (copy_write_raw),
+    .copy_write_keep_raw      (copy_write_keep_raw),
+    .copy_write_ready         (copy_write_ready),
+    .count_check              (count_check),
+    .count_move               (count_move),
+    .count_drop               (count_drop),
+    .count_swap_failure       (count_swap_failure)
+  );
+
+  // STORE WRITES
+  // Pads go first. Their other lanes are written as zero data.
+  localparam logic [31:0] PAD_HEADER = {2'd0, TYPE_PAD, 24'd0};
+
+  assign store_write_valid = pad_valid || copy_write_valid;
+  assign store_write_pointer = pad_valid ? pad_pointer : copy_write_pointer;
+  assign store_write_data = {224'd0, pad_valid ? PAD_HEADER : copy_write_header};
+  assign store_write_raw = copy_write_raw;
+  assign store_write_keep_raw = pad_valid ? 8'd0 : copy_write_keep_raw;
+  assign pad_done = pad_valid && store_write_ready;
+  assign copy_write_ready = store_write_ready && !pad_valid;
+
 endmodule

@@ -1,0 +1,425 @@
+// Allocator of the value log, with the segment table, the reserve and the choice of victim.
+module kvc_allocator
+  import kvc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  output logic                              ready,
+
+  input  logic [4:0]                        low_water,
+  input  logic [4:0]                        drop_mark,
+
+  // SET ALLOCATION
+  input  logic                              set_alloc_valid,
+  input  logic                              set_alloc_two_word,
+  output logic                              set_alloc_ready,
+  output logic [11:0]                       set_alloc_pointer,
+
+  input  logic [1:0]                        set_written_valid,
+  input  logic [1:0][11:0]                  set_written_pointer,
+
+  input  logic [SHARDS-1:0]                 freed_valid,
+  input  logic [SHARDS-1:0][11:0]           freed_pointer,
+  input  logic [SHARDS-1:0]                 freed_two_word,
+
+  // COPY ALLOCATION
+  input  logic                              copy_request,
+  input  logic                              copy_two_word,
+  output logic                              copy_grant,
+  output logic                              copy_drop,         // below the drop mark, the record is dropped instead
+  output logic [11:0]                       copy_pointer,
+
+  input  logic [SHARDS-1:0]                 fix_free_valid,
+  input  logic [SHARDS-1:0][4:0]            fix_free_segment,
+  input  logic [SHARDS-1:0]                 fix_free_two_word,
+
+  // CLEANING
+  output logic                              clean_start,
+  output logic [4:0]                        clean_victim,
+  input  logic                              clean_release,     // every BARRIER result is back
+
+  // PAD HEADERS
+  output logic                              pad_valid,
+  output logic [11:0]                       pad_pointer,
+  input  logic                              pad_done,
+
+  output logic [SEGMENTS*LIVE_BYTES_W-1:0]  live_bytes,
+  output logic [5:0]                        free_segments
+);
+
+  localparam int WORDS_W = $clog2(SEGMENT_WORDS + 1);
+
+  // The head and the closed segments whose SET records are still on their
+  // way to the store. A head can open only while an entry is free.
+  localparam int TRACKED = 3;
+  // SET records of one segment between dispatch and their store write. The
+  // shard queues, result channels and pipelines hold fewer than 128.
+  localparam int IN_FLIGHT_W = 7;
+
+  // SEGMENT STATES
+  logic [SEGMENTS-1:0] free_mask;
+  logic [SEGMENTS-1:0] full_mask;
+  logic [5:0]          free_count;
+  logic                head_valid;
+  logic [4:0]          head_segment;
+  logic [6:0]          head_offset;
+  logic                busy;             // a segment is being cleaned or released
+  logic [4:0]          victim;
+
+  logic [SEGMENTS-1:0][WORDS_W-1:0] live_words;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= 1'b1;
+    end
+  end
+
+  // LOWEST FREE SEGMENT
+  // Registered, so it lags the free mask by a cycle. No head opens in the
+  // cycle after an open or a release, when it may still be out of date.
+  logic [4:0] next_free;
+  logic       free_settled;
+  logic       opened;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_free <= '0;
+    end else begin
+      for (int s = SEGMENTS - 1; s >= 0; s--) begin
+        if (free_mask[s]) begin
+          next_free <= 5'(s);
+        end
+      end
+    end
+  end
+
+  // IN-FLIGHT TABLE
+  logic [TRACKED-1:0]                  track_valid;
+  logic [TRACKED-1:0]                  track_open;
+  logic [TRACKED-1:0][4:0]             track_segment;
+  logic [TRACKED-1:0][IN_FLIGHT_W-1:0] track_count;
+  logic                                track_room;
+  logic [$clog2(TRACKED)-1:0]          track_free;
+
+  always_comb begin
+    track_room = 1'b0;
+    track_free = '0;
+    for (int i = TRACKED - 1; i >= 0; i--) begin
+      if (!track_valid[i]) begin
+        track_room = 1'b1;
+        track_free = ($clog2(TRACKED))'(i);
+      end
+    end
+  end
+
+  // ROOM
+  logic       room_one;
+  logic       room_two;
+  logic       free_one;
+  logic       free_two;
+  logic       can_open;
+  logic       can_open_padded;
+  logic [4:0] effective_drop;
+
+  assign room_one = head_valid;
+  assign room_two = head_valid && head_offset != 7'd127;
+  assign free_one = free_count != '0;
+  assign free_two = free_count > 6'd1;
+  assign can_open = track_room && free_settled;
+  // A two-word record that finds one word left needs a pad, and only one pad can wait for the store.
+  assign can_open_padded = can_open && !(head_valid && pad_valid);
+
+  // THRESHOLDS
+  // Both come from synchronizers and are taken a cycle late. A drop mark of
+  // zero would let a copy wait for space that only its own cleaning frees.
+  logic [4:0] low_water_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_water_q <= 5'd2;
+      effective_drop <= 5'd1;
+    end else begin
+      low_water_q <= low_water;
+      if (drop_mark == '0 || low_water == '0) begin
+        effective_drop <= 5'd1;
+      end else begin
+        effective_drop <= drop_mark < low_water ? drop_mark : low_water;
+      end
+    end
+  end
+
+  // ARBITRATION
+  // SETs go first, and a copy that has waited one cycle takes the next one,
+  // so a stream of SETs cannot hold a cleaning back.
+  logic        copy_waited;
+  logic        set_room;
+  logic        copy_room;
+  logic        set_fire;
+  logic        below_drop;
+  logic [11:0] place_one;
+  logic [11:0] place_two;
+
+  assign place_one = room_one ? {head_segment, head_offset} : {next_free, 7'd0};
+  assign place_two = room_two ? {head_segment, head_offset} : {next_free, 7'd0};
+
+  assign set_room = set_alloc_two_word ? (room_two || (free_two && can_open_padded)) : (room_one || (free_two && can_open));
+  assign set_alloc_ready = ready && !copy_waited && set_room;
+  assign set_alloc_pointer = set_alloc_two_word ? place_two : place_one;
+  assign set_fire = set_alloc_valid && set_alloc_ready;
+
+  assign below_drop = {1'b0, free_count} < {2'b0, effective_drop};
+  assign copy_room = copy_two_word ? (room_two || (free_one && can_open_padded)) : (room_one || (free_one && can_open));
+  assign copy_drop = copy_request && !set_fire && below_drop;
+  assign copy_grant = copy_request && !set_fire && !below_drop && copy_room;
+  assign copy_pointer = copy_two_word ? place_two : place_one;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_waited <= 1'b0;
+    end else begin
+      copy_waited <= copy_request && !copy_grant && !copy_drop;
+    end
+  end
+
+  // ALLOCATION
+  logic        alloc_go;
+  logic        alloc_two_word;
+  logic        alloc_fits;
+  logic        alloc_fills;
+  logic        alloc_pads;
+  logic        alloc_opens;
+  logic [11:0] alloc_pointer;
+
+  assign alloc_go = set_fire || copy_grant;
+  assign alloc_two_word = set_fire ? set_alloc_two_word : copy_two_word;
+  assign alloc_fits = alloc_two_word ? room_two : room_one;
+  assign alloc_pointer = set_fire ? set_alloc_pointer : copy_pointer;
+  assign alloc_fills = alloc_go && alloc_fits && (head_offset == 7'd127 || (alloc_two_word && head_offset == 7'd126));
+  assign alloc_opens = alloc_go && !alloc_fits;
+  assign alloc_pads = alloc_opens && head_valid;
+
+  // CLEANING CONTROL
+  logic       pass_valid;
+  logic [4:0] pass_index;
+  logic       release_clear;
+  logic       release_done;
+
+  assign clean_start = ready && !busy && {1'b0, free_count} <= {2'b0, low_water_q} && pass_valid && full_mask[pass_index];
+  assign clean_victim = pass_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      victim <= '0;
+      release_clear <= 1'b0;
+    end else begin
+      release_clear <= clean_release;
+      if (clean_start) begin
+        busy <= 1'b1;
+        victim <= pass_index;
+      end else if (release_done) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // HEAD, PAD AND SEGMENT MASKS
+  logic [TRACKED-1:0] track_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_segment <= '0;
+      head_offset <= '0;
+      free_mask <= '1;
+      full_mask <= '0;
+      free_count <= 6'(SEGMENTS);
+      pad_valid <= 1'b0;
+      pad_pointer <= '0;
+    end else begin
+      if (alloc_opens) begin
+        head_valid <= 1'b1;
+        head_segment <= next_free;
+        head_offset <= alloc_two_word ? 7'd2 : 7'd1;
+        free_mask[next_free] <= 1'b0;
+      end else if (alloc_fills) begin
+        head_valid <= 1'b0;
+      end else if (alloc_go) begin
+        head_offset <= head_offset + (alloc_two_word ? 7'd2 : 7'd1);
+      end
+
+      if (alloc_pads) begin
+        pad_valid <= 1'b1;
+        pad_pointer <= {head_segment, 7'd127};
+      end else if (pad_done) begin
+        pad_valid <= 1'b0;
+      end
+
+      for (int i = 0; i < TRACKED; i++) begin
+        if (track_full[i]) begin
+          full_mask[track_segment[i]] <= 1'b1;
+        end
+      end
+
+      if (clean_start) begin
+        full_mask[pass_index] <= 1'b0;
+      end
+
+      if (release_done) begin
+        free_mask[victim] <= 1'b1;
+      end
+
+      free_count <= free_count - 6'(opened) + 6'(release_done);
+    end
+  end
+
+  // The count follows an open a cycle late, a cycle in which no head can open.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opened <= 1'b0;
+      free_settled <= 1'b0;
+    end else begin
+      opened <= alloc_opens;
+      free_settled <= !alloc_opens && !release_done;
+    end
+  end
+
+  // IN-FLIGHT SET RECORDS
+  logic            pending_set;
+  logic [4:0]      pending_set_segment;
+  logic [1:0]      written_valid;
+  logic [1:0][4:0] written_segment;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_set <= 1'b0;
+      written_valid <= '0;
+    end else begin
+      pending_set <= set_fire;
+      written_valid <= set_written_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_set_segment <= set_alloc_pointer[11:7];
+    written_segment[0] <= set_written_pointer[0][11:7];
+    written_segment[1] <= set_written_pointer[1][11:7];
+  end
+
+  // A closed segment becomes full once no SET record or pad is left to write into it.
+  always_comb begin
+    for (int i = 0; i < TRACKED; i++) begin
+      track_full[i] = track_valid[i] && !track_open[i] && track_count[i] == '0
+                      && !(pending_set && pending_set_segment == track_segment[i])
+                      && !(pad_valid && pad_pointer[11:7] == track_segment[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TRACKED; i++) begin
+      if (!rst_n) begin
+        track_valid[i] <= 1'b0;
+        track_open[i] <= 1'b0;
+        track_segment[i] <= '0;
+        track_count[i] <= '0;
+      end else if (alloc_opens && track_free == ($clog2(TRACKED))'(i)) begin
+        track_valid[i] <= 1'b1;
+        track_open[i] <= 1'b1;
+        track_segment[i] <= next_free;
+        track_count[i] <= '0;
+      end else begin
+        if (track_full[i]) begin
+          track_valid[i] <= 1'b0;
+        end
+        if ((alloc_fills || alloc_pads) && track_open[i]) begin
+          track_open[i] <= 1'b0;
+        end
+        track_count[i] <= track_count[i]
+                          + IN_FLIGHT_W'(pending_set && pending_set_segment == track_segment[i])
+                          - IN_FLIGHT_W'(written_valid[0] && written_segment[0] == track_segment[i])
+                          - IN_FLIGHT_W'(written_valid[1] && written_segment[1] == track_segment[i]);
+      end
+    end
+  end
+
+  // LIVE WORDS
+  // A shard channel gives one result a cycle, so a SET free and a freeing
+  // fix-up result of one shard never meet and share one event.
+  logic [SHARDS-1:0]      free_valid;
+  logic [SHARDS-1:0][4:0] free_segment;
+  logic [SHARDS-1:0]      free_two_word;
+
+  always_comb begin
+    for (int i = 0; i < SHARDS; i++) begin
+      free_valid[i] = freed_valid[i] || fix_free_valid[i];
+      free_segment[i] = freed_valid[i] ? freed_pointer[i][11:7] : fix_free_segment[i];
+      free_two_word[i] = freed_valid[i] ? freed_two_word[i] : fix_free_two_word[i];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((freed_valid & fix_free_valid) == '0);
+    end
+  end
+
+  kvc_log_live u_live (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .alloc_valid    (alloc_go),
+    .alloc_segment  (alloc_pointer[11:7]),
+    .alloc_two_word (alloc_two_word),
+    .free_valid     (free_valid),
+    .free_segment   (free_segment),
+    .free_two_word  (free_two_word),
+    .clear_valid    (release_clear),
+    .clear_segment  (victim),
+    .clear_done     (release_done),
+    .live_words     (live_words)
+  );
+
+  always_comb begin
+    for (int s = 0; s < SEGMENTS; s++) begin
+      live_bytes[s*LIVE_BYTES_W +: LIVE_BYTES_W] = {live_words[s], 5'd0};
+    end
+  end
+
+  assign free_segments = free_count;
+
+  // VICTIM CHOICE
+  // One segment is compared a cycle, lowest number first, and a pass keeps
+  // the full segment with the fewest live words. Counts are taken as they
+  // are when compared. A result that is no longer full is not taken.
+  logic [4:0]         scan_index;
+  logic               best_valid;
+  logic [WORDS_W-1:0] best_words;
+  logic [4:0]         best_index;
+  logic               take;
+
+  assign take = full_mask[scan_index] && (!best_valid || live_words[scan_index] < best_words);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_index <= '0;
+      best_valid <= 1'b0;
+      best_words <= '0;
+      best_index <= '0;
+      pass_valid <= 1'b0;
+      pass_index <= '0;
+    end else begin
+      scan_index <= scan_index + 5'd1;
+      if (scan_index == 5'(SEGMENTS - 1)) begin
+        pass_valid <= best_valid || full_mask[scan_index];
+        pass_index <= take ? scan_index : best_index;
+        best_valid <= 1'b0;
+      end else if (take) begin
+        best_valid <= 1'b1;
+        best_words <= live_words[scan_index];
+        best_index <= scan_index;
+      end
+    end
+  end
+
+endmodule

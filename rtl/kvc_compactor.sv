@@ -1,0 +1,722 @@
+// Compactor that cleans one victim segment at a time through the shards' fix-up ports.
+module kvc_compactor
+  import kvc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // CLEANING
+  input  logic                              clean_start,
+  input  logic [4:0]                        clean_victim,
+  output logic                              clean_release,
+
+  // COPY ALLOCATION
+  output logic                              copy_request,
+  output logic                              copy_two_word,
+  input  logic                              copy_grant,
+  input  logic                              copy_drop,
+  input  logic [11:0]                       copy_pointer,
+
+  // FREES FROM FIX-UP RESULTS
+  output logic [SHARDS-1:0]                 fix_free_valid,
+  output logic [SHARDS-1:0][4:0]            fix_free_segment,
+  output logic [SHARDS-1:0]                 fix_free_two_word,
+
+  // FIX-UPS
+  input  logic [SHARDS-1:0]                 fix_result_valid,
+  input  logic [SHARDS-1:0][RESULT_W-1:0]   fix_result,
+  output logic [SHARDS-1:0]                 fix_valid,
+  output logic [SHARDS-1:0][FIXUP_W-1:0]    fix_data,
+  input  logic [SHARDS-1:0]                 fix_credit,
+
+  // STORE READS
+  output logic                              store_read_valid,
+  output logic [11:0]                       store_read_pointer,
+  input  logic                              store_read_ready,
+  input  logic                              store_read_done,
+  input  logic [255:0]                      store_read_data,
+  input  logic [311:0]                      store_read_raw,
+  input  logic [7:0]                        store_read_uncorrectable,
+
+  // COPY WRITES
+  output logic                              copy_write_valid,
+  output logic [11:0]                       copy_write_pointer,
+  output logic [31:0]                       copy_write_header,
+  output logic [311:0]                      copy_write_raw,
+  output logic [7:0]                        copy_write_keep_raw,
+  input  logic                              copy_write_ready,
+
+  // STATISTICS
+  output logic                              count_check,
+  output logic                              count_move,
+  output logic                              count_drop,
+  output logic                              count_swap_failure
+);
+
+  localparam int SCAN_WINDOW = 8;   // scan words between read issue and fix-up send
+  localparam int COPY_DEPTH = 2;    // copy words between read issue and store write
+  localparam int LIVE_DEPTH = 4;    // CHECKs and live records held for each shard
+  localparam int TAG_DEPTH = SCAN_WINDOW + COPY_DEPTH;
+  localparam int TOKEN_W = $clog2(SCAN_WINDOW + 1);
+
+  // CLEANING STATE
+  typedef enum logic [1:0] {
+    PHASE_IDLE,
+    PHASE_RUN,
+    PHASE_BARRIER
+  } phase_t;
+
+  phase_t               phase;
+  result_t [SHARDS-1:0] result;
+  logic [4:0]           victim;
+  logic [SHARDS-1:0]    barrier_pending;
+  logic [SHARDS-1:0]    barrier_back;
+  logic                 records_settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+      victim <= '0;
+      barrier_back <= '0;
+      clean_release <= 1'b0;
+    end else begin
+      clean_release <= 1'b0;
+      case (phase)
+        PHASE_IDLE: begin
+          if (clean_start) begin
+            phase <= PHASE_RUN;
+            victim <= clean_victim;
+            barrier_back <= '0;
+          end
+        end
+        PHASE_RUN: begin
+          if (records_settled) begin
+            phase <= PHASE_BARRIER;
+          end
+        end
+        default: begin
+          if (&barrier_back) begin
+            phase <= PHASE_IDLE;
+            clean_release <= 1'b1;
+          end
+        end
+      endcase
+      for (int s = 0; s < SHARDS; s++) begin
+        if (fix_result_valid[s] && result[s].kind == RESULT_BARRIER) begin
+          barrier_back[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // READ REQUEST
+  typedef struct packed {
+    logic [6:0]  offset;    // record start in the victim
+    logic [11:0] target;    // where this word of the copy goes
+    logic        index;     // word of the record
+    logic        last;
+    logic        drop;      // header read only, for a DROP
+    logic        two_word;
+  } copy_op_t;
+
+  logic               read_valid;
+  logic [11:0]        read_pointer;
+  logic               read_copy;
+  copy_op_t           read_op;
+  logic               read_accept;
+  logic               read_load;
+  logic               scan_want;
+  logic               copy_want;
+  copy_op_t           copy_next;
+  logic [7:0]         scan_next;
+  logic [TOKEN_W-1:0] tokens;
+  logic [1:0]         copy_slots;
+  logic               tokens_release;
+  logic               candidate_pop;
+  logic               copy_slot_release;
+
+  assign read_accept = read_valid && store_read_ready;
+  assign read_load = !read_valid || store_read_ready;
+  assign scan_want = phase == PHASE_RUN && !scan_next[7] && tokens < TOKEN_W'(SCAN_WINDOW);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_pointer <= '0;
+      read_copy <= 1'b0;
+    end else if (read_load) begin
+      read_valid <= copy_want || scan_want;
+      read_copy <= copy_want;
+      if (copy_want) begin
+        read_pointer <= {victim, copy_next.offset + 7'(copy_next.index)};
+      end else begin
+        read_pointer <= {victim, scan_next[6:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load && copy_want) begin
+      read_op <= copy_next;
+    end
+  end
+
+  assign store_read_valid = read_valid;
+  assign store_read_pointer = read_pointer;
+
+  // SCAN PROGRESS AND RESERVATIONS
+  // A scan word holds a token from its read until it turns out to need no
+  // fix-up or its fix-up is sent, so the candidate FIFO cannot overflow.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_next <= '0;
+      tokens <= '0;
+      copy_slots <= '0;
+    end else begin
+      if (clean_start && phase == PHASE_IDLE) begin
+        scan_next <= '0;
+      end else if (read_load && !copy_want && scan_want) begin
+        scan_next <= scan_next + 8'd1;
+      end
+      tokens <= tokens + TOKEN_W'(read_load && !copy_want && scan_want) - TOKEN_W'(tokens_release) - TOKEN_W'(candidate_pop);
+      copy_slots <= copy_slots + 2'(read_load && copy_want) - 2'(copy_slot_release);
+    end
+  end
+
+  // READ TAGS
+  // Reads complete in order, so a one-bit FIFO tells scan words from copy
+  // words, and copy words take their descriptors from a second FIFO.
+  logic     tag_copy;
+  copy_op_t op_head;
+
+  kvc_log_fifo #(
+    .WIDTH (1),
+    .DEPTH (TAG_DEPTH),
+    .SHIFT (1'b1)
+  ) u_tags (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (read_accept),
+    .push_data  (read_copy),
+    .pop        (store_read_done),
+    .head       (tag_copy),
+    .head_valid ()
+  );
+
+  kvc_log_fifo #(
+    .WIDTH ($bits(copy_op_t)),
+    .DEPTH (COPY_DEPTH)
+  ) u_copy_ops (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (read_accept && read_copy),
+    .push_data  (read_op),
+    .pop        (store_read_done && tag_copy),
+    .head       (op_head),
+    .head_valid ()
+  );
+
+  // SCAN ARRIVAL
+  logic         arrival_valid;
+  logic [159:0] arrival_data;    // lanes 0 to 4, corrected
+  logic [4:0]   arrival_bad;
+  logic [6:0]   arrival_offset;
+  logic [6:0]   scan_returned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+      scan_returned <= '0;
+    end else begin
+      arrival_valid <= store_read_done && !tag_copy;
+      if (clean_start && phase == PHASE_IDLE) begin
+        scan_returned <= '0;
+      end else if (store_read_done && !tag_copy) begin
+        scan_returned <= scan_returned + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_read_done && !tag_copy) begin
+      arrival_data <= store_read_data[159:0];
+      arrival_bad <= store_read_uncorrectable[4:0];
+      arrival_offset <= scan_returned;
+    end
+  end
+
+  // KEY HASH FOR AN UNREADABLE HEADER
+  logic [31:0] arrival_crc;
+
+  kvc_crc32c u_crc (
+    .key (arrival_data[159:32]),
+    .crc (arrival_crc)
+  );
+
+  // HEADER DECODE
+  // Each word waits in the held stage until the next one arrives, because
+  // an unreadable header takes its record size from the next word's lane 0.
+  logic        held_valid;
+  header_t     held_header;
+  logic        held_bad;
+  logic [21:0] held_hash;
+  logic        held_key_bad;
+  logic [6:0]  held_offset;
+  logic        skip_next;
+  header_t     arrival_header;
+  logic        decide;
+  logic        next_is_continuation;
+
+  assign arrival_header = header_t'(arrival_data[31:0]);
+  assign decide = held_valid && (arrival_valid || held_offset == 7'd127);
+  assign next_is_continuation = arrival_valid && !arrival_bad[0] && arrival_header.kind == TYPE_CONTINUATION;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (arrival_valid) begin
+      held_valid <= 1'b1;
+    end else if (decide) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival_valid) begin
+      held_header <= arrival_header;
+      held_bad <= arrival_bad[0];
+      held_hash <= arrival_crc[21:0];
+      held_key_bad <= |arrival_bad[4:1];
+      held_offset <= arrival_offset;
+    end
+  end
+
+  typedef struct packed {
+    logic        drop;
+    logic [6:0]  offset;
+    logic        two_word;
+    logic [1:0]  shard;
+    logic [7:0]  bucket;
+    logic [11:0] tag;
+  } candidate_t;
+
+  candidate_t candidate;
+  logic       candidate_push;
+
+  always_comb begin
+    candidate = '0;
+    candidate.offset = held_offset;
+    candidate_push = 1'b0;
+    tokens_release = 1'b0;
+    if (decide) begin
+      if (skip_next) begin
+        tokens_release = 1'b1;
+      end else if (held_bad) begin
+        candidate.drop = 1'b1;
+        candidate.two_word = next_is_continuation;
+        candidate.shard = held_hash[1:0];
+        candidate.bucket = held_hash[9:2];
+        candidate.tag = held_hash[21:10];
+        candidate_push = !held_key_bad;
+        tokens_release = held_key_bad;
+      end else begin
+        candidate.two_word = held_header.kind == TYPE_TWO_WORD;
+        candidate.shard = held_header.shard;
+        candidate.bucket = held_header.bucket;
+        candidate.tag = held_header.tag;
+        candidate_push = held_header.kind == TYPE_ONE_WORD || held_header.kind == TYPE_TWO_WORD;
+        tokens_release = !candidate_push;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_next <= 1'b0;
+    end else if (clean_start && phase == PHASE_IDLE) begin
+      skip_next <= 1'b0;
+    end else if (decide) begin
+      skip_next <= !skip_next && (held_bad ? next_is_continuation : held_header.kind == TYPE_TWO_WORD);
+    end
+  end
+
+  // CANDIDATES
+  // Registered before the FIFO, whose write enables reach every entry.
+  candidate_t candidate_q;
+  logic       candidate_push_q;
+  candidate_t candidate_head;
+  logic       candidate_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_push_q <= 1'b0;
+    end else begin
+      candidate_push_q <= candidate_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_push) begin
+      candidate_q <= candidate;
+    end
+  end
+
+  kvc_log_fifo #(
+    .WIDTH ($bits(candidate_t)),
+    .DEPTH (SCAN_WINDOW)
+  ) u_candidates (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (candidate_push_q),
+    .push_data  (candidate_q),
+    .pop        (candidate_pop),
+    .head       (candidate_head),
+    .head_valid (candidate_valid)
+  );
+
+  // LIVE RECORDS
+  // A CHECK reserves its place in its shard's FIFO when sent, because
+  // results arrive with no way to hold them back.
+  typedef struct packed {
+    logic [6:0] offset;
+    logic       two_word;
+  } live_t;
+
+  logic [SHARDS-1:0]      live_push;
+  logic [SHARDS-1:0]      dead;
+  logic [SHARDS-1:0]      live_pop;
+  live_t [SHARDS-1:0]     live_head;
+  logic [SHARDS-1:0]      live_valid;
+  logic [SHARDS-1:0][2:0] reserved;
+  logic [SHARDS-1:0]      check_sent;
+
+  always_comb begin
+    for (int s = 0; s < SHARDS; s++) begin
+      result[s] = result_t'(fix_result[s]);
+      live_push[s] = fix_result_valid[s] && result[s].kind == RESULT_CHECK_LIVE;
+      dead[s] = fix_result_valid[s] && result[s].kind == RESULT_CHECK_DEAD;
+    end
+  end
+
+  for (genvar s = 0; s < SHARDS; s++) begin : g_live
+    kvc_log_fifo #(
+      .WIDTH ($bits(live_t)),
+      .DEPTH (LIVE_DEPTH)
+    ) u_live (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push       (live_push[s]),
+      .push_data  ({result[s].pointer[6:0], result[s].two_word}),
+      .pop        (live_pop[s]),
+      .head       (live_head[s]),
+      .head_valid (live_valid[s])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reserved[s] <= '0;
+      end else begin
+        reserved[s] <= reserved[s] + 3'(check_sent[s]) - 3'(dead[s]) - 3'(live_pop[s]);
+      end
+    end
+  end
+
+  // COPY ISSUE
+  // One record at a time is given space or a drop decision, then its words
+  // are read in order.
+  logic        current_valid;
+  logic [6:0]  current_offset;
+  logic        current_two_word;
+  logic        current_decided;
+  logic        current_drop;
+  logic [11:0] current_target;
+  logic        current_index;
+  logic [1:0]  pick_shard;
+  logic        pick_valid;
+  logic [1:0]  round_robin;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_shard = round_robin;
+    for (int i = SHARDS - 1; i >= 0; i--) begin
+      if (live_valid[2'(round_robin + 2'(i))]) begin
+        pick_valid = 1'b1;
+        pick_shard = 2'(round_robin + 2'(i));
+      end
+    end
+  end
+
+  always_comb begin
+    live_pop = '0;
+    if (phase == PHASE_RUN && !current_valid && pick_valid) begin
+      live_pop[pick_shard] = 1'b1;
+    end
+  end
+
+  assign copy_request = current_valid && !current_decided;
+  assign copy_two_word = current_two_word;
+
+  always_comb begin
+    copy_next.offset = current_offset;
+    copy_next.target = current_target + 12'(current_index);
+    copy_next.index = current_index;
+    copy_next.drop = current_drop;
+    copy_next.two_word = current_two_word;
+    copy_next.last = current_drop || !current_two_word || current_index;
+  end
+
+  assign copy_want = current_valid && current_decided && copy_slots < 2'(COPY_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_decided <= 1'b0;
+      round_robin <= '0;
+    end else begin
+      if (|live_pop) begin
+        current_valid <= 1'b1;
+        current_decided <= 1'b0;
+        round_robin <= pick_shard + 2'd1;
+      end else if (copy_grant || copy_drop) begin
+        current_decided <= 1'b1;
+      end else if (read_load && copy_want && copy_next.last) begin
+        current_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|live_pop) begin
+      current_offset <= live_head[pick_shard].offset;
+      current_two_word <= live_head[pick_shard].two_word;
+      current_index <= 1'b0;
+    end else begin
+      if (copy_grant || copy_drop) begin
+        current_drop <= copy_drop;
+        current_target <= copy_pointer;
+      end
+      if (read_load && copy_want) begin
+        current_index <= 1'b1;
+      end
+    end
+  end
+
+  // COPY BUFFER
+  typedef struct packed {
+    copy_op_t     op;
+    logic [31:0]  header;    // lane 0, corrected
+    logic [311:0] raw;
+  } copy_word_t;
+
+  copy_word_t copy_head;
+  logic       copy_head_valid;
+  logic       copy_pop;
+
+  kvc_log_fifo #(
+    .WIDTH ($bits(copy_word_t)),
+    .DEPTH (COPY_DEPTH)
+  ) u_copy_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (store_read_done && tag_copy),
+    .push_data  ({op_head, store_read_data[31:0], store_read_raw}),
+    .pop        (copy_pop),
+    .head       (copy_head),
+    .head_valid (copy_head_valid)
+  );
+
+  assign copy_slot_release = copy_pop;
+
+  // COPY WRITE
+  header_t     copy_header;
+  header_t     moved_header;
+  header_t     first_header;
+  logic        fix_copy_valid;
+  fixup_t      fix_copy;
+  logic [1:0]  fix_copy_shard;
+  logic        fix_copy_sent;
+
+  assign copy_header = header_t'(copy_head.header);
+
+  always_comb begin
+    moved_header = copy_header;
+    if (copy_header.moves != 2'd3) begin
+      moved_header.moves = copy_header.moves + 2'd1;
+    end
+  end
+
+  assign copy_write_valid = copy_head_valid && !copy_head.op.drop && !(copy_head.op.last && fix_copy_valid);
+  assign copy_write_pointer = copy_head.op.target;
+  assign copy_write_header = moved_header;
+  assign copy_write_raw = copy_head.raw;
+  // A second word goes as stored, continuation header included.
+  assign copy_write_keep_raw = {7'h7f, copy_head.op.index};
+
+  assign copy_pop = copy_head_valid && (copy_head.op.drop ? !fix_copy_valid : copy_write_ready && copy_write_valid);
+
+  logic [11:0] first_target;
+
+  always_ff @(posedge clk) begin
+    if (copy_pop && !copy_head.op.index) begin
+      first_header <= copy_header;
+      first_target <= copy_head.op.target;
+    end
+  end
+
+  // MOVE OR DROP FOR THE RECORD JUST COPIED OR READ
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fix_copy_valid <= 1'b0;
+    end else if (copy_pop && copy_head.op.last) begin
+      fix_copy_valid <= 1'b1;
+    end else if (fix_copy_sent) begin
+      fix_copy_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_pop && copy_head.op.last) begin
+      fix_copy.kind <= copy_head.op.drop ? FIX_DROP : FIX_MOVE;
+      fix_copy.bucket <= copy_head.op.index ? first_header.bucket : copy_header.bucket;
+      fix_copy.tag <= copy_head.op.index ? first_header.tag : copy_header.tag;
+      fix_copy.old_pointer <= {victim, copy_head.op.offset};
+      fix_copy.new_pointer <= copy_head.op.drop ? 12'd0 : (copy_head.op.index ? first_target : copy_head.op.target);
+      fix_copy.two_word <= copy_head.op.two_word;
+      fix_copy.segment <= victim;
+      fix_copy_shard <= copy_head.op.index ? first_header.shard : copy_header.shard;
+    end
+  end
+
+  // FIX-UP SENDER
+  // One fix-up goes out a cycle. The copy's MOVE or DROP goes first, then the
+  // oldest scan candidate, then the BARRIERs, which all shards may take at once.
+  logic [SHARDS-1:0][2:0] credits;
+  logic [SHARDS-1:0]      send;
+  fixup_t                 fix_out;
+  fixup_t                 fix_next;
+  logic                   candidate_ready;
+  logic                   barrier_turn;
+
+  assign candidate_ready = candidate_valid && credits[candidate_head.shard] != '0
+                           && (candidate_head.drop || reserved[candidate_head.shard] < 3'(LIVE_DEPTH));
+
+  always_comb begin
+    send = '0;
+    fix_next = '0;
+    fix_copy_sent = 1'b0;
+    candidate_pop = 1'b0;
+    check_sent = '0;
+    barrier_turn = 1'b0;
+    if (fix_copy_valid && credits[fix_copy_shard] != '0) begin
+      send[fix_copy_shard] = 1'b1;
+      fix_next = fix_copy;
+      fix_copy_sent = 1'b1;
+    end else if (candidate_ready) begin
+      send[candidate_head.shard] = 1'b1;
+      fix_next.kind = candidate_head.drop ? FIX_DROP : FIX_CHECK;
+      fix_next.bucket = candidate_head.bucket;
+      fix_next.tag = candidate_head.tag;
+      fix_next.old_pointer = {victim, candidate_head.offset};
+      fix_next.two_word = candidate_head.two_word;
+      fix_next.segment = victim;
+      candidate_pop = 1'b1;
+      check_sent[candidate_head.shard] = !candidate_head.drop;
+    end else begin
+      for (int s = 0; s < SHARDS; s++) begin
+        send[s] = barrier_pending[s] && credits[s] != '0;
+      end
+      barrier_turn = |send;
+      fix_next.kind = FIX_BARRIER;
+      fix_next.segment = victim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fix_valid <= '0;
+      fix_out <= '0;
+      barrier_pending <= '0;
+      for (int s = 0; s < SHARDS; s++) begin
+        credits[s] <= 3'(FIX_QUEUE_DEPTH);
+      end
+    end else begin
+      fix_valid <= send;
+      if (|send) begin
+        fix_out <= fix_next;
+      end
+      for (int s = 0; s < SHARDS; s++) begin
+        credits[s] <= credits[s] - 3'(send[s]) + 3'(fix_credit[s]);
+      end
+      if (phase == PHASE_RUN && records_settled) begin
+        barrier_pending <= '1;
+      end else if (barrier_turn) begin
+        barrier_pending <= barrier_pending & ~send;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SHARDS; s++) begin
+      fix_data[s] = fix_out;
+    end
+  end
+
+  // Every record of the victim has had its CHECK answered and its MOVE or
+  // DROP sent, and no read or fix-up of the cleaning is left inside.
+  assign records_settled = phase == PHASE_RUN && scan_next[7] && tokens == '0
+                           && reserved == '0 && !current_valid && copy_slots == '0
+                           && !fix_copy_valid && !read_valid && !held_valid;
+
+  // FREES FROM RESULTS
+  logic [SHARDS-1:0] swap_failed;
+
+  always_comb begin
+    for (int s = 0; s < SHARDS; s++) begin
+      fix_free_valid[s] = fix_result_valid[s] && (result[s].kind == RESULT_MOVE_DONE
+                                                  || result[s].kind == RESULT_MOVE_FAIL
+                                                  || result[s].kind == RESULT_DROP_DONE);
+      fix_free_segment[s] = result[s].kind == RESULT_MOVE_FAIL ? result[s].new_pointer[11:7] : result[s].pointer[11:7];
+      fix_free_two_word[s] = result[s].two_word;
+      swap_failed[s] = fix_result_valid[s] && result[s].kind == RESULT_MOVE_FAIL;
+    end
+  end
+
+  // COUNTERS
+  // Swap failures can come back from several shards in one cycle, and leave
+  // as one pulse a cycle.
+  logic [5:0]        swap_failures_owed;
+  logic [2:0]        swap_failures_now;
+  logic [SHARDS-1:0] swap_failed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_failed_q <= '0;
+    end else begin
+      swap_failed_q <= swap_failed;
+    end
+  end
+
+  always_comb begin
+    swap_failures_now = '0;
+    for (int s = 0; s < SHARDS; s++) begin
+      swap_failures_now = swap_failures_now + 3'(swap_failed_q[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_failures_owed <= '0;
+      count_check <= 1'b0;
+      count_move <= 1'b0;
+      count_drop <= 1'b0;
+    end else begin
+      swap_failures_owed <= swap_failures_owed + 6'(swap_failures_now) - 6'(swap_failures_owed != '0);
+      count_check <= |check_sent;
+      count_move <= fix_copy_sent && fix_copy.kind == FIX_MOVE;
+      count_drop <= |send && !barrier_turn && fix_next.kind == FIX_DROP;
+    end
+  end
+
+  assign count_swap_failure = swap_failures_owed != '0;
+
+endmodule

@@ -1,0 +1,85 @@
+// Small FIFO, built as a ring or as a shift register.
+module kvc_log_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter bit SHIFT = 1'b0   // narrow FIFOs whose head feeds wide enables
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic             head_valid
+);
+
+  localparam int POINTER_W = DEPTH > 1 ? $clog2(DEPTH) : 1;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [COUNT_W-1:0]          fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= '0;
+    end else begin
+      fill <= fill + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+  assign head_valid = fill != '0;
+
+  if (SHIFT) begin : g_shift
+
+    // A pop moves every entry down one place, so a push lands one lower.
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (pop) begin
+          if (push && i == int'(fill) - 1) begin
+            entry[i] <= push_data;
+          end else if (i < DEPTH - 1) begin
+            entry[i] <= entry[i+1];
+          end
+        end else if (push && i == int'(fill)) begin
+          entry[i] <= push_data;
+        end
+      end
+    end
+
+    assign head = entry[0];
+
+  end else begin : g_ring
+
+    // A pop moves only the read pointer, so no wide register waits on it.
+    logic [POINTER_W-1:0] read_pointer;
+    logic [POINTER_W-1:0] write_pointer;
+
+    function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
+      advance = pointer == POINTER_W'(DEPTH - 1) ? '0 : pointer + 1'b1;
+    endfunction
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pointer <= '0;
+        write_pointer <= '0;
+      end else begin
+        if (pop) begin
+          read_pointer <= advance(read_pointer);
+        end
+        if (push) begin
+          write_pointer <= advance(write_pointer);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry[write_pointer] <= push_data;
+      end
+    end
+
+    assign head = entry[read_pointer];
+
+  end
+
+endmodule
