@@ -377,7 +377,7 @@ module kvc_bank_scheduler
       set_written_valid[0] <= write_valid & ~write_first_bank;
       set_written_valid[1] <= write_valid & write_first_bank;
       count_set <= set_valid;
-      count_eviction <= set_valid & (set_freed_length != 6'd0);
+      count_eviction <= set_valid & set_entry.evicted;
     end
   end
 

@@ -32,7 +32,10 @@ module kvc_dispatch
   // CHECK ERRORS
   output logic                   error_valid,
   output logic [15:0]            error_id,
-  input  logic                   error_taken
+  input  logic                   error_taken,
+
+  // EVENTS
+  output logic                   space_stall        // a SET waited for a free segment
 );
 
   localparam int CREDIT_W = $clog2(SHARD_QUEUE_DEPTH + 1);
@@ -97,7 +100,9 @@ module kvc_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       disp_valid <= '0;
+      space_stall <= 1'b0;
     end else begin
+      space_stall <= set_alloc_valid & ~set_alloc_ready;
       for (int s = 0; s < SHARDS; s++) begin
         disp_valid[s] <= send & (shard == 2'(s));
       end

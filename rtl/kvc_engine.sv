@@ -98,8 +98,7 @@ module kvc_engine
     .checked_length   (checked_length),
     .checked_key      (checked_key),
     .checked_value    (checked_value),
-    .accepted         (count_request),
-    .stalled          (count_stall)
+    .accepted         (count_request)
   );
 
   // DISPATCH
@@ -137,7 +136,8 @@ module kvc_engine
     .disp_credit        (disp_credit),
     .error_valid        (error_valid),
     .error_id           (error_id),
-    .error_taken        (error_taken)
+    .error_taken        (error_taken),
+    .space_stall        (count_stall)
   );
 
   // SHARDS

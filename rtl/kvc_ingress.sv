@@ -25,8 +25,7 @@ module kvc_ingress
   output logic [319:0]         checked_value,     // bytes at and above the length cleared
 
   // EVENTS
-  output logic                 accepted,
-  output logic                 stalled            // req_valid high while req_ready low
+  output logic                 accepted
 );
 
   typedef struct packed {
@@ -80,14 +79,12 @@ module kvc_ingress
       count <= 2'd0;
       req_ready <= 1'b0;
       accepted <= 1'b0;
-      stalled <= 1'b0;
     end else begin
       write_slot <= write_slot ^ push;
       read_slot <= read_slot ^ pop;
       count <= count_next;
       req_ready <= core_ready & (count_next != 2'd2);
       accepted <= push;
-      stalled <= req_valid & ~req_ready;
     end
   end
 
