@@ -9,6 +9,10 @@ gds = "build/kvc_shard/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# the value store macros stand in the bench, which tests the shard where it stands in the engine
+[[macro]]
+name = "fakeram7_2048x39"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kvc_shard_func.sdc"]
