@@ -12,6 +12,8 @@ module kvc_bank_scheduler
   input  logic [SHARDS-1:0]              head_set,
   input  logic [SHARDS-1:0]              head_two_word,
   input  logic [SHARDS-1:0]              head_first_bank,
+  input  logic [SHARDS-1:0][1:0]         head_banks,
+  input  logic [SHARDS-1:0]              head_follows_set,
   input  logic [SHARDS-1:0][1:0][10:0]   head_row,
   input  logic [SHARDS-1:0][CHAN_BUFFER_DEPTH-1:0] head_select,
   input  logic [SHARDS-1:0][CHAN_BUFFER_DEPTH-1:0][RESULT_W-1:0] entries,
@@ -46,6 +48,7 @@ module kvc_bank_scheduler
   // VALUE STORE
   output logic [1:0]                     bank_enable,
   output logic [1:0]                     bank_write,
+  output logic [1:0]                     bank_load,        // write data register enable, a superset of bank_write
   output logic [1:0][10:0]               bank_row,
   output logic [1:0][255:0]              bank_data,
   output logic [1:0][311:0]              bank_raw,
@@ -86,8 +89,8 @@ module kvc_bank_scheduler
   endfunction
 
   // SET WRITE REGISTER
-  // A SET is written in the cycle after its pick and takes its banks before
-  // anything else, so a GET picked in that cycle must avoid them.
+  // A SET reaches the bank register in the cycle after its pick and takes its
+  // banks before anything else, so a GET picked in that cycle must avoid them.
   logic              write_valid;
   logic              write_two_word;
   logic              write_first_bank;
@@ -97,30 +100,34 @@ module kvc_bank_scheduler
   logic [319:0]      write_value;
   logic [1:0]        write_banks;
 
-  assign write_banks = write_valid ? banks_of(write_two_word, write_first_bank) : 2'b00;
-
   // RESPONSE ROOM
-  // With room for one response only, read and SET picks take turns.
+  // With room for one response only, read and SET picks take turns, and a
+  // turn with nothing of its kind waiting passes to the other kind.
   logic prefer_set;
   logic read_allowed;
   logic set_allowed;
+  logic any_set_head;
+  logic any_read_head;
 
-  assign read_allowed = room_two | (room_one & ~prefer_set);
-  assign set_allowed = room_two | (room_one & prefer_set);
+  assign any_set_head = |head_set;
+  assign any_read_head = |(head_get_found | head_get_none) | error_valid;
+  assign read_allowed = room_two | (room_one & (~prefer_set | ~any_set_head));
+  assign set_allowed = room_two | (room_one & (prefer_set | ~any_read_head));
 
   // REQUESTS
-  logic [SHARDS-1:0][1:0] head_banks;
   logic [SHARDS-1:0]      get_request;
   logic [SOURCES-1:0]     read_request;
   logic [SHARDS-1:0]      set_request;
 
-  // A GET of the record that the SET write register is storing in this cycle
-  // does not wait for the bank. The store hands it the written word instead.
+  // A GET of the record that the SET write register holds does not wait for
+  // the bank. The store hands it the written word instead. Such a GET is the
+  // entry right behind that SET in its channel, so a flag set on arrival and
+  // the shard of the last SET pick stand in for a pointer compare.
+  logic [SHARDS-1:0]      set_popped;
   logic [SHARDS-1:0]      same_record;
 
   for (genvar s = 0; s < SHARDS; s++) begin : g_request
-    assign head_banks[s] = banks_of(head_two_word[s], head_first_bank[s]);
-    assign same_record[s] = write_valid & ({head_row[s][1], head_first_bank[s]} == write_pointer);
+    assign same_record[s] = set_popped[s] & head_follows_set[s];
     assign get_request[s] = read_allowed & head_get_found[s] & (~|(head_banks[s] & write_banks) | same_record[s]);
     assign read_request[s] = get_request[s] | (read_allowed & head_get_none[s]);
   end
@@ -175,8 +182,8 @@ module kvc_bank_scheduler
   assign error_taken = read_grant[SHARDS];
 
   // PICKED ENTRIES
-  // Both picks select one of the sixteen buffer entries directly, with the
-  // shard grant and the buffer's one-hot head pointer.
+  // Both picks select one buffer entry directly, with the shard grant and the
+  // buffer's one-hot head pointer.
   logic [RESULT_W-1:0] read_bits;
   logic [RESULT_W-1:0] set_bits;
   result_t             read_entry;
@@ -248,8 +255,12 @@ module kvc_bank_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      write_banks <= 2'b00;
+      set_popped <= '0;
     end else begin
       write_valid <= set_valid;
+      write_banks <= set_valid ? banks_of(picked_two_word, picked_first_bank) : 2'b00;
+      set_popped <= set_grant;
     end
   end
 
@@ -350,6 +361,7 @@ module kvc_bank_scheduler
 
     assign bank_enable[b] = get_here | write_banks[b] | log_read_here | log_write_here;
     assign bank_write[b] = write_banks[b] | log_write_here;
+    assign bank_load[b] = write_banks[b] | (store_write_valid & (log_write_bank == b));
     assign bank_row[b] = get_here ? get_row : other_row;
     assign bank_log_read[b] = log_read_here;
 

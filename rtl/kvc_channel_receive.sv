@@ -17,6 +17,8 @@ module kvc_channel_receive
   output logic                                   head_set,
   output logic                                   head_two_word,      // record of two store words
   output logic                                   head_first_bank,    // bank of the record's first word
+  output logic [1:0]                             head_banks,         // banks that the record occupies
+  output logic                                   head_follows_set,   // same pointer as the SET just ahead
   output logic [1:0][10:0]                       head_row,           // row of the record in each bank
   output logic [CHAN_BUFFER_DEPTH-1:0]           head_select,        // one-hot, entry at the head
   output logic [CHAN_BUFFER_DEPTH-1:0][RESULT_W-1:0] entries,
@@ -41,10 +43,41 @@ module kvc_channel_receive
   logic               head_fix;
   logic               pop;
   result_t            head;
+  logic [SLOT_W-1:0]  second_slot;
+
+  // The depth need not be a power of two, so both pointers wrap explicitly.
+  function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] slot);
+    return (slot == SLOT_W'(DEPTH - 1)) ? '0 : slot + 1'b1;
+  endfunction
 
   assign incoming = result_t'(chan_data);
   assign head = entry[read_slot];
   assign pop = head_taken | head_fix;
+  assign second_slot = next_slot(read_slot);
+
+  // SET AHEAD
+  // A GET that finds the record of the SET just ahead of it in the channel is
+  // marked on arrival, so that the scheduler needs no pointer compare.
+  logic        last_set;
+  logic [11:0] last_pointer;
+  logic        incoming_follows;
+  logic        follows [DEPTH];
+
+  assign incoming_follows = last_set & (incoming.pointer == last_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_set <= 1'b0;
+    end else if (chan_valid) begin
+      last_set <= incoming.kind == RESULT_SET_DONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chan_valid) begin
+      last_pointer <= incoming.pointer;
+    end
+  end
 
   // ENTRIES
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
@@ -62,6 +95,12 @@ module kvc_channel_receive
       stored <= incoming;
     end
 
+    always_ff @(posedge clk) begin
+      if (chan_valid && (write_slot == SLOT_W'(slot))) begin
+        follows[slot] <= incoming_follows;
+      end
+    end
+
     assign entry[slot] = stored;
     assign entries[slot] = stored;
   end
@@ -73,9 +112,11 @@ module kvc_channel_receive
       head_select <= DEPTH'(1);
       count <= '0;
     end else begin
-      write_slot <= write_slot + SLOT_W'(chan_valid);
-      read_slot <= read_slot + SLOT_W'(pop);
+      if (chan_valid) begin
+        write_slot <= next_slot(write_slot);
+      end
       if (pop) begin
+        read_slot <= second_slot;
         head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
       end
       count <= count + (SLOT_W+1)'(chan_valid) - (SLOT_W+1)'(pop);
@@ -93,11 +134,13 @@ module kvc_channel_receive
     logic        fix;
     logic        two_word;
     logic        first_bank;
+    logic [1:0]  banks;
+    logic        follows_set;
     logic [10:0] even_row;     // bank 0 row, one further on for an odd pointer
     logic [10:0] odd_row;
   } flags_t;
 
-  function automatic flags_t flags_of(input result_t result, input logic valid);
+  function automatic flags_t flags_of(input result_t result, input logic valid, input logic follows_set);
     flags_t flags;
     flags.get_found = valid & (result.kind == RESULT_GET_FOUND);
     flags.get_none = valid & (result.kind == RESULT_GET_NONE);
@@ -105,6 +148,8 @@ module kvc_channel_receive
     flags.fix = valid & (result.kind > RESULT_SET_DONE);
     flags.two_word = result.length > 6'd28;
     flags.first_bank = result.pointer[0];
+    flags.banks = (result.length > 6'd28) ? 2'b11 : (result.pointer[0] ? 2'b10 : 2'b01);
+    flags.follows_set = follows_set;
     flags.even_row = result.pointer[11:1] + 11'(result.pointer[0]);
     flags.odd_row = result.pointer[11:1];
     return flags;
@@ -116,8 +161,8 @@ module kvc_channel_receive
   flags_t stay_flags;
   flags_t pop_flags;
 
-  assign incoming_flags = flags_of(incoming, chan_valid);
-  assign second_flags = flags_of(entry[read_slot + 1'b1], 1'b1);
+  assign incoming_flags = flags_of(incoming, chan_valid, incoming_follows);
+  assign second_flags = flags_of(entry[second_slot], 1'b1, follows[second_slot]);
   assign stay_flags = (count != '0) ? head_flags : incoming_flags;
   assign pop_flags = (count > (SLOT_W+1)'(1)) ? second_flags : incoming_flags;
 
@@ -135,6 +180,8 @@ module kvc_channel_receive
   assign head_fix = head_flags.fix;
   assign head_two_word = head_flags.two_word;
   assign head_first_bank = head_flags.first_bank;
+  assign head_banks = head_flags.banks;
+  assign head_follows_set = head_flags.follows_set;
   assign head_row[0] = head_flags.even_row;
   assign head_row[1] = head_flags.odd_row;
 

@@ -229,6 +229,8 @@ module kvc_engine
   logic [SHARDS-1:0]               head_set;
   logic [SHARDS-1:0]               head_two_word;
   logic [SHARDS-1:0]               head_first_bank;
+  logic [SHARDS-1:0][1:0]          head_banks;
+  logic [SHARDS-1:0]               head_follows_set;
   logic [SHARDS-1:0][1:0][10:0]    head_row;
   logic [SHARDS-1:0][CHAN_BUFFER_DEPTH-1:0] head_select;
   logic [SHARDS-1:0][CHAN_BUFFER_DEPTH-1:0][RESULT_W-1:0] entries;
@@ -252,6 +254,8 @@ module kvc_engine
       .head_set          (head_set[s]),
       .head_two_word     (head_two_word[s]),
       .head_first_bank   (head_first_bank[s]),
+      .head_banks        (head_banks[s]),
+      .head_follows_set  (head_follows_set[s]),
       .head_row          (head_row[s]),
       .head_select       (head_select[s]),
       .entries           (entries[s]),
@@ -282,6 +286,7 @@ module kvc_engine
   logic [5:0]        set_freed_length;
   logic [1:0]        bank_enable;
   logic [1:0]        bank_write;
+  logic [1:0]        bank_load;
   logic [1:0][10:0]  bank_row;
   logic [1:0][255:0] bank_data;
   logic [1:0][311:0] bank_raw;
@@ -317,6 +322,8 @@ module kvc_engine
     .head_set             (head_set),
     .head_two_word        (head_two_word),
     .head_first_bank      (head_first_bank),
+    .head_banks           (head_banks),
+    .head_follows_set     (head_follows_set),
     .head_row             (head_row),
     .head_select          (head_select),
     .entries              (entries),
@@ -341,6 +348,7 @@ module kvc_engine
     .set_freed_length     (set_freed_length),
     .bank_enable          (bank_enable),
     .bank_write           (bank_write),
+    .bank_load            (bank_load),
     .bank_row             (bank_row),
     .bank_data            (bank_data),
     .bank_raw             (bank_raw),
@@ -385,6 +393,7 @@ module kvc_engine
     .scan_en                  (scan_en),
     .bank_enable              (bank_enable),
     .bank_write               (bank_write),
+    .bank_load                (bank_load),
     .bank_row                 (bank_row),
     .bank_data                (bank_data),
     .bank_raw                 (bank_raw),

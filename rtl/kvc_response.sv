@@ -76,23 +76,28 @@ module kvc_response
 
   // READ PIPELINE
   read_stage_t  issue_stage;
+  read_stage_t  access_stage;
   read_stage_t  capture_stage;
   read_stage_t  correct_stage;
   logic [127:0] issue_key;
+  logic [127:0] access_key;
   logic [127:0] capture_key;
   logic [127:0] correct_key;
   logic [31:0]  key_hash;
+  logic [21:0]  access_hash;
   logic [21:0]  capture_hash;
   logic [21:0]  correct_hash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_stage <= '0;
+      access_stage <= '0;
       capture_stage <= '0;
       correct_stage <= '0;
     end else begin
       issue_stage <= '{found: read_found, none: read_none, error: read_error, id: read_id, length: read_length, two_word: read_two_word, first_bank: read_first_bank};
-      capture_stage <= issue_stage;
+      access_stage <= issue_stage;
+      capture_stage <= access_stage;
       correct_stage <= capture_stage;
     end
   end
@@ -103,6 +108,7 @@ module kvc_response
   );
 
   logic issue_clk;
+  logic access_clk;
   logic capture_clk;
   logic correct_clk;
 
@@ -113,9 +119,16 @@ module kvc_response
     .gated_clk   (issue_clk)
   );
 
-  kvc_clock_gate u_capture_gate (
+  kvc_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (issue_stage.found),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  kvc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (access_stage.found),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -131,9 +144,14 @@ module kvc_response
     issue_key <= read_key;
   end
 
+  always_ff @(posedge access_clk) begin
+    access_key <= issue_key;
+    access_hash <= key_hash[21:0];
+  end
+
   always_ff @(posedge capture_clk) begin
-    capture_key <= issue_key;
-    capture_hash <= key_hash[21:0];
+    capture_key <= access_key;
+    capture_hash <= access_hash;
   end
 
   always_ff @(posedge correct_clk) begin
@@ -144,16 +162,18 @@ module kvc_response
   // SET PIPELINE
   // SET responses wait as many cycles as a read so that responses of one
   // shard stay in request order.
-  set_stage_t set_stage [4];
+  localparam int SET_STAGES = 5;
+
+  set_stage_t set_stage [SET_STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 4; stage++) begin
+      for (int stage = 0; stage < SET_STAGES; stage++) begin
         set_stage[stage] <= '0;
       end
     end else begin
       set_stage[0] <= '{valid: set_valid, id: set_id, length: set_length, freed_length: set_freed_length};
-      for (int stage = 1; stage < 4; stage++) begin
+      for (int stage = 1; stage < SET_STAGES; stage++) begin
         set_stage[stage] <= set_stage[stage-1];
       end
     end
@@ -253,10 +273,10 @@ module kvc_response
 
   always_comb begin
     set_summary = '0;
-    set_summary.id = set_stage[3].id;
+    set_summary.id = set_stage[SET_STAGES-1].id;
     set_summary.status = STATUS_SET_DONE;
-    set_summary.length = set_stage[3].length;
-    set_summary.freed_length = set_stage[3].freed_length;
+    set_summary.length = set_stage[SET_STAGES-1].length;
+    set_summary.freed_length = set_stage[SET_STAGES-1].freed_length;
   end
 
   // RESPONSE QUEUE
@@ -283,7 +303,7 @@ module kvc_response
   endfunction
 
   assign arrive_read = format_valid;
-  assign arrive_set = set_stage[3].valid;
+  assign arrive_set = set_stage[SET_STAGES-1].valid;
   assign queue_empty = queue_count == '0;
   assign output_free = ~resp_valid | resp_ready;
   assign bypass = queue_empty & output_free;

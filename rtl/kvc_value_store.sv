@@ -9,6 +9,7 @@ module kvc_value_store
   // ACCESS
   input  logic [1:0]         bank_enable,
   input  logic [1:0]         bank_write,
+  input  logic [1:0]         bank_load,          // may write, so load the word register
   input  logic [1:0][10:0]   bank_row,
   input  logic [1:0][255:0]  bank_data,          // encoded here
   input  logic [1:0][311:0]  bank_raw,
@@ -36,30 +37,58 @@ module kvc_value_store
   logic [1:0]        forwarded;
   logic [1:0]        read_captured;
 
+  logic [1:0] access_enable;
+  logic [1:0] access_write;
+  logic [1:0] access_log_read;
+  logic [1:0] access_forward;
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [311:0] macro_out;
+    logic [311:0] next_word;
     logic [311:0] written_word;
+    logic [10:0]  access_row;
 
-    // MACROS AND ENCODERS
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // ENCODERS
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_encode
       logic [38:0] encoded;
-      logic [38:0] stored;
 
       kvc_ecc_encode u_encode (
         .data (bank_data[b][32*lane +: 32]),
         .word (encoded)
       );
 
-      assign stored = (bank_keep_raw[b][lane] ? bank_raw[b][39*lane +: 39] : encoded) ^ bank_flip[b][39*lane +: 39];
-      assign written_word[39*lane +: 39] = stored;
+      assign next_word[39*lane +: 39] = (bank_keep_raw[b][lane] ? bank_raw[b][39*lane +: 39] : encoded) ^ bank_flip[b][39*lane +: 39];
+    end
 
+    // ACCESS REGISTER
+    // Every macro input comes straight from a flop, so the bank choice and the
+    // encoding have the cycle before the access to themselves.
+    logic word_clk;
+
+    kvc_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (bank_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      written_word <= next_word;
+    end
+
+    always_ff @(posedge clk) begin
+      access_row <= bank_row[b];
+    end
+
+    // MACROS
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       kvc_value_ram u_ram (
         .clk        (clk),
         .scan_en    (scan_en),
-        .enable     (bank_enable[b]),
-        .write      (bank_write[b]),
-        .address    (bank_row[b]),
-        .write_data (stored),
+        .enable     (access_enable[b]),
+        .write      (access_write[b]),
+        .address    (access_row),
+        .write_data (written_word[39*lane +: 39]),
         .read_data  (macro_out[39*lane +: 39])
       );
     end
@@ -70,7 +99,7 @@ module kvc_value_store
 
     kvc_clock_gate u_forward_gate (
       .clk         (clk),
-      .enable      (bank_forward[b]),
+      .enable      (access_forward[b]),
       .test_enable (scan_en),
       .gated_clk   (forward_clk)
     );
@@ -142,6 +171,10 @@ module kvc_value_store
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      access_enable <= 2'b00;
+      access_write <= 2'b00;
+      access_log_read <= 2'b00;
+      access_forward <= 2'b00;
       read_issued <= 2'b00;
       forwarded <= 2'b00;
       read_captured <= 2'b00;
@@ -149,10 +182,14 @@ module kvc_value_store
       log_captured <= 2'b00;
       store_read_done <= 1'b0;
     end else begin
-      read_issued <= bank_enable & ~bank_write;
-      forwarded <= bank_forward;
+      access_enable <= bank_enable;
+      access_write <= bank_write;
+      access_log_read <= bank_log_read;
+      access_forward <= bank_forward;
+      read_issued <= access_enable & ~access_write;
+      forwarded <= access_forward;
       read_captured <= read_issued | forwarded;
-      log_issued <= bank_log_read;
+      log_issued <= access_log_read;
       log_captured <= log_issued;
       store_read_done <= |log_captured;
     end
