@@ -12,13 +12,14 @@ package kvc_bench_pkg;
     string  test_name = "workload";
     int     seed = 1;
     real    period_ns = 0.943;
-    longint watchdog_cycles = 400000;
+    longint watchdog_cycles = 200000;     // about three times the longest passing run
 
     localparam real RING_PERIOD_NS = 10.0;
     localparam real RING_PHASE_NS = 3.17;     // keeps ring edges off the core grid
     localparam int  CORE_RESET_MIN = 16;      // core cycles
     localparam int  RING_RESET_MIN = 4;       // ring cycles
     localparam int  READY_AFTER_RESET = 300;  // core cycles from rst_n rising to req_ready
+    localparam real CORE_SEEN_RING = 4.0;     // ring cycles until the ring sees the core's readiness change
     localparam int  WINDOW_CYCLES = 8192;
     localparam int  STORE_WORDS = SEGMENTS * SEGMENT_WORDS;
     localparam int  P_SEGMENTS = 14;          // full segments of live records under a forced cleaning
@@ -57,6 +58,8 @@ package kvc_bench_pkg;
 
     request_t     pending [$];
     flight_t      flights [int];
+    flight_t      answered [int];         // for naming a duplicate response
+    longint       answered_cycle [int];
     int           shard_order [SHARDS][$];
     logic [15:0]  next_id = '0;
     bit           request_taken = 1'b0;
@@ -73,7 +76,7 @@ package kvc_bench_pkg;
     longint       divergences = 0;
     logic [319:0] latest_value [logic [127:0]];
     int           latest_length [logic [127:0]];
-    longint       max_flight_age = 200000;
+    longint       max_flight_age = 50000;
     longint       window_from = 0;        // request transfers at edges after this one
     longint       window_to = 0;          // and up to this one are counted
     longint       window_accepts = 0;
@@ -145,6 +148,8 @@ package kvc_bench_pkg;
         end else if (port.cycle - core_rise_cycle > READY_AFTER_RESET) begin
           fail($sformatf("req_ready still low %0d cycles after rst_n rose", READY_AFTER_RESET));
         end
+        if (core_checked && port.resp_valid)
+          fail("resp_valid high before the core was ready");
       end
     endfunction
 
@@ -174,9 +179,16 @@ package kvc_bench_pkg;
       flight_t flight;
       int      id = int'(response.id);
 
-      if (!flights.exists(id))
+      if (!flights.exists(id)) begin
+        if (answered.exists(id))
+          fail($sformatf("second response %s to %s, first answered at cycle %0d", describe(response),
+                         describe_request(answered[id].request), answered_cycle[id]));
         fail($sformatf("response with ID %h that no request is waiting for", response.id));
+        return;
+      end
       flight = flights[id];
+      answered[id] = flight;
+      answered_cycle[id] = port.cycle;
       if (flight.shard >= 0) begin
         if (shard_order[flight.shard][0] != id)
           fail($sformatf("response %h of shard %0d overtook %h", response.id, flight.shard,
@@ -420,7 +432,7 @@ package kvc_bench_pkg;
           fail("ring_in_ready high while the ring is in reset");
         if (port.ring_out_valid)
           fail("ring_out_valid high while the ring is in reset");
-      end else if (!port.ring_in_ready && (port.rst_ring_n ? port.ring_cycle - ring_rise_cycle >= 4 : since_fall < 1)) begin
+      end else if (!port.ring_in_ready && (port.rst_ring_n ? port.ring_cycle - ring_rise_cycle >= 5 : since_fall < 1)) begin
         fail("ring_in_ready low outside a ring reset");
       end
     endfunction
@@ -447,8 +459,6 @@ package kvc_bench_pkg;
         fail($sformatf("frame %h left the ring as %h", sent, out));
       if ((sent.write || !out.ack) && out.data != sent.data)
         fail($sformatf("frame %h left with its data changed: %h", sent, out));
-      if (sent.ack && !out.ack)
-        fail($sformatf("frame %h lost its ack bit", sent));
       ring_result[entry.index] = out;
       ring_enter_time[entry.index] = entry.entered_time;
       ring_exit_time[entry.index] = $realtime;
@@ -478,10 +488,11 @@ package kvc_bench_pkg;
 
     // RING ACCESS
 
+    // Entering frames carry a random ack bit, which the ring must drop.
     function int ring_send(bit write, logic [3:0] node, logic [9:0] address, logic [31:0] data);
       ring_entry_t entry;
       entry.index = ring_next_index++;
-      entry.frame = '{write: write, ack: 1'b0, node: node, address: address, data: data};
+      entry.frame = '{write: write, ack: random.chance(50), node: node, address: address, data: data};
       ring_queue.push_back(entry);
       return entry.index;
     endfunction
@@ -849,7 +860,8 @@ package kvc_bench_pkg;
           logic [127:0] key = working[random.below(working.size())];
           phase = 0;
           if (random.below(100) < generate_set_percent)
-            offer_set(key, generate_two_word ? two_word_length() : one_word_length());
+            offer_set(key, generate_mixed_sizes ? random.range(0, MAX_VALUE_BYTES) :
+                           generate_two_word ? two_word_length() : one_word_length());
           else
             offer_get(key);
         end
@@ -1042,6 +1054,7 @@ package kvc_bench_pkg;
       logic [127:0] alias_key;
       logic [127:0] hot;
       real          rate;
+      logic [31:0]  checks;
 
       // ONE BUCKET BACK TO BACK
       // Every key has its own length, so freed_length names each victim.
@@ -1125,6 +1138,94 @@ package kvc_bench_pkg;
         offer_get(key_at(1, (i + 128) % BUCKETS, 12'h7FF));
       end
       drain();
+
+      // SEQUENCES WITH THE COMPACTOR IDLE
+      for (int round = 0; round < 8; round++)
+        bucket_sequences(round % SHARDS, 8 * round, 12'h800 + 12'(16 * round));
+
+      // SEQUENCES WHILE FIX-UPS WAIT
+      // Live records in 16 segments and a low-water mark of 16 keep the
+      // compactor cleaning segments of live records, so every shard keeps a
+      // stream of CHECKs and MOVEs in its fix-up queue.
+      working.delete();
+      for (int i = 0; i < 16 * SEGMENT_WORDS; i++) begin
+        working.push_back(spread_key(i, 9));
+        offer_set(working[i], one_word_length());
+      end
+      drain();
+      set_low_water(16);
+      snapshot();
+      checks = snap_counter[COUNT_CHECKS];
+      for (int round = 0; round < 32; round++)
+        bucket_sequences(round % SHARDS, 64 + 4 * round, 12'hA00 + 12'(16 * round));
+      snapshot();
+      if (snap_counter[COUNT_CHECKS] == checks)
+        fail("no CHECK was answered during the bucket sequences");
+      $display("checks during the bucket sequences %0d", snap_counter[COUNT_CHECKS] - checks);
+      set_low_water(4);
+      wait_quiet_compactor();
+      if (snap_counter[COUNT_DROPS] != 0)
+        fail($sformatf("%0d DROPs with the store half empty", snap_counter[COUNT_DROPS]));
+      check_counters_requests();
+      check_live_bytes();
+    endtask
+
+    // Three write-back patterns offered one a cycle into one shard. Buckets
+    // base to base + 7 and tags tag to tag + 11 are used.
+    task bucket_sequences(int shard, int base, logic [11:0] tag);
+      logic [127:0] key [12];
+      for (int i = 0; i < 12; i++)
+        key[i] = key_at(shard, (base + i % 8) % BUCKETS, tag + 12'(i));
+
+      // THREE WRITE-BACKS, THEN A FOURTH BUCKET
+      offer_set(key[3], one_word_length());
+      drain();
+      offer_set(key[0], two_word_length());
+      offer_set(key[1], one_word_length());
+      offer_set(key[2], two_word_length());
+      offer_get(key[3]);
+      offer_set(key[8], one_word_length());
+      offer_set(key[9], one_word_length());
+      offer_set(key[10], two_word_length());
+      offer_get(key[11]);
+      for (int i = 0; i < 4; i++)
+        offer_get(key[i]);
+      for (int i = 8; i < 11; i++)
+        offer_get(key[i]);
+      drain();
+
+      // REPEATED SET, MISS, SET AND GET
+      offer_set(key[4], one_word_length());
+      offer_set(key[5], one_word_length());
+      offer_set(key[5], two_word_length());
+      offer_get(key[6]);
+      offer_set(key[7], one_word_length());
+      offer_get(key[7]);
+      offer_get(key[4]);
+      offer_get(key[5]);
+      drain();
+
+      // WRITE BUFFER ORDER
+      offer_set(key[0], one_word_length());
+      offer_set(key[1], two_word_length());
+      offer_set(key[2], one_word_length());
+      offer_get(key[11]);
+      offer_set(key[0], two_word_length());
+      offer_get(key[0]);
+      drain();
+    endtask
+
+    // GETS AGAINST A MOVE
+    bit hammering = 1'b0;
+
+    // One GET every other cycle leaves each bank idle cycles for the
+    // compactor's header reads.
+    task hammer_gets(logic [127:0] key);
+      while (hammering) begin
+        if (pending.size() == 0)
+          offer_get(key);
+        repeat (2) @(posedge port.clk);
+      end
     endtask
 
     // EVICTION
@@ -1147,7 +1248,13 @@ package kvc_bench_pkg;
           offer_get(reader);
         drain();
         expect_last(STATUS_HIT);
+        hammering = 1'b1;
+        fork
+          hammer_gets(reader);
+        join_none
         clean_once(1, 0, SEGMENT_WORDS);
+        hammering = 1'b0;
+        drain();
         model.moved(reader);
         offer_get(reader);
         drain();
@@ -1193,7 +1300,7 @@ package kvc_bench_pkg;
         if (i % 8 == 0)
           offer_get(working[random.below(working.size())]);
       end
-      drain(400000);
+      drain();
 
       // SERVICE RESUMES
       probe = random.wide128();
@@ -1203,9 +1310,66 @@ package kvc_bench_pkg;
       expect_last(STATUS_HIT);
     endtask
 
+    // Segment 0 keeps two live records at its end and segments 1 to 28 hold
+    // only live records. Two-word SETs offered one a cycle then keep both banks
+    // busy, so the cleaning of segment 0, which starts when the head opens
+    // segment 29, gets its bank cycles mostly once segments 29 and 30 are full
+    // and SETs stall. Its copies then have to open the reserve.
+    task reserve_cleaning();
+      logic [127:0] keeper [2];
+      logic [127:0] fill [$];
+      logic [127:0] fresh;
+      int           index = 0;
+
+      set_low_water(2);
+      set_drop_mark(1);
+      for (int i = 0; i < SEGMENT_WORDS - 2; i++) begin
+        fill.push_back(spread_key(index++, 12));
+        offer_set(fill[i], one_word_length());
+      end
+      keeper[0] = spread_key(index++, 12);
+      keeper[1] = spread_key(index++, 12);
+      offer_set(keeper[0], 9);
+      offer_set(keeper[1], 11);
+      foreach (fill[i])
+        offer_set(fill[i], one_word_length());
+      while (index < 29 * SEGMENT_WORDS - 1 - (SEGMENT_WORDS - 2))
+        offer_set(spread_key(index++, 12), one_word_length());
+      drain();
+      if (!model.placement_exact || model.head_segment != 28 || model.head_word != SEGMENT_WORDS - 1)
+        fail($sformatf("bench: head at segment %0d word %0d before the reserve case", model.head_segment,
+                       model.head_word));
+      snapshot();
+      check_counters_exact();
+      check_live_bytes();
+
+      for (int i = 0; i < 3 * SEGMENT_WORDS / 2 - 1; i++) begin
+        fresh = random.wide128();
+        working.push_back(fresh);
+        offer_set(fresh, two_word_length());
+      end
+      offer_get(keeper[0]);
+      offer_get(keeper[1]);
+      drain();
+      fresh = random.wide128();
+      offer_set(fresh, 5);
+      offer_get(fresh);
+      offer_get(keeper[0]);
+      offer_get(keeper[1]);
+      drain();
+      snapshot();
+      $display("reserve case: stall cycles %0d, moves %0d, drops %0d, free segments %0d",
+               snap_counter[COUNT_STALL_CYCLES], snap_counter[COUNT_MOVES], snap_counter[COUNT_DROPS],
+               snap_counter[COUNT_FREE_SEGMENTS]);
+      if (snap_counter[COUNT_STALL_CYCLES] == 0)
+        fail("SETs never waited for a segment, so the reserve was never the only free segment");
+      if (snap_counter[COUNT_MOVES] == 0)
+        fail("no record was moved in the reserve case");
+    endtask
+
     task run_full_store();
       latest_only = 1'b1;
-      max_flight_age = 400000;
+      reserve_cleaning();
 
       set_low_water(0);
       set_drop_mark(0);
@@ -1246,6 +1410,12 @@ package kvc_bench_pkg;
       read_register(NODE_CONTROL, REG_INJECT_CTRL, control);
       if (control != (32'h0001_0000 | (32'(lane) << 8) | 32'(check_flips)))
         fail($sformatf("injection control reads %h after arming", control));
+
+      // ARMED FIELDS ARE LOCKED
+      expect_no_ack(1'b1, NODE_CONTROL, REG_INJECT_DATA);
+      expect_no_ack(1'b1, NODE_CONTROL, REG_INJECT_CTRL);
+      expect_register(NODE_CONTROL, REG_INJECT_DATA, data_flips);
+      expect_register(NODE_CONTROL, REG_INJECT_CTRL, control);
       model.arm_injection(lane, $countones(data_flips) + $countones(check_flips));
     endtask
 
@@ -1420,6 +1590,7 @@ package kvc_bench_pkg;
       logic [31:0]  held [COUNTERS];
       int           index [32];
       frame_t       result;
+      frame_t       results [4];
       bit           lost;
 
       // DEFAULTS AND AN EMPTY HOLD REGISTER
@@ -1452,12 +1623,12 @@ package kvc_bench_pkg;
       expect_no_ack(1'b0, NODE_COUNTERS, 10'h3FF);
       expect_no_ack(1'b0, NODE_LIVE_BYTES, 10'(SEGMENTS));
       expect_no_ack(1'b1, NODE_LIVE_BYTES, 10'h200);
-      write_register(REG_STATUS, 32'h0);
+      expect_no_ack(1'b1, NODE_CONTROL, REG_STATUS);
       expect_register(NODE_CONTROL, REG_STATUS, 1);
-      ring_access(1'b1, NODE_COUNTERS, 10'(COUNT_HITS), 32'h1234_5678, result);
-      if (!result.ack)
-        fail("write to a counter not acknowledged");
+      expect_no_ack(1'b1, NODE_COUNTERS, 10'(COUNT_HITS));
       expect_register(NODE_COUNTERS, 10'(COUNT_HITS), 0);
+      expect_no_ack(1'b1, NODE_LIVE_BYTES, 10'd0);
+      expect_register(NODE_LIVE_BYTES, 10'd0, 0);
       write_register(REG_INJECT_DATA, 32'hA5C3_0F96);
       expect_register(NODE_CONTROL, REG_INJECT_DATA, 32'hA5C3_0F96);
       write_register(REG_INJECT_CTRL, 32'hFFFE_FFFF);
@@ -1507,19 +1678,26 @@ package kvc_bench_pkg;
       snapshot();
       check_counters_exact();
 
-      // A SECOND START DURING A SNAPSHOT IS IGNORED
+      // A SECOND START DURING A SNAPSHOT IS REFUSED
+      // The handshake crosses two synchronizers each way, so the snapshot is
+      // still busy when the frames right behind the acknowledged start arrive.
       index[0] = ring_send(1'b1, NODE_CONTROL, REG_SNAPSHOT, 32'd1);
-      index[1] = ring_send(1'b1, NODE_CONTROL, REG_SNAPSHOT, 32'd1);
-      index[2] = ring_send(1'b0, NODE_COUNTERS, 10'(COUNT_REQUESTS), 32'h0);
-      for (int i = 0; i < 3; i++) begin
-        ring_wait(index[i], result, lost);
-        if (i < 2 && !result.ack)
-          fail("snapshot write not acknowledged");
-        if (i == 2 && result.ack && result.data != 32'(model.count[COUNT_REQUESTS]))
-          fail($sformatf("counter read during a snapshot gave %0d", result.data));
-      end
+      index[1] = ring_send(1'b0, NODE_CONTROL, REG_STATUS, 32'h0);
+      index[2] = ring_send(1'b1, NODE_CONTROL, REG_SNAPSHOT, 32'd1);
+      index[3] = ring_send(1'b0, NODE_COUNTERS, 10'(COUNT_REQUESTS), 32'h0);
+      for (int i = 0; i < 4; i++)
+        ring_wait(index[i], results[i], lost);
+      if (!results[0].ack)
+        fail("snapshot write not acknowledged");
+      if (!results[1].ack || results[1].data != 32'h3)
+        fail($sformatf("REG_STATUS read behind a snapshot start gave %h ack %0d", results[1].data, results[1].ack));
+      if (results[2].ack)
+        fail("snapshot write acknowledged while a snapshot was running");
+      if (results[3].ack && results[3].data != 32'(model.count[COUNT_REQUESTS]))
+        fail($sformatf("counter read during a snapshot gave %0d", results[3].data));
       finish_snapshot();
       check_counters_exact();
+      expect_register(NODE_CONTROL, REG_STATUS, 1);
 
       // LIVE BYTES AFTER SWAP FAILURES
       run_swap_races();
@@ -1542,13 +1720,22 @@ package kvc_bench_pkg;
       working = churn;
       do begin
         generate_mixed_sizes = 1'b1;
-        start_traffic(3, 100, 1'b0);
+        start_traffic(4, 100, 1'b0);
         wait_cycles(6000);
         stop_traffic();
         generate_mixed_sizes = 1'b0;
         snapshot();
         rounds++;
       end while (snap_counter[COUNT_SWAP_FAILURES] == 0 && rounds < 4);
+
+      // GETS AGAINST MOVES AND SEGMENT REUSE
+      // Mixed sizes are offered at the two-word rate, so that the compactor
+      // keeps up and no DROP can make the model inexact.
+      generate_mixed_sizes = 1'b1;
+      start_traffic(2, 25, 1'b0);
+      wait_cycles(4000);
+      stop_traffic();
+      generate_mixed_sizes = 1'b0;
       set_low_water(4);
       wait_quiet_compactor();
       $display("swap races: %0d rounds, %0d swap failures, %0d moves, %0d drops", rounds,
@@ -1626,6 +1813,7 @@ package kvc_bench_pkg;
       int          index;
       int          write_index;
       logic [31:0] busy;
+      logic [127:0] probe;
 
       // FIRST TRAFFIC AFTER BOTH RESETS AT MINIMUM LENGTH FROM POWER-UP
       small_working_set(64);
@@ -1693,7 +1881,7 @@ package kvc_bench_pkg;
           fail("ring frame lost in a core reset");
         case (i % 4)
           0: begin
-            check_core_ack(clear_index[i], result.ack, "snapshot write");
+            check_core_ack(clear_index[i], result.ack, !restarted, "snapshot write");
             if (result.ack)
               restarted = 1'b1;
           end
@@ -1705,7 +1893,7 @@ package kvc_bench_pkg;
           default: begin
             if (!result.ack)
               fail("status read during the bucket clear not acknowledged");
-            check_status(clear_index[i], result.data);
+            check_status(clear_index[i], result.data, !restarted);
           end
         endcase
       end
@@ -1795,35 +1983,51 @@ package kvc_bench_pkg;
         check_live_bytes();
       end
       resp_ready_percent = 100;
+
+      // ARMED INJECTION ACROSS A CORE RESET
+      arm_injection(5, 32'h0000_0010, 7'h00);
+      pulse_core_reset(CORE_RESET_MIN);
+      wait_core_ready();
+      probe = random.wide128();
+      offer_set(probe, 12);
+      offer_get(probe);
+      drain();
+      expect_injection_used();
+      if (!last_response.corrected)
+        fail("the first SET after a core reset did not take the armed injection");
     endtask
 
-    // An access that needs the core gets no ack if it entered more than 3 ring
+    // An access that needs the core gets no ack if it entered more than 4 ring
     // cycles after rst_n fell and left before req_ready rose. It gets one if it
-    // entered more than 3 ring cycles after req_ready rose. Either is allowed
-    // in between.
-    task check_core_ack(int index, bit ack, string label);
+    // entered more than 4 ring cycles after req_ready rose. Either is allowed
+    // in between. A snapshot write is refused while an earlier one runs, so
+    // must_ack is cleared once one has been taken. Status bit 0 follows the
+    // same windows.
+    task check_core_ack(int index, bit ack, bit must_ack, string label);
       realtime entered = ring_enter_time[index];
       realtime left = ring_exit_time[index];
       bit      ready_after_fall = core_ready_seen && core_ready_time > core_fall_time;
-      if (entered > core_fall_time + 3.0 * RING_PERIOD_NS && !(ready_after_fall && core_ready_time <= left)
+      if (entered > core_fall_time + CORE_SEEN_RING * RING_PERIOD_NS && !(ready_after_fall && core_ready_time <= left)
           && core_fall_time > 0 && ack)
         fail($sformatf("%s acknowledged while the core was in reset", label));
-      if (ready_after_fall && entered > core_ready_time + 3.0 * RING_PERIOD_NS && !ack)
+      if (must_ack && ready_after_fall && entered > core_ready_time + CORE_SEEN_RING * RING_PERIOD_NS && !ack)
         fail($sformatf("%s not acknowledged with the core ready (frame entered at %0t, req_ready rose at %0t)",
                        label, entered, core_ready_time));
     endtask
 
-    task check_status(int index, logic [31:0] status_word);
+    task check_status(int index, logic [31:0] status_word, bit snapshot_idle);
       realtime entered = ring_enter_time[index];
       bit      status = status_word[0];
       bit      ready_after_fall = core_ready_seen && core_ready_time > core_fall_time;
-      if (status_word[31:1] != '0)
-        fail($sformatf("REG_STATUS reads %h, bits above 0 set", status_word));
-      if (entered > core_fall_time + 3.0 * RING_PERIOD_NS && !(ready_after_fall && core_ready_time <= ring_exit_time[index])
+      if (status_word[31:2] != '0)
+        fail($sformatf("REG_STATUS reads %h, bits above 1 set", status_word));
+      if (snapshot_idle && status_word[1])
+        fail($sformatf("REG_STATUS reads %h with no snapshot started", status_word));
+      if (entered > core_fall_time + CORE_SEEN_RING * RING_PERIOD_NS && !(ready_after_fall && core_ready_time <= ring_exit_time[index])
           && status)
-        fail("REG_STATUS reads 1 while the core is in reset");
-      if (ready_after_fall && entered > core_ready_time + 3.0 * RING_PERIOD_NS && !status)
-        fail("REG_STATUS reads 0 with the core ready");
+        fail("REG_STATUS bit 0 reads 1 while the core is in reset");
+      if (ready_after_fall && entered > core_ready_time + CORE_SEEN_RING * RING_PERIOD_NS && !status)
+        fail("REG_STATUS bit 0 reads 0 with the core ready");
     endtask
 
     // RANDOM
@@ -1874,8 +2078,6 @@ package kvc_bench_pkg;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("period_ns=%f", period_ns));
-      if (test_name == "full_store")
-        watchdog_cycles = 3000000;
       void'($value$plusargs("watchdog=%d", watchdog_cycles));
       random = new(seed);
     endfunction
