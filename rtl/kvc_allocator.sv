@@ -206,7 +206,23 @@ module kvc_allocator
   logic       release_clear;
   logic       release_done;
 
-  assign clean_start = ready && !busy && {1'b0, free_count} <= {2'b0, low_water_q} && pass_valid && full_mask[pass_index];
+  // A victim with more than 126 live words may give back no word at all, since
+  // its copies can also leave a pad in the head. It is cleaned only while its
+  // records would be dropped or a SET waits for a segment, so that a store full
+  // of live records is not copied round for ever.
+  logic gains;
+  logic set_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_waiting <= 1'b0;
+    end else begin
+      set_waiting <= set_alloc_valid && !set_room;
+    end
+  end
+
+  assign gains = live_words[pass_index] <= WORDS_W'(SEGMENT_WORDS - 2) || below_drop || set_waiting;
+  assign clean_start = ready && !busy && {1'b0, free_count} <= {2'b0, low_water_q} && pass_valid && full_mask[pass_index] && gains;
   assign clean_victim = pass_index;
 
   always_ff @(posedge clk) begin

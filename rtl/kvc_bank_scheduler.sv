@@ -58,6 +58,7 @@ module kvc_bank_scheduler
   output logic [1:0]                     bank_forward,     // hand the written word to this cycle's GET
 
   // LOG MANAGER
+  output logic [1:0]                     store_bank_busy,
   input  logic                           store_read_valid,
   input  logic [11:0]                    store_read_pointer,
   output logic                           store_read_ready,
@@ -308,6 +309,7 @@ module kvc_bank_scheduler
     end
   end
 
+  assign store_bank_busy = wanted;
   assign log_read_bank = store_read_pointer[0];
   assign log_write_bank = store_write_pointer[0];
   assign log_collide = store_read_valid & store_write_valid & (log_read_bank == log_write_bank) & ~wanted[log_read_bank];

@@ -4,6 +4,7 @@ module kvc_compactor
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // CLEANING
   input  logic                              clean_start,
@@ -30,6 +31,7 @@ module kvc_compactor
   input  logic [SHARDS-1:0]                 fix_credit,
 
   // STORE READS
+  input  logic [1:0]                        store_bank_busy,  // banks that requests take in this cycle
   output logic                              store_read_valid,
   output logic [11:0]                       store_read_pointer,
   input  logic                              store_read_ready,
@@ -53,11 +55,14 @@ module kvc_compactor
   output logic                              count_swap_failure
 );
 
-  localparam int SCAN_WINDOW = 8;   // scan words between read issue and fix-up send
-  localparam int COPY_DEPTH = 2;    // copy words between read issue and store write
-  localparam int LIVE_DEPTH = 4;    // CHECKs and live records held for each shard
-  localparam int TAG_DEPTH = SCAN_WINDOW + COPY_DEPTH;
+  localparam int SCAN_WINDOW = 16;     // scan words between read issue and fix-up send
+  localparam int ORDER_DEPTH = 8;      // scan words between read issue and header decode
+  localparam int COPY_DEPTH = 2;       // copy words between read issue and store write
+  localparam int CANDIDATE_DEPTH = 4;  // CHECKs and DROPs waiting for each shard
+  localparam int LIVE_DEPTH = 8;       // CHECKs and live records held for each shard
+  localparam int TAG_DEPTH = ORDER_DEPTH + COPY_DEPTH;
   localparam int TOKEN_W = $clog2(SCAN_WINDOW + 1);
+  localparam int RESERVE_W = $clog2(LIVE_DEPTH + 1);
 
   // CLEANING STATE
   typedef enum logic [1:0] {
@@ -109,7 +114,10 @@ module kvc_compactor
     end
   end
 
-  // READ REQUEST
+  // READ CHOICE
+  // The scan reads even and odd words as two streams, one for each bank, and
+  // a read goes to a bank that no request takes in this cycle. Headers may
+  // therefore come back out of order, and the decode below puts them back.
   typedef struct packed {
     logic [6:0]  offset;    // record start in the victim
     logic [11:0] target;    // where this word of the copy goes
@@ -119,87 +127,94 @@ module kvc_compactor
     logic        two_word;
   } copy_op_t;
 
-  logic               read_valid;
-  logic [11:0]        read_pointer;
-  logic               read_copy;
-  copy_op_t           read_op;
-  logic               read_accept;
-  logic               read_load;
-  logic               scan_want;
-  logic               copy_want;
-  copy_op_t           copy_next;
-  logic [7:0]         scan_next;
-  logic [TOKEN_W-1:0] tokens;
-  logic [1:0]         copy_slots;
-  logic               tokens_release;
-  logic               candidate_pop;
-  logic               copy_slot_release;
+  logic                     copy_want;
+  copy_op_t                 copy_next;
+  logic [6:0]               copy_offset;
+  logic [1:0][7:0]          stream_next;   // next scan offset of each bank, 128 and up when done
+  logic [7:0]               decode_next;   // next scan offset to decode
+  logic [TOKEN_W-1:0]       tokens;
+  logic [1:0]               copy_slots;
+  logic                     tokens_release;
+  logic [SHARDS-1:0]        candidate_pop;
+  logic                     copy_slot_release;
+  logic [1:0]               stream_want;
+  logic [1:0]               stream_open;
+  logic                     copy_pick;
+  logic                     scan_pick;
+  logic                     scan_bank;
+  logic                     read_accept;
+  logic                     copy_accept;
+  logic                     scan_accept;
 
-  assign read_accept = read_valid && store_read_ready;
-  assign read_load = !read_valid || store_read_ready;
-  assign scan_want = phase == PHASE_RUN && !scan_next[7] && tokens < TOKEN_W'(SCAN_WINDOW);
+  assign copy_offset = copy_next.offset + 7'(copy_next.index);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_pointer <= '0;
-      read_copy <= 1'b0;
-    end else if (read_load) begin
-      read_valid <= copy_want || scan_want;
-      read_copy <= copy_want;
-      if (copy_want) begin
-        read_pointer <= {victim, copy_next.offset + 7'(copy_next.index)};
-      end else begin
-        read_pointer <= {victim, scan_next[6:0]};
-      end
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      stream_want[b] = phase == PHASE_RUN && !stream_next[b][7] && tokens < TOKEN_W'(SCAN_WINDOW)
+                       && stream_next[b] - decode_next < 8'(ORDER_DEPTH);
+      stream_open[b] = stream_want[b] && !store_bank_busy[b];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_load && copy_want) begin
-      read_op <= copy_next;
-    end
-  end
+  // The copy goes first on its bank, and otherwise the lower scan offset.
+  assign copy_pick = copy_want && !store_bank_busy[copy_offset[0]];
+  assign scan_pick = !copy_pick && (|stream_open);
+  assign scan_bank = stream_open[1] && (!stream_open[0] || stream_next[1] < stream_next[0]);
 
-  assign store_read_valid = read_valid;
-  assign store_read_pointer = read_pointer;
+  assign store_read_valid = copy_pick || scan_pick;
+  assign store_read_pointer = copy_pick ? {victim, copy_offset} : {victim, stream_next[scan_bank][6:0]};
+  assign read_accept = store_read_valid && store_read_ready;
+  assign copy_accept = read_accept && copy_pick;
+  assign scan_accept = read_accept && !copy_pick;
 
   // SCAN PROGRESS AND RESERVATIONS
   // A scan word holds a token from its read until it turns out to need no
   // fix-up or its fix-up is sent, so the candidate FIFO cannot overflow.
+  logic decide;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_next <= '0;
+      stream_next <= {8'd1, 8'd0};
+      decode_next <= '0;
       tokens <= '0;
       copy_slots <= '0;
     end else begin
       if (clean_start && phase == PHASE_IDLE) begin
-        scan_next <= '0;
-      end else if (read_load && !copy_want && scan_want) begin
-        scan_next <= scan_next + 8'd1;
+        stream_next <= {8'd1, 8'd0};
+        decode_next <= '0;
+      end else begin
+        if (scan_accept) begin
+          stream_next[scan_bank] <= stream_next[scan_bank] + 8'd2;
+        end
+        if (decide) begin
+          decode_next <= decode_next + 8'd1;
+        end
       end
-      tokens <= tokens + TOKEN_W'(read_load && !copy_want && scan_want) - TOKEN_W'(tokens_release) - TOKEN_W'(candidate_pop);
-      copy_slots <= copy_slots + 2'(read_load && copy_want) - 2'(copy_slot_release);
+      tokens <= tokens + TOKEN_W'(scan_accept) - TOKEN_W'(tokens_release) - TOKEN_W'(|candidate_pop);
+      copy_slots <= copy_slots + 2'(copy_accept) - 2'(copy_slot_release);
     end
   end
 
   // READ TAGS
-  // Reads complete in order, so a one-bit FIFO tells scan words from copy
-  // words, and copy words take their descriptors from a second FIFO.
-  logic     tag_copy;
-  copy_op_t op_head;
+  // Reads complete in the order granted, so a FIFO tells scan words from
+  // copy words and gives each scan word its reorder slot. Copy words take
+  // their descriptors from a second FIFO.
+  logic       tag_copy;
+  logic [2:0] tag_slot;
+  copy_op_t   op_head;
 
   kvc_log_fifo #(
-    .WIDTH (1),
+    .WIDTH (4),
     .DEPTH (TAG_DEPTH),
     .SHIFT (1'b1)
   ) u_tags (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (read_accept),
-    .push_data  (read_copy),
+    .push_data  ({copy_pick, store_read_pointer[2:0]}),
     .pop        (store_read_done),
-    .head       (tag_copy),
+    .head       ({tag_copy, tag_slot}),
     .head_valid ()
   );
 
@@ -209,8 +224,9 @@ module kvc_compactor
   ) u_copy_ops (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (read_accept && read_copy),
-    .push_data  (read_op),
+    .scan_en    (scan_en),
+    .push       (copy_accept),
+    .push_data  (copy_next),
     .pop        (store_read_done && tag_copy),
     .head       (op_head),
     .head_valid ()
@@ -220,29 +236,28 @@ module kvc_compactor
   logic         arrival_valid;
   logic [159:0] arrival_data;    // lanes 0 to 4, corrected
   logic [4:0]   arrival_bad;
-  logic [6:0]   arrival_offset;
-  logic [6:0]   scan_returned;
+  logic [2:0]   arrival_slot;
+  logic         arrival_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_valid <= 1'b0;
-      scan_returned <= '0;
     end else begin
       arrival_valid <= store_read_done && !tag_copy;
-      if (clean_start && phase == PHASE_IDLE) begin
-        scan_returned <= '0;
-      end else if (store_read_done && !tag_copy) begin
-        scan_returned <= scan_returned + 7'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_read_done && !tag_copy) begin
-      arrival_data <= store_read_data[159:0];
-      arrival_bad <= store_read_uncorrectable[4:0];
-      arrival_offset <= scan_returned;
-    end
+  kvc_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (store_read_done && !tag_copy),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival_data <= store_read_data[159:0];
+    arrival_bad <= store_read_uncorrectable[4:0];
+    arrival_slot <= tag_slot;
   end
 
   // KEY HASH FOR AN UNREADABLE HEADER
@@ -253,79 +268,113 @@ module kvc_compactor
     .crc (arrival_crc)
   );
 
+  // REORDER
+  // Scan words wait here, by offset, until every lower word is decoded.
+  typedef struct packed {
+    header_t     header;
+    logic        bad;
+    logic [21:0] hash;
+    logic        key_bad;
+  } scan_word_t;
+
+  scan_word_t [ORDER_DEPTH-1:0] order;
+  logic [ORDER_DEPTH-1:0]       order_valid;
+  scan_word_t                   arrival_word;
+
+  assign arrival_word = '{header: header_t'(arrival_data[31:0]), bad: arrival_bad[0],
+                          hash: arrival_crc[21:0], key_bad: |arrival_bad[4:1]};
+
+  for (genvar k = 0; k < ORDER_DEPTH; k++) begin : g_order
+    logic       order_clk;
+    scan_word_t word;
+
+    kvc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrival_valid && arrival_slot == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
+
+    always_ff @(posedge order_clk) begin
+      word <= arrival_word;
+    end
+
+    assign order[k] = word;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ORDER_DEPTH; k++) begin
+      if (!rst_n) begin
+        order_valid[k] <= 1'b0;
+      end else if (arrival_valid && arrival_slot == 3'(k)) begin
+        order_valid[k] <= 1'b1;
+      end else if (decide && decode_next[2:0] == 3'(k)) begin
+        order_valid[k] <= 1'b0;
+      end
+    end
+  end
+
   // HEADER DECODE
-  // Each word waits in the held stage until the next one arrives, because
-  // an unreadable header takes its record size from the next word's lane 0.
-  logic        held_valid;
-  header_t     held_header;
-  logic        held_bad;
-  logic [21:0] held_hash;
-  logic        held_key_bad;
-  logic [6:0]  held_offset;
-  logic        skip_next;
-  header_t     arrival_header;
-  logic        decide;
-  logic        next_is_continuation;
-
-  assign arrival_header = header_t'(arrival_data[31:0]);
-  assign decide = held_valid && (arrival_valid || held_offset == 7'd127);
-  assign next_is_continuation = arrival_valid && !arrival_bad[0] && arrival_header.kind == TYPE_CONTINUATION;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-    end else if (arrival_valid) begin
-      held_valid <= 1'b1;
-    end else if (decide) begin
-      held_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (arrival_valid) begin
-      held_header <= arrival_header;
-      held_bad <= arrival_bad[0];
-      held_hash <= arrival_crc[21:0];
-      held_key_bad <= |arrival_bad[4:1];
-      held_offset <= arrival_offset;
-    end
-  end
-
+  // A word is decided once the next one is here too, because an unreadable
+  // header takes its record size from the next word's lane 0. A record waits
+  // while its shard already has a full set of candidates.
   typedef struct packed {
     logic        drop;
     logic [6:0]  offset;
     logic        two_word;
-    logic [1:0]  shard;
     logic [7:0]  bucket;
     logic [11:0] tag;
   } candidate_t;
 
-  candidate_t candidate;
-  logic       candidate_push;
+  scan_word_t                 held;
+  scan_word_t                 following;
+  logic                       held_last;
+  logic                       held_here;
+  logic                       skip_next;
+  logic                       next_is_continuation;
+  candidate_t                 candidate;
+  logic [1:0]                 shard;
+  logic                       record;
+  logic                       candidate_push;
+  logic [SHARDS-1:0][2:0]     queued;
+
+  assign held = order[decode_next[2:0]];
+  assign following = order[3'(decode_next[2:0] + 3'd1)];
+  assign held_last = decode_next[6:0] == 7'd127;
+  assign held_here = !decode_next[7] && order_valid[decode_next[2:0]]
+                     && (held_last || order_valid[3'(decode_next[2:0] + 3'd1)]);
+  assign next_is_continuation = !held_last && !following.bad && following.header.kind == TYPE_CONTINUATION;
 
   always_comb begin
     candidate = '0;
-    candidate.offset = held_offset;
-    candidate_push = 1'b0;
-    tokens_release = 1'b0;
-    if (decide) begin
-      if (skip_next) begin
-        tokens_release = 1'b1;
-      end else if (held_bad) begin
-        candidate.drop = 1'b1;
-        candidate.two_word = next_is_continuation;
-        candidate.shard = held_hash[1:0];
-        candidate.bucket = held_hash[9:2];
-        candidate.tag = held_hash[21:10];
-        candidate_push = !held_key_bad;
-        tokens_release = held_key_bad;
+    candidate.offset = decode_next[6:0];
+    shard = held.hash[1:0];
+    record = 1'b0;
+    if (held.bad) begin
+      candidate.drop = 1'b1;
+      candidate.two_word = next_is_continuation;
+      candidate.bucket = held.hash[9:2];
+      candidate.tag = held.hash[21:10];
+      record = !skip_next && !held.key_bad;
+    end else begin
+      candidate.two_word = held.header.kind == TYPE_TWO_WORD;
+      shard = held.header.shard;
+      candidate.bucket = held.header.bucket;
+      candidate.tag = held.header.tag;
+      record = !skip_next && (held.header.kind == TYPE_ONE_WORD || held.header.kind == TYPE_TWO_WORD);
+    end
+  end
+
+  assign decide = held_here && !(record && queued[shard] == 3'(CANDIDATE_DEPTH));
+  assign candidate_push = decide && record;
+  assign tokens_release = decide && !record;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < SHARDS; q++) begin
+      if (!rst_n) begin
+        queued[q] <= '0;
       end else begin
-        candidate.two_word = held_header.kind == TYPE_TWO_WORD;
-        candidate.shard = held_header.shard;
-        candidate.bucket = held_header.bucket;
-        candidate.tag = held_header.tag;
-        candidate_push = held_header.kind == TYPE_ONE_WORD || held_header.kind == TYPE_TWO_WORD;
-        tokens_release = !candidate_push;
+        queued[q] <= queued[q] + 3'(candidate_push && shard == 2'(q)) - 3'(candidate_pop[q]);
       end
     end
   end
@@ -336,16 +385,19 @@ module kvc_compactor
     end else if (clean_start && phase == PHASE_IDLE) begin
       skip_next <= 1'b0;
     end else if (decide) begin
-      skip_next <= !skip_next && (held_bad ? next_is_continuation : held_header.kind == TYPE_TWO_WORD);
+      skip_next <= !skip_next && (held.bad ? next_is_continuation : held.header.kind == TYPE_TWO_WORD);
     end
   end
 
   // CANDIDATES
-  // Registered before the FIFO, whose write enables reach every entry.
-  candidate_t candidate_q;
-  logic       candidate_push_q;
-  candidate_t candidate_head;
-  logic       candidate_valid;
+  // Registered before the FIFOs, whose write enables reach every entry. Each
+  // shard has its own FIFO, so a shard out of credits holds back no other.
+  candidate_t                    candidate_q;
+  logic [1:0]                    shard_q;
+  logic                          candidate_push_q;
+  candidate_t [SHARDS-1:0]       candidate_head;
+  logic [SHARDS-1:0]             candidate_valid;
+  logic                          candidate_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,24 +407,34 @@ module kvc_compactor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (candidate_push) begin
-      candidate_q <= candidate;
-    end
+  kvc_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (candidate_push),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_q <= candidate;
+    shard_q <= shard;
   end
 
-  kvc_log_fifo #(
-    .WIDTH ($bits(candidate_t)),
-    .DEPTH (SCAN_WINDOW)
-  ) u_candidates (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (candidate_push_q),
-    .push_data  (candidate_q),
-    .pop        (candidate_pop),
-    .head       (candidate_head),
-    .head_valid (candidate_valid)
-  );
+  for (genvar q = 0; q < SHARDS; q++) begin : g_candidates
+    kvc_log_fifo #(
+      .WIDTH ($bits(candidate_t)),
+      .DEPTH (CANDIDATE_DEPTH),
+      .GATED (1'b1)
+    ) u_candidates (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (candidate_push_q && shard_q == 2'(q)),
+      .push_data  (candidate_q),
+      .pop        (candidate_pop[q]),
+      .head       (candidate_head[q]),
+      .head_valid (candidate_valid[q])
+    );
+  end
 
   // LIVE RECORDS
   // A CHECK reserves its place in its shard's FIFO when sent, because
@@ -387,7 +449,7 @@ module kvc_compactor
   logic [SHARDS-1:0]      live_pop;
   live_t [SHARDS-1:0]     live_head;
   logic [SHARDS-1:0]      live_valid;
-  logic [SHARDS-1:0][2:0] reserved;
+  logic [SHARDS-1:0][RESERVE_W-1:0] reserved;
   logic [SHARDS-1:0]      check_sent;
 
   always_comb begin
@@ -405,6 +467,7 @@ module kvc_compactor
     ) u_live (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (live_push[s]),
       .push_data  ({result[s].pointer[6:0], result[s].two_word}),
       .pop        (live_pop[s]),
@@ -416,7 +479,7 @@ module kvc_compactor
       if (!rst_n) begin
         reserved[s] <= '0;
       end else begin
-        reserved[s] <= reserved[s] + 3'(check_sent[s]) - 3'(dead[s]) - 3'(live_pop[s]);
+        reserved[s] <= reserved[s] + RESERVE_W'(check_sent[s]) - RESERVE_W'(dead[s]) - RESERVE_W'(live_pop[s]);
       end
     end
   end
@@ -446,9 +509,11 @@ module kvc_compactor
     end
   end
 
+  // The next record is taken in the cycle that the last word of the current
+  // one is read.
   always_comb begin
     live_pop = '0;
-    if (phase == PHASE_RUN && !current_valid && pick_valid) begin
+    if (phase == PHASE_RUN && (!current_valid || (copy_accept && copy_next.last)) && pick_valid) begin
       live_pop[pick_shard] = 1'b1;
     end
   end
@@ -479,7 +544,7 @@ module kvc_compactor
         round_robin <= pick_shard + 2'd1;
       end else if (copy_grant || copy_drop) begin
         current_decided <= 1'b1;
-      end else if (read_load && copy_want && copy_next.last) begin
+      end else if (copy_accept && copy_next.last) begin
         current_valid <= 1'b0;
       end
     end
@@ -495,7 +560,7 @@ module kvc_compactor
         current_drop <= copy_drop;
         current_target <= copy_pointer;
       end
-      if (read_load && copy_want) begin
+      if (copy_accept) begin
         current_index <= 1'b1;
       end
     end
@@ -514,10 +579,12 @@ module kvc_compactor
 
   kvc_log_fifo #(
     .WIDTH ($bits(copy_word_t)),
-    .DEPTH (COPY_DEPTH)
+    .DEPTH (COPY_DEPTH),
+    .GATED (1'b1)
   ) u_copy_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (store_read_done && tag_copy),
     .push_data  ({op_head, store_read_data[31:0], store_read_raw}),
     .pop        (copy_pop),
@@ -588,39 +655,58 @@ module kvc_compactor
   end
 
   // FIX-UP SENDER
-  // One fix-up goes out a cycle. The copy's MOVE or DROP goes first, then the
-  // oldest scan candidate, then the BARRIERs, which all shards may take at once.
+  // One fix-up goes out a cycle. The copy's MOVE or DROP goes first, then a
+  // scan candidate of the shards in turn, then the BARRIERs, which all shards
+  // may take at once.
   logic [SHARDS-1:0][2:0] credits;
   logic [SHARDS-1:0]      send;
   fixup_t                 fix_out;
   fixup_t                 fix_next;
-  logic                   candidate_ready;
+  logic [SHARDS-1:0]      candidate_ready;
+  logic                   candidate_any;
+  logic [1:0]             candidate_shard;
+  logic [1:0]             candidate_turn;
+  candidate_t             chosen;
   logic                   barrier_turn;
 
-  assign candidate_ready = candidate_valid && credits[candidate_head.shard] != '0
-                           && (candidate_head.drop || reserved[candidate_head.shard] < 3'(LIVE_DEPTH));
+  always_comb begin
+    for (int q = 0; q < SHARDS; q++) begin
+      candidate_ready[q] = candidate_valid[q] && credits[q] != '0
+                           && (candidate_head[q].drop || reserved[q] < RESERVE_W'(LIVE_DEPTH));
+    end
+    candidate_any = 1'b0;
+    candidate_shard = candidate_turn;
+    for (int i = SHARDS - 1; i >= 0; i--) begin
+      if (candidate_ready[2'(candidate_turn + 2'(i))]) begin
+        candidate_any = 1'b1;
+        candidate_shard = 2'(candidate_turn + 2'(i));
+      end
+    end
+  end
+
+  assign chosen = candidate_head[candidate_shard];
 
   always_comb begin
     send = '0;
     fix_next = '0;
     fix_copy_sent = 1'b0;
-    candidate_pop = 1'b0;
+    candidate_pop = '0;
     check_sent = '0;
     barrier_turn = 1'b0;
     if (fix_copy_valid && credits[fix_copy_shard] != '0) begin
       send[fix_copy_shard] = 1'b1;
       fix_next = fix_copy;
       fix_copy_sent = 1'b1;
-    end else if (candidate_ready) begin
-      send[candidate_head.shard] = 1'b1;
-      fix_next.kind = candidate_head.drop ? FIX_DROP : FIX_CHECK;
-      fix_next.bucket = candidate_head.bucket;
-      fix_next.tag = candidate_head.tag;
-      fix_next.old_pointer = {victim, candidate_head.offset};
-      fix_next.two_word = candidate_head.two_word;
+    end else if (candidate_any) begin
+      send[candidate_shard] = 1'b1;
+      fix_next.kind = chosen.drop ? FIX_DROP : FIX_CHECK;
+      fix_next.bucket = chosen.bucket;
+      fix_next.tag = chosen.tag;
+      fix_next.old_pointer = {victim, chosen.offset};
+      fix_next.two_word = chosen.two_word;
       fix_next.segment = victim;
-      candidate_pop = 1'b1;
-      check_sent[candidate_head.shard] = !candidate_head.drop;
+      candidate_pop[candidate_shard] = 1'b1;
+      check_sent[candidate_shard] = !chosen.drop;
     end else begin
       for (int s = 0; s < SHARDS; s++) begin
         send[s] = barrier_pending[s] && credits[s] != '0;
@@ -636,6 +722,7 @@ module kvc_compactor
       fix_valid <= '0;
       fix_out <= '0;
       barrier_pending <= '0;
+      candidate_turn <= '0;
       for (int s = 0; s < SHARDS; s++) begin
         credits[s] <= 3'(FIX_QUEUE_DEPTH);
       end
@@ -643,6 +730,9 @@ module kvc_compactor
       fix_valid <= send;
       if (|send) begin
         fix_out <= fix_next;
+      end
+      if (|candidate_pop) begin
+        candidate_turn <= candidate_shard + 2'd1;
       end
       for (int s = 0; s < SHARDS; s++) begin
         credits[s] <= credits[s] - 3'(send[s]) + 3'(fix_credit[s]);
@@ -663,9 +753,9 @@ module kvc_compactor
 
   // Every record of the victim has had its CHECK answered and its MOVE or
   // DROP sent, and no read or fix-up of the cleaning is left inside.
-  assign records_settled = phase == PHASE_RUN && scan_next[7] && tokens == '0
+  assign records_settled = phase == PHASE_RUN && decode_next[7] && tokens == '0
                            && reserved == '0 && !current_valid && copy_slots == '0
-                           && !fix_copy_valid && !read_valid && !held_valid;
+                           && !fix_copy_valid;
 
   // FREES FROM RESULTS
   logic [SHARDS-1:0] swap_failed;

@@ -294,6 +294,7 @@ module kvc_engine
   logic [1:0][311:0] bank_flip;
   logic [1:0]        bank_log_read;
   logic [1:0]        bank_forward;
+  logic [1:0]        store_bank_busy;
   logic              store_read_valid;
   logic [11:0]       store_read_pointer;
   logic              store_read_ready;
@@ -356,6 +357,7 @@ module kvc_engine
     .bank_flip            (bank_flip),
     .bank_log_read        (bank_log_read),
     .bank_forward         (bank_forward),
+    .store_bank_busy      (store_bank_busy),
     .store_read_valid     (store_read_valid),
     .store_read_pointer   (store_read_pointer),
     .store_read_ready     (store_read_ready),
@@ -462,6 +464,7 @@ module kvc_engine
   kvc_log u_log (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
+    .scan_en                  (scan_en),
     .ready                    (log_ready),
     .low_water                (low_water),
     .drop_mark                (drop_mark),
@@ -479,6 +482,7 @@ module kvc_engine
     .fix_valid                (fix_valid),
     .fix_data                 (fix_data),
     .fix_credit               (fix_credit),
+    .store_bank_busy          (store_bank_busy),
     .store_read_valid         (store_read_valid),
     .store_read_pointer       (store_read_pointer),
     .store_read_ready         (store_read_ready),

@@ -4,6 +4,7 @@ module kvc_log
 (
   input  logic                                  clk,
   input  logic                                  rst_n,              // synchronous core reset
+  input  logic                                  scan_en,
   output logic                                  ready,              // segment table initialised
 
   // THRESHOLDS (core domain, from the ring)
@@ -35,6 +36,7 @@ module kvc_log
   input  logic [SHARDS-1:0]                     fix_credit,
 
   // STORE READS (bank scheduler, granted when a bank is idle)
+  input  logic [1:0]                            store_bank_busy,          // banks that requests take in this cycle
   output logic                                  store_read_valid,
   output logic [11:0]                           store_read_pointer,
   input  logic                                  store_read_ready,
@@ -120,6 +122,7 @@ module kvc_log
   kvc_compactor u_compactor (
     .clk                      (clk),
     .rst_n                    (rst_n),
+    .scan_en                  (scan_en),
     .clean_start              (clean_start),
     .clean_victim             (clean_victim),
     .clean_release            (clean_release),
@@ -136,6 +139,7 @@ module kvc_log
     .fix_valid                (fix_valid),
     .fix_data                 (fix_data),
     .fix_credit               (fix_credit),
+    .store_bank_busy          (store_bank_busy),
     .store_read_valid         (store_read_valid),
     .store_read_pointer       (store_read_pointer),
     .store_read_ready         (store_read_ready),

@@ -2,10 +2,12 @@
 module kvc_log_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter bit SHIFT = 1'b0   // narrow FIFOs whose head feeds wide enables
+  parameter bit SHIFT = 1'b0,  // narrow FIFOs whose head feeds wide enables
+  parameter bit GATED = 1'b0   // a clock gate on every entry
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -17,6 +19,8 @@ module kvc_log_fifo #(
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [DEPTH-1:0][WIDTH-1:0] entry_next;
+  logic [DEPTH-1:0]            entry_load;
   logic [COUNT_W-1:0]          fill;
 
   always_ff @(posedge clk) begin
@@ -32,16 +36,19 @@ module kvc_log_fifo #(
   if (SHIFT) begin : g_shift
 
     // A pop moves every entry down one place, so a push lands one lower.
-    always_ff @(posedge clk) begin
+    always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
+        entry_load[i] = 1'b0;
+        entry_next[i] = push_data;
         if (pop) begin
           if (push && i == int'(fill) - 1) begin
-            entry[i] <= push_data;
+            entry_load[i] = 1'b1;
           end else if (i < DEPTH - 1) begin
-            entry[i] <= entry[i+1];
+            entry_load[i] = 1'b1;
+            entry_next[i] = entry[i+1];
           end
         end else if (push && i == int'(fill)) begin
-          entry[i] <= push_data;
+          entry_load[i] = 1'b1;
         end
       end
     end
@@ -72,14 +79,43 @@ module kvc_log_fifo #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        entry[write_pointer] <= push_data;
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_load[i] = push && write_pointer == POINTER_W'(i);
+        entry_next[i] = push_data;
       end
     end
 
     assign head = entry[read_pointer];
 
+  end
+
+  // ENTRIES
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [WIDTH-1:0] word;
+
+    if (GATED) begin : g_gated
+      logic entry_clk;
+
+      kvc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_load[i]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        word <= entry_next[i];
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (entry_load[i]) begin
+          word <= entry_next[i];
+        end
+      end
+    end
+
+    assign entry[i] = word;
   end
 
 endmodule

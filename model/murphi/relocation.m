@@ -755,10 +755,7 @@ begin
 end;
 
 -- COMPACTOR
-rule "cleaning starts"
-  phase = IDLE & free_count() <= low_water
-  & exists s: seg_t do seg_state[s] = SEG_FULL endexists
-==>
+function emptiest_full(): seg_t;
 var best: seg_t;
 var found: boolean;
 begin
@@ -773,7 +770,25 @@ begin
       endif;
     endif;
   endfor;
-  victim := best;
+  return best;
+end;
+
+-- A victim whose copies may fill a whole segment, a pad included, is taken
+-- only while its records would be dropped or a SET cannot get space.
+function cleaning_gains(s: seg_t): boolean;
+begin
+  return live[s] + 2 <= WORDS
+         | free_count() < effective_drop_mark()
+         | !can_allocate(1, false) | !can_allocate(2, false);
+end;
+
+rule "cleaning starts"
+  phase = IDLE & free_count() <= low_water
+  & (exists s: seg_t do seg_state[s] = SEG_FULL endexists)
+  & cleaning_gains(emptiest_full())
+==>
+begin
+  victim := emptiest_full();
   seg_state[victim] := SEG_CLEANING;
   phase := CLEANING;
   scan := 0;
