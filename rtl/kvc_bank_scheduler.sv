@@ -291,9 +291,10 @@ module kvc_bank_scheduler
   assign second_word = {write_value[319:96], continuation_header};
 
   // LOG MANAGER GRANTS
-  // The log manager takes a bank that neither the SET write nor any waiting
-  // GET wants. This keeps its grant independent of the read arbiter, at the
-  // cost of a bank cycle when two GETs wait on different banks.
+  // The log manager takes a bank that neither the SET write nor the granted
+  // GET uses. Reserving the banks of every waiting GET instead left the
+  // compactor under half a bank access a cycle at one request a cycle, too
+  // little to clean a segment before the SETs fill the next one.
   logic [1:0] wanted;
   logic       log_read_bank;
   logic       log_write_bank;
@@ -305,7 +306,7 @@ module kvc_bank_scheduler
   always_comb begin
     wanted = write_banks;
     for (int s = 0; s < SHARDS; s++) begin
-      wanted = wanted | (head_banks[s] & {2{get_request[s]}});
+      wanted = wanted | (head_banks[s] & {2{read_grant[s] & head_get_found[s] & ~same_record[s]}});
     end
   end
 

@@ -63,6 +63,9 @@ module kvc_compactor
   localparam int TAG_DEPTH = ORDER_DEPTH + COPY_DEPTH;
   localparam int TOKEN_W = $clog2(SCAN_WINDOW + 1);
   localparam int RESERVE_W = $clog2(LIVE_DEPTH + 1);
+  localparam int SLOT_W = $clog2(ORDER_DEPTH);
+  localparam int QUEUED_W = $clog2(CANDIDATE_DEPTH + 1);
+  localparam int CREDIT_W = $clog2(FIX_QUEUE_DEPTH + 1);
 
   // CLEANING STATE
   typedef enum logic [1:0] {
@@ -145,14 +148,17 @@ module kvc_compactor
   logic                     read_accept;
   logic                     copy_accept;
   logic                     scan_accept;
+  logic [1:0]               continuation_known;  // the stream's next word is a continuation
+  logic [1:0]               stream_skip;
 
   assign copy_offset = copy_next.offset + 7'(copy_next.index);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       stream_want[b] = phase == PHASE_RUN && !stream_next[b][7] && tokens < TOKEN_W'(SCAN_WINDOW)
-                       && stream_next[b] - decode_next < 8'(ORDER_DEPTH);
+                       && stream_next[b] - decode_next < 8'(ORDER_DEPTH) && !continuation_known[b];
       stream_open[b] = stream_want[b] && !store_bank_busy[b];
+      stream_skip[b] = phase == PHASE_RUN && continuation_known[b] && stream_next[b] - decode_next < 8'(ORDER_DEPTH);
     end
   end
 
@@ -183,8 +189,10 @@ module kvc_compactor
         stream_next <= {8'd1, 8'd0};
         decode_next <= '0;
       end else begin
-        if (scan_accept) begin
-          stream_next[scan_bank] <= stream_next[scan_bank] + 8'd2;
+        for (int b = 0; b < 2; b++) begin
+          if ((scan_accept && scan_bank == 1'(b)) || stream_skip[b]) begin
+            stream_next[b] <= stream_next[b] + 8'd2;
+          end
         end
         if (decide) begin
           decode_next <= decode_next + 8'd1;
@@ -200,11 +208,11 @@ module kvc_compactor
   // copy words and gives each scan word its reorder slot. Copy words take
   // their descriptors from a second FIFO.
   logic       tag_copy;
-  logic [2:0] tag_slot;
+  logic [6:0] tag_offset;
   copy_op_t   op_head;
 
   kvc_log_fifo #(
-    .WIDTH (4),
+    .WIDTH (8),
     .DEPTH (TAG_DEPTH),
     .SHIFT (1'b1)
   ) u_tags (
@@ -212,9 +220,9 @@ module kvc_compactor
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (read_accept),
-    .push_data  ({copy_pick, store_read_pointer[2:0]}),
+    .push_data  ({copy_pick, store_read_pointer[6:0]}),
     .pop        (store_read_done),
-    .head       ({tag_copy, tag_slot}),
+    .head       ({tag_copy, tag_offset}),
     .head_valid ()
   );
 
@@ -236,7 +244,8 @@ module kvc_compactor
   logic         arrival_valid;
   logic [159:0] arrival_data;    // lanes 0 to 4, corrected
   logic [4:0]   arrival_bad;
-  logic [2:0]   arrival_slot;
+  logic [6:0]   arrival_offset;
+  logic [SLOT_W-1:0] arrival_slot;
   logic         arrival_clk;
 
   always_ff @(posedge clk) begin
@@ -257,7 +266,33 @@ module kvc_compactor
   always_ff @(posedge arrival_clk) begin
     arrival_data <= store_read_data[159:0];
     arrival_bad <= store_read_uncorrectable[4:0];
-    arrival_slot <= tag_slot;
+    arrival_offset <= tag_offset;
+  end
+
+  assign arrival_slot = arrival_offset[SLOT_W-1:0];
+
+  // CONTINUATION SKIP
+  // A readable two-word header means that the next word is its continuation.
+  // If that word's stream has not read it yet, the stream steps over it and
+  // the word is decoded as a continuation with no read, which saves a bank
+  // access for every two-word record.
+  logic       arrival_two_word;
+  logic [7:0] continuation_offset;
+
+  assign arrival_two_word = arrival_valid && !arrival_bad[0] && arrival_data[29:24] == TYPE_TWO_WORD;
+  assign continuation_offset = {1'b0, arrival_offset} + 8'd1;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n || (clean_start && phase == PHASE_IDLE)) begin
+        continuation_known[b] <= 1'b0;
+      end else if (stream_skip[b]) begin
+        continuation_known[b] <= 1'b0;
+      end else if (arrival_two_word && continuation_offset == stream_next[b] && !continuation_offset[7]
+                   && !(scan_accept && scan_bank == 1'(b))) begin
+        continuation_known[b] <= 1'b1;
+      end
+    end
   end
 
   // KEY HASH FOR AN UNREADABLE HEADER
@@ -279,6 +314,7 @@ module kvc_compactor
 
   scan_word_t [ORDER_DEPTH-1:0] order;
   logic [ORDER_DEPTH-1:0]       order_valid;
+  logic [ORDER_DEPTH-1:0]       order_skipped;   // continuation stepped over, no read and no token
   scan_word_t                   arrival_word;
 
   assign arrival_word = '{header: header_t'(arrival_data[31:0]), bad: arrival_bad[0],
@@ -290,7 +326,7 @@ module kvc_compactor
 
     kvc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (arrival_valid && arrival_slot == 3'(k)),
+      .enable      (arrival_valid && arrival_slot == SLOT_W'(k)),
       .test_enable (scan_en),
       .gated_clk   (order_clk)
     );
@@ -306,9 +342,15 @@ module kvc_compactor
     for (int k = 0; k < ORDER_DEPTH; k++) begin
       if (!rst_n) begin
         order_valid[k] <= 1'b0;
-      end else if (arrival_valid && arrival_slot == 3'(k)) begin
+        order_skipped[k] <= 1'b0;
+      end else if (arrival_valid && arrival_slot == SLOT_W'(k)) begin
         order_valid[k] <= 1'b1;
-      end else if (decide && decode_next[2:0] == 3'(k)) begin
+        order_skipped[k] <= 1'b0;
+      end else if ((stream_skip[0] && stream_next[0][SLOT_W-1:0] == SLOT_W'(k))
+                   || (stream_skip[1] && stream_next[1][SLOT_W-1:0] == SLOT_W'(k))) begin
+        order_valid[k] <= 1'b1;
+        order_skipped[k] <= 1'b1;
+      end else if (decide && decode_next[SLOT_W-1:0] == SLOT_W'(k)) begin
         order_valid[k] <= 1'b0;
       end
     end
@@ -336,14 +378,15 @@ module kvc_compactor
   logic [1:0]                 shard;
   logic                       record;
   logic                       candidate_push;
-  logic [SHARDS-1:0][2:0]     queued;
+  logic [SHARDS-1:0][QUEUED_W-1:0] queued;
 
-  assign held = order[decode_next[2:0]];
-  assign following = order[3'(decode_next[2:0] + 3'd1)];
+  assign held = order[decode_next[SLOT_W-1:0]];
+  assign following = order[SLOT_W'(decode_next[SLOT_W-1:0] + 1'b1)];
   assign held_last = decode_next[6:0] == 7'd127;
-  assign held_here = !decode_next[7] && order_valid[decode_next[2:0]]
-                     && (held_last || order_valid[3'(decode_next[2:0] + 3'd1)]);
-  assign next_is_continuation = !held_last && !following.bad && following.header.kind == TYPE_CONTINUATION;
+  assign held_here = !decode_next[7] && order_valid[decode_next[SLOT_W-1:0]]
+                     && (held_last || order_valid[SLOT_W'(decode_next[SLOT_W-1:0] + 1'b1)]);
+  assign next_is_continuation = !held_last && (order_skipped[SLOT_W'(decode_next[SLOT_W-1:0] + 1'b1)]
+                                                || (!following.bad && following.header.kind == TYPE_CONTINUATION));
 
   always_comb begin
     candidate = '0;
@@ -365,16 +408,16 @@ module kvc_compactor
     end
   end
 
-  assign decide = held_here && !(record && queued[shard] == 3'(CANDIDATE_DEPTH));
+  assign decide = held_here && !(record && queued[shard] == QUEUED_W'(CANDIDATE_DEPTH));
   assign candidate_push = decide && record;
-  assign tokens_release = decide && !record;
+  assign tokens_release = decide && !record && !order_skipped[decode_next[SLOT_W-1:0]];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < SHARDS; q++) begin
       if (!rst_n) begin
         queued[q] <= '0;
       end else begin
-        queued[q] <= queued[q] + 3'(candidate_push && shard == 2'(q)) - 3'(candidate_pop[q]);
+        queued[q] <= queued[q] + QUEUED_W'(candidate_push && shard == 2'(q)) - QUEUED_W'(candidate_pop[q]);
       end
     end
   end
@@ -658,7 +701,7 @@ module kvc_compactor
   // One fix-up goes out a cycle. The copy's MOVE or DROP goes first, then a
   // scan candidate of the shards in turn, then the BARRIERs, which all shards
   // may take at once.
-  logic [SHARDS-1:0][2:0] credits;
+  logic [SHARDS-1:0][CREDIT_W-1:0] credits;
   logic [SHARDS-1:0]      send;
   fixup_t                 fix_out;
   fixup_t                 fix_next;
@@ -724,7 +767,7 @@ module kvc_compactor
       barrier_pending <= '0;
       candidate_turn <= '0;
       for (int s = 0; s < SHARDS; s++) begin
-        credits[s] <= 3'(FIX_QUEUE_DEPTH);
+        credits[s] <= CREDIT_W'(FIX_QUEUE_DEPTH);
       end
     end else begin
       fix_valid <= send;
@@ -735,7 +778,7 @@ module kvc_compactor
         candidate_turn <= candidate_shard + 2'd1;
       end
       for (int s = 0; s < SHARDS; s++) begin
-        credits[s] <= credits[s] - 3'(send[s]) + 3'(fix_credit[s]);
+        credits[s] <= credits[s] - CREDIT_W'(send[s]) + CREDIT_W'(fix_credit[s]);
       end
       if (phase == PHASE_RUN && records_settled) begin
         barrier_pending <= '1;

@@ -12,7 +12,7 @@ package kvc_pkg;
   localparam int LIVE_BYTES_W = 13;
 
   localparam int SHARD_QUEUE_DEPTH = 8;   // request entries a shard holds, 8 to 24
-  localparam int FIX_QUEUE_DEPTH = 4;     // fix-up entries a shard holds
+  localparam int FIX_QUEUE_DEPTH = 8;     // fix-up entries a shard holds
   localparam int CHAN_BUFFER_DEPTH = 6;   // result entries the top holds for each shard, one per cycle of the credit loop
 
   localparam int SHARD_SCAN_CHAINS = 6;
