@@ -1,0 +1,82 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 30 [get_clocks {clk clk_ring}]
+set_clock_uncertainty -hold 8 [get_clocks {clk clk_ring}]
+
+# MODE
+# Functional mode holds scan_en low, so the flops load D and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The value store macros have a typical view only, so their own delays carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+
+# CROSSINGS BETWEEN CLK AND CLK_RING
+# The clocks are asynchronous. Every crossing ends in a two-flop synchronizer, or
+# in a hold register that is stable while its synchronized acknowledge is high, so
+# only the wire delay needs a bound. One core period keeps it below one sample.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+# Hold has no meaning across asynchronous clocks, because the synchronizer absorbs any arrival time.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
+
+# RESETS
+# rst_n and rst_ring_n are asynchronous at the pins and meet two-flop synchronizers
+# in both domains, so they get the same one-period bound as the crossings.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
+# The synchronizers absorb any arrival time, so the reset pins have no hold check.
+set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
+
+# REQUEST AND RESPONSE PORTS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set inputs [get_ports {req_valid req_data[*] resp_ready}]
+set_input_delay {*}$outside -max 400 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+set outputs [get_ports {req_ready resp_valid resp_data[*]}]
+set_output_delay {*}$outside -max 450 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# RING PORTS
+set ring_outside [at_mean_arrival clk_ring]
+
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# SCAN PORTS
+# Chains 0 to 31 are on clk and get the request and response budgets. Chain 32 is
+# on clk_ring and gets the ring budget.
+set scan_inputs {scan_en}
+set scan_outputs {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 400 [get_ports $scan_inputs]
+set_input_delay {*}$outside -min 0 [get_ports $scan_inputs]
+
+set_output_delay {*}$outside -max 450 [get_ports $scan_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
+
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[32]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[32]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[32]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[32]}]

@@ -1,0 +1,38 @@
+# DESIGN
+set design kvc_engine
+set rtl_files [concat rtl/kvc_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/kvc_pkg.sv]]
+set sdc_func constraints/kvc_engine_func.sdc
+set clock_period_ps 943
+set shard_views build/kvc_shard/views
+set abstract_lefs [list $shard_views/kvc_shard.lef]
+set abstract_libs [list SS $shard_views/kvc_shard_SS.lib TT $shard_views/kvc_shard_TT.lib FF $shard_views/kvc_shard_FF.lib]
+
+# SYNTHESIS
+set synth_blackboxes {kvc_shard}
+set synth_keep_modules {}
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set synth_vt_flavours {L R}
+
+# FLOORPLAN
+set die_width 440.208       ;# 8152 sites
+set die_height 340.2        ;# 1260 rows
+set core_margin 2.16
+set macro_halo 2.16
+set shard_channel 10.0      ;# plain, snapped so that every shard lands on the same track offsets
+set corridor_width 44.0     ;# between the value banks
+set store_back_gap 2.16     ;# between the backs of neighbouring macro pairs
+set pin_layers {M3 M5}
+set reserved_layer M7       ;# every third track is the chip's packet-buffer bus
+
+# PLACEMENT
+set place_density 0.60
+# Routability mode inflated cells until the placement diverged and was reverted
+# at an overflow of 0.21, with cells left over the shards.
+set place_routability 0
+# Global placement leaves a few cells over the shards, up to 110 um from the
+# nearest row in the band, beyond the legalizer's default reach of 27 um.
+set legalize_displacement {150 150}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,32 @@
+# DESIGN
+set design kvc_shard
+set rtl_files [concat rtl/kvc_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/kvc_pkg.sv]]
+set sdc_func constraints/kvc_shard_func.sdc
+set clock_period_ps 943
+set abstract_lefs {}
+set abstract_libs {}
+
+# SYNTHESIS
+set synth_blackboxes {}
+set synth_keep_modules {}
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+# ABC maps to LVT and RVT only. Given SLVT it put it in over a third of the
+# cells, so SLVT is left to timing repair, which can be held to its share.
+set synth_vt_flavours {L R}
+
+# FLOORPLAN
+set die_width 100.224       ;# 1856 sites
+set die_height 110.16       ;# 408 rows
+set core_margin 1.08
+set macro_halo 2.16
+set macro_channel 24.192    ;# between the facing pin edges of the bucket macros
+set pin_layers {M3 M5}
+
+# PLACEMENT
+set place_density 0.62
+set place_routability 1
+set legalize_displacement {27 27}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6

@@ -1,0 +1,95 @@
+set block $::env(BLOCK)
+set out build/$block
+set thread_count 8
+
+source flow/lib/kit.tcl
+source flow/$block/setup.tcl
+set_thread_count $thread_count
+file mkdir $out/reports
+
+# A constraint that matches nothing only warns in OpenSTA, so any warning while
+# the SDC is read stops the stage.
+proc read_constraints {sdc} {
+  tee -variable messages "source $sdc"
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  if {[llength $warnings]} {
+    utl::error FLW 1 "$sdc: [join $warnings {; }]"
+  }
+}
+
+# Stops the stage on an unconstrained endpoint. OpenSTA also lists endpoints
+# that only a set_max_delay bounds (the reset synchronizers), so those with a
+# path to report pass. Scan outputs pass until the chains are stitched, because
+# a shard's abstract has no arc to its scan_out pins before that.
+proc check_constraints {} {
+  tee -variable listing -quiet {check_setup -verbose -unconstrained_endpoints}
+  set unconstrained {}
+  foreach endpoint [lrange [split [string trim $listing] \n] 1 end] {
+    set endpoint [string trim $endpoint]
+    if {[string match {scan_out\[*} $endpoint]} continue
+    tee -variable path -quiet "report_checks -to {$endpoint} -format end"
+    if {![regexp {\((MET|VIOLATED)\)} $path]} {
+      lappend unconstrained $endpoint
+    }
+  }
+  if {[llength $unconstrained]} {
+    utl::error FLW 5 "[llength $unconstrained] unconstrained endpoints: [join [lrange $unconstrained 0 9] {, }]"
+  }
+}
+
+# The modes hold scan_en constant, so the resizer would leave its net unbuffered
+# and OpenSTA would leave the registers behind the clock gates untimed. The flow
+# lifts the case analysis for that. Paths from scan_en itself get one shift
+# period, because the pin is static in both modes and its tree would otherwise
+# count as a 943 ps path to every flop.
+proc read_flow_constraints {sdc} {
+  read_constraints $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+  check_constraints
+}
+
+# Loads a saved stage with the Liberty of both timing corners, the wire model and
+# the functional constraints.
+proc open_stage {odb} {
+  global platform_dir sdc_func abstract_lefs abstract_libs
+  read_kit_lefs $abstract_lefs
+  read_kit_libs {SS FF} $abstract_libs
+  read_db $odb
+  read_flow_constraints $sdc_func
+  source $platform_dir/setRC.tcl
+  set_dont_use_cells
+}
+
+proc save_stage {name} {
+  global out
+  write_db $out/$name.odb
+}
+
+proc report_stage {name} {
+  global out
+  set report $out/reports/$name.txt
+  tee -file $report -quiet {report_worst_slack -max -digits 1}
+  tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+  tee -file $report -append -quiet {report_tns -digits 1}
+  tee -file $report -append -quiet {report_design_area}
+  tee -file $report -append -quiet {report_vt_share}
+  tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1}
+  tee -file $report -append -quiet {check_setup -verbose}
+  puts "$name: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
+
+proc report_vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    if {![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER}} continue
+    incr cells
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  puts "standard cells $cells, SLVT $slvt ([format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]%)"
+}
