@@ -20,3 +20,13 @@ sdc = ["constraints/kvc_shard_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kvc_shard_shift.sdc"]
+
+# PORT BUDGETS
+# The shard's own, derived in the func SDC from the top's registers in the band
+# below each shard.
+[[timing.port]]
+name = "*"
+input_ns = [0.015, 0.2]
+output_ns = [0.015, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
