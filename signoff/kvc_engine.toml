@@ -26,3 +26,50 @@ sdc = ["constraints/kvc_engine_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kvc_engine_shift.sdc"]
+
+# PORT BUDGETS OUTSIDE THE SPECIFICATION'S MODES
+# In shift mode the data ports keep their functional budgets at the 10 ns clock.
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "resp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In func mode the scan ports are idle, and the SDC gives them the request and
+# response budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Clock and reset pins have no budget, only the specification's driver.
+[[timing.port]]
+name = "clk*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
