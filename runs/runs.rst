@@ -1,0 +1,74 @@
+Runs
+====
+
+One row a run. Timing is at SS in func mode with ideal clocks, scan flops, clock
+gates, 5% derates, 10% on the SRAMs and 30 ps setup uncertainty, read from
+``build/NAME/reports/STAGE.txt``. Hold is before any hold repair. No run has been
+routed, so overflow and DRC counts do not exist yet. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+     - Area (um2)
+     - Record
+   * - synth-shard-1
+     - kvc_shard, a93fe76 (depth 8)
+     - synthesis
+     - 
+     - 
+     - 
+     - 20,389
+     - 
+     - shard_depth.rst
+   * - place-shard-1
+     - kvc_shard, ee1a674
+     - detailed placement
+     - +1.4
+     - 0
+     - -11.6
+     - 21,746
+     - 6,606 (52.8% utilization)
+     - this table
+   * - place-engine-1
+     - kvc_engine, 7259a38, shards as abstracts
+     - detailed placement
+     - -141.3 (global placement -369.8)
+     - 
+     - 
+     - 
+     - 
+     - engine_place.rst
+   * - place-engine-2
+     - kvc_engine, working tree of 03:48 between cd13e33 and 9f778e5, shards as abstracts
+     - detailed placement
+     - -206.0 (global placement -411.2)
+     - -149,523
+     - +1.5
+     - 101,384
+     - 
+     - engine_place.rst
+   * - bench-1
+     - both, 20cf264
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_workload.rst (9 of 11 runs)
+   * - bench-2
+     - both, ee1a674
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_workload.rst (11 of 11 runs)
