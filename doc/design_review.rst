@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Entries R1 to R10
 and the note on shard area come from that review. R11 to R13 were found
-afterwards by reading the plan. Every fix listed is part of the specification.
-Tests are runs of the testbench ``kvc_tb``, and R1 and R3 are also covered by
-the protocol models.
+afterwards by reading the plan. R14 came from testbench runs of the RTL and R15
+from the RTL work. Neither has had a review of its own. Every fix listed is part
+of the specification. Tests are runs of the testbench ``kvc_tb``, and R1 and R3
+are also covered by the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -126,11 +127,31 @@ the protocol models.
        reset is active, and a frame moves only when valid and ready are both
        high.
      - ``+test=resets``
+   * - R14
+     - The workload at one request a cycle sends DROPs, and GETs of live keys
+       miss. The compactor gets under half a bank access a cycle, CHECKs wait
+       for fix-up credits, and half of the two-word scan reads go to
+       continuation words. A cleaning also waits for the fix-up round trip,
+       not only for the store.
+     - high
+     - The compactor takes any bank that neither the SET write nor the granted
+       GET uses, reads even and odd words as two streams, skips the word after
+       a readable two-word header, and each shard holds 8 fix-ups.
+     - ``+test=workload``, ``+test=two_word``
+   * - R15
+     - The emptiest full segment has more than 126 live words. Its copies and
+       a pad fill as much of the head as the cleaning frees, and the next
+       cleaning starts at once, without end.
+     - medium
+     - A cleaning starts only when the victim has at most 126 live words,
+       when free segments are below the effective drop mark, or when a SET
+       waits for a segment.
+     - ``+test=full_store``
    * - Note
      - The 16-entry queue alone is about 8,000 scan flops (2,900
        um\ :sup:`2`) against about 4,400 um\ :sup:`2` of cell area in a shard of
        100 x 120 um at 52%.
      - area
-     - The queue depth is chosen within 8 to 24 from the trial synthesis, and
-       the shard outline is set from that result.
+     - The trial synthesis sets the queue depth at 8 (20,811 cells a shard),
+       and the shard outline is set from that result.
      - none, trial synthesis

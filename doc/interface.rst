@@ -303,8 +303,9 @@ the compactor, meet on one key, bucket, slot, segment or bank.
        differ, and with it a later victim.
    * - Two requests on one value store bank
      - Both are served, the bank scheduler taking one per cycle. A SET's
-       record write and a later GET of the same shard keep request order.
-       Other bank orders are free and change only timing.
+       record write and a later GET of the same shard keep request order. A
+       GET of the record that the SET just ahead of it writes takes the
+       written word. Other bank orders are free and change only timing.
    * - SET allocation against a compactor copy on one head segment
      - The order of the two allocations is free. It changes which segment
        holds a record, never a response.
@@ -353,7 +354,8 @@ the pin changes. Minimum lengths are in the specification, section Reset.
      - Not affected
      - Low from the third ``clk_ring`` edge after the pin falls at the latest,
        and in every ring cycle in which the ring logic is in reset. It rises
-       no later than the fifth edge after the pin rises.
+       2 ring cycles after the synchronized ring reset releases, which is no
+       later than the fifth edge after the pin rises.
    * - ``ring_out_valid``
      - Not affected, frames keep flowing
      - Low while the ring logic is in reset. Frames in the ring are lost.
@@ -401,9 +403,8 @@ Register ring
 A frame enters at a ``clk_ring`` edge at which ``ring_in_valid`` and
 ``ring_in_ready`` are high, moves through one node register per ring cycle and
 leaves with ``ring_out_valid`` high for one cycle. There is no ready on the
-output. Frames leave in the order they entered, each a fixed number of ring
-cycles after entry, at most 8. ``ring_in_ready`` is low only during a ring
-reset.
+output. Frames leave in the order they entered, each 3 ring cycles after entry.
+``ring_in_ready`` is low only during a ring reset.
 
 The addressed node performs the access and sets ``ack``. The ack bit of an
 entering frame is ignored, so a frame leaves with ack 1 only if a node took the
@@ -508,16 +509,16 @@ is ready.
      - SET_DONE responses
    * - 4
      - ``COUNT_EVICTIONS``
-     - SETs that evicted a slot of a full bucket (a tag match is not an eviction)
+     - SET results with the ``evicted`` bit (a tag match is not an eviction)
    * - 5
      - ``COUNT_CHECKS``
-     - CHECK fix-ups answered
+     - CHECK fix-ups sent
    * - 6
      - ``COUNT_MOVES``
-     - MOVE fix-ups answered MOVE_DONE
+     - MOVE fix-ups sent
    * - 7
      - ``COUNT_DROPS``
-     - DROP fix-ups sent
+     - DROP fix-ups sent, those for an unreadable header included
    * - 8
      - ``COUNT_CORRECTED``
      - Store words read, by GETs or the compactor, with a corrected lane
@@ -526,17 +527,21 @@ is ready.
      - Store words read, by GETs or the compactor, with an uncorrectable lane
    * - 10
      - ``COUNT_SWAP_FAILURES``
-     - MOVE fix-ups answered MOVE_FAIL
+     - MOVE_FAIL results
    * - 11
      - ``COUNT_STALL_CYCLES``
-     - Core cycles in which a SET waits at dispatch for a free segment
+     - Core cycles in which a SET holding a dispatch credit waits at dispatch
+       for its allocation, see below
    * - 12
      - ``COUNT_FREE_SEGMENTS``
      - Free segments (0 to 32) in the cycle of the snapshot
 
 Counters are 32 bits, wrap at 2\ :sup:`32`, are cleared by ``rst_n`` and are
 not cleared by a snapshot. Counts 8 and 9 include compactor reads, so they can be
-predicted only while no cleaning runs.
+predicted only while no cleaning runs. Counts 5 to 7 are taken when a fix-up is sent,
+not when its result comes back.
+Besides the waits for a free segment, a cycle in which the allocator serves a
+compactor copy that has waited a cycle also counts when a SET waits in it.
 
 Live bytes of segment *s* count 32 for every word allocated in *s* to a record
 that has not been freed. Pad words are not counted. At quiescence (no request
@@ -566,7 +571,8 @@ registered inside it.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset from the top's synchronizer
+     - Synchronous reset from the top's synchronizer, registered once more in
+       the shard
    * - ``init_done``
      - out
      - 1
@@ -601,7 +607,7 @@ registered inside it.
      - A result leaves for the top
    * - ``chan_data``
      - out
-     - 522
+     - 523
      - Result, see Results
    * - ``chan_credit``
      - in
@@ -617,11 +623,13 @@ registered inside it.
      - Scan chains, outputs 0 in the RTL
 
 A sender may send one entry per cycle while it holds a credit. After reset it
-holds as many credits as the receiver has entries: ``SHARD_QUEUE_DEPTH`` (now
-16) for dispatch, 4 for fix-ups (``FIX_QUEUE_DEPTH``) and 4 for results
-(``CHAN_BUFFER_DEPTH``). Each valid costs one credit and each credit pulse returns
-one. While ``rst_n`` is low, and until ``init_done`` rises, the shard sends no
-result and no credit, and the top sends it nothing.
+holds as many credits as the receiver has entries. These are 8 for dispatch
+(``SHARD_QUEUE_DEPTH``), 8 for fix-ups (``FIX_QUEUE_DEPTH``) and 6 for results
+(``CHAN_BUFFER_DEPTH``). Each valid costs one credit and each credit pulse
+returns one. A result credit returns 6 cycles after the issue that used it, so 6
+entries let a shard send one result a cycle. While ``rst_n`` is low, and until
+``init_done`` rises, the shard sends no result and no credit, and the top sends
+it nothing.
 
 .. list-table:: Dispatch (``disp_data``)
    :header-rows: 1
@@ -709,9 +717,10 @@ are used in a BARRIER.
      - BARRIER
      -
 
-Requests and fix-ups share the bucket stage. Requests go first, and a waiting
-fix-up gets at least one issue slot in four. Results leave in the order in which
-requests and fix-ups entered the bucket stage.
+Requests and fix-ups share the bucket stage. Requests go first, and after three
+requests have issued past a waiting fix-up, requests are held until it issues.
+Results leave in the order in which requests and fix-ups entered the bucket
+stage.
 
 .. list-table:: Results (``chan_data``)
    :header-rows: 1
@@ -726,34 +735,37 @@ requests and fix-ups entered the bucket stage.
    * - ``key``
      - 447:320
      - Request's key
+   * - ``evicted``
+     - 448
+     - The SET freed the victim of a full bucket, not the slot of its own tag
    * - ``freed_length``
-     - 453:448
-     - Record length of the record that this SET frees, 0 if none
+     - 454:449
+     - Record length of the record that this result frees, 0 if none
    * - ``freed_pointer``
-     - 465:454
+     - 466:455
      - Pointer of that record
    * - ``segment``
-     - 470:466
+     - 471:467
      - Fix-up's segment
    * - ``two_word``
-     - 471
+     - 472
      - Fix-up's record size
    * - ``new_pointer``
-     - 483:472
+     - 484:473
      - Fix-up's new pointer
    * - ``pointer``
-     - 495:484
+     - 496:485
      - Slot's pointer for a GET, new record's pointer for a SET, old pointer
        for a fix-up
    * - ``length``
-     - 501:496
-     - Slot's record length for a GET, new record length (16 + value bytes)
-       for a SET
+     - 502:497
+     - Slot's record length for a GET and for a fix-up whose pointer matched,
+       new record length (16 + value bytes) for a SET
    * - ``id``
-     - 517:502
+     - 518:503
      - Request ID
    * - ``kind``
-     - 521:518
+     - 522:519
      - Result kind, below
 
 .. list-table::
@@ -771,34 +783,45 @@ requests and fix-ups entered the bucket stage.
    * - 1
      - ``RESULT_GET_NONE``
      - GET, no slot with the tag
-     - ``id``, ``key``
+     - ``id``, ``key``, with ``pointer`` and ``length`` 0
    * - 2
      - ``RESULT_SET_DONE``
      - SET
      - ``id``, ``key``, ``value``, ``pointer``, ``length``, ``freed_pointer``,
-       ``freed_length``
+       ``freed_length``, ``evicted``
    * - 3, 4
      - ``RESULT_CHECK_LIVE``, ``RESULT_CHECK_DEAD``
      - CHECK
-     - ``pointer``, ``two_word``, ``segment``
+     - ``pointer``, ``length``, ``two_word``, ``segment``
    * - 5
      - ``RESULT_MOVE_DONE``
      - MOVE, pointer swapped
-     - ``pointer``, ``new_pointer``, ``two_word``, ``segment``
+     - ``pointer``, ``new_pointer``, ``length``, ``two_word``, ``segment``,
+       ``freed_pointer``, ``freed_length``
    * - 6
      - ``RESULT_MOVE_FAIL``
      - MOVE, slot changed
-     - ``pointer``, ``new_pointer``, ``two_word``, ``segment``
-   * - 7, 8
-     - ``RESULT_DROP_DONE``, ``RESULT_DROP_NONE``
-     - DROP
-     - ``pointer``, ``two_word``, ``segment``
+     - ``pointer``, ``new_pointer``, ``two_word``, ``segment``, with
+       ``length`` and the freed fields 0
+   * - 7
+     - ``RESULT_DROP_DONE``
+     - DROP, slot emptied
+     - ``pointer``, ``length``, ``two_word``, ``segment``, ``freed_pointer``,
+       ``freed_length``
+   * - 8
+     - ``RESULT_DROP_NONE``
+     - DROP, slot changed
+     - ``pointer``, ``two_word``, ``segment``, with ``length`` 0
    * - 9
      - ``RESULT_BARRIER``
      - BARRIER
      - ``segment``
 
-Fields that a kind does not use carry no meaning. The top frees the record of a
-SET_DONE at ``freed_pointer`` with the size given by ``freed_length`` (two words
-above 28), the old record of a MOVE_DONE or DROP_DONE at ``pointer``, and the
-copy of a MOVE_FAIL at ``new_pointer``, the last three sized by ``two_word``.
+A fix-up result carries the slot's record length when the slot's pointer still
+matched and 0 otherwise. The freed fields of a MOVE_DONE or DROP_DONE describe
+the slot's old record. Other fields that a kind does not use carry no meaning.
+
+The top frees the record of a SET_DONE at ``freed_pointer`` with the size given
+by ``freed_length`` (two words above 28), and the old record of a MOVE_DONE or
+DROP_DONE at ``pointer``, sized by ``two_word``. A MOVE_FAIL carries no freed
+record. The top frees the copy at its ``new_pointer``, sized by ``two_word``.

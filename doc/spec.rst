@@ -27,9 +27,10 @@ returns one response per request. It is built on ASAP7 with a core clock of
      - ingress, hash, dispatch, value log (``kvc_log``), value store and ECC,
        responses, register ring (``kvc_ring``)
 
-We plan 20,000 cells per shard and 18,000 in the top's own logic. The ports and
-registers, with every field and the outcome wherever requests meet, are given in
-the Tinkerbird-KVC interface description.
+We plan 20,000 cells per shard and 18,000 in the top's own logic. The trial
+synthesis gives 20,811 cells a shard. The ports and registers, with every field
+and the outcome wherever requests meet, are given in the Tinkerbird-KVC
+interface description.
 
 Function
 --------
@@ -219,23 +220,32 @@ key. An uncorrectable lane in any word read turns the answer into an error.
 A SET gets the pointer of its new record from the allocator at dispatch. The
 shard updates the bucket and returns the freed record, if any. The top writes the
 record to the store when the result comes back (at channel receive) and then
-answers. A later GET of the same shard reads the store after that write.
+answers. A later GET of the same shard reads the store after that write. A GET
+that finds the record which the SET just ahead of it in its channel is writing
+takes the written word instead of reading the macros.
 
 Value log
 ~~~~~~~~~
 
 The allocator appends at one head for SETs and for compactor copies, at
-consecutive word addresses. After reset all 32 segments are free and the head
-opens the lowest-numbered free segment, as it does every time it moves. A
-two-word record never crosses a segment end. If only the last word of the head
-is left, a pad header is written there and the next segment opened.
+consecutive word addresses. After reset all 32 segments are free and no head is
+open. The first allocation opens segment 0, and every later head is the
+lowest-numbered free segment. A two-word record never crosses a segment end. If
+only the last word of the head is left, a pad header is written there and the
+next segment opened.
+
+The allocator makes one allocation a cycle. SETs go first, and a copy that has
+waited a cycle takes the next one, so a stream of SETs cannot hold a cleaning
+back.
 
 A segment is in one of five states:
 
 - Free.
 - Open, when it is the head.
-- Closed, when every word is allocated but record writes are still in flight.
-- Full, when those writes are done.
+- Closed, when every word is allocated but record or pad writes are still in
+  flight.
+- Full, when those writes are done. A segment that ends in a pad becomes full
+  only after the pad is written.
 - Cleaning, while the compactor empties it.
 
 One free segment is held in reserve. A SET may open a new head only while at
@@ -245,40 +255,61 @@ hold.
 
 Live bytes count 32 for each allocated word of a record, in 13 bits per segment.
 They go up at allocation and down when a record is freed, always on the segment
-of the freed pointer. Pad words are not counted.
+of the freed pointer. Pad words are not live bytes. A count that would go below
+0 stops at 0, which can happen only after a record with an unreadable header and
+key was left in a cleaned segment.
 
 Compactor
 ~~~~~~~~~
 
-A cleaning starts when free segments fall to the low-water mark or below and a
-full segment exists. One segment is cleaned at a time. The victim is the full
-segment with the fewest live bytes, the lowest number on a tie. The compactor
-reads every word of the victim, skips continuation and pad words, and sends a
-CHECK fix-up for each record header to the record's shard.
+The compactor cleans one segment at a time. A cleaning starts when free segments
+are at or below the low-water mark, a full segment exists, and one of these
+holds:
+
+- The chosen victim has at most 126 live words.
+- Free segments are below the effective drop mark (the lower of the drop mark
+  and the low-water mark, forced to 1 where it would be 0).
+- A SET is stalled at dispatch waiting for a segment.
+
+A victim with more than 126 live words can free nothing, because its copies and
+a pad can fill as much of the head as the cleaning frees. Without the first
+condition a store full of live records would be cleaned over and over.
+
+The victim is the full segment with the fewest live bytes. The allocator
+compares one segment a cycle, from segment 0 up, and keeps the lowest number on
+a tie. The compactor reads the victim as two streams, even words from bank 0 and
+odd words from bank 1, each taking its bank in cycles that requests leave idle.
+A reorder buffer puts the headers back in order. The word after a readable
+two-word header is taken as its continuation and is not read. Continuation and
+pad words need no fix-up. For each one-word or two-word record header the
+compactor sends a CHECK fix-up to the record's shard. At most 8 CHECKs or live
+records that wait for their copy are in flight for each shard.
 
 - After CHECK_DEAD the record is no longer held by a slot, and nothing more is
   done.
-- After CHECK_LIVE, while free segments are below the effective drop mark (the
-  lower of the drop mark and the low-water mark), the compactor sends DROP.
-  DROP_DONE frees the old record.
-- After CHECK_LIVE otherwise, the compactor allocates at the head, copies the
-  record and sends MOVE with the record's size (``two_word``). MOVE_DONE frees
-  the old record. MOVE_FAIL means that the slot changed in between, and the copy
-  at the new pointer is freed with the size that the result carries.
+- After CHECK_LIVE the record asks the allocator for space. If free segments are
+  below the effective drop mark in that cycle, the record is dropped. The
+  compactor sends DROP, and DROP_DONE frees the old record.
+- Otherwise the allocator gives the record space at the head, the compactor
+  copies it and sends MOVE with the record's size (``two_word``). MOVE_DONE
+  frees the old record. MOVE_FAIL means that the slot changed in between, and
+  the copy at the new pointer is freed with the size that the result carries.
 
-A copy re-encodes the header with ``moves`` increased by one (saturating at 3).
-Every other lane is copied as its 39 stored bits, so a lane with an
-uncorrectable error stays uncorrectable after the move. After the last record
-the compactor sends BARRIER to all four shards and frees the segment when all
-four BARRIER results are back. Every GET that read a pointer into the segment has
-then issued its store read.
+A copy re-encodes the first word's header with ``moves`` increased by one
+(saturating at 3). Every other lane of the first word, and all 8 lanes of a
+second word, are copied as their 39 stored bits, so a lane with an uncorrectable
+error stays uncorrectable after the move. After the last record the compactor
+sends BARRIER to all four shards. When all four BARRIER results are back, every
+GET that read a pointer into the segment has issued its store read. The victim's
+live count is then cleared through the same pipeline as the frees, behind every
+free that came back ahead of the BARRIERs, and the segment becomes free.
 
 An uncorrectable header is recovered from the next word's lane 0. A continuation
 header there means a two-word record, anything else a one-word record. A header
 in the last word of a segment is always a one-word record. The compactor hashes
 the corrected key lanes and sends a DROP to the slot that they name, so no stale
-slot is left. If a key lane is also uncorrectable, the record
-is left where it is and the error is counted.
+slot is left. If a key lane is also uncorrectable, the record is left where it
+is and the error is counted.
 
 Order
 ~~~~~
@@ -387,103 +418,133 @@ Pipelines
 Request path
 ~~~~~~~~~~~~
 
-The ingress register takes a request at the handshake. The next stage computes
-the hash and checks the opcode and length, and a request that fails the check
-goes straight to the response stage as an ERROR. The dispatch register holds a
-request until its shard has a dispatch credit and, for a SET, until the
-allocator has given it a pointer. A request waiting there holds the ones behind
-it, and ``req_ready`` falls. Requests leave dispatch in request order, at most
+The ingress register takes a request at the handshake. The hash and the check of
+opcode and length are computed from it, and a request that fails the check goes
+straight to the response stage as an ERROR. A checked request waits until its
+shard has a dispatch credit and, for a SET, until the allocator has given it a
+pointer. A request waiting there holds the ones behind it, and ``req_ready``
+falls. Requests leave through the dispatch register in request order, at most
 one a cycle.
 
-In the shard, a request that finds the queue empty bypasses it and drives the
-bucket address to both macros in the same cycle. The bucket stage compares the
-eight tags, picks the hit or the victim and forms the write-back. The result
-register then drives ``chan_data``.
+In the shard, every request and fix-up enters through a port register. One that
+finds its queue empty issues from that register and drives the bucket address to
+both macros in the same cycle. The bucket stage compares the eight tags, picks
+the hit or the victim and forms the write-back. A result register and the
+channel register follow, and the channel register drives ``chan_data``.
 
 At the top, channel receive takes results from the four shard buffers and passes
-their frees to the allocator. The bank scheduler issues SET record writes and GET
-reads in channel order for each shard, and gives the compactor the bank cycles
-that requests leave idle. Read data is captured in the macro pin channels in the
-cycle after the read, because the macro output is defined only then. ECC
-correction, key compare and formatting follow, and the response register drives
-``resp_data``. Responses of the four shards and the ERRORs of the check are
-merged there.
+their frees to the allocator. The bank scheduler then makes two picks a cycle
+from the channel heads, in channel order for each shard:
+
+- A read pick, which is a GET result or an ERROR of the request check.
+- A SET pick, whose record is written in the next cycle.
+
+Each pick holds a place in the response queue until its response is taken. When
+there is room for one response only, read and SET picks take turns, and a turn
+with nothing of its kind waiting passes to the other kind. The compactor gets a
+bank that neither this cycle's SET write nor the granted GET uses.
+
+The value macros are driven from an access register that is loaded in the cycle
+after the bank decision. The decision, the ECC encoding, the choice of raw lanes
+for a copy and the error injection all happen ahead of that register. Read data
+is captured in the macro pin channels in the cycle after the read, because the
+macro output is defined only then. ECC correction, key compare and formatting
+follow, and the response register drives ``resp_data``. Responses of the four
+shards and the ERRORs of the check are merged there. The SET response pipeline
+has as many stages as the read, so the responses of one shard stay in request
+order.
 
 GET latency
 ~~~~~~~~~~~
 
 GET latency is counted in ``clk`` cycles from the edge at which the request is
 taken to the first edge at which ``resp_valid`` is seen high. It must be at most
-14 for a GET hit with nothing else in flight. The budget is 12.
+14 for a GET hit with nothing else in flight. Cycle *n* below is the cycle after
+the *n*-th edge that follows the one at which the request is taken, with the
+register that holds the request in that cycle.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 50 40
 
    * - Cycle
-     - Stage
+     - Register and logic
      - Place
    * - 1
-     - Ingress register
+     - Ingress buffer, CRC-32C, shard select, request check
      - corridor
    * - 2
-     - CRC-32C, shard select, request check
+     - Checked register, dispatch credit, SET allocation
      - corridor
    * - 3
      - Dispatch register
      - band
    * - 4
-     - Queue bypass, bucket address to the macros
+     - Queue port register, queue bypass, bucket address to the macros
      - shard
    * - 5
-     - Tag compare, hit and victim select, forwarding
+     - Stage 5, tag compare, hit and victim select, forwarding
      - shard
    * - 6
-     - Result channel register
-     - shard south edge
+     - Result register, request fields from the queue entry
+     - shard
    * - 7
-     - Channel receive, bank schedule
-     - band
+     - Channel register (``chan_data``)
+     - shard south edge
    * - 8
-     - Store read (macro)
-     - value store
+     - Channel receive buffer and head flags, bank schedule
+     - band
    * - 9
+     - Access register, store read (macro)
+     - value store
+   * - 10
      - Read capture
      - macro pin channels
-   * - 10
-     - ECC correction
-     - band
    * - 11
-     - Key compare, response format
-     - corridor
+     - Captured word, ECC correction
+     - band
    * - 12
-     - Response register
+     - Corrected word, header and key compare, response format
+     - corridor
+   * - 13
+     - Format register, response queue bypass
+     - corridor
+   * - 14
+     - Response register (``resp_valid``)
      - south edge
 
-The two spare cycles are kept for wire stages that placement may add.
+The hit latency equals the limit. No cycle is left for a wire stage, so long
+wires must be met within the stages above.
 
 Bucket stage
 ~~~~~~~~~~~~
 
-The bucket stage is fixed at one cycle, forwarding included, so that a request
-to the same bucket can issue in the next cycle. The bucket macros are
+The bucket stage (stage 5) is fixed at one cycle, forwarding included, so that a
+request to the same bucket can issue in the next cycle. The bucket macros are
 single-port. A write-back (a SET, a DROP_DONE, a MOVE_DONE, or a GET whose clock
 bits change) goes to a two-entry write buffer, which drains to the macros oldest
 first. A write-back for a bucket that the buffer already holds is merged into
 that entry, so the buffer never holds two versions of a bucket.
 
-At issue the bucket index is compared with the bucket in stage 5 and with the
-buffer. On a match the macro read is skipped, the data is forwarded from that
-one source (stage 5 before the buffer, because it is newer), and the port cycle
-drains the oldest buffer entry instead. Otherwise the read takes the port, and
-the buffer drains in the next cycle with no read, or ahead of the next read when
-it is full.
+The rules at issue are:
+
+- The issuing bucket is compared with stage 5 and with both buffer entries. On a
+  match the macro read is skipped, and the row is copied into a forward register
+  from one source, stage 5 before the buffer because it is newer. The copy is
+  taken at issue because the entry may drain and be reused in the same cycle.
+- A cycle without a read drains the oldest entry, except when stage 5 may write
+  that same bucket, since its write-back will merge into the entry.
+- A read is held only while both entries are taken and stage 5 may need a new
+  one. Every GET counts as a possible write here, whether or not its clock bits
+  change.
+- Requests go before fix-ups. After three requests have issued past a waiting
+  fix-up, requests are held until it issues.
+- A BARRIER issues without a lookup and passes to the result register beside
+  stage 5.
 
 A shard therefore sustains one request a cycle to a hot bucket, one lookup a
 cycle to different buckets, and one read-modify-write every two cycles to
-different buckets. CHECKs are lookups with no write-back. Fix-ups share the
-stage with requests, which take priority, and a waiting fix-up gets at least one
-issue slot in four.
+different buckets. CHECKs are lookups with no write-back.
 
 Throughput
 ----------
@@ -508,47 +569,72 @@ Store bandwidth
   0.9 (128 - *L*) ≥ 0.25 (128 + 2\ *L*), which gives *L* ≤ 59, or 46% of the
   segment live.
 - At half occupancy the emptiest full segment stays well below this. Two-word
-  records give the same bound counted in live words.
+  records give the same bound counted in live words, because the continuation
+  word of a readable two-word header is not read.
+
+Fix-up round trip
+~~~~~~~~~~~~~~~~~
+
+The compactor is also bound by the round trip of its fix-ups through the shards.
+A record is copied only after its CHECK_LIVE is back, and a shard holds at most 8
+fix-ups. At one request a cycle a cleaning in the workload takes about 384
+cycles on average and 503 at worst (bench run workload).
+
+SETs use a quarter of a store word a cycle, so the 128 - *L* words that a
+cleaning frees last 4 (128 - *L*) cycles. The average cleaning keeps up only
+with victims of at most 32 live words, and the worst one only with a victim of
+at most 2. The workload therefore passes on the free-segment reserve, which
+absorbs the longer cleanings, and not on every cleaning keeping up.
 
 Bucket port load
 ~~~~~~~~~~~~~~~~
 
 At one request a cycle each shard sees 0.25 requests a cycle on average. With
 the write-backs, CHECKs and MOVEs of the 3 to 1 mix its macro port is about 60%
-busy, and the 16-entry queue absorbs bursts. A hot key costs no extra port
+busy, and the 8-entry queue absorbs bursts. A hot key costs no extra port
 cycles, because of the forwarding rule above.
 
 SET-only streams
 ~~~~~~~~~~~~~~~~
 
 SETs alone at one word a cycle take a bank every cycle and leave the compactor
-at most one access a cycle, and it must read every word of a victim to find its
-records. With *L* live one-word records in the victim, cleaning sustains at most
-(128 - *L*) / (128 + 2\ *L*) SET words a cycle, which is below 1 as soon as a
+at most one access a cycle, and it must read every header of a victim to find
+its records. With *L* live one-word records in the victim, cleaning sustains at
+most (128 - *L*) / (128 + 2\ *L*) SET words a cycle, which is below 1 as soon as a
 victim holds any live record (0.5 at *L* = 32). Below the effective drop mark the
 compactor drops live records instead of copying them and frees space faster.
 No change within the memory organisation removes this limit. The SET-only rate
 is therefore a characteristic, not a target. The set_only run measures it at the
-default thresholds, and the figure is recorded beside the targets.
+default thresholds.
+
+The measured one-word rate misses its target, and this is open. Each shard waits
+for result credits in about a quarter of the cycles, already before any cleaning
+starts, so the cause lies in channel receive and the bank scheduler rather than
+in the compactor.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 30 24 22 24
 
    * - Figure
      - Bar
-     - Run
+     - Measured
+     - Bench run
    * - ``one_word_rate``
      - at least 1.0 per cycle
+     - 0.9645 (open)
      - workload
    * - ``two_word_rate``
      - at least 0.5 per cycle
+     - 0.5
      - two_word
    * - ``get_hit_latency``
      - at most 14 cycles
+     - 14
      - workload
    * - ``set_only_rate``
      - none, recorded
+     - 0.648
      - set_only
 
 Clocking
@@ -781,18 +867,16 @@ area over core area less macros and halos, and must be 52%.
      - 8,436
    * - Cell area at 52%
      - 4,387
-   * - Queue of 16 entries of 504 bits, 8,064 scan flops (``SDFHx1``, 0.3645
+   * - Queue of 8 entries of 504 bits, 4,032 scan flops (``SDFHx1``, 0.3645
        um\ :sup:`2`)
-     - 2,939
-   * - Left for the other 12,000 planned cells
-     - 1,448
+     - 1,470
+   * - Left for the other 16,000 planned cells
+     - 2,917
 
-The other cells get about 0.12 um\ :sup:`2` each, which is about the size of a
-two-input NAND, so the estimate of 20,000 cells has no margin. The queue depth
-is chosen within 8 to 24 after trial synthesis to come nearest to 20,000 cells,
-and the outline is set from that result, not from this estimate. Each 4 entries
-of depth move the cell area by about 735 um\ :sup:`2`. Peak throughput does not
-depend on the depth.
+The queue depth was chosen from 8 to 24 by trial synthesis, as the depth nearest
+to 20,000 cells. At depth 8 the trial synthesis gives 20,811 cells and 6,598
+flops a shard, with 8 fix-up entries. The outline is set from that result, not
+from this estimate. Peak throughput does not depend on the depth.
 
 Engine
 ~~~~~~
@@ -853,15 +937,64 @@ Protocol models
 ---------------
 
 Two Murphi models check the protocols that the compactor and the bucket stage
-share. ``make model`` runs them with Rumur, outside CI.
+share, for data, ownership, order and deadlock. ``make model`` runs them with
+Rumur outside CI, on two threads with a limit of 5 minutes each. Every
+counterexample that they gave became a case of the bench, in run buckets,
+eviction, full_store or ring.
 
-The relocation model covers CHECK, the copy, MOVE, DROP, BARRIER and the reuse of
-a freed segment, against GETs and SETs in flight to the same slots. It is built
-at the smallest size at which requests collide, and a message that a state does
-not expect is an error.
+Relocation model
+~~~~~~~~~~~~~~~~
 
-The bucket-stage model follows the stage cycle by cycle, with the two-entry
-write buffer, merging and forwarding, and with only the stalls and bypasses
-stated in section Bucket stage.
+The relocation model covers CHECK, the copy, MOVE, DROP, BARRIER and the reuse
+of a freed segment, against GETs and SETs in flight to the same slots. A message
+that a state does not expect is an error. It has 1 shard, 2 keys, 2 ways and 3
+segments of 2 words, with queue, fix-up and channel depths of 2, and the
+thresholds can be rewritten at any time. It explores 3,522,636 states with no
+error and proves liveness, in about 93 s on two threads and 159 s on one. It
+leaves out:
 
-Both models check data, ownership, order and deadlock.
+- A fourth segment, with which the run did not finish in 5 minutes.
+- Exact eviction. A SET with no slot of its own may evict any key, even with a
+  way free.
+- The split of copy and MOVE, which are one step.
+- The timing of the GET's store read, which happens at channel receive.
+- More than one shard.
+
+We took these from it:
+
+- The reserve segment alone does not prevent deadlock. Once a copy has opened
+  the reserve, SETs can fill that head, and the compactor must then drop while
+  no segment is free. This is why the effective drop mark is at least 1.
+- In the model the BARRIER adds nothing to waiting for each record's own result.
+  We keep it as the simple signal that everything of a cleaning is back.
+- Each of these broken variants gave a counterexample: freeing the victim when
+  BARRIER is sent, a MOVE_FAIL that frees the old pointer, an unconditional
+  MOVE, a MOVE sent before the copy is written, a SET's free counted at the
+  bucket lookup, and a compactor that never drops.
+
+Bucket-stage model
+~~~~~~~~~~~~~~~~~~
+
+The bucket-stage model follows stage 5 cycle by cycle, with the two-entry write
+buffer, merging and forwarding, the result credit stall and the rule that holds
+requests after three have passed a waiting fix-up. It has only the stalls and
+bypasses of section Bucket stage. It has 4 buckets of 2 slots, 2 tags in bucket
+0 and pointers as a set of 2 values. It explores 5,847,548 states with no error,
+and reaches all 8 covers, in under 3 minutes on two threads and 267 s on one.
+The covers include both forms of case R3 and both hot-row forms of case R9 of
+the design review. It leaves out:
+
+- Bucket eviction. With 3 tags the run did not finish in 10 minutes.
+- CHECK and DROP fix-ups. They are behind a constant, and passed once with it
+  set (15,696,256 states in 6 min 48 s).
+- The bucket clear after reset, the queue internals and the result format.
+
+The model showed that a first rule for a full buffer never let the second entry
+fill, and the read hold rule of section Bucket stage replaced it. Seeded faults
+each gave a counterexample:
+
+- With no read hold, SET A, SET X and SET Y, then a GET to a fourth bucket,
+  overflow the buffer.
+- With no merge, SET X, SET Y and SET Y leave two entries for Y.
+- With forwarding priority reversed, GET Z (a miss), SET A and GET A, with a
+  MOVE waiting, read a stale row.

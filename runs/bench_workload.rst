@@ -43,7 +43,10 @@ readable two-word header is skipped.
 
 The one-word rate still misses its goal of 1.0. Each shard waits for result
 credits in about a quarter of the cycles before any cleaning starts, so the
-cause is in the channel receive and the bank scheduler, not the compactor. The
-worst cleaning (503 cycles) is longer than a segment's fill time at a quarter
-of a store word a cycle, so the run passes on the free-segment reserve rather
-than on every cleaning keeping up.
+cause is in the channel receive and the bank scheduler, not the compactor.
+
+A cleaning frees 128 - L words for a victim of L live words, which SETs at a
+quarter of a store word a cycle use up in 4 x (128 - L) cycles. The average
+cleaning (384 cycles) keeps up only with victims of at most 32 live words and
+the worst (503 cycles) with at most 2, so during its slow cleanings the run
+relies on the free segments above the drop mark.
