@@ -1051,6 +1051,8 @@ package kvc_bench_pkg;
 
     task run_buckets();
       logic [127:0] key [16];
+      logic [127:0] last_slot_key [10];
+      logic [127:0] rewritten [16];
       logic [127:0] alias_key;
       logic [127:0] hot;
       real          rate;
@@ -1081,6 +1083,21 @@ package kvc_bench_pkg;
       offer_set(key[2], 30);
       offer_get(alias_key);
       offer_get(key[2]);
+      drain();
+
+      // VICTIM IN THE LAST SLOT
+      // Slots 0 to 6 are read up to count 3, so slot 7 is the only slot at
+      // count 1 and none is at 0. Both SETs that follow must evict slot 7.
+      for (int i = 0; i < 10; i++)
+        last_slot_key[i] = key_at(1, 78, 12'(300 + i));
+      for (int i = 0; i < 8; i++)
+        offer_set(last_slot_key[i], i + 1);
+      for (int i = 0; i < 7; i++)
+        offer_get(last_slot_key[i]);
+      offer_set(last_slot_key[8], 20);
+      offer_set(last_slot_key[9], 21);
+      for (int i = 0; i < 10; i++)
+        offer_get(last_slot_key[i]);
       drain();
 
       // ONE BUCKET, RANDOM, WITH BACK-PRESSURE
@@ -1130,6 +1147,27 @@ package kvc_bench_pkg;
         fail($sformatf("hot key took %0d requests in 2048 cycles", window_accepts));
       drain();
 
+      // TWO WRITE-BACKS, THEN TWO FORWARDED LOOKUPS
+      // Each group of four is a SET to one bucket, a SET to the next and two
+      // misses in that next bucket. The misses skip their reads, and their
+      // port cycles drain both buffer entries, oldest first, so the shard
+      // keeps one request a cycle. Buckets come back only after 8 groups.
+      for (int i = 0; i < 16; i++)
+        rewritten[i] = key_at(2, 150 + i, 12'h3C0);
+      for (int group = 0; group < 384; group++) begin
+        offer_set(rewritten[(2 * group) % 16], one_word_length());
+        offer_set(rewritten[(2 * group + 1) % 16], one_word_length());
+        offer_get(key_at(2, 150 + (2 * group + 1) % 16, 12'h3C1));
+        offer_get(key_at(2, 150 + (2 * group + 1) % 16, 12'h3C2));
+      end
+      wait_cycles(256);
+      count_window(1024);
+      wait (port.cycle >= window_to);
+      if (window_accepts != 1024)
+        fail($sformatf("two write-backs and two forwarded lookups took %0d requests in 1024 cycles",
+                       window_accepts));
+      drain();
+
       // LOOKUPS TO DIFFERENT BUCKETS OF ONE SHARD
       for (int i = 0; i < 512; i++)
         offer_get(key_at(1, i % BUCKETS, 12'(i)));
@@ -1166,6 +1204,115 @@ package kvc_bench_pkg;
       wait_quiet_compactor();
       if (snap_counter[COUNT_DROPS] != 0)
         fail($sformatf("%0d DROPs with the store half empty", snap_counter[COUNT_DROPS]));
+      check_counters_requests();
+      check_live_bytes();
+
+      fixup_turn();
+    endtask
+
+    task wait_offered();
+      while (pending.size() != 0 || port.req_valid)
+        @(posedge port.clk);
+    endtask
+
+    // FIX-UP TURN
+    // The response port is held until the first two CHECKs of a forced
+    // cleaning wait in shards 1 and 2 behind queued requests, with every
+    // result credit spent. Credits then come back one at a time, and each
+    // CHECK must issue after exactly three requests. The checked key's SET is
+    // third in shard 1, so that CHECK is answered CHECK_DEAD, and fourth in
+    // shard 2, so the MOVE that follows CHECK_LIVE there fails.
+    task fixup_turn();
+      logic [127:0] third;
+      logic [127:0] fourth;
+      logic [31:0]  checks_before;
+      logic [31:0]  failures_before;
+      logic [31:0]  drops_before;
+      logic [31:0]  checks_seen;
+      int           free_before;
+      int           waited = 0;
+
+      // VICTIM WITH BOTH KEYS AT ITS START
+      reset_engine();
+      fill_permanent(5);
+      third = key_at(1, 30, 12'hE01);
+      fourth = key_at(2, 30, 12'hE02);
+      make_fillers(SEGMENT_WORDS - 4, 6);
+      offer_set(third, 7);
+      offer_set(fourth, 9);
+      foreach (filler[i])
+        offer_set(filler[i], one_word_length());
+      drain();
+      overwrite_fillers();
+      snapshot();
+      checks_before = snap_counter[COUNT_CHECKS];
+      failures_before = snap_counter[COUNT_SWAP_FAILURES];
+      drops_before = snap_counter[COUNT_DROPS];
+      free_before = int'(snap_counter[COUNT_FREE_SEGMENTS]);
+
+      // RESPONSE PORT HELD
+      // Misses in shard 3, as many as its queue and its buffer at the top
+      // hold, fill the response stage and the rest wait behind it. No result
+      // of shards 1 and 2 can then leave the top's buffers.
+      resp_ready_percent = 0;
+      for (int i = 0; i < SHARD_QUEUE_DEPTH + CHAN_BUFFER_DEPTH; i++)
+        offer_get(key_at(3, 40 + i, 12'hE03));
+      wait_offered();
+      wait_cycles(100);
+
+      // REQUESTS BEHIND SPENT CREDITS
+      for (int i = 0; i < CHAN_BUFFER_DEPTH + 4; i++)
+        if (i == CHAN_BUFFER_DEPTH + 2)
+          offer_set(third, 11);
+        else
+          offer_get(key_at(1, 60 + i, 12'hE04));
+      for (int i = 0; i < CHAN_BUFFER_DEPTH + 5; i++)
+        if (i == CHAN_BUFFER_DEPTH + 3)
+          offer_set(fourth, 10);
+        else
+          offer_get(key_at(2, 60 + i, 12'hE04));
+      wait_offered();
+      wait_cycles(100);
+
+      // CLEANING UNTIL THE COMPACTOR WAITS
+      // CHECKs to shards 1 to 3 stay unanswered, so the compactor stops on
+      // their fix-up credits and the count of CHECKs sent settles.
+      set_low_water(free_before);
+      do begin
+        checks_seen = snap_counter[COUNT_CHECKS];
+        snapshot();
+        waited++;
+        if (waited > 50)
+          fail("the forced cleaning never settled while the response port was held");
+      end while (snap_counter[COUNT_CHECKS] - checks_before < 2 || snap_counter[COUNT_CHECKS] != checks_seen);
+      $display("fix-up turn: %0d CHECKs sent before the release", snap_counter[COUNT_CHECKS] - checks_before);
+
+      // RELEASE
+      resp_ready_percent = 100;
+      drain();
+      waited = 0;
+      do begin
+        snapshot();
+        waited++;
+        if (waited > 200)
+          fail("forced cleaning did not finish");
+      end while (int'(snap_counter[COUNT_FREE_SEGMENTS]) <= free_before);
+      set_low_water(4);
+      model.placement_exact = 1'b0;
+
+      if (snap_counter[COUNT_CHECKS] - checks_before != 32'(SEGMENT_WORDS))
+        fail($sformatf("cleaning checked %0d records, expected %0d", snap_counter[COUNT_CHECKS] - checks_before,
+                       SEGMENT_WORDS));
+      if (snap_counter[COUNT_SWAP_FAILURES] - failures_before != 32'd1)
+        fail($sformatf("%0d MOVEs failed, expected 1 (the CHECK goes after three requests)",
+                       snap_counter[COUNT_SWAP_FAILURES] - failures_before));
+      if (snap_counter[COUNT_DROPS] != drops_before)
+        fail("DROP sent with the store half empty");
+
+      offer_get(third);
+      offer_get(fourth);
+      drain();
+      wait_quiet_compactor();
       check_counters_requests();
       check_live_bytes();
     endtask
