@@ -313,7 +313,7 @@ package kvc_bench_pkg;
                          max_flight_age));
     endfunction
 
-    // REQUEST HELPERS
+    // REQUEST TASKS
 
     function logic [15:0] take_id();
       while (flights.exists(int'(next_id)))

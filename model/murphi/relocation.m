@@ -378,7 +378,7 @@ begin
   return n;
 end;
 
--- COMPACTOR HELPERS
+-- COMPACTOR FUNCTIONS
 function victim_offset(p: ptr_t): offset_t;
 begin
   assert segment_of(p) = victim "fix-up result outside the victim";
