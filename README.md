@@ -81,8 +81,10 @@ Icarus four-state reset check (scripts/xcheck.sh) needs Icarus Verilog 13.
 - The one-word rate is 0.9645 against 1.0 (signoff/pending).
 - The mutant check cannot run at the top: the bench passes on the RTL as
   Verilator reads it but fails in kvc_ring as Yosys reads it (tb/pending).
-  At the shard the mutant check passes with five survivors, which still need
-  better tests.
+  At the shard the mutant check catches 29 of 30 and 20 of 20 in control
+  logic; the survivor (a clock-gate enable stuck at 1 on the fix-up port
+  register) changes no port in any cycle, as argued in the commit that added
+  the last cases.
 - The Icarus four-state check (scripts/xcheck.sh) cannot read the engine RTL in
   Icarus 13 (unpacked array parameters, assignment patterns); it is not in CI.
 - Clock trees, routing, GDS, scan stitching, the power grid and a whole
