@@ -41,6 +41,36 @@ utilization of the free core. The worst paths are:
 
 Both are logic-depth problems in the top's RTL (a 24-entry select of 523-bit
 results feeding the SET write register and the response stage, and the copy
-buffer read). The engine has not been placed again on the current commit, so
-its placed WNS at HEAD is not known. The flow's synthesis of HEAD gives
+buffer read).
+
+Third run (place-engine-3), on the RTL of ee1a674, reads -350.2 ps after
+detailed placement with 2,887 failing endpoints. Global placement was not
+timing-driven, because with the unbuffered scan_en net of 52,000 pins the
+timing-driven mode had not finished after 50 minutes. The worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Stages
+     - From
+     - To
+   * - -350
+     - 18
+     - ``checked_error``
+     - ``u_log.u_allocator.track_open``
+   * - -324
+     - 15
+     - compactor copy buffer read pointer
+     - value macro write data (five buffer levels, ECC encode, wire to the far bank)
+   * - -319
+     - 14
+     - ``core_rst_n``
+     - ``counters``
+   * - -310
+     - 27
+     - ``g_channel[2].u_receive.head_get_none``
+     - ``u_scheduler.first_word``
+
+All four are RTL depth or fanout problems for the next round. The flow's synthesis of HEAD gives
 85,120 logic cells and 26,131 flops for the top's own logic.

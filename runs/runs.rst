@@ -54,6 +54,15 @@ routed, so overflow and DRC counts do not exist yet. Area is standard-cell area.
      - 101,384
      - 
      - engine_place.rst
+   * - place-engine-3
+     - kvc_engine, ee1a674 RTL, shards as abstracts, global placement not timing-driven
+     - detailed placement
+     - -350.2
+     - -494,000
+     - 
+     - 99,581
+     - 53.7% utilization
+     - engine_place.rst
    * - bench-1
      - both, 20cf264
      - RTL bench

@@ -28,7 +28,7 @@ nothing is signed off.
 | Shard cells | about 20,000 | 20,811 synthesized, 21,746 placed | place-shard-1 (ee1a674) |
 | Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 85,120 logic cells synthesized (open) | flow synthesis of ee1a674 |
 | Shard placed setup WNS at SS | no worse than -47 ps | +1.4 ps | place-shard-1 |
-| Engine placed setup WNS at SS | no worse than -47 ps | -206.0 ps (open; HEAD not yet placed) | place-engine-2 |
+| Engine placed setup WNS at SS | no worse than -47 ps | -350.2 ps (open) | place-engine-3 (ee1a674 RTL) |
 | Shard utilization | 52% | 52.8% | place-shard-1 |
 | SLVT share | at most 25% a level | shard 0.0%, engine 3.7% | place-shard-1, place-engine-2 |
 | Shard outline | about 100 x 120 um | 100.224 x 110.16 um | place-shard-1 |
