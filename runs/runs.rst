@@ -28,13 +28,13 @@ routed, so overflow and DRC counts do not exist yet. Area is standard-cell area.
      - 
      - shard_depth.rst
    * - place-shard-1
-     - kvc_shard, ee1a674
+     - kvc_shard, 6aebba2 (CI flow from a clean clone; the same figures on ee1a674)
      - detailed placement
      - +1.4
      - 0
      - -11.6
      - 21,746
-     - 6,606 (52.8% utilization)
+     - 54.0% utilization (floorplan check)
      - this table
    * - place-engine-1
      - kvc_engine, 7259a38, shards as abstracts

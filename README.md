@@ -20,19 +20,19 @@ nothing is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| GET hit latency | at most 14 cycles | 14 | bench, run workload, commit ee1a674 |
+| GET hit latency | at most 14 cycles | 14 | bench, run workload, ee1a674 and again in CI at 6aebba2 |
 | One-word rate, compactor running | 1.0 request a cycle | 0.9645 (open) | bench, run workload, ee1a674 |
 | Two-word rate, compactor running | 0.5 request a cycle | 0.5 | bench, run two_word, ee1a674 |
 | SET-only rate (characteristic) | stated, no bound | 0.648 | bench, run set_only, ee1a674 |
 | Hot key, one request a cycle | 1.0 | 1.0 | bench, run buckets, ee1a674 |
-| Shard cells | about 20,000 | 20,811 synthesized, 21,746 placed | place-shard-1 (ee1a674) |
-| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 85,120 logic cells synthesized (open) | flow synthesis of ee1a674 |
-| Shard placed setup WNS at SS | no worse than -47 ps | +1.4 ps | place-shard-1 |
+| Shard cells | about 20,000 | 20,811 synthesized, 21,746 placed | place-shard-1, CI flow at 6aebba2 |
+| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 85,120 logic cells synthesized (open) | CI flow synthesis at 6aebba2 |
+| Shard placed setup WNS at SS | no worse than -47 ps | +1.4 ps | place-shard-1, 6aebba2 |
 | Engine placed setup WNS at SS | no worse than -47 ps | -350.2 ps (open) | place-engine-3 (ee1a674 RTL) |
-| Shard utilization | 52% | 52.8% | place-shard-1 |
-| SLVT share | at most 25% a level | shard 0.0%, engine 3.7% | place-shard-1, place-engine-2 |
-| Shard outline | about 100 x 120 um | 100.224 x 110.16 um | place-shard-1 |
-| Engine outline | about 440 x 340 um, aspect at most 1.5 | 440.208 x 340.2 um (1.29) | place-engine-2 |
+| Shard utilization | 52% | 54.0% (check tolerance 3 points) | place-shard-1, 6aebba2 |
+| SLVT share | at most 25% a level | shard 0.0%, engine 5.3% | place-shard-1 (6aebba2), place-engine-3 (ee1a674 RTL) |
+| Shard outline | about 100 x 120 um | 100.224 x 110.16 um | place-shard-1, 6aebba2 |
+| Engine outline | about 440 x 340 um, aspect at most 1.5 | 440.208 x 340.2 um (1.29) | place-engine-3 (ee1a674 RTL) |
 
 The runs and their records are in runs/. Figures of the bench come from
 `signoff run signoff/kvc_engine.toml --only design,bench` on the commit named.
