@@ -9,8 +9,8 @@ SIGNOFF_JOBS ?= 8
 ci: ci-bench ci-mutants ci-flow ci-checks
 
 ci-bench:
-	signoff run signoff/kvc_shard.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kvc_shard_bench
-	signoff run signoff/kvc_engine.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kvc_engine_bench
+	signoff run signoff/kvc_shard.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kvc_shard_bench
+	signoff run signoff/kvc_engine.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kvc_engine_bench
 
 ci-mutants:
 	signoff run signoff/kvc_shard.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/kvc_shard_mutants

@@ -1467,6 +1467,10 @@ package kvc_bench_pkg;
       logic [127:0] fill [$];
       logic [127:0] fresh;
       int           index = 0;
+      int           live_before [SEGMENTS];
+      logic [31:0]  checks_before;
+      logic [31:0]  moves_before;
+      logic [31:0]  drops_before;
 
       set_low_water(2);
       set_drop_mark(1);
@@ -1498,12 +1502,6 @@ package kvc_bench_pkg;
       offer_get(keeper[0]);
       offer_get(keeper[1]);
       drain();
-      fresh = random.wide128();
-      offer_set(fresh, 5);
-      offer_get(fresh);
-      offer_get(keeper[0]);
-      offer_get(keeper[1]);
-      drain();
       snapshot();
       $display("reserve case: stall cycles %0d, moves %0d, drops %0d, free segments %0d",
                snap_counter[COUNT_STALL_CYCLES], snap_counter[COUNT_MOVES], snap_counter[COUNT_DROPS],
@@ -1512,6 +1510,45 @@ package kvc_bench_pkg;
         fail("SETs never waited for a segment, so the reserve was never the only free segment");
       if (snap_counter[COUNT_MOVES] == 0)
         fail("no record was moved in the reserve case");
+
+      // LAST SEGMENT AS THE VICTIM
+      // The reserve that the copy opened is segment 31, and the SETs above
+      // leave its last word open. The last two-word key is rewritten as a
+      // one-word record into that word. Segment 31 is then full with 126 live
+      // words, against 127 in segment 28 (pad at its end) and 128 in every
+      // other full segment. Its 65 headers give 65 CHECKs, one of them dead.
+      // With one free segment, the first live record opens segment 0 and
+      // every later one is dropped.
+      live_before = snap_live;
+      checks_before = snap_counter[COUNT_CHECKS];
+      moves_before = snap_counter[COUNT_MOVES];
+      drops_before = snap_counter[COUNT_DROPS];
+      if (snap_counter[COUNT_FREE_SEGMENTS] != 1 || live_before[0] != 0 || live_before[31] != 127 * 32)
+        fail($sformatf("bench: %0d free segments, live bytes %0d in segment 0 and %0d in segment 31",
+                       snap_counter[COUNT_FREE_SEGMENTS], live_before[0], live_before[31]));
+      fresh = working[$];
+      offer_set(fresh, 5);
+      offer_get(fresh);
+      offer_get(keeper[0]);
+      offer_get(keeper[1]);
+      drain();
+      wait_quiet_compactor();
+      if (snap_live[31] != 0)
+        fail($sformatf("segment 31 with the fewest live bytes was not cleaned, %0d live bytes left", snap_live[31]));
+      for (int g = 1; g < SEGMENTS - 1; g++)
+        if (snap_live[g] != live_before[g])
+          fail($sformatf("segment %0d changed from %0d to %0d live bytes while segment 31 was the victim", g,
+                         live_before[g], snap_live[g]));
+      if (snap_live[0] != 32 && snap_live[0] != 64)
+        fail($sformatf("segment 0 holds %0d live bytes after one copy", snap_live[0]));
+      if (snap_counter[COUNT_FREE_SEGMENTS] != 1)
+        fail($sformatf("%0d free segments after segment 31 was cleaned, expected 1",
+                       snap_counter[COUNT_FREE_SEGMENTS]));
+      if (snap_counter[COUNT_CHECKS] - checks_before != 32'd65 || snap_counter[COUNT_MOVES] - moves_before != 32'd1 ||
+          snap_counter[COUNT_DROPS] - drops_before != 32'd63)
+        fail($sformatf("segment 31 gave %0d CHECKs, %0d MOVEs and %0d DROPs, expected 65, 1 and 63",
+                       snap_counter[COUNT_CHECKS] - checks_before, snap_counter[COUNT_MOVES] - moves_before,
+                       snap_counter[COUNT_DROPS] - drops_before));
     endtask
 
     task run_full_store();
