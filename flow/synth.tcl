@@ -4,7 +4,12 @@ set block $::env(BLOCK)
 source flow/lib/kit.tcl
 source flow/$block/setup.tcl
 
-set out build/$block
+# A trial can build into a folder of its own.
+if {[info exists ::env(FLOW_OUT)]} {
+  set out $::env(FLOW_OUT)
+} else {
+  set out build/$block
+}
 file mkdir $out/reports
 
 # LIBRARIES

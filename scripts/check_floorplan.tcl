@@ -3,7 +3,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 source flow/lib/kit.tcl
 source flow/$block_name/setup.tcl
 read_kit_lefs $abstract_lefs
-read_db build/$block_name/$stage.odb
+read_db [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$block_name"}]/$stage.odb
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -3,7 +3,8 @@ set design kvc_engine
 set rtl_files [concat rtl/kvc_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/kvc_pkg.sv]]
 set sdc_func constraints/kvc_engine_func.sdc
 set clock_period_ps 943
-set shard_views build/kvc_shard/views
+# A trial can read the shard's views from a folder of its own.
+set shard_views [expr {[info exists ::env(SHARD_VIEWS)] ? $::env(SHARD_VIEWS) : "build/kvc_shard/views"}]
 set abstract_lefs [list $shard_views/kvc_shard.lef]
 set abstract_libs [list SS $shard_views/kvc_shard_SS.lib TT $shard_views/kvc_shard_TT.lib FF $shard_views/kvc_shard_FF.lib]
 
@@ -26,6 +27,7 @@ set reserved_layer M7       ;# every third track is the chip's packet-buffer bus
 
 # PLACEMENT
 set place_density 0.60
+set place_timing 1
 # Routability mode inflated cells until the placement diverged and was reverted
 # at an overflow of 0.21, with cells left over the shards.
 set place_routability 0

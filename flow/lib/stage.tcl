@@ -1,6 +1,11 @@
 set block $::env(BLOCK)
-set out build/$block
-set thread_count 8
+# A trial can build into a folder of its own.
+if {[info exists ::env(FLOW_OUT)]} {
+  set out $::env(FLOW_OUT)
+} else {
+  set out build/$block
+}
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 source flow/lib/kit.tcl
 source flow/$block/setup.tcl
