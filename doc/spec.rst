@@ -268,7 +268,7 @@ holds:
 
 - The chosen victim has at most 126 live words.
 - Free segments are below the effective drop mark (the lower of the drop mark
-  and the low-water mark, forced to 1 where it would be 0).
+  and the low-water mark, neither of which can be 0 after the ring's clamp).
 - A SET is stalled at dispatch waiting for a segment.
 
 A victim with more than 126 live words can free nothing, because its copies and

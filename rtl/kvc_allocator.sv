@@ -67,6 +67,9 @@ module kvc_allocator
   logic [4:0]          victim;
 
   logic [SEGMENTS-1:0][WORDS_W-1:0] live_words;
+  logic                release_clear;
+  logic                release_done;
+  logic [TRACKED-1:0]  track_full;      // closed, and every record written
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,29 +135,24 @@ module kvc_allocator
   assign can_open_padded = can_open && !(head_valid && pad_valid);
 
   // THRESHOLDS
-  // Both come from synchronizers and are taken a cycle late. A drop mark of
-  // zero would let a copy wait for space that only its own cleaning frees.
-  logic [4:0] low_water_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      low_water_q <= 5'd2;
       effective_drop <= 5'd1;
     end else begin
-      low_water_q <= low_water;
-      if (drop_mark == '0 || low_water == '0) begin
-        effective_drop <= 5'd1;
-      end else begin
-        effective_drop <= drop_mark < low_water ? drop_mark : low_water;
-      end
+      effective_drop <= drop_mark < low_water ? drop_mark : low_water;
     end
   end
 
   // ARBITRATION
-  // SETs go first, and a copy that has waited one cycle takes the next one,
-  // so a stream of SETs cannot hold a cleaning back.
+  // A SET waiting at dispatch goes first, and a copy that has waited one cycle
+  // takes the next one, so a stream of SETs cannot hold a cleaning back. The
+  // copy's turn does not wait for the SET's room, and dispatch sees that room
+  // as two flops, one for each record size, set a cycle ahead.
   logic        copy_waited;
+  logic        copy_turn;
   logic        set_room;
+  logic        set_offer_one;
+  logic        set_offer_two;
   logic        copy_room;
   logic        set_fire;
   logic        below_drop;
@@ -165,46 +163,102 @@ module kvc_allocator
   assign place_two = room_two ? {head_segment, head_offset} : {next_free, 7'd0};
 
   assign set_room = set_alloc_two_word ? (room_two || (free_two && can_open_padded)) : (room_one || (free_two && can_open));
-  assign set_alloc_ready = ready && !copy_waited && set_room;
+  assign set_alloc_ready = set_alloc_two_word ? set_offer_two : set_offer_one;
   assign set_alloc_pointer = set_alloc_two_word ? place_two : place_one;
   assign set_fire = set_alloc_valid && set_alloc_ready;
 
   assign below_drop = {1'b0, free_count} < {2'b0, effective_drop};
   assign copy_room = copy_two_word ? (room_two || (free_one && can_open_padded)) : (room_one || (free_one && can_open));
-  assign copy_drop = copy_request && !set_fire && below_drop;
-  assign copy_grant = copy_request && !set_fire && !below_drop && copy_room;
+  assign copy_turn = copy_request && (copy_waited || !set_alloc_valid);
+  assign copy_drop = copy_turn && below_drop;
+  assign copy_grant = copy_turn && !below_drop && copy_room;
   assign copy_pointer = copy_two_word ? place_two : place_one;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      copy_waited <= 1'b0;
-    end else begin
-      copy_waited <= copy_request && !copy_grant && !copy_drop;
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!set_fire || set_room);
+      assert (!set_fire || !copy_turn);
     end
   end
 
   // ALLOCATION
   logic        alloc_go;
   logic        alloc_two_word;
-  logic        alloc_fits;
   logic        alloc_fills;
   logic        alloc_pads;
   logic        alloc_opens;
   logic [11:0] alloc_pointer;
 
+  // Whether a SET or a copy would fill or open the head is found from flops
+  // for each, and the grant only chooses.
+  logic set_fits;
+  logic copy_fits;
+  logic set_fills;
+  logic copy_fills;
+
+  assign set_fits = set_alloc_two_word ? room_two : room_one;
+  assign copy_fits = copy_two_word ? room_two : room_one;
+  assign set_fills = set_fits && (head_offset == 7'd127 || (set_alloc_two_word && head_offset == 7'd126));
+  assign copy_fills = copy_fits && (head_offset == 7'd127 || (copy_two_word && head_offset == 7'd126));
+
   assign alloc_go = set_fire || copy_grant;
-  assign alloc_two_word = set_fire ? set_alloc_two_word : copy_two_word;
-  assign alloc_fits = alloc_two_word ? room_two : room_one;
-  assign alloc_pointer = set_fire ? set_alloc_pointer : copy_pointer;
-  assign alloc_fills = alloc_go && alloc_fits && (head_offset == 7'd127 || (alloc_two_word && head_offset == 7'd126));
-  assign alloc_opens = alloc_go && !alloc_fits;
+  assign alloc_two_word = copy_turn ? copy_two_word : set_alloc_two_word;
+  assign alloc_pointer = copy_turn ? copy_pointer : set_alloc_pointer;
+  assign alloc_fills = (set_fire && set_fills) || (copy_grant && copy_fills);
+  assign alloc_opens = (set_fire && !set_fits) || (copy_grant && !copy_fits);
   assign alloc_pads = alloc_opens && head_valid;
+
+  // SET OFFERS
+  // Each offer is the room of the cycle after, found from the head as it will
+  // be after this cycle's allocation. A pad still waiting counts as present,
+  // which can hold a two-word SET back one cycle. Opening a head needs a
+  // settled lowest free segment, and no open or release is settled in the
+  // next cycle.
+  logic [5:0] free_count_next;
+  logic       copy_waited_next;
+  logic       open_next;
+  logic       valid_after;
+  logic       two_room_after;
+  logic       offer_one_next;
+  logic       offer_two_next;
+  logic       track_room_next;
+
+  assign free_count_next = free_count - 6'(opened) + 6'(release_done);
+  assign copy_waited_next = copy_request && !copy_grant && !copy_drop;
+  assign track_room_next = |(~track_valid | track_full);
+  assign open_next = free_count_next > 6'd1 && track_room_next && !release_done;
+
+  always_comb begin
+    if (!alloc_go) begin
+      valid_after = head_valid;
+      two_room_after = head_valid && head_offset != 7'd127;
+    end else if (!alloc_two_word) begin
+      valid_after = head_valid && head_offset != 7'd127;
+      two_room_after = head_valid && head_offset < 7'd126;
+    end else begin
+      valid_after = head_valid && head_offset < 7'd126;
+      two_room_after = head_valid && head_offset < 7'd125;
+    end
+  end
+
+  assign offer_one_next = alloc_opens || valid_after || open_next;
+  assign offer_two_next = alloc_opens || two_room_after || (open_next && !(valid_after && pad_valid));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_waited <= 1'b0;
+      set_offer_one <= 1'b0;
+      set_offer_two <= 1'b0;
+    end else begin
+      copy_waited <= copy_waited_next;
+      set_offer_one <= !copy_waited_next && offer_one_next;
+      set_offer_two <= !copy_waited_next && offer_two_next;
+    end
+  end
 
   // CLEANING CONTROL
   logic       pass_valid;
   logic [4:0] pass_index;
-  logic       release_clear;
-  logic       release_done;
 
   // A victim with more than 126 live words may give back no word at all, since
   // its copies can also leave a pad in the head. It is cleaned only while its
@@ -221,8 +275,23 @@ module kvc_allocator
     end
   end
 
-  assign gains = live_words[pass_index] <= WORDS_W'(SEGMENT_WORDS - 2) || below_drop || set_waiting;
+  // The pass keeps the live words of its choice, so that no 32-way select of
+  // the counts lies ahead of the start.
+  logic [WORDS_W-1:0] pass_words;
+  logic [4:0]         low_water_q;
+  logic [4:0]         clean_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_water_q <= 5'd2;
+    end else begin
+      low_water_q <= low_water;
+    end
+  end
+
+  assign gains = pass_words <= WORDS_W'(SEGMENT_WORDS - 2) || below_drop || set_waiting;
   assign clean_start = ready && !busy && {1'b0, free_count} <= {2'b0, low_water_q} && pass_valid && full_mask[pass_index] && gains;
+  assign clean_index = pass_index;
   assign clean_victim = pass_index;
 
   always_ff @(posedge clk) begin
@@ -234,7 +303,7 @@ module kvc_allocator
       release_clear <= clean_release;
       if (clean_start) begin
         busy <= 1'b1;
-        victim <= pass_index;
+        victim <= clean_index;
       end else if (release_done) begin
         busy <= 1'b0;
       end
@@ -242,33 +311,37 @@ module kvc_allocator
   end
 
   // HEAD, PAD AND SEGMENT MASKS
-  logic [TRACKED-1:0] track_full;
+
+  always_ff @(posedge clk) begin
+    if (alloc_opens) begin
+      head_segment <= next_free;
+      head_offset <= alloc_two_word ? 7'd2 : 7'd1;
+    end else if (alloc_go) begin
+      head_offset <= head_offset + (alloc_two_word ? 7'd2 : 7'd1);
+    end
+
+    if (alloc_pads) begin
+      pad_pointer <= {head_segment, 7'd127};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_segment <= '0;
-      head_offset <= '0;
       free_mask <= '1;
       full_mask <= '0;
       free_count <= 6'(SEGMENTS);
       pad_valid <= 1'b0;
-      pad_pointer <= '0;
     end else begin
       if (alloc_opens) begin
         head_valid <= 1'b1;
-        head_segment <= next_free;
-        head_offset <= alloc_two_word ? 7'd2 : 7'd1;
         free_mask[next_free] <= 1'b0;
       end else if (alloc_fills) begin
         head_valid <= 1'b0;
-      end else if (alloc_go) begin
-        head_offset <= head_offset + (alloc_two_word ? 7'd2 : 7'd1);
       end
 
       if (alloc_pads) begin
         pad_valid <= 1'b1;
-        pad_pointer <= {head_segment, 7'd127};
       end else if (pad_done) begin
         pad_valid <= 1'b0;
       end
@@ -280,14 +353,14 @@ module kvc_allocator
       end
 
       if (clean_start) begin
-        full_mask[pass_index] <= 1'b0;
+        full_mask[clean_index] <= 1'b0;
       end
 
       if (release_done) begin
         free_mask[victim] <= 1'b1;
       end
 
-      free_count <= free_count - 6'(opened) + 6'(release_done);
+      free_count <= free_count_next;
     end
   end
 
@@ -338,13 +411,9 @@ module kvc_allocator
       if (!rst_n) begin
         track_valid[i] <= 1'b0;
         track_open[i] <= 1'b0;
-        track_segment[i] <= '0;
-        track_count[i] <= '0;
       end else if (alloc_opens && track_free == ($clog2(TRACKED))'(i)) begin
         track_valid[i] <= 1'b1;
         track_open[i] <= 1'b1;
-        track_segment[i] <= next_free;
-        track_count[i] <= '0;
       end else begin
         if (track_full[i]) begin
           track_valid[i] <= 1'b0;
@@ -352,10 +421,29 @@ module kvc_allocator
         if ((alloc_fills || alloc_pads) && track_open[i]) begin
           track_open[i] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // A count only moves while its entry is valid, and an entry closes with a
+  // count of zero, so a count needs no clear when its entry opens.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TRACKED; i++) begin
+      if (alloc_opens && track_free == ($clog2(TRACKED))'(i)) begin
+        track_segment[i] <= next_free;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TRACKED; i++) begin
+      if (!rst_n) begin
+        track_count[i] <= '0;
+      end else begin
         track_count[i] <= track_count[i]
-                          + IN_FLIGHT_W'(pending_set && pending_set_segment == track_segment[i])
-                          - IN_FLIGHT_W'(written_valid[0] && written_segment[0] == track_segment[i])
-                          - IN_FLIGHT_W'(written_valid[1] && written_segment[1] == track_segment[i]);
+                          + IN_FLIGHT_W'(track_valid[i] && pending_set && pending_set_segment == track_segment[i])
+                          - IN_FLIGHT_W'(track_valid[i] && written_valid[0] && written_segment[0] == track_segment[i])
+                          - IN_FLIGHT_W'(track_valid[i] && written_valid[1] && written_segment[1] == track_segment[i]);
       end
     end
   end
@@ -406,34 +494,47 @@ module kvc_allocator
 
   // VICTIM CHOICE
   // One segment is compared a cycle, lowest number first, and a pass keeps
-  // the full segment with the fewest live words. Counts are taken as they
-  // are when compared. A result that is no longer full is not taken.
+  // the full segment with the fewest live words. Each segment's count and
+  // state are registered before the compare, so they are a cycle old there.
+  // The index runs one ahead of the compare, so passes end on the same
+  // cycles as without the register.
   logic [4:0]         scan_index;
+  logic [4:0]         scan_at;
+  logic               scan_full;
+  logic [WORDS_W-1:0] scan_words;
   logic               best_valid;
   logic [WORDS_W-1:0] best_words;
   logic [4:0]         best_index;
   logic               take;
 
-  assign take = full_mask[scan_index] && (!best_valid || live_words[scan_index] < best_words);
+  assign take = scan_full && (!best_valid || scan_words < best_words);
+
+  always_ff @(posedge clk) begin
+    scan_words <= live_words[scan_index];
+    best_words <= take ? scan_words : best_words;
+    best_index <= take ? scan_at : best_index;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_index <= '0;
+      scan_index <= 5'd1;
+      scan_at <= '0;
+      scan_full <= 1'b0;
       best_valid <= 1'b0;
-      best_words <= '0;
-      best_index <= '0;
       pass_valid <= 1'b0;
       pass_index <= '0;
+      pass_words <= '0;
     end else begin
       scan_index <= scan_index + 5'd1;
-      if (scan_index == 5'(SEGMENTS - 1)) begin
-        pass_valid <= best_valid || full_mask[scan_index];
-        pass_index <= take ? scan_index : best_index;
+      scan_at <= scan_index;
+      scan_full <= full_mask[scan_index];
+      if (scan_at == 5'(SEGMENTS - 1)) begin
+        pass_valid <= best_valid || scan_full;
+        pass_index <= take ? scan_at : best_index;
+        pass_words <= take ? scan_words : best_words;
         best_valid <= 1'b0;
       end else if (take) begin
         best_valid <= 1'b1;
-        best_words <= live_words[scan_index];
-        best_index <= scan_index;
       end
     end
   end

@@ -10,14 +10,20 @@ module kvc_bank_scheduler
   input  logic [SHARDS-1:0]              head_get_found,
   input  logic [SHARDS-1:0]              head_get_none,
   input  logic [SHARDS-1:0]              head_set,
-  input  logic [SHARDS-1:0]              head_two_word,
   input  logic [SHARDS-1:0]              head_first_bank,
   input  logic [SHARDS-1:0][1:0]         head_banks,
   input  logic [SHARDS-1:0]              head_follows_set,
   input  logic [SHARDS-1:0][1:0][10:0]   head_row,
-  input  logic [SHARDS-1:0][CHAN_BUFFER_DEPTH-1:0] head_select,
-  input  logic [SHARDS-1:0][CHAN_BUFFER_DEPTH-1:0][RESULT_W-1:0] entries,
   output logic [SHARDS-1:0]              head_taken,
+
+  // ENTRIES TAKEN IN THE LAST CYCLE
+  input  logic [SHARDS-1:0][15:0]        taken_id,
+  input  logic [SHARDS-1:0][5:0]         taken_length,
+  input  logic [SHARDS-1:0][11:0]        taken_pointer,
+  input  logic [SHARDS-1:0][5:0]         taken_freed_length,
+  input  logic [SHARDS-1:0]              taken_evicted,
+  input  logic [SHARDS-1:0][127:0]       taken_key,
+  input  logic [SHARDS-1:0][319:0]       taken_value,
 
   // CHECK ERRORS
   input  logic                           error_valid,
@@ -27,9 +33,10 @@ module kvc_bank_scheduler
   // RESPONSE ROOM
   input  logic                           room_one,
   input  logic                           room_two,
+  output logic                           pick_read,        // grants of this cycle
+  output logic                           pick_set,
 
-  // READ PICK (GET results and check errors)
-  output logic                           read_valid,
+  // READ PICK (GET results and check errors, in the cycle after the grant)
   output logic                           read_found,
   output logic                           read_none,
   output logic                           read_error,
@@ -39,7 +46,7 @@ module kvc_bank_scheduler
   output logic                           read_first_bank,
   output logic [127:0]                   read_key,
 
-  // SET PICK
+  // SET PICK (in the cycle after the grant)
   output logic                           set_valid,
   output logic [15:0]                    set_id,
   output logic [5:0]                     set_length,       // value bytes
@@ -85,21 +92,22 @@ module kvc_bank_scheduler
 
   localparam int SOURCES = SHARDS + 1;   // the four channels and the error queue
 
-  function automatic logic [1:0] banks_of(input logic two_word, input logic first_bank);
-    return two_word ? 2'b11 : (first_bank ? 2'b10 : 2'b01);
-  endfunction
-
-  // SET WRITE REGISTER
-  // A SET reaches the bank register in the cycle after its pick and takes its
-  // banks before anything else, so a GET picked in that cycle must avoid them.
-  logic              write_valid;
-  logic              write_two_word;
-  logic              write_first_bank;
-  logic [1:0][10:0]  write_row;
-  logic [11:0]       write_pointer;
-  logic [127:0]      write_key;
-  logic [319:0]      write_value;
-  logic [1:0]        write_banks;
+  // GRANT REGISTERS
+  // A GET granted in one cycle reads its banks in the next. A SET granted in
+  // one cycle collects its record in the next and writes it in the one after,
+  // so it takes its banks in the same cycle as a GET granted one cycle later.
+  logic [SOURCES-1:0] read_granted;      // one-hot, source of the read pick
+  logic               granted_found;
+  logic               granted_none;
+  logic [1:0]         get_banks;         // banks that the granted GET reads
+  logic               get_forward;       // the granted GET takes the word being written
+  logic               get_two_word;
+  logic               get_first_bank;
+  logic [1:0][10:0]   get_row;
+  logic [15:0]        granted_error_id;
+  logic [SHARDS-1:0]  set_granted;       // one-hot, channel of the SET pick
+  logic [1:0]         set_banks;
+  logic               set_first_bank;
 
   // RESPONSE ROOM
   // With room for one response only, read and SET picks take turns, and a
@@ -116,27 +124,25 @@ module kvc_bank_scheduler
   assign set_allowed = room_two | (room_one & (prefer_set | ~any_read_head));
 
   // REQUESTS
-  logic [SHARDS-1:0]      get_request;
-  logic [SOURCES-1:0]     read_request;
-  logic [SHARDS-1:0]      set_request;
-
-  // A GET of the record that the SET write register holds does not wait for
-  // the bank. The store hands it the written word instead. Such a GET is the
-  // entry right behind that SET in its channel, so a flag set on arrival and
-  // the shard of the last SET pick stand in for a pointer compare.
-  logic [SHARDS-1:0]      set_popped;
-  logic [SHARDS-1:0]      same_record;
+  // A GET may not read a bank that the SET granted in the last cycle will
+  // write. The GET right behind that SET in its channel reads the same record
+  // and takes the written word instead, so a flag set on arrival stands in
+  // for a pointer compare.
+  logic [SHARDS-1:0]  head_two_word;
+  logic [SHARDS-1:0]  same_record;
+  logic [SHARDS-1:0]  get_request;
+  logic [SOURCES-1:0] read_request;
+  logic [SHARDS-1:0]  set_request;
 
   for (genvar s = 0; s < SHARDS; s++) begin : g_request
-    assign same_record[s] = set_popped[s] & head_follows_set[s];
-    assign get_request[s] = read_allowed & head_get_found[s] & (~|(head_banks[s] & write_banks) | same_record[s]);
-    assign read_request[s] = get_request[s] | (read_allowed & head_get_none[s]);
+    assign head_two_word[s] = &head_banks[s];
+    assign same_record[s] = set_granted[s] & head_follows_set[s];
+    assign get_request[s] = head_get_found[s] & (~|(head_banks[s] & set_banks) | same_record[s]);
+    assign read_request[s] = read_allowed & (get_request[s] | head_get_none[s]);
   end
 
   assign read_request[SHARDS] = read_allowed & error_valid;
   assign set_request = head_set & {SHARDS{set_allowed}};
-  assign read_valid = |read_request;
-  assign set_valid = |set_request;
 
   // ROUND ROBIN
   // Each arbiter keeps a mask of the sources after its last grant and takes
@@ -156,12 +162,19 @@ module kvc_bank_scheduler
   logic [SOURCES-1:0] set_grant_wide;
   logic [SOURCES-1:0] set_masked;
   logic [SHARDS-1:0]  set_grant;
+  logic [SHARDS-1:0]  get_grant;
 
   assign read_masked = read_request & read_mask;
   assign read_grant = (read_masked != '0) ? lowest(read_masked) : lowest(read_request);
   assign set_masked = {1'b0, set_request} & set_mask;
   assign set_grant_wide = (set_masked != '0) ? lowest(set_masked) : lowest({1'b0, set_request});
   assign set_grant = set_grant_wide[SHARDS-1:0];
+  assign get_grant = read_grant[SHARDS-1:0] & head_get_found;
+
+  assign pick_read = |read_request;
+  assign pick_set = |set_request;
+  assign head_taken = read_grant[SHARDS-1:0] | set_grant;
+  assign error_taken = read_grant[SHARDS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,73 +182,132 @@ module kvc_bank_scheduler
       set_mask <= '1;
       prefer_set <= 1'b0;
     end else begin
-      if (read_valid) begin
+      if (pick_read) begin
         read_mask <= ~(read_grant | (read_grant - 1'b1));
       end
-      if (set_valid) begin
+      if (pick_set) begin
         set_mask <= ~(set_grant_wide | (set_grant_wide - 1'b1));
       end
       prefer_set <= ~prefer_set;
     end
   end
 
-  assign head_taken = read_grant[SHARDS-1:0] | set_grant;
-  assign error_taken = read_grant[SHARDS];
-
-  // PICKED ENTRIES
-  // Both picks select one buffer entry directly, with the shard grant and the
-  // buffer's one-hot head pointer.
-  logic [RESULT_W-1:0] read_bits;
-  logic [RESULT_W-1:0] set_bits;
-  result_t             read_entry;
-  result_t             set_entry;
+  // GRANTED HEADS
+  logic [1:0]       grant_get_banks;
+  logic [1:0]       grant_set_banks;
+  logic [1:0][10:0] grant_get_row;
 
   always_comb begin
-    read_bits = '0;
-    set_bits = '0;
+    grant_get_banks = 2'b00;
+    grant_set_banks = 2'b00;
+    grant_get_row = '0;
     for (int s = 0; s < SHARDS; s++) begin
-      for (int slot = 0; slot < CHAN_BUFFER_DEPTH; slot++) begin
-        read_bits = read_bits | (entries[s][slot] & {RESULT_W{read_grant[s] & head_select[s][slot]}});
-        set_bits = set_bits | (entries[s][slot] & {RESULT_W{set_grant[s] & head_select[s][slot]}});
-      end
+      grant_get_banks = grant_get_banks | (head_banks[s] & {2{get_grant[s] & ~same_record[s]}});
+      grant_set_banks = grant_set_banks | (head_banks[s] & {2{set_grant[s]}});
+      grant_get_row = grant_get_row | (head_row[s] & {22{read_grant[s]}});
     end
   end
 
-  assign read_entry = result_t'(read_bits);
-  assign set_entry = result_t'(set_bits);
-
-  // READ PICK FIELDS
-  always_comb begin
-    read_found = |(read_grant[SHARDS-1:0] & head_get_found);
-    read_none = |(read_grant[SHARDS-1:0] & head_get_none);
-    read_two_word = |(read_grant[SHARDS-1:0] & head_two_word);
-    read_first_bank = |(read_grant[SHARDS-1:0] & head_first_bank);
-  end
-
-  assign read_error = read_grant[SHARDS];
-  assign read_id = read_grant[SHARDS] ? error_id : read_entry.id;
-  assign read_length = read_entry.length;
-  assign read_key = read_entry.key;
-
-  // SET PICK FIELDS
-  logic              picked_two_word;
-  logic              picked_first_bank;
-  logic [1:0][10:0]  picked_row;
-
-  always_comb begin
-    picked_two_word = |(set_grant & head_two_word);
-    picked_first_bank = |(set_grant & head_first_bank);
-    picked_row = '0;
-    for (int s = 0; s < SHARDS; s++) begin
-      picked_row = picked_row | (head_row[s] & {22{set_grant[s]}});
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_granted <= '0;
+      granted_found <= 1'b0;
+      granted_none <= 1'b0;
+      get_banks <= 2'b00;
+      get_forward <= 1'b0;
+      set_granted <= '0;
+      set_banks <= 2'b00;
+    end else begin
+      read_granted <= read_grant;
+      granted_found <= |get_grant;
+      granted_none <= |(read_grant[SHARDS-1:0] & head_get_none);
+      get_banks <= grant_get_banks;
+      get_forward <= |(get_grant & same_record);
+      set_granted <= set_grant;
+      set_banks <= grant_set_banks;
     end
   end
 
-  assign set_id = set_entry.id;
-  assign set_freed_length = set_entry.freed_length;
-  assign set_length = set_entry.length - 6'd16;
+  always_ff @(posedge clk) begin
+    get_two_word <= |(read_grant[SHARDS-1:0] & head_two_word);
+    get_first_bank <= |(read_grant[SHARDS-1:0] & head_first_bank);
+    get_row <= grant_get_row;
+    set_first_bank <= |(set_grant & head_first_bank);
+    if (read_grant[SHARDS]) begin
+      granted_error_id <= error_id;
+    end
+  end
 
-  logic write_clk;
+  // TAKEN ENTRIES
+  // Only the granted channel presents its entry to each pick, and the
+  // selects come from the grant registers.
+  logic [15:0]  read_entry_id;
+  logic [5:0]   read_entry_length;
+  logic [127:0] set_key;
+  logic [15:0]  set_entry_id;
+  logic [5:0]   set_entry_length;
+  logic [5:0]   set_entry_freed_length;
+  logic [11:0]  set_entry_pointer;
+  logic         set_entry_evicted;
+  logic [319:0] set_entry_value;
+
+  always_comb begin
+    read_key = '0;
+    read_entry_id = '0;
+    read_entry_length = '0;
+    set_key = '0;
+    set_entry_id = '0;
+    set_entry_length = '0;
+    set_entry_freed_length = '0;
+    set_entry_pointer = '0;
+    set_entry_evicted = 1'b0;
+    set_entry_value = '0;
+    for (int s = 0; s < SHARDS; s++) begin
+      read_key = read_key | (taken_key[s] & {128{read_granted[s]}});
+      read_entry_id = read_entry_id | (taken_id[s] & {16{read_granted[s]}});
+      read_entry_length = read_entry_length | (taken_length[s] & {6{read_granted[s]}});
+      set_key = set_key | (taken_key[s] & {128{set_granted[s]}});
+      set_entry_id = set_entry_id | (taken_id[s] & {16{set_granted[s]}});
+      set_entry_length = set_entry_length | (taken_length[s] & {6{set_granted[s]}});
+      set_entry_freed_length = set_entry_freed_length | (taken_freed_length[s] & {6{set_granted[s]}});
+      set_entry_pointer = set_entry_pointer | (taken_pointer[s] & {12{set_granted[s]}});
+      set_entry_evicted = set_entry_evicted | (taken_evicted[s] & set_granted[s]);
+      set_entry_value = set_entry_value | (taken_value[s] & {320{set_granted[s]}});
+    end
+  end
+
+  // READ PICK
+  assign read_found = granted_found;
+  assign read_none = granted_none;
+  assign read_error = read_granted[SHARDS];
+  assign read_id = read_granted[SHARDS] ? granted_error_id : read_entry_id;
+  assign read_length = read_entry_length;
+  assign read_two_word = get_two_word;
+  assign read_first_bank = get_first_bank;
+
+  // SET PICK
+  assign set_valid = |set_granted;
+  assign set_id = set_entry_id;
+  assign set_freed_length = set_entry_freed_length;
+  assign set_length = set_entry_length - 6'd16;
+
+  // SET WRITE REGISTER
+  logic              write_valid;
+  logic [1:0]        write_banks;
+  logic              write_two_word;
+  logic              write_first_bank;
+  logic [1:0][10:0]  write_row;
+  logic [11:0]       write_pointer;
+  logic [127:0]      write_key;
+  logic [319:0]      write_value;
+  logic [21:0]       write_hash;
+  logic [31:0]       set_hash;
+  logic              write_clk;
+
+  kvc_crc32c u_crc (
+    .key (set_key),
+    .crc (set_hash)
+  );
 
   kvc_clock_gate u_write_gate (
     .clk         (clk),
@@ -245,37 +317,35 @@ module kvc_bank_scheduler
   );
 
   always_ff @(posedge write_clk) begin
-    write_two_word <= picked_two_word;
-    write_first_bank <= picked_first_bank;
-    write_row <= picked_row;
-    write_pointer <= set_entry.pointer;
-    write_key <= set_entry.key;
-    write_value <= set_entry.value;
+    write_two_word <= &set_banks;
+    write_first_bank <= set_first_bank;
+    write_row[0] <= set_entry_pointer[11:1] + 11'(set_entry_pointer[0]);
+    write_row[1] <= set_entry_pointer[11:1];
+    write_pointer <= set_entry_pointer;
+    write_key <= set_key;
+    write_value <= set_entry_value;
+    write_hash <= set_hash[21:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_banks <= 2'b00;
-      set_popped <= '0;
+      count_set <= 1'b0;
+      count_eviction <= 1'b0;
     end else begin
       write_valid <= set_valid;
-      write_banks <= set_valid ? banks_of(picked_two_word, picked_first_bank) : 2'b00;
-      set_popped <= set_grant;
+      write_banks <= set_banks;
+      count_set <= set_valid;
+      count_eviction <= set_valid & set_entry_evicted;
     end
   end
 
   // SET RECORD WORDS
-  logic [31:0]  write_hash;
   header_t      first_header;
   header_t      continuation_header;
   logic [255:0] first_word;
   logic [255:0] second_word;
-
-  kvc_crc32c u_crc (
-    .key (write_key),
-    .crc (write_hash)
-  );
 
   always_comb begin
     first_header = '0;
@@ -292,9 +362,8 @@ module kvc_bank_scheduler
 
   // LOG MANAGER GRANTS
   // The log manager takes a bank that neither the SET write nor the granted
-  // GET uses. Reserving the banks of every waiting GET instead left the
-  // compactor under half a bank access a cycle at one request a cycle, too
-  // little to clean a segment before the SETs fill the next one.
+  // GET uses. Both come from registers, so the log manager sees its grant
+  // early in the cycle.
   logic [1:0] wanted;
   logic       log_read_bank;
   logic       log_write_bank;
@@ -303,13 +372,7 @@ module kvc_bank_scheduler
   logic       log_collide;
   logic       log_write_first;
 
-  always_comb begin
-    wanted = write_banks;
-    for (int s = 0; s < SHARDS; s++) begin
-      wanted = wanted | (head_banks[s] & {2{read_grant[s] & head_get_found[s] & ~same_record[s]}});
-    end
-  end
-
+  assign wanted = write_banks | get_banks;
   assign store_bank_busy = wanted;
   assign log_read_bank = store_read_pointer[0];
   assign log_write_bank = store_write_pointer[0];
@@ -329,44 +392,21 @@ module kvc_bank_scheduler
   end
 
   // BANK CONTROL
-  // Only the GET read depends on the arbiter. Everything else on a bank is
-  // settled from flops and the log manager's requests.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic        log_read_here;
     logic        log_write_here;
-    logic        get_here;
-    logic [10:0] get_row;
-    logic [10:0] other_row;
+    logic [10:0] log_row;
 
     assign log_read_here = log_read_go & (log_read_bank == b);
     assign log_write_here = log_write_go & (log_write_bank == b);
+    assign log_row = log_read_here ? store_read_pointer[11:1] : store_write_pointer[11:1];
 
-    always_comb begin
-      get_here = 1'b0;
-      get_row = '0;
-      for (int s = 0; s < SHARDS; s++) begin
-        get_here = get_here | (read_grant[s] & head_get_found[s] & ~same_record[s] & head_banks[s][b]);
-        get_row = get_row | (head_row[s][b] & {11{read_grant[s]}});
-      end
-    end
-
-    assign bank_forward[b] = write_banks[b] & |(read_grant[SHARDS-1:0] & head_get_found & same_record);
-
-    always_comb begin
-      if (write_banks[b]) begin
-        other_row = write_row[b];
-      end else if (log_read_here) begin
-        other_row = store_read_pointer[11:1];
-      end else begin
-        other_row = store_write_pointer[11:1];
-      end
-    end
-
-    assign bank_enable[b] = get_here | write_banks[b] | log_read_here | log_write_here;
+    assign bank_enable[b] = wanted[b] | log_read_here | log_write_here;
     assign bank_write[b] = write_banks[b] | log_write_here;
     assign bank_load[b] = write_banks[b] | (store_write_valid & (log_write_bank == b));
-    assign bank_row[b] = get_here ? get_row : other_row;
+    assign bank_row[b] = write_banks[b] ? write_row[b] : (get_banks[b] ? get_row[b] : log_row);
     assign bank_log_read[b] = log_read_here;
+    assign bank_forward[b] = write_banks[b] & get_forward;
 
     assign bank_data[b] = write_banks[b] ? ((write_first_bank == b) ? first_word : second_word) : store_write_data;
     assign bank_raw[b] = store_write_raw;
@@ -386,13 +426,9 @@ module kvc_bank_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_written_valid <= 2'b00;
-      count_set <= 1'b0;
-      count_eviction <= 1'b0;
     end else begin
       set_written_valid[0] <= write_valid & ~write_first_bank;
       set_written_valid[1] <= write_valid & write_first_bank;
-      count_set <= set_valid;
-      count_eviction <= set_valid & set_entry.evicted;
     end
   end
 

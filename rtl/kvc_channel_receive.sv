@@ -1,59 +1,66 @@
-// Result buffer of one shard channel, passing fix-up results and SET frees on in channel order.
+// Result buffer of one shard channel, with registered head flags for the bank scheduler.
 module kvc_channel_receive
   import kvc_pkg::*;
 (
-  input  logic                                   clk,
-  input  logic                                   rst_n,
-  input  logic                                   scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // RESULT CHANNEL
-  input  logic                                   chan_valid,
-  input  logic [RESULT_W-1:0]                    chan_data,
-  output logic                                   chan_credit,
+  input  logic                   chan_valid,
+  input  logic [RESULT_W-1:0]    chan_data,
+  output logic                   chan_credit,
 
   // HEAD, TO THE BANK SCHEDULER
-  output logic                                   head_get_found,
-  output logic                                   head_get_none,
-  output logic                                   head_set,
-  output logic                                   head_two_word,      // record of two store words
-  output logic                                   head_first_bank,    // bank of the record's first word
-  output logic [1:0]                             head_banks,         // banks that the record occupies
-  output logic                                   head_follows_set,   // same pointer as the SET just ahead
-  output logic [1:0][10:0]                       head_row,           // row of the record in each bank
-  output logic [CHAN_BUFFER_DEPTH-1:0]           head_select,        // one-hot, entry at the head
-  output logic [CHAN_BUFFER_DEPTH-1:0][RESULT_W-1:0] entries,
-  input  logic                                   head_taken,
+  output logic                   head_get_found,
+  output logic                   head_get_none,
+  output logic                   head_set,
+  output logic                   head_first_bank,    // bank of the record's first word
+  output logic [1:0]             head_banks,         // banks that the record occupies
+  output logic                   head_follows_set,   // same pointer as the SET just ahead
+  output logic [1:0][10:0]       head_row,           // row of the record in each bank
+  input  logic                   head_taken,
+
+  // ENTRY TAKEN IN THE LAST CYCLE
+  output logic [15:0]            taken_id,
+  output logic [5:0]             taken_length,
+  output logic [11:0]            taken_pointer,
+  output logic [5:0]             taken_freed_length,
+  output logic                   taken_evicted,
+  output logic [127:0]           taken_key,
+  output logic [319:0]           taken_value,
 
   // LOG MANAGER
-  output logic                                   fix_result_valid,
-  output logic [RESULT_W-1:0]                    fix_result,
-  output logic                                   freed_valid,
-  output logic [11:0]                            freed_pointer,
-  output logic                                   freed_two_word
+  output logic                   fix_result_valid,
+  output logic [RESULT_W-1:0]    fix_result,
+  output logic                   freed_valid,
+  output logic [11:0]            freed_pointer,
+  output logic                   freed_two_word
 );
 
   localparam int DEPTH = CHAN_BUFFER_DEPTH;
   localparam int SLOT_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  result_t            incoming;
-  result_t            entry [DEPTH];
-  logic [SLOT_W-1:0]  write_slot;
-  logic [SLOT_W-1:0]  read_slot;
-  logic [SLOT_W:0]    count;
-  logic               head_fix;
-  logic               pop;
-  result_t            head;
-  logic [SLOT_W-1:0]  second_slot;
+  result_t              incoming;
+  result_t              entry [DEPTH];
+  logic                 follows [DEPTH];
+  logic [DEPTH-1:0]     write_select;      // one-hot, next entry to fill
+  logic [SLOT_W-1:0]    head_slot;
+  logic [SLOT_W-1:0]    second_slot;       // the entry behind the head
+  logic [DEPTH-1:0]     taken_select;      // one-hot, head in the last cycle
+  logic [DEPTH-1:0]     taken_key_select;  // one-hot, head at the last pop
+  logic [COUNT_W-1:0]   count;
+  logic                 head_fix;
+  logic                 pop;
 
-  // The depth need not be a power of two, so both pointers wrap explicitly.
+  // The depth need not be a power of two, so the slots wrap explicitly.
   function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] slot);
     return (slot == SLOT_W'(DEPTH - 1)) ? '0 : slot + 1'b1;
   endfunction
 
   assign incoming = result_t'(chan_data);
-  assign head = entry[read_slot];
   assign pop = head_taken | head_fix;
-  assign second_slot = next_slot(read_slot);
 
   // SET AHEAD
   // A GET that finds the record of the SET just ahead of it in the channel is
@@ -61,7 +68,6 @@ module kvc_channel_receive
   logic        last_set;
   logic [11:0] last_pointer;
   logic        incoming_follows;
-  logic        follows [DEPTH];
 
   assign incoming_follows = last_set & (incoming.pointer == last_pointer);
 
@@ -83,61 +89,66 @@ module kvc_channel_receive
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic    entry_clk;
     result_t stored;
+    logic    stored_follows;
 
     kvc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (chan_valid & (write_slot == SLOT_W'(slot))),
+      .enable      (chan_valid & write_select[slot]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       stored <= incoming;
-    end
-
-    always_ff @(posedge clk) begin
-      if (chan_valid && (write_slot == SLOT_W'(slot))) begin
-        follows[slot] <= incoming_follows;
-      end
+      stored_follows <= incoming_follows;
     end
 
     assign entry[slot] = stored;
-    assign entries[slot] = stored;
+    assign follows[slot] = stored_follows;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= '0;
-      read_slot <= '0;
-      head_select <= DEPTH'(1);
+      write_select <= DEPTH'(1);
+      head_slot <= '0;
+      second_slot <= SLOT_W'(1);
+      taken_select <= DEPTH'(1);
+      taken_key_select <= DEPTH'(1);
       count <= '0;
     end else begin
       if (chan_valid) begin
-        write_slot <= next_slot(write_slot);
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_slot <= second_slot;
-        head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+        head_slot <= second_slot;
+        second_slot <= next_slot(second_slot);
+        taken_key_select <= DEPTH'(1) << head_slot;
       end
-      count <= count + (SLOT_W+1)'(chan_valid) - (SLOT_W+1)'(pop);
+      taken_select <= DEPTH'(1) << head_slot;
+      count <= count + COUNT_W'(chan_valid) - COUNT_W'(pop);
     end
   end
 
+  // HEAD AND SECOND ENTRY
+  result_t head;
+  result_t second;
+  logic    second_follows;
+
+  assign head = entry[head_slot];
+  assign second = entry[second_slot];
+  assign second_follows = follows[second_slot];
+
   // HEAD FLAGS
-  // The flags and rows of the next head are registered here so that the
-  // scheduler's choice starts from flops. Both outcomes, with and without a
-  // pop, are prepared before the pop is known.
+  // The flags of the next head are prepared for both outcomes, with and
+  // without a pop, so that only a final select waits for the scheduler.
   typedef struct packed {
     logic        get_found;
     logic        get_none;
     logic        set;
     logic        fix;
-    logic        two_word;
     logic        first_bank;
     logic [1:0]  banks;
     logic        follows_set;
-    logic [10:0] even_row;     // bank 0 row, one further on for an odd pointer
-    logic [10:0] odd_row;
   } flags_t;
 
   function automatic flags_t flags_of(input result_t result, input logic valid, input logic follows_set);
@@ -146,25 +157,20 @@ module kvc_channel_receive
     flags.get_none = valid & (result.kind == RESULT_GET_NONE);
     flags.set = valid & (result.kind == RESULT_SET_DONE);
     flags.fix = valid & (result.kind > RESULT_SET_DONE);
-    flags.two_word = result.length > 6'd28;
     flags.first_bank = result.pointer[0];
     flags.banks = (result.length > 6'd28) ? 2'b11 : (result.pointer[0] ? 2'b10 : 2'b01);
     flags.follows_set = follows_set;
-    flags.even_row = result.pointer[11:1] + 11'(result.pointer[0]);
-    flags.odd_row = result.pointer[11:1];
     return flags;
   endfunction
 
   flags_t head_flags;
   flags_t incoming_flags;
-  flags_t second_flags;
   flags_t stay_flags;
   flags_t pop_flags;
 
   assign incoming_flags = flags_of(incoming, chan_valid, incoming_follows);
-  assign second_flags = flags_of(entry[second_slot], 1'b1, follows[second_slot]);
   assign stay_flags = (count != '0) ? head_flags : incoming_flags;
-  assign pop_flags = (count > (SLOT_W+1)'(1)) ? second_flags : incoming_flags;
+  assign pop_flags = (count > COUNT_W'(1)) ? flags_of(second, 1'b1, second_follows) : incoming_flags;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,22 +184,67 @@ module kvc_channel_receive
   assign head_get_none = head_flags.get_none;
   assign head_set = head_flags.set;
   assign head_fix = head_flags.fix;
-  assign head_two_word = head_flags.two_word;
   assign head_first_bank = head_flags.first_bank;
   assign head_banks = head_flags.banks;
   assign head_follows_set = head_flags.follows_set;
-  assign head_row[0] = head_flags.even_row;
-  assign head_row[1] = head_flags.odd_row;
+
+  // The rows are needed only after the grant, so they come from the head
+  // entry and stay out of the flags.
+  assign head_row[0] = head.pointer[11:1] + 11'(head.pointer[0]);
+  assign head_row[1] = head.pointer[11:1];
+
+  // TAKEN ENTRY
+  // The scheduler reads a popped entry in the next cycle. Its slot cannot be
+  // refilled before then, because the credit for it leaves only in that cycle.
+  // The key has a select register of its own, loaded at pops only so that
+  // synthesis keeps it apart, to halve the select fanout ahead of the SET hash.
+  result_t taken;
+
+  always_comb begin
+    taken = '0;
+    taken_key = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      taken = taken | (entry[slot] & {RESULT_W{taken_select[slot]}});
+      taken_key = taken_key | (entry[slot].key & {128{taken_key_select[slot]}});
+    end
+  end
+
+  assign taken_id = taken.id;
+  assign taken_length = taken.length;
+  assign taken_pointer = taken.pointer;
+  assign taken_freed_length = taken.freed_length;
+  assign taken_evicted = taken.evicted;
+  assign taken_value = taken.value;
 
   // LOG MANAGER OUTPUTS
-  logic [3:0]  fix_kind;
-  logic [11:0] fix_pointer;
-  logic [11:0] fix_new_pointer;
-  logic        fix_two_word;
-  logic [4:0]  fix_segment;
-  logic [11:0] fix_freed_pointer;
-  logic [5:0]  fix_freed_length;
-  result_t     fix_fields;
+  // Fix-up results and SET frees leave in the cycle after their pop, in
+  // channel order.
+  logic [3:0]  held_kind;
+  logic [11:0] held_pointer;
+  logic [11:0] held_new_pointer;
+  logic        held_two_word;
+  logic [4:0]  held_segment;
+  logic [11:0] held_freed_pointer;
+  logic [5:0]  held_freed_length;
+  logic        hold_clk;
+
+  kvc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (head_fix | head_set),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_kind <= head.kind;
+    held_pointer <= head.pointer;
+    held_new_pointer <= head.new_pointer;
+    held_two_word <= head.two_word;
+    held_segment <= head.segment;
+    held_freed_pointer <= head.freed_pointer;
+    held_freed_length <= head.freed_length;
+    freed_two_word <= head.freed_length > 6'd28;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,33 +258,20 @@ module kvc_channel_receive
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_fix) begin
-      fix_kind <= head.kind;
-      fix_pointer <= head.pointer;
-      fix_new_pointer <= head.new_pointer;
-      fix_two_word <= head.two_word;
-      fix_segment <= head.segment;
-      fix_freed_pointer <= head.freed_pointer;
-      fix_freed_length <= head.freed_length;
-    end
-    if (head_taken) begin
-      freed_pointer <= head.freed_pointer;
-      freed_two_word <= head.freed_length > 6'd28;
-    end
-  end
+  result_t fix_fields;
 
   always_comb begin
     fix_fields = '0;
-    fix_fields.kind = fix_kind;
-    fix_fields.pointer = fix_pointer;
-    fix_fields.new_pointer = fix_new_pointer;
-    fix_fields.two_word = fix_two_word;
-    fix_fields.segment = fix_segment;
-    fix_fields.freed_pointer = fix_freed_pointer;
-    fix_fields.freed_length = fix_freed_length;
+    fix_fields.kind = held_kind;
+    fix_fields.pointer = held_pointer;
+    fix_fields.new_pointer = held_new_pointer;
+    fix_fields.two_word = held_two_word;
+    fix_fields.segment = held_segment;
+    fix_fields.freed_pointer = held_freed_pointer;
+    fix_fields.freed_length = held_freed_length;
   end
 
   assign fix_result = fix_fields;
+  assign freed_pointer = held_freed_pointer;
 
 endmodule

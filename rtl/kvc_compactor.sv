@@ -43,9 +43,7 @@ module kvc_compactor
   // COPY WRITES
   output logic                              copy_write_valid,
   output logic [11:0]                       copy_write_pointer,
-  output logic [31:0]                       copy_write_header,
-  output logic [311:0]                      copy_write_raw,
-  output logic [7:0]                        copy_write_keep_raw,
+  output logic [311:0]                      copy_write_raw,     // every lane as it goes to the macros
   input  logic                              copy_write_ready,
 
   // STATISTICS
@@ -66,6 +64,26 @@ module kvc_compactor
   localparam int SLOT_W = $clog2(ORDER_DEPTH);
   localparam int QUEUED_W = $clog2(CANDIDATE_DEPTH + 1);
   localparam int CREDIT_W = $clog2(FIX_QUEUE_DEPTH + 1);
+
+  // One-hot pick of the first request at or after the turn. Each turn has a
+  // fixed-priority pick of its own, and the turn only selects among them.
+  function automatic logic [SHARDS-1:0] first_from(input logic [SHARDS-1:0] request, input logic [1:0] turn);
+    logic [SHARDS-1:0][SHARDS-1:0] by_turn;
+    for (int start = 0; start < SHARDS; start++) begin
+      by_turn[start] = '0;
+      for (int i = SHARDS - 1; i >= 0; i--) begin
+        if (request[(start + i) % SHARDS]) begin
+          by_turn[start] = '0;
+          by_turn[start][(start + i) % SHARDS] = 1'b1;
+        end
+      end
+    end
+    return by_turn[turn];
+  endfunction
+
+  function automatic logic [1:0] index_of(input logic [SHARDS-1:0] one_hot);
+    return {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
+  endfunction
 
   // CLEANING STATE
   typedef enum logic [1:0] {
@@ -304,21 +322,43 @@ module kvc_compactor
   );
 
   // REORDER
-  // Scan words wait here, by offset, until every lower word is decoded.
+  // Scan words wait here, by offset, until every lower word is decoded. Each
+  // is decoded to its kind and slot on arrival.
   typedef struct packed {
-    header_t     header;
-    logic        bad;
-    logic [21:0] hash;
+    logic        record;        // readable one-word or two-word header
+    logic        two_word;      // readable two-word header
+    logic        continuation;  // readable continuation header
+    logic        bad;           // header lane uncorrectable
     logic        key_bad;
+    logic [1:0]  shard;         // from the header, or from the key hash when bad
+    logic [7:0]  bucket;
+    logic [11:0] tag;
   } scan_word_t;
 
   scan_word_t [ORDER_DEPTH-1:0] order;
   logic [ORDER_DEPTH-1:0]       order_valid;
   logic [ORDER_DEPTH-1:0]       order_skipped;   // continuation stepped over, no read and no token
   scan_word_t                   arrival_word;
+  header_t                      arrival_header;
 
-  assign arrival_word = '{header: header_t'(arrival_data[31:0]), bad: arrival_bad[0],
-                          hash: arrival_crc[21:0], key_bad: |arrival_bad[4:1]};
+  assign arrival_header = header_t'(arrival_data[31:0]);
+
+  always_comb begin
+    arrival_word.bad = arrival_bad[0];
+    arrival_word.key_bad = |arrival_bad[4:1];
+    arrival_word.record = !arrival_bad[0] && (arrival_header.kind == TYPE_ONE_WORD || arrival_header.kind == TYPE_TWO_WORD);
+    arrival_word.two_word = !arrival_bad[0] && arrival_header.kind == TYPE_TWO_WORD;
+    arrival_word.continuation = !arrival_bad[0] && arrival_header.kind == TYPE_CONTINUATION;
+    if (arrival_bad[0]) begin
+      arrival_word.shard = arrival_crc[1:0];
+      arrival_word.bucket = arrival_crc[9:2];
+      arrival_word.tag = arrival_crc[21:10];
+    end else begin
+      arrival_word.shard = arrival_header.shard;
+      arrival_word.bucket = arrival_header.bucket;
+      arrival_word.tag = arrival_header.tag;
+    end
+  end
 
   for (genvar k = 0; k < ORDER_DEPTH; k++) begin : g_order
     logic       order_clk;
@@ -379,6 +419,7 @@ module kvc_compactor
   logic                       record;
   logic                       candidate_push;
   logic [SHARDS-1:0][QUEUED_W-1:0] queued;
+  logic [SHARDS-1:0]               queued_full;
 
   assign held = order[decode_next[SLOT_W-1:0]];
   assign following = order[SLOT_W'(decode_next[SLOT_W-1:0] + 1'b1)];
@@ -386,38 +427,32 @@ module kvc_compactor
   assign held_here = !decode_next[7] && order_valid[decode_next[SLOT_W-1:0]]
                      && (held_last || order_valid[SLOT_W'(decode_next[SLOT_W-1:0] + 1'b1)]);
   assign next_is_continuation = !held_last && (order_skipped[SLOT_W'(decode_next[SLOT_W-1:0] + 1'b1)]
-                                                || (!following.bad && following.header.kind == TYPE_CONTINUATION));
+                                                || following.continuation);
 
   always_comb begin
-    candidate = '0;
+    candidate.drop = held.bad;
     candidate.offset = decode_next[6:0];
-    shard = held.hash[1:0];
-    record = 1'b0;
-    if (held.bad) begin
-      candidate.drop = 1'b1;
-      candidate.two_word = next_is_continuation;
-      candidate.bucket = held.hash[9:2];
-      candidate.tag = held.hash[21:10];
-      record = !skip_next && !held.key_bad;
-    end else begin
-      candidate.two_word = held.header.kind == TYPE_TWO_WORD;
-      shard = held.header.shard;
-      candidate.bucket = held.header.bucket;
-      candidate.tag = held.header.tag;
-      record = !skip_next && (held.header.kind == TYPE_ONE_WORD || held.header.kind == TYPE_TWO_WORD);
-    end
+    candidate.two_word = held.bad ? next_is_continuation : held.two_word;
+    candidate.bucket = held.bucket;
+    candidate.tag = held.tag;
+    shard = held.shard;
+    record = !skip_next && (held.bad ? !held.key_bad : held.record);
   end
 
-  assign decide = held_here && !(record && queued[shard] == QUEUED_W'(CANDIDATE_DEPTH));
+  assign decide = held_here && !(record && queued_full[shard]);
   assign candidate_push = decide && record;
   assign tokens_release = decide && !record && !order_skipped[decode_next[SLOT_W-1:0]];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < SHARDS; q++) begin
+      logic [QUEUED_W-1:0] queued_next;
+      queued_next = queued[q] + QUEUED_W'(candidate_push && shard == 2'(q)) - QUEUED_W'(candidate_pop[q]);
       if (!rst_n) begin
         queued[q] <= '0;
+        queued_full[q] <= 1'b0;
       end else begin
-        queued[q] <= queued[q] + QUEUED_W'(candidate_push && shard == 2'(q)) - QUEUED_W'(candidate_pop[q]);
+        queued[q] <= queued_next;
+        queued_full[q] <= queued_next == QUEUED_W'(CANDIDATE_DEPTH);
       end
     end
   end
@@ -428,7 +463,7 @@ module kvc_compactor
     end else if (clean_start && phase == PHASE_IDLE) begin
       skip_next <= 1'b0;
     end else if (decide) begin
-      skip_next <= !skip_next && (held.bad ? next_is_continuation : held.header.kind == TYPE_TWO_WORD);
+      skip_next <= !skip_next && candidate.two_word;
     end
   end
 
@@ -466,6 +501,7 @@ module kvc_compactor
     kvc_log_fifo #(
       .WIDTH ($bits(candidate_t)),
       .DEPTH (CANDIDATE_DEPTH),
+      .SHIFT (1'b1),
       .GATED (1'b1)
     ) u_candidates (
       .clk        (clk),
@@ -493,6 +529,7 @@ module kvc_compactor
   live_t [SHARDS-1:0]     live_head;
   logic [SHARDS-1:0]      live_valid;
   logic [SHARDS-1:0][RESERVE_W-1:0] reserved;
+  logic [SHARDS-1:0]      reserve_room;      // reserved below LIVE_DEPTH, as a flop
   logic [SHARDS-1:0]      check_sent;
 
   always_comb begin
@@ -518,11 +555,17 @@ module kvc_compactor
       .head_valid (live_valid[s])
     );
 
+    logic [RESERVE_W-1:0] reserved_next;
+
+    assign reserved_next = reserved[s] + RESERVE_W'(check_sent[s]) - RESERVE_W'(dead[s]) - RESERVE_W'(live_pop[s]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reserved[s] <= '0;
+        reserve_room[s] <= 1'b1;
       end else begin
-        reserved[s] <= reserved[s] + RESERVE_W'(check_sent[s]) - RESERVE_W'(dead[s]) - RESERVE_W'(live_pop[s]);
+        reserved[s] <= reserved_next;
+        reserve_room[s] <= reserved_next < RESERVE_W'(LIVE_DEPTH);
       end
     end
   end
@@ -541,23 +584,60 @@ module kvc_compactor
   logic        pick_valid;
   logic [1:0]  round_robin;
 
+  logic [SHARDS-1:0] pick_grant;
+
+  assign pick_grant = first_from(live_valid, round_robin);
+  assign pick_valid = |live_valid;
+  assign pick_shard = index_of(pick_grant);
+
+  // The next record waits in a register of its own, so that the live FIFOs
+  // are popped from flops and not from the store's read grant. A record goes
+  // straight to the current one when that is free.
+  logic       waiting_valid;
+  logic [6:0] waiting_offset;
+  logic       waiting_two_word;
+  logic       current_free;
+  logic       advance;
+  logic       direct;
+  live_t      picked;
+
   always_comb begin
-    pick_valid = 1'b0;
-    pick_shard = round_robin;
-    for (int i = SHARDS - 1; i >= 0; i--) begin
-      if (live_valid[2'(round_robin + 2'(i))]) begin
-        pick_valid = 1'b1;
-        pick_shard = 2'(round_robin + 2'(i));
+    live_pop = '0;
+    if (phase == PHASE_RUN && !waiting_valid) begin
+      live_pop = pick_grant;
+    end
+  end
+
+  always_comb begin
+    picked = '0;
+    for (int q = 0; q < SHARDS; q++) begin
+      picked = picked | (live_head[q] & {$bits(live_t){pick_grant[q]}});
+    end
+  end
+  assign current_free = !current_valid || (copy_accept && copy_next.last);
+  assign direct = (|live_pop) && current_free;
+  assign advance = waiting_valid && current_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+      round_robin <= '0;
+    end else begin
+      if (|live_pop) begin
+        round_robin <= pick_shard + 2'd1;
+      end
+      if ((|live_pop) && !direct) begin
+        waiting_valid <= 1'b1;
+      end else if (advance) begin
+        waiting_valid <= 1'b0;
       end
     end
   end
 
-  // The next record is taken in the cycle that the last word of the current
-  // one is read.
-  always_comb begin
-    live_pop = '0;
-    if (phase == PHASE_RUN && (!current_valid || (copy_accept && copy_next.last)) && pick_valid) begin
-      live_pop[pick_shard] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (|live_pop) begin
+      waiting_offset <= picked.offset;
+      waiting_two_word <= picked.two_word;
     end
   end
 
@@ -579,12 +659,10 @@ module kvc_compactor
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_decided <= 1'b0;
-      round_robin <= '0;
     end else begin
-      if (|live_pop) begin
+      if (advance || direct) begin
         current_valid <= 1'b1;
         current_decided <= 1'b0;
-        round_robin <= pick_shard + 2'd1;
       end else if (copy_grant || copy_drop) begin
         current_decided <= 1'b1;
       end else if (copy_accept && copy_next.last) begin
@@ -594,9 +672,13 @@ module kvc_compactor
   end
 
   always_ff @(posedge clk) begin
-    if (|live_pop) begin
-      current_offset <= live_head[pick_shard].offset;
-      current_two_word <= live_head[pick_shard].two_word;
+    if (direct) begin
+      current_offset <= picked.offset;
+      current_two_word <= picked.two_word;
+      current_index <= 1'b0;
+    end else if (advance) begin
+      current_offset <= waiting_offset;
+      current_two_word <= waiting_two_word;
       current_index <= 1'b0;
     end else begin
       if (copy_grant || copy_drop) begin
@@ -610,26 +692,57 @@ module kvc_compactor
   end
 
   // COPY BUFFER
+  // A first word gets its new header and that header's check bits on the way
+  // in, so the buffer holds every lane as it will be written. Its head is a
+  // fixed register, which drives the store's write data with no logic between.
   typedef struct packed {
     copy_op_t     op;
-    logic [31:0]  header;    // lane 0, corrected
-    logic [311:0] raw;
+    logic [311:0] raw;       // lane i in bits 39i+38:39i
   } copy_word_t;
 
+  header_t    read_header;
+  header_t    moved_header;
+  logic [38:0] moved_lane;
+  copy_word_t copy_in;
   copy_word_t copy_head;
+  header_t    copy_header;
   logic       copy_head_valid;
   logic       copy_pop;
+
+  assign read_header = header_t'(store_read_data[31:0]);
+
+  always_comb begin
+    moved_header = read_header;
+    if (read_header.moves != 2'd3) begin
+      moved_header.moves = read_header.moves + 2'd1;
+    end
+  end
+
+  kvc_ecc_encode u_header_encode (
+    .data (moved_header),
+    .word (moved_lane)
+  );
+
+  // A second word goes as stored, continuation header included.
+  always_comb begin
+    copy_in.op = op_head;
+    copy_in.raw = store_read_raw;
+    if (!op_head.index) begin
+      copy_in.raw[38:0] = moved_lane;
+    end
+  end
 
   kvc_log_fifo #(
     .WIDTH ($bits(copy_word_t)),
     .DEPTH (COPY_DEPTH),
+    .SHIFT (1'b1),
     .GATED (1'b1)
   ) u_copy_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (store_read_done && tag_copy),
-    .push_data  ({op_head, store_read_data[31:0], store_read_raw}),
+    .push_data  (copy_in),
     .pop        (copy_pop),
     .head       (copy_head),
     .head_valid (copy_head_valid)
@@ -638,29 +751,19 @@ module kvc_compactor
   assign copy_slot_release = copy_pop;
 
   // COPY WRITE
-  header_t     copy_header;
-  header_t     moved_header;
+  // Lane 0 of a first word holds the corrected header, whose shard, bucket
+  // and tag the MOVE or DROP takes.
   header_t     first_header;
   logic        fix_copy_valid;
   fixup_t      fix_copy;
-  logic [1:0]  fix_copy_shard;
+  logic [SHARDS-1:0] fix_copy_target;   // shard of the MOVE or DROP, one-hot
   logic        fix_copy_sent;
 
-  assign copy_header = header_t'(copy_head.header);
-
-  always_comb begin
-    moved_header = copy_header;
-    if (copy_header.moves != 2'd3) begin
-      moved_header.moves = copy_header.moves + 2'd1;
-    end
-  end
+  assign copy_header = header_t'(copy_head.raw[31:0]);
 
   assign copy_write_valid = copy_head_valid && !copy_head.op.drop && !(copy_head.op.last && fix_copy_valid);
   assign copy_write_pointer = copy_head.op.target;
-  assign copy_write_header = moved_header;
   assign copy_write_raw = copy_head.raw;
-  // A second word goes as stored, continuation header included.
-  assign copy_write_keep_raw = {7'h7f, copy_head.op.index};
 
   assign copy_pop = copy_head_valid && (copy_head.op.drop ? !fix_copy_valid : copy_write_ready && copy_write_valid);
 
@@ -693,7 +796,7 @@ module kvc_compactor
       fix_copy.new_pointer <= copy_head.op.drop ? 12'd0 : (copy_head.op.index ? first_target : copy_head.op.target);
       fix_copy.two_word <= copy_head.op.two_word;
       fix_copy.segment <= victim;
-      fix_copy_shard <= copy_head.op.index ? first_header.shard : copy_header.shard;
+      fix_copy_target <= SHARDS'(1) << (copy_head.op.index ? first_header.shard : copy_header.shard);
     end
   end
 
@@ -702,32 +805,34 @@ module kvc_compactor
   // scan candidate of the shards in turn, then the BARRIERs, which all shards
   // may take at once.
   logic [SHARDS-1:0][CREDIT_W-1:0] credits;
+  logic [SHARDS-1:0]      credit_ok;        // credits[s] != 0, as a flop
   logic [SHARDS-1:0]      send;
   fixup_t                 fix_out;
   fixup_t                 fix_next;
   logic [SHARDS-1:0]      candidate_ready;
   logic                   candidate_any;
   logic [1:0]             candidate_shard;
+  logic [SHARDS-1:0]      candidate_grant;
   logic [1:0]             candidate_turn;
   candidate_t             chosen;
   logic                   barrier_turn;
 
   always_comb begin
     for (int q = 0; q < SHARDS; q++) begin
-      candidate_ready[q] = candidate_valid[q] && credits[q] != '0
-                           && (candidate_head[q].drop || reserved[q] < RESERVE_W'(LIVE_DEPTH));
-    end
-    candidate_any = 1'b0;
-    candidate_shard = candidate_turn;
-    for (int i = SHARDS - 1; i >= 0; i--) begin
-      if (candidate_ready[2'(candidate_turn + 2'(i))]) begin
-        candidate_any = 1'b1;
-        candidate_shard = 2'(candidate_turn + 2'(i));
-      end
+      candidate_ready[q] = candidate_valid[q] && credit_ok[q] && (candidate_head[q].drop || reserve_room[q]);
     end
   end
 
-  assign chosen = candidate_head[candidate_shard];
+  assign candidate_grant = first_from(candidate_ready, candidate_turn);
+  assign candidate_any = |candidate_ready;
+  assign candidate_shard = index_of(candidate_grant);
+
+  always_comb begin
+    chosen = '0;
+    for (int q = 0; q < SHARDS; q++) begin
+      chosen = chosen | (candidate_head[q] & {$bits(candidate_t){candidate_grant[q]}});
+    end
+  end
 
   always_comb begin
     send = '0;
@@ -736,23 +841,23 @@ module kvc_compactor
     candidate_pop = '0;
     check_sent = '0;
     barrier_turn = 1'b0;
-    if (fix_copy_valid && credits[fix_copy_shard] != '0) begin
-      send[fix_copy_shard] = 1'b1;
+    if (fix_copy_valid && |(fix_copy_target & credit_ok)) begin
+      send = fix_copy_target;
       fix_next = fix_copy;
       fix_copy_sent = 1'b1;
     end else if (candidate_any) begin
-      send[candidate_shard] = 1'b1;
+      send = candidate_grant;
       fix_next.kind = chosen.drop ? FIX_DROP : FIX_CHECK;
       fix_next.bucket = chosen.bucket;
       fix_next.tag = chosen.tag;
       fix_next.old_pointer = {victim, chosen.offset};
       fix_next.two_word = chosen.two_word;
       fix_next.segment = victim;
-      candidate_pop[candidate_shard] = 1'b1;
-      check_sent[candidate_shard] = !chosen.drop;
+      candidate_pop = candidate_grant;
+      check_sent = candidate_grant & {SHARDS{!chosen.drop}};
     end else begin
       for (int s = 0; s < SHARDS; s++) begin
-        send[s] = barrier_pending[s] && credits[s] != '0;
+        send[s] = barrier_pending[s] && credit_ok[s];
       end
       barrier_turn = |send;
       fix_next.kind = FIX_BARRIER;
@@ -761,24 +866,28 @@ module kvc_compactor
   end
 
   always_ff @(posedge clk) begin
+    if (|send) begin
+      fix_out <= fix_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fix_valid <= '0;
-      fix_out <= '0;
       barrier_pending <= '0;
       candidate_turn <= '0;
+      credit_ok <= '1;
       for (int s = 0; s < SHARDS; s++) begin
         credits[s] <= CREDIT_W'(FIX_QUEUE_DEPTH);
       end
     end else begin
       fix_valid <= send;
-      if (|send) begin
-        fix_out <= fix_next;
-      end
       if (|candidate_pop) begin
         candidate_turn <= candidate_shard + 2'd1;
       end
       for (int s = 0; s < SHARDS; s++) begin
         credits[s] <= credits[s] - CREDIT_W'(send[s]) + CREDIT_W'(fix_credit[s]);
+        credit_ok[s] <= fix_credit[s] | (send[s] ? credits[s] > CREDIT_W'(1) : credits[s] != '0);
       end
       if (phase == PHASE_RUN && records_settled) begin
         barrier_pending <= '1;
@@ -797,7 +906,7 @@ module kvc_compactor
   // Every record of the victim has had its CHECK answered and its MOVE or
   // DROP sent, and no read or fix-up of the cleaning is left inside.
   assign records_settled = phase == PHASE_RUN && decode_next[7] && tokens == '0
-                           && reserved == '0 && !current_valid && copy_slots == '0
+                           && reserved == '0 && !waiting_valid && !current_valid && copy_slots == '0
                            && !fix_copy_valid;
 
   // FREES FROM RESULTS

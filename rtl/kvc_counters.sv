@@ -25,51 +25,66 @@ module kvc_counters
   output logic [COUNTERS*32-1:0]   counters
 );
 
-  // Events are registered first, so that the adders start from flops.
+  // Events are registered first, so that the adders start from flops. The
+  // event sources are cleared by the core reset, so this register needs no
+  // reset of its own.
   logic [COUNT_STALL_CYCLES:0][1:0] step;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      step <= '0;
-    end else begin
-      step[COUNT_REQUESTS] <= 2'(count_request);
-      step[COUNT_HITS] <= 2'(count_hit);
-      step[COUNT_MISSES] <= 2'(count_miss);
-      step[COUNT_SETS] <= 2'(count_set);
-      step[COUNT_EVICTIONS] <= 2'(count_eviction);
-      step[COUNT_CHECKS] <= 2'(count_check);
-      step[COUNT_MOVES] <= 2'(count_move);
-      step[COUNT_DROPS] <= 2'(count_drop);
-      step[COUNT_CORRECTED] <= get_corrected_words + 2'(log_corrected_word);
-      step[COUNT_UNCORRECTABLE] <= get_uncorrectable_words + 2'(log_uncorrectable_word);
-      step[COUNT_SWAP_FAILURES] <= 2'(count_swap_failure);
-      step[COUNT_STALL_CYCLES] <= 2'(count_stall);
-    end
+    step[COUNT_REQUESTS] <= 2'(count_request);
+    step[COUNT_HITS] <= 2'(count_hit);
+    step[COUNT_MISSES] <= 2'(count_miss);
+    step[COUNT_SETS] <= 2'(count_set);
+    step[COUNT_EVICTIONS] <= 2'(count_eviction);
+    step[COUNT_CHECKS] <= 2'(count_check);
+    step[COUNT_MOVES] <= 2'(count_move);
+    step[COUNT_DROPS] <= 2'(count_drop);
+    step[COUNT_CORRECTED] <= get_corrected_words + 2'(log_corrected_word);
+    step[COUNT_UNCORRECTABLE] <= get_uncorrectable_words + 2'(log_uncorrectable_word);
+    step[COUNT_SWAP_FAILURES] <= 2'(count_swap_failure);
+    step[COUNT_STALL_CYCLES] <= 2'(count_stall);
+  end
+
+  // The counters take the reset through a stage of their own, next to them.
+  // No event is counted within hundreds of cycles of a core reset.
+  logic counters_rst_n;
+
+  always_ff @(posedge clk) begin
+    counters_rst_n <= rst_n;
   end
 
   // COUNTERS
-  // Each counter is two 16-bit halves. Whether the low half is within 3 of
-  // wrapping is registered one cycle ahead, so the carry into the high half
-  // is two gates deep and both halves still change in the same cycle.
+  // Each counter is four bytes. Whether the low byte is within 3 of wrapping,
+  // and whether each middle byte is all ones, is registered one cycle ahead,
+  // so every carry is a few gates deep and all bytes change in the same cycle.
   logic [COUNT_STALL_CYCLES:0][31:0] count;
 
   for (genvar index = 0; index <= COUNT_STALL_CYCLES; index++) begin : g_count
     logic [31:0] value;
-    logic [15:0] low_next;
-    logic        carry;
-    logic        near_wrap;
+    logic [31:0] value_next;
+    logic [3:1]  carry;        // into each upper byte
+    logic        near_wrap;    // low byte at 252 or more
+    logic [2:1]  full_byte;    // middle byte at 255
 
-    assign carry = near_wrap & ((3'(value[1:0]) + 3'(step[index])) > 3'd3);
-    assign low_next = value[15:0] + 16'(step[index]);
+    assign carry[1] = near_wrap & ((3'(value[1:0]) + 3'(step[index])) > 3'd3);
+    assign carry[2] = carry[1] & full_byte[1];
+    assign carry[3] = carry[2] & full_byte[2];
+
+    assign value_next[7:0] = value[7:0] + 8'(step[index]);
+    assign value_next[15:8] = value[15:8] + 8'(carry[1]);
+    assign value_next[23:16] = value[23:16] + 8'(carry[2]);
+    assign value_next[31:24] = value[31:24] + 8'(carry[3]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!counters_rst_n) begin
         value <= '0;
         near_wrap <= 1'b0;
+        full_byte <= '0;
       end else begin
-        value[15:0] <= low_next;
-        value[31:16] <= value[31:16] + 16'(carry);
-        near_wrap <= &low_next[15:2];
+        value <= value_next;
+        near_wrap <= &value_next[7:2];
+        full_byte[1] <= &value_next[15:8];
+        full_byte[2] <= &value_next[23:16];
       end
     end
 

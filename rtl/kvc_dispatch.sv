@@ -39,19 +39,14 @@ module kvc_dispatch
 );
 
   localparam int CREDIT_W = $clog2(SHARD_QUEUE_DEPTH + 1);
-  localparam int ERROR_DEPTH = 2;
 
   logic [1:0]                      shard;
   logic [SHARDS-1:0][CREDIT_W-1:0] credit;
-  logic [SHARDS-1:0]               credit_available;
+  logic [SHARDS-1:0]               credit_available;   // credit[s] != 0, kept as a flop
   logic                            send;
   logic                            error_space;
 
   assign shard = checked_hash[1:0];
-
-  for (genvar s = 0; s < SHARDS; s++) begin : g_credit_available
-    assign credit_available[s] = credit[s] != '0;
-  end
 
   // A SET holds everything behind it until the log manager gives it space.
   assign set_alloc_valid = checked_valid & ~checked_error & checked_set & credit_available[shard];
@@ -68,8 +63,10 @@ module kvc_dispatch
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[s] <= CREDIT_W'(SHARD_QUEUE_DEPTH);
+        credit_available[s] <= 1'b1;
       end else begin
         credit[s] <= credit[s] - CREDIT_W'(spend) + CREDIT_W'(disp_credit[s]);
+        credit_available[s] <= disp_credit[s] | (spend ? credit[s] > CREDIT_W'(1) : credit[s] != '0);
       end
     end
   end
@@ -112,36 +109,34 @@ module kvc_dispatch
   assign disp_data = outgoing;
 
   // ERROR QUEUE
-  logic [15:0] error_entry [ERROR_DEPTH];
-  logic        error_write_slot;
-  logic        error_read_slot;
-  logic [1:0]  error_count;
+  // Two entries, with the head in a fixed register and the flags kept as
+  // flops, because they feed the scheduler's read arbiter.
+  logic [15:0] error_spare;
+  logic        error_spare_valid;
   logic        error_push;
   logic        error_pop;
 
-  assign error_space = error_count != 2'(ERROR_DEPTH);
+  assign error_space = ~error_spare_valid;
   assign error_push = checked_valid & checked_error & error_space;
   assign error_pop = error_valid & error_taken;
 
   always_ff @(posedge clk) begin
-    if (error_push) begin
-      error_entry[error_write_slot] <= checked_id;
+    if ((error_push & (~error_valid | error_pop)) | (error_pop & error_spare_valid)) begin
+      error_id <= error_spare_valid ? error_spare : checked_id;
+    end
+    if (error_push & error_valid & ~error_pop) begin
+      error_spare <= checked_id;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_write_slot <= 1'b0;
-      error_read_slot <= 1'b0;
-      error_count <= 2'd0;
+      error_valid <= 1'b0;
+      error_spare_valid <= 1'b0;
     end else begin
-      error_write_slot <= error_write_slot ^ error_push;
-      error_read_slot <= error_read_slot ^ error_pop;
-      error_count <= error_count + 2'(error_push) - 2'(error_pop);
+      error_valid <= error_push | error_spare_valid | (error_valid & ~error_pop);
+      error_spare_valid <= (error_spare_valid & ~error_pop) | (error_push & error_valid & ~error_pop);
     end
   end
-
-  assign error_valid = error_count != 2'd0;
-  assign error_id = error_entry[error_read_slot];
 
 endmodule

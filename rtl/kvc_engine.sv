@@ -227,14 +227,18 @@ module kvc_engine
   logic [SHARDS-1:0]               head_get_found;
   logic [SHARDS-1:0]               head_get_none;
   logic [SHARDS-1:0]               head_set;
-  logic [SHARDS-1:0]               head_two_word;
   logic [SHARDS-1:0]               head_first_bank;
   logic [SHARDS-1:0][1:0]          head_banks;
   logic [SHARDS-1:0]               head_follows_set;
   logic [SHARDS-1:0][1:0][10:0]    head_row;
-  logic [SHARDS-1:0][CHAN_BUFFER_DEPTH-1:0] head_select;
-  logic [SHARDS-1:0][CHAN_BUFFER_DEPTH-1:0][RESULT_W-1:0] entries;
   logic [SHARDS-1:0]               head_taken;
+  logic [SHARDS-1:0][15:0]         taken_id;
+  logic [SHARDS-1:0][5:0]          taken_length;
+  logic [SHARDS-1:0][11:0]         taken_pointer;
+  logic [SHARDS-1:0][5:0]          taken_freed_length;
+  logic [SHARDS-1:0]               taken_evicted;
+  logic [SHARDS-1:0][127:0]        taken_key;
+  logic [SHARDS-1:0][319:0]        taken_value;
   logic [SHARDS-1:0]               fix_result_valid;
   logic [SHARDS-1:0][RESULT_W-1:0] fix_result;
   logic [SHARDS-1:0]               freed_valid;
@@ -243,35 +247,40 @@ module kvc_engine
 
   for (genvar s = 0; s < SHARDS; s++) begin : g_channel
     kvc_channel_receive u_receive (
-      .clk               (clk),
-      .rst_n             (core_rst_n),
-      .scan_en           (scan_en),
-      .chan_valid        (chan_valid[s]),
-      .chan_data         (chan_data[s]),
-      .chan_credit       (chan_credit[s]),
-      .head_get_found    (head_get_found[s]),
-      .head_get_none     (head_get_none[s]),
-      .head_set          (head_set[s]),
-      .head_two_word     (head_two_word[s]),
-      .head_first_bank   (head_first_bank[s]),
-      .head_banks        (head_banks[s]),
-      .head_follows_set  (head_follows_set[s]),
-      .head_row          (head_row[s]),
-      .head_select       (head_select[s]),
-      .entries           (entries[s]),
-      .head_taken        (head_taken[s]),
-      .fix_result_valid  (fix_result_valid[s]),
-      .fix_result        (fix_result[s]),
-      .freed_valid       (freed_valid[s]),
-      .freed_pointer     (freed_pointer[s]),
-      .freed_two_word    (freed_two_word[s])
+      .clk                (clk),
+      .rst_n              (core_rst_n),
+      .scan_en            (scan_en),
+      .chan_valid         (chan_valid[s]),
+      .chan_data          (chan_data[s]),
+      .chan_credit        (chan_credit[s]),
+      .head_get_found     (head_get_found[s]),
+      .head_get_none      (head_get_none[s]),
+      .head_set           (head_set[s]),
+      .head_first_bank    (head_first_bank[s]),
+      .head_banks         (head_banks[s]),
+      .head_follows_set   (head_follows_set[s]),
+      .head_row           (head_row[s]),
+      .head_taken         (head_taken[s]),
+      .taken_id           (taken_id[s]),
+      .taken_length       (taken_length[s]),
+      .taken_pointer      (taken_pointer[s]),
+      .taken_freed_length (taken_freed_length[s]),
+      .taken_evicted      (taken_evicted[s]),
+      .taken_key          (taken_key[s]),
+      .taken_value        (taken_value[s]),
+      .fix_result_valid   (fix_result_valid[s]),
+      .fix_result         (fix_result[s]),
+      .freed_valid        (freed_valid[s]),
+      .freed_pointer      (freed_pointer[s]),
+      .freed_two_word     (freed_two_word[s])
     );
   end
 
   // BANK SCHEDULER
   logic              room_one;
   logic              room_two;
-  logic              read_valid;
+  logic              pick_read;
+  logic              pick_set;
   logic              read_found;
   logic              read_none;
   logic              read_error;
@@ -321,20 +330,25 @@ module kvc_engine
     .head_get_found       (head_get_found),
     .head_get_none        (head_get_none),
     .head_set             (head_set),
-    .head_two_word        (head_two_word),
     .head_first_bank      (head_first_bank),
     .head_banks           (head_banks),
     .head_follows_set     (head_follows_set),
     .head_row             (head_row),
-    .head_select          (head_select),
-    .entries              (entries),
     .head_taken           (head_taken),
+    .taken_id             (taken_id),
+    .taken_length         (taken_length),
+    .taken_pointer        (taken_pointer),
+    .taken_freed_length   (taken_freed_length),
+    .taken_evicted        (taken_evicted),
+    .taken_key            (taken_key),
+    .taken_value          (taken_value),
     .error_valid          (error_valid),
     .error_id             (error_id),
     .error_taken          (error_taken),
     .room_one             (room_one),
     .room_two             (room_two),
-    .read_valid           (read_valid),
+    .pick_read            (pick_read),
+    .pick_set             (pick_set),
     .read_found           (read_found),
     .read_none            (read_none),
     .read_error           (read_error),
@@ -424,7 +438,8 @@ module kvc_engine
     .clk                     (clk),
     .rst_n                   (core_rst_n),
     .scan_en                 (scan_en),
-    .read_valid              (read_valid),
+    .pick_read               (pick_read),
+    .pick_set                (pick_set),
     .read_found              (read_found),
     .read_none               (read_none),
     .read_error              (read_error),

@@ -38,50 +38,60 @@ module kvc_ingress
 
   // BOUNDARY BUFFER
   // req_ready is a register, so a request can arrive in the cycle after the
-  // buffer fills up. The second entry takes it.
+  // buffer fills up. The spare entry takes it. The head always sits in the
+  // first entry, so the hash starts from a flop and not from a wide read mux.
   request_t    request;
-  entry_t      entry [2];
-  logic        write_slot;
-  logic        read_slot;
+  entry_t      incoming;
+  entry_t      head;
+  entry_t      spare;
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic        push;
   logic        pop;
+  logic        head_load;
+  logic        spare_load;
 
   assign request = request_t'(req_data);
+  assign incoming = {request.value, request.key, request.length, request.id, request.opcode};
   assign push = req_valid & req_ready;
   assign pop = (count != 2'd0) & (~checked_valid | checked_taken);
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-    logic entry_clk;
+  // With two entries held req_ready is low, so no push meets a full buffer.
+  assign head_load = (push & ((count == 2'd0) | pop)) | (pop & count[1]);
+  assign spare_load = push & (count == 2'd1) & ~pop;
 
-    kvc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push & (write_slot == slot)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  logic head_clk;
+  logic spare_clk;
 
-    entry_t stored;
+  kvc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      stored <= {request.value, request.key, request.length, request.id, request.opcode};
-    end
+  kvc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
 
-    assign entry[slot] = stored;
+  always_ff @(posedge head_clk) begin
+    head <= count[1] ? spare : incoming;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
       count <= 2'd0;
       req_ready <= 1'b0;
       accepted <= 1'b0;
     end else begin
-      write_slot <= write_slot ^ push;
-      read_slot <= read_slot ^ pop;
       count <= count_next;
       req_ready <= core_ready & (count_next != 2'd2);
       accepted <= push;
@@ -89,11 +99,8 @@ module kvc_ingress
   end
 
   // HASH AND CHECKS
-  entry_t      head;
-  logic [31:0] crc;
+  logic [31:0]  crc;
   logic [319:0] value_mask;
-
-  assign head = entry[read_slot];
 
   kvc_crc32c u_crc (
     .key (head.key),

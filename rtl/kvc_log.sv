@@ -48,7 +48,7 @@ module kvc_log
   // STORE WRITES (copies and pad headers)
   output logic                                  store_write_valid,
   output logic [11:0]                           store_write_pointer,
-  output logic [255:0]                          store_write_data,         // encoded by the scheduler
+  output logic [255:0]                          store_write_data,         // encoded in the store
   output logic [311:0]                          store_write_raw,
   output logic [7:0]                            store_write_keep_raw,     // lanes written as raw, not encoded
   input  logic                                  store_write_ready,
@@ -114,9 +114,7 @@ module kvc_log
   // COMPACTOR
   logic         copy_write_valid;
   logic [11:0]  copy_write_pointer;
-  logic [31:0]  copy_write_header;
   logic [311:0] copy_write_raw;
-  logic [7:0]   copy_write_keep_raw;
   logic         copy_write_ready;
 
   kvc_compactor u_compactor (
@@ -149,9 +147,7 @@ module kvc_log
     .store_read_uncorrectable (store_read_uncorrectable),
     .copy_write_valid         (copy_write_valid),
     .copy_write_pointer       (copy_write_pointer),
-    .copy_write_header        (copy_write_header),
     .copy_write_raw           (copy_write_raw),
-    .copy_write_keep_raw      (copy_write_keep_raw),
     .copy_write_ready         (copy_write_ready),
     .count_check              (count_check),
     .count_move               (count_move),
@@ -160,14 +156,15 @@ module kvc_log
   );
 
   // STORE WRITES
-  // Pads go first. Their other lanes are written as zero data.
+  // Pads go first and are the only writes that the store encodes. Their other
+  // lanes are written as zero data. A copy comes with every lane finished.
   localparam logic [31:0] PAD_HEADER = {2'd0, TYPE_PAD, 24'd0};
 
   assign store_write_valid = pad_valid || copy_write_valid;
   assign store_write_pointer = pad_valid ? pad_pointer : copy_write_pointer;
-  assign store_write_data = {224'd0, pad_valid ? PAD_HEADER : copy_write_header};
+  assign store_write_data = {224'd0, PAD_HEADER};
   assign store_write_raw = copy_write_raw;
-  assign store_write_keep_raw = pad_valid ? 8'd0 : copy_write_keep_raw;
+  assign store_write_keep_raw = {8{!pad_valid}};
   assign pad_done = pad_valid && store_write_ready;
   assign copy_write_ready = store_write_ready && !pad_valid;
 

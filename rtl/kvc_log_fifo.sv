@@ -23,15 +23,21 @@ module kvc_log_fifo #(
   logic [DEPTH-1:0]            entry_load;
   logic [COUNT_W-1:0]          fill;
 
+  // head_valid is a flop of its own, because it starts the pick logic of
+  // every FIFO here.
+  logic [COUNT_W-1:0] fill_next;
+
+  assign fill_next = fill + COUNT_W'(push) - COUNT_W'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
+      head_valid <= 1'b0;
     end else begin
-      fill <= fill + COUNT_W'(push) - COUNT_W'(pop);
+      fill <= fill_next;
+      head_valid <= fill_next != '0;
     end
   end
-
-  assign head_valid = fill != '0;
 
   if (SHIFT) begin : g_shift
 

@@ -23,90 +23,75 @@ module kvc_log_live
   output logic [SEGMENTS-1:0][WORDS_W-1:0]  live_words
 );
 
-  localparam int DEC_W = $clog2(2 * FREES + 1);
+  localparam int DELTA_W = $clog2(2 * FREES + 1) + 1;   // signed, -2 * FREES to +2
+
+  // The pipeline registers below take new values in every cycle from sources
+  // that the core reset clears, so they are flushed long before rst_n ends
+  // and carry no reset of their own.
 
   // EVENT REGISTERS
-  // The frees are decoded before their register, so the sums below start
-  // from one-hot vectors.
-  logic                           alloc_valid_q;
-  logic [4:0]                     alloc_segment_q;
-  logic                           alloc_two_word_q;
-  logic [FREES-1:0][SEGMENTS-1:0] hit;
-  logic [FREES-1:0]               free_two_word_q;
-  logic                           clear_valid_q;
-  logic [4:0]                     clear_segment_q;
+  // Each event is decoded to its segment before the register.
+  logic [SEGMENTS-1:0]            alloc_one;
+  logic [SEGMENTS-1:0]            alloc_two;
+  logic [FREES-1:0][SEGMENTS-1:0] free_one;
+  logic [FREES-1:0][SEGMENTS-1:0] free_two;
+  logic [SEGMENTS-1:0]            clear_hit;
+  logic                           clear_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alloc_valid_q <= 1'b0;
-      hit <= '0;
-      clear_valid_q <= 1'b0;
-    end else begin
-      alloc_valid_q <= alloc_valid;
+    for (int s = 0; s < SEGMENTS; s++) begin
+      alloc_one[s] <= alloc_valid && !alloc_two_word && alloc_segment == 5'(s);
+      alloc_two[s] <= alloc_valid && alloc_two_word && alloc_segment == 5'(s);
+      clear_hit[s] <= clear_valid && clear_segment == 5'(s);
       for (int e = 0; e < FREES; e++) begin
-        hit[e] <= free_valid[e] ? SEGMENTS'(1) << free_segment[e] : '0;
+        free_one[e][s] <= free_valid[e] && !free_two_word[e] && free_segment[e] == 5'(s);
+        free_two[e][s] <= free_valid[e] && free_two_word[e] && free_segment[e] == 5'(s);
       end
-      clear_valid_q <= clear_valid;
     end
+    clear_seen <= clear_valid;
   end
 
-  always_ff @(posedge clk) begin
-    alloc_segment_q <= alloc_segment;
-    alloc_two_word_q <= alloc_two_word;
-    free_two_word_q <= free_two_word;
-    clear_segment_q <= clear_segment;
-  end
-
-  // PER-SEGMENT SUMS
-  // A segment loses one word for every free that hits it and one more for
-  // every two-word record among them.
-  logic [SEGMENTS-1:0][1:0]       increment;
-  logic [SEGMENTS-1:0][DEC_W-1:0] decrement;
+  // PER-SEGMENT CHANGE
+  logic [SEGMENTS-1:0][DELTA_W-1:0] delta;
+  logic [SEGMENTS-1:0][DELTA_W-1:0] delta_q;
+  logic [SEGMENTS-1:0]              clear_q;
 
   always_comb begin
     for (int s = 0; s < SEGMENTS; s++) begin
-      increment[s] = alloc_valid_q && alloc_segment_q == 5'(s) ? {alloc_two_word_q, !alloc_two_word_q} : 2'd0;
-      decrement[s] = '0;
+      delta[s] = DELTA_W'(alloc_one[s]) + DELTA_W'({alloc_two[s], 1'b0});
       for (int e = 0; e < FREES; e++) begin
-        decrement[s] = decrement[s] + DEC_W'(hit[e][s]) + DEC_W'(hit[e][s] && free_two_word_q[e]);
+        delta[s] = delta[s] - DELTA_W'(free_one[e][s]) - DELTA_W'({free_two[e][s], 1'b0});
       end
     end
   end
 
-  logic [SEGMENTS-1:0][1:0]       increment_q;
-  logic [SEGMENTS-1:0][DEC_W-1:0] decrement_q;
-  logic [SEGMENTS-1:0]            clear_q;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      increment_q <= '0;
-      decrement_q <= '0;
-      clear_q <= '0;
-      clear_done <= 1'b0;
-    end else begin
-      increment_q <= increment;
-      decrement_q <= decrement;
-      for (int s = 0; s < SEGMENTS; s++) begin
-        clear_q[s] <= clear_valid_q && clear_segment_q == 5'(s);
-      end
-      clear_done <= clear_valid_q;
-    end
+    delta_q <= delta;
+    clear_q <= clear_hit;
+    clear_done <= clear_seen;
   end
 
   // COUNTERS
-  // A count that would go below zero stops at zero. That only happens when a
-  // record with an unreadable header and key was left behind in a cleaned segment.
+  // The counts have a reset stage of their own, since nothing allocates or
+  // frees within hundreds of cycles of a core reset. A count that would go
+  // below zero stops at zero. That only happens when a record with an
+  // unreadable header and key was left behind in a cleaned segment.
+  logic                           counts_rst_n;
   logic [SEGMENTS-1:0][WORDS_W:0] next_words;
+
+  always_ff @(posedge clk) begin
+    counts_rst_n <= rst_n;
+  end
 
   always_comb begin
     for (int s = 0; s < SEGMENTS; s++) begin
-      next_words[s] = {1'b0, live_words[s]} + (WORDS_W+1)'(increment_q[s]) - (WORDS_W+1)'(decrement_q[s]);
+      next_words[s] = {1'b0, live_words[s]} + {{(WORDS_W + 1 - DELTA_W){delta_q[s][DELTA_W-1]}}, delta_q[s]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SEGMENTS; s++) begin
-      if (!rst_n || clear_q[s] || next_words[s][WORDS_W]) begin
+      if (!counts_rst_n || clear_q[s] || next_words[s][WORDS_W]) begin
         live_words[s] <= '0;
       end else begin
         live_words[s] <= next_words[s][WORDS_W-1:0];

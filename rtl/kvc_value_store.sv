@@ -32,6 +32,27 @@ module kvc_value_store
   output logic               log_uncorrectable_word
 );
 
+  // A single flipped bit gives a syndrome of weight 1 (check bit) or one of
+  // the 32 data columns, which are every weight-3 syndrome but these three.
+  localparam logic [20:0] UNUSED_COLUMNS = {7'h62, 7'h19, 7'h07};
+
+  // One-hot count of the set bits of a pair.
+  function automatic logic [2:0] pair_ones(input logic [1:0] bits);
+    return {bits[1] & bits[0], bits[1] ^ bits[0], ~bits[1] & ~bits[0]};
+  endfunction
+
+  // One-hot count, 0 to 3, of the set bits of two pairs, as sums of products.
+  function automatic logic [3:0] ones_of(input logic [3:0] bits);
+    logic [2:0] low;
+    logic [2:0] high;
+    low = pair_ones(bits[1:0]);
+    high = pair_ones(bits[3:2]);
+    ones_of[0] = low[0] & high[0];
+    ones_of[1] = (low[1] & high[0]) | (low[0] & high[1]);
+    ones_of[2] = (low[2] & high[0]) | (low[1] & high[1]) | (low[0] & high[2]);
+    ones_of[3] = (low[2] & high[1]) | (low[1] & high[2]);
+  endfunction
+
   logic [1:0][311:0] captured;
   logic [1:0]        read_issued;
   logic [1:0]        forwarded;
@@ -127,17 +148,45 @@ module kvc_value_store
     assign captured[b] = captured_word;
 
     // CORRECTION
+    // The lane flags are found from the syndrome's weight, which is shallower
+    // than the decoder's own 32 column matches.
     logic [255:0] corrected_data;
     logic [7:0]   lane_corrected;
     logic [7:0]   lane_uncorrectable;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_decode
+      logic [38:0] recomputed;
+      logic [6:0]  syndrome;
+
       kvc_ecc_decode u_decode (
         .word          (captured_word[39*lane +: 39]),
         .data          (corrected_data[32*lane +: 32]),
-        .corrected     (lane_corrected[lane]),
-        .uncorrectable (lane_uncorrectable[lane])
+        .corrected     (),
+        .uncorrectable ()
       );
+
+      kvc_ecc_encode u_syndrome (
+        .data (captured_word[39*lane +: 32]),
+        .word (recomputed)
+      );
+
+      logic [3:0] low_ones;     // one-hot count of syndrome bits 3:0, up to 3
+      logic [3:0] high_ones;    // one-hot count of syndrome bits 6:4
+      logic       weight_one;
+      logic       weight_three;
+      logic       unused;
+      logic       single;
+
+      assign syndrome = recomputed[38:32] ^ captured_word[39*lane+32 +: 7];
+      assign low_ones = ones_of(syndrome[3:0]);
+      assign high_ones = ones_of({1'b0, syndrome[6:4]});
+      assign weight_one = (low_ones[1] & high_ones[0]) | (low_ones[0] & high_ones[1]);
+      assign weight_three = (low_ones[3] & high_ones[0]) | (low_ones[2] & high_ones[1])
+                            | (low_ones[1] & high_ones[2]) | (low_ones[0] & high_ones[3]);
+      assign unused = (syndrome == UNUSED_COLUMNS[6:0]) | (syndrome == UNUSED_COLUMNS[13:7]) | (syndrome == UNUSED_COLUMNS[20:14]);
+      assign single = weight_one | (weight_three & ~unused);
+      assign lane_corrected[lane] = single;
+      assign lane_uncorrectable[lane] = (syndrome != 7'd0) & ~single;
     end
 
     logic correct_clk;
