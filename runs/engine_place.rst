@@ -74,3 +74,70 @@ timing-driven mode had not finished after 50 minutes. The worst paths:
 
 All four are RTL depth or fanout problems for the next round. The flow's synthesis of HEAD gives
 85,120 logic cells and 26,131 flops for the top's own logic.
+
+Fourth run (place-engine-4), the same RTL with the flow of b035f89. The scan
+enable tree is now built on the initial placement, so each timing update of the
+Nesterov stage sees nets of at most 48 pins and the placement can be
+timing-driven. Global placement improved from -2027 ps to -641 ps and its TNS
+from -2,985 ns to -554 ns. After repair and legalization the run read -424.7 ps
+with TNS -373 ns (place-engine-3: -350.2 ps, -494 ns). The reset fan-out and
+``checked_error`` paths left the worst thirty groups, and what remained came from
+the channel heads and the compactor::
+
+    -424.73  289 endpoints  g_channel -> u_log.u_compactor
+    -402.36  224 endpoints  g_channel -> u_scheduler.first_word
+    -375.50   27 endpoints  g_channel -> u_store.g_bank
+    -286.48   58 endpoints  u_log.u_compactor -> u_log.u_compactor
+
+The flow change was kept, and the rest was left to the RTL.
+
+Fifth run (place-engine-5), on the RTL of fb3a162 with the flow of b035f89. In
+the RTL each channel now presents the entry that it popped in the cycle before,
+and the scheduler selects among four heads by a registered grant instead of
+reading all 24 buffer entries. The compactor prepares each copy as it enters the
+copy buffer, dispatch and the log manager see credit and room as flops, and the
+response stage counts its room in registers behind a skid entry. The flow's
+synthesis gives 81,919 logic cells and 26,111 flops for the top's own logic
+(85,120 and 26,131 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global placement WNS (ps)
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+     - Failing endpoints
+   * - place-engine-3
+     - -2027.2
+     - -350.2
+     - -494,000
+     - 2,887
+   * - place-engine-4
+     - -640.8
+     - -424.7
+     - -372,725
+     - 2,153
+   * - place-engine-5
+     - -224.8
+     - +1.1
+     - 0
+     - 0
+
+A run of the same RTL a few minutes earlier, without the allocator's removal of
+its zero-threshold guard, read -5.5 ps with five failing endpoints. Its worst
+path, and the worst of place-engine-5 at +1.1 ps, run from a channel receiver's
+entry select to the SET record registers of the scheduler (the key select
+feeding CRC-32C, and the 6 to 1 entry select)::
+
+    g_channel[1].u_receive.taken_key_select[1]/QN  94.0
+    place27537/Y (BUFx10)                          146.7
+    ...
+    u_scheduler.continuation_header[12]/D          888.2
+    -5.5   slack (VIOLATED)
+
+The two runs differ only by synthesis noise, so the SET record path is the one
+to watch after the clock tree. The engine's utilization is 49.5% by the
+floorplan check, and SLVT is 0.3% of 93,330 cells. The clock is ideal and no
+wire is routed, so these figures are estimates from placement parasitics with
+the shards as abstracts of the placed shard.

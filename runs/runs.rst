@@ -36,6 +36,15 @@ routed, so overflow and DRC counts do not exist yet. Area is standard-cell area.
      - 21,746
      - 54.0% utilization (floorplan check)
      - this table
+   * - place-shard-2
+     - kvc_shard, flow of b035f89 (scan enable tree on the initial placement)
+     - detailed placement
+     - +4.3
+     - 0
+     - -11.5
+     - 21,856
+     - 54.1% utilization (floorplan check)
+     - this table
    * - place-engine-1
      - kvc_engine, 7259a38, shards as abstracts
      - detailed placement
@@ -62,6 +71,24 @@ routed, so overflow and DRC counts do not exist yet. Area is standard-cell area.
      - 
      - 99,581
      - 53.7% utilization
+     - engine_place.rst
+   * - place-engine-4
+     - kvc_engine, ee1a674 RTL, flow of b035f89 (timing-driven global placement)
+     - detailed placement
+     - -424.7 (global placement -640.8)
+     - -372,725
+     - -18.0
+     - 102,479
+     - 
+     - engine_place.rst
+   * - place-engine-5
+     - kvc_engine, fb3a162 RTL, flow of b035f89
+     - detailed placement
+     - +1.1 (global placement -224.8)
+     - 0
+     - -10.4
+     - 93,330
+     - 49.5% utilization (floorplan check)
      - engine_place.rst
    * - bench-1
      - both, 20cf264
