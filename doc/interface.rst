@@ -540,8 +540,11 @@ Counters are 32 bits, wrap at 2\ :sup:`32`, are cleared by ``rst_n`` and are
 not cleared by a snapshot. Counts 8 and 9 include compactor reads, so they can be
 predicted only while no cleaning runs. Counts 5 to 7 are taken when a fix-up is sent,
 not when its result comes back.
-Besides the waits for a free segment, a cycle in which the allocator serves a
-compactor copy that has waited a cycle also counts when a SET waits in it.
+
+Besides the waits for a free segment, ``COUNT_STALL_CYCLES`` counts a cycle in
+which the allocator serves a compactor copy that has waited a cycle, when a SET
+waits in it, and the extra cycle that a two-word SET can wait behind a pad
+header.
 
 Live bytes of segment *s* count 32 for every word allocated in *s* to a record
 that has not been freed. Pad words are not counted. At quiescence (no request

@@ -234,9 +234,15 @@ lowest-numbered free segment. A two-word record never crosses a segment end. If
 only the last word of the head is left, a pad header is written there and the
 next segment opened.
 
-The allocator makes one allocation a cycle. SETs go first, and a copy that has
-waited a cycle takes the next one, so a stream of SETs cannot hold a cleaning
-back.
+The allocator makes one allocation a cycle. A SET waiting at dispatch goes
+first. A copy takes the allocator in any cycle in which no SET waits there, and
+a copy that has waited a cycle takes the next one, so a stream of SETs cannot
+hold a cleaning back.
+
+The room for a SET is decided one cycle ahead, for each record size, from the
+head as it will be after the allocation of the current cycle. A two-word SET
+that must open a new head can therefore wait one extra cycle behind a pad header
+that is still being written.
 
 A segment is in one of five states:
 
@@ -277,9 +283,14 @@ condition a store full of live records would be cleaned over and over.
 
 The victim is the full segment with the fewest live bytes. The allocator
 compares one segment a cycle, from segment 0 up, and keeps the lowest number on
-a tie. The compactor reads the victim as two streams, even words from bank 0 and
-odd words from bank 1, each taking its bank in cycles that requests leave idle.
-A reorder buffer puts the headers back in order. The word after a readable
+a tie. Each count is one cycle old when it is compared, and the first start
+condition above uses the count that the pass found. A full segment's count can
+only fall, so an old count can delay a cleaning but never start one that the
+current count would refuse.
+
+The compactor reads the victim as two streams, even words from bank 0 and odd
+words from bank 1, each taking its bank in cycles that requests leave idle. A
+reorder buffer puts the headers back in order. The word after a readable
 two-word header is taken as its continuation and is not read. Continuation and
 pad words need no fix-up. For each one-word or two-word record header the
 compactor sends a CHECK fix-up to the record's shard. At most 8 CHECKs or live
@@ -432,27 +443,48 @@ both macros in the same cycle. The bucket stage compares the eight tags, picks
 the hit or the victim and forms the write-back. A result register and the
 channel register follow, and the channel register drives ``chan_data``.
 
-At the top, channel receive takes results from the four shard buffers and passes
-their frees to the allocator. The bank scheduler then makes two picks a cycle
-from the channel heads, in channel order for each shard:
+At the top, each channel receive buffer registers the flags of its head entry.
+It passes fix-up results and the frees of SET results to the allocator in the
+cycle after their pop, in channel order. The bank scheduler makes two grants a
+cycle from the head flags, in channel order for each shard:
 
-- A read pick, which is a GET result or an ERROR of the request check.
-- A SET pick, whose record is written in the next cycle.
+- A read grant, for a GET result or an ERROR of the request check.
+- A SET grant.
 
-Each pick holds a place in the response queue until its response is taken. When
-there is room for one response only, read and SET picks take turns, and a turn
-with nothing of its kind waiting passes to the other kind. The compactor gets a
-bank that neither this cycle's SET write nor the granted GET uses.
+The granted entries are read in the next cycle. Each channel presents only the
+entry that it popped in the previous cycle, and the scheduler selects one of the
+four by its registered grant. The popped slot cannot be refilled before then,
+because ``chan_credit`` leaves the top in the cycle after the pop and the shard
+registers it before it sends again.
 
-The value macros are driven from an access register that is loaded in the cycle
-after the bank decision. The decision, the ECC encoding, the choice of raw lanes
-for a copy and the error injection all happen ahead of that register. Read data
-is captured in the macro pin channels in the cycle after the read, because the
-macro output is defined only then. ECC correction, key compare and formatting
-follow, and the response register drives ``resp_data``. Responses of the four
-shards and the ERRORs of the check are merged there. The SET response pipeline
-has as many stages as the read, so the responses of one shard stay in request
-order.
+A GET granted in cycle *n* takes its banks in cycle *n* + 1. A SET granted in
+cycle *n* collects its record and hashes its key in cycle *n* + 1 and takes its
+banks for the write in cycle *n* + 2, together with a GET granted in cycle
+*n* + 1. Such a GET is therefore not granted on a bank that the SET will write.
+The GET right behind that SET in its channel reads the same record, so it is
+granted anyway and takes the written word instead of reading the macros. The
+compactor gets a bank that neither the SET write nor the GET granted in the
+previous cycle uses. Both come from registers, so the compactor's grant settles
+early in the cycle.
+
+The response queue has 6 entries and is followed by a skid register and the
+response register, 8 places in all. Each grant holds a place until its response
+is taken, and the room for the next cycle's grants is registered. When there is
+room for one response only, read and SET grants take turns, and a turn with
+nothing of its kind waiting passes to the other kind. ``resp_ready`` reaches
+only the load of the response register, the skid flag and a final select of the
+room count.
+
+The value macros are driven from an access register, which is loaded at the end
+of the bank decision cycle. The decision, the ECC encoding of SET records and
+pad headers, and the error injection happen ahead of that register. A compactor
+copy needs no encoding there, because its new header and check bits are computed
+as the word enters the copy buffer. Read data is captured in the macro pin
+channels in the cycle after the read, because the macro output is defined only
+then. ECC correction takes the next cycle. The header and key compare and the
+response format follow and feed the response queue and the output stage
+directly. The SET response pipeline has 4 stages, as many as the read, so the
+responses of one shard stay in request order.
 
 GET latency
 ~~~~~~~~~~~
@@ -492,22 +524,23 @@ register that holds the request in that cycle.
      - Channel register (``chan_data``)
      - shard south edge
    * - 8
-     - Channel receive buffer and head flags, bank schedule
+     - Channel receive buffer and head flags, grants
      - band
    * - 9
+     - Grant registers, granted entry from its channel slot, bank decision
+     - band
+   * - 10
      - Access register, store read (macro)
      - value store
-   * - 10
+   * - 11
      - Read capture
      - macro pin channels
-   * - 11
+   * - 12
      - Captured word, ECC correction
      - band
-   * - 12
-     - Corrected word, header and key compare, response format
-     - corridor
    * - 13
-     - Format register, response queue bypass
+     - Corrected word, header and key compare, response format, response queue
+       bypass
      - corridor
    * - 14
      - Response register (``resp_valid``)
@@ -578,7 +611,8 @@ Fix-up round trip
 The compactor is also bound by the round trip of its fix-ups through the shards.
 A record is copied only after its CHECK_LIVE is back, and a shard holds at most 8
 fix-ups. At one request a cycle a cleaning in the workload takes about 384
-cycles on average and 503 at worst (bench run workload).
+cycles on average and 503 at worst (bench run workload, measured before the
+result path was restructured for timing and not measured since).
 
 SETs use a quarter of a store word a cycle, so the 128 - *L* words that a
 cleaning frees last 4 (128 - *L*) cycles. The average cleaning keeps up only
@@ -607,10 +641,10 @@ No change within the memory organisation removes this limit. The SET-only rate
 is therefore a characteristic, not a target. The set_only run measures it at the
 default thresholds.
 
-The measured one-word rate misses its target, and this is open. Each shard waits
-for result credits in about a quarter of the cycles, already before any cleaning
-starts, so the cause lies in channel receive and the bank scheduler rather than
-in the compactor.
+The measured one-word rate still misses its target by about 63 requests in the
+8,192-cycle window, and this is open. The workload run counts 99 cycles in which
+a SET waited at dispatch for its allocation (``COUNT_STALL_CYCLES`` over the
+whole run, not only the window). We have not traced the shortfall further.
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +656,7 @@ in the compactor.
      - Bench run
    * - ``one_word_rate``
      - at least 1.0 per cycle
-     - 0.9645 (open)
+     - 0.9923 (open)
      - workload
    * - ``two_word_rate``
      - at least 0.5 per cycle
@@ -634,7 +668,7 @@ in the compactor.
      - workload
    * - ``set_only_rate``
      - none, recorded
-     - 0.648
+     - 0.6471
      - set_only
 
 Clocking
@@ -782,7 +816,12 @@ For ``rst_n`` the items that need the reset held are:
   and are cleared by one edge. Wide data registers and macro outputs have no
   reset and are ignored until a valid flag marks them again.
 - The shard registers its ``rst_n`` port, so it enters and leaves reset one
-  cycle after the top.
+  cycle after the top. The counters and the live-byte counts take the reset
+  through one more register in the same way.
+- The pipeline ahead of the live-byte counts has no reset. It is flushed by its
+  sources, which the first clearing edge clears, and it is empty after 3
+  clearing edges. Its release flag reaches the allocator, so the allocator must
+  still hold reset during those edges.
 - Credit pulses and results already on their way between the levels pass the
   shard's output register and the top's input register. They must land while
   the top still holds reset, which takes 1 + 2 = 3 clearing edges at the top.
@@ -790,9 +829,10 @@ For ``rst_n`` the items that need the reset held are:
   through the bucket clear (256 cycles, about 24 ring cycles), so this needs no
   length.
 
-This gives *D* - 1 ≥ 3, or 4 cycles. We specify 16 ``clk`` cycles. The margin of
-12 allows register stages to be added on the reset path to the shards during
-timing closure, each of which adds one cycle of lag between the levels.
+The live bytes need no more edges than the credits, so this still gives
+*D* - 1 ≥ 3, or 4 cycles. We specify 16 ``clk`` cycles. The margin of 12 allows
+register stages to be added on the reset path to the shards during timing
+closure, each of which adds one cycle of lag between the levels.
 
 For ``rst_ring_n`` the ring's own flops need one clearing edge, so *D* = 2
 would do inside the ring domain. The crossing into ``clk`` sets the length. The
@@ -812,8 +852,8 @@ handshake.
      - Set by
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - 4 for the credits in flight between the levels, 12 for reset stages
-       added in timing closure
+     - 4 for the credits in flight between the levels and the live-byte
+       pipeline, 12 for reset stages added in timing closure
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
      - the ring's request cleared before the core side of the snapshot
