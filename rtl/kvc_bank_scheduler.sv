@@ -414,8 +414,10 @@ module kvc_bank_scheduler
 
     always_comb begin
       bank_flip[b] = '0;
+      // A shift rather than an indexed part-select: Verilator misplaces the
+      // negative-based select that Yosys writes for it in the flat netlist.
       if (write_valid && inject_valid && (write_first_bank == b)) begin
-        bank_flip[b][39*inject_lane +: 39] = {inject_check, inject_data};
+        bank_flip[b] = 312'({inject_check, inject_data}) << (39 * inject_lane);
       end
     end
   end

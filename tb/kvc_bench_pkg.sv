@@ -1694,6 +1694,16 @@ package kvc_bench_pkg;
       snapshot();
       check_counters_requests();
       check_live_bytes();
+
+      // HEADER BITS 23:22 ON BOTH BANKS
+      // A header never sets these bits, so only an injected flip shows a
+      // decoder that ignores them. Two records in a row take both banks.
+      for (int i = 0; i < 4; i++) begin
+        key = key_at(i % SHARDS, 60 + i, 12'h0C0);
+        injected_set(key, 3, 0, (i < 2) ? 32'h0040_0000 : 32'h0080_0000, 7'h00);
+        offer_get(key);
+        drain();
+      end
     endtask
 
     // ERRORS
