@@ -62,11 +62,12 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN PORTS
-# Chains 0 to 31 are on clk and get the request and response budgets. Chain 32 is
-# on clk_ring and gets the ring budget.
+# Every chain but the last is on clk and gets the request and response budgets.
+# The last is on clk_ring and gets the ring budget.
 set scan_inputs {scan_en}
 set scan_outputs {}
-for {set chain 0} {$chain < 32} {incr chain} {
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend scan_inputs "scan_in\[$chain\]"
   lappend scan_outputs "scan_out\[$chain\]"
 }
@@ -76,7 +77,7 @@ set_input_delay {*}$outside -min 0 [get_ports $scan_inputs]
 set_output_delay {*}$outside -max 450 [get_ports $scan_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
 
-set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[32]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[32]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[32]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[32]}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -max 4000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]

@@ -43,10 +43,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival clk_ring]
 
-# Chains 0 to 31 are on clk, chain 32 on clk_ring.
+# Every chain but the last is on clk, the last on clk_ring.
 set scan_inputs {scan_en}
 set scan_outputs {}
-for {set chain 0} {$chain < 32} {incr chain} {
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend scan_inputs "scan_in\[$chain\]"
   lappend scan_outputs "scan_out\[$chain\]"
 }
@@ -56,10 +57,10 @@ set_input_delay {*}$outside -min 0 [get_ports $scan_inputs]
 set_output_delay {*}$outside -max 4000 [get_ports $scan_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
 
-set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[32]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[32]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[32]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[32]}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -max 4000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # REQUEST, RESPONSE AND RING PORTS
 # These keep their functional budgets, which the slow shift clock meets easily.

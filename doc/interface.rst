@@ -106,12 +106,12 @@ Top ports
      - Scan shift, held at 0 in functional mode
    * - ``scan_in``
      - in
-     - 33
+     - 37
      -
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 33
+     - 37
      -
      - Scan chain outputs
 
@@ -123,7 +123,7 @@ taken. ``resp_ready`` may be low for any time, and requests then back up to
 ``req_ready``. ``resp_data`` has no meaning while ``resp_valid`` is low.
 
 Scan chains 0 to 23 belong to the shards (shard *s* has chains 6\ *s* to
-6\ *s* + 5), chains 24 to 31 are the top's own chains on ``clk`` and chain 32
+6\ *s* + 5), chains 24 to 35 are the top's own chains on ``clk`` and chain 36
 is on ``clk_ring``. In the RTL every chain output is 0, because chains are
 stitched in the flow.
 

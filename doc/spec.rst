@@ -968,7 +968,7 @@ Scan
 Scan is full scan with chains of at most 2,500 flops that never mix the two
 clocks. The RTL declares the scan ports and the flow substitutes scan flops and
 stitches the chains by location. Shard *s* uses top chains 6\ *s* to 6\ *s* + 5,
-the top's own ``clk`` chains are 24 to 31 and the ``clk_ring`` chain is 32. In
+the top's own ``clk`` chains are 24 to 35 and the ``clk_ring`` chain is 36. In
 the RTL the top passes each shard's chain ports straight to its own ports, and
 its own scan outputs are driven 0. The SRAM wrappers force the macro enable off
 while ``scan_en`` is 1.

@@ -16,7 +16,7 @@ package kvc_pkg;
   localparam int CHAN_BUFFER_DEPTH = 6;   // result entries the top holds for each shard, one per cycle of the credit loop
 
   localparam int SHARD_SCAN_CHAINS = 6;
-  localparam int ENGINE_SCAN_CHAINS = 8;  // the top's own chains on clk
+  localparam int ENGINE_SCAN_CHAINS = 12;  // the top's own chains on clk
   localparam int SCAN_CHAINS = SHARDS * SHARD_SCAN_CHAINS + ENGINE_SCAN_CHAINS + 1;  // last one is the clk_ring chain
 
   // OPCODES AND STATUS

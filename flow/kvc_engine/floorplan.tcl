@@ -129,7 +129,8 @@ set south_half [expr {$corridor_width / 2 + 6}]
 set_io_pin_constraint -region bottom:[expr {$middle - $south_half}]-[expr {$middle - 2}] \
   -pin_names [get_ports {req_valid req_ready req_data[*]}]
 set core_ports {clk rst_n scan_en}
-for {set chain 0} {$chain < 32} {incr chain} {
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set_io_pin_constraint -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}] -pin_names [get_ports $core_ports]
@@ -138,7 +139,7 @@ set_io_pin_constraint -region bottom:[expr {$middle + 2}]-[expr {$middle + $sout
 set ring_x1 [expr {$shard_x0 + $shard_pitch + $shard_width}]
 set ring_x2 [expr {$shard_x0 + 2 * $shard_pitch}]
 set_io_pin_constraint -region top:$ring_x1-$ring_x2 \
-  -pin_names [get_ports {clk_ring rst_ring_n ring_* scan_in[32] scan_out[32]}]
+  -pin_names [get_ports [list clk_ring rst_ring_n ring_* "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"]]
 place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
 
 # POWER GRID
