@@ -6,13 +6,21 @@ KIT_LIBS = $(filter-out %250407.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/l
 KIT = build/kit/lib/.unpacked
 RTL = $(wildcard rtl/*.sv)
 SHARD_VIEWS = build/kvc_shard/views/kvc_shard.lef $(foreach corner,SS TT FF,build/kvc_shard/views/kvc_shard_$(corner).lib)
-ABSTRACT_STAGE ?= 3_place
+KIT_GDS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach ram,fakeram_256x128 fakeram7_2048x39,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
 
-.PHONY: shard engine ci-flow check-floorplan early model
+# The shard's runs use six threads, so that they repeat exactly.
+SHARD_THREADS ?= 6
+build/kvc_shard/%: export FLOW_THREADS = $(SHARD_THREADS)
+
+.PHONY: shard shard-views engine ci-flow check-floorplan early model clock-report-kvc_shard signoff signoff-kvc_shard signoff-kvc_engine
 .SECONDARY:
 
-shard: build/kvc_shard/3_place.odb
-engine: build/kvc_engine/3_place.odb
+shard: build/kvc_shard/6_final.gds
+shard-views: $(SHARD_VIEWS)
+engine: build/kvc_engine/6_final.gds
 
 # KIT
 # The flow reads unpacked copies of the kit's Liberty, since ABC reads no gzip.
@@ -41,15 +49,60 @@ build/%/3_place.odb: build/%/3_1_global.odb flow/detail_place.tcl
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/3_place.log flow/detail_place.tcl
 
 # CLOCK TREE
-build/%/4_cts.odb: build/%/3_place.odb flow/%/clock.tcl
+build/%/4_cts.odb: build/%/3_place.odb flow/%/clock.tcl flow/lib/clock.tcl flow/lib/scan_chains.tcl
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/4_cts.log flow/$*/clock.tcl
 
+# ROUTING
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/global_route.tcl
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_1_grt.log flow/global_route.tcl
+
+build/%/5_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_2_route.log flow/detail_route.tcl
+
+# FINISH
+# The final stage writes the database, DEF, netlist and SPEF. The GDS merges
+# the DEF with the kit's cell layouts. The bucket macros have no layout and
+# stay empty cells.
+build/%/6_final.odb: build/%/5_route.odb flow/finish.tcl
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/6_final.log flow/finish.tcl
+
+build/%/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@
+
+build/%/6_final.gds: build/%/6_final.odb build/%/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(KIT_GDS)" -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=build/$*/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 \
+	  || { tail -20 build/$*/logs/6_gds.log; rm -f $@; exit 1; }
+
 # SHARD VIEWS
-build/kvc_shard/views/kvc_shard_%.lib: build/kvc_shard/$(ABSTRACT_STAGE).odb flow/abstract.tcl constraints/kvc_shard_func.sdc
+# Written from the routed database only, one corner a session.
+build/kvc_shard/views/kvc_shard_%.lib: build/kvc_shard/6_final.odb flow/abstract.tcl constraints/kvc_shard_func.sdc
 	mkdir -p $(@D)
-	BLOCK=kvc_shard CORNER=$* SOURCE_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) -log build/kvc_shard/logs/views_$*.log flow/abstract.tcl
+	BLOCK=kvc_shard CORNER=$* $(OPENROAD) -log build/kvc_shard/logs/views_$*.log flow/abstract.tcl
 
 build/kvc_shard/views/kvc_shard.lef: build/kvc_shard/views/kvc_shard_SS.lib
+
+clock-report-kvc_shard: build/kvc_shard/6_final.odb scripts/clock_report.tcl
+	for corner in SS TT FF; do \
+	  BLOCK=kvc_shard CORNER=$$corner STAGE=6_final $(OPENROAD) -log build/kvc_shard/logs/clock_$$corner.log scripts/clock_report.tcl || exit 1; \
+	done
+
+# BUMPS
+# The engine's feed points for the IR-drop check are generated from the grid
+# that the floorplan lays, and committed with the sign-off configuration.
+bumps: build/kvc_engine/2_floorplan.odb scripts/power_sources.tcl
+	BLOCK=kvc_engine STAGE=2_floorplan OUTPUT=signoff/kvc_engine_bumps.toml $(OPENROAD) -log build/kvc_engine/logs/bumps.log scripts/power_sources.tcl
+
+# SIGN-OFF
+# Each level whole, the shard first, since the top's level check reads the
+# shard's run.
+SIGNOFF_THREADS ?= 8
+signoff-kvc_shard: build/kvc_shard/6_final.gds $(SHARD_VIEWS)
+	signoff run signoff/kvc_shard.toml -j $(SIGNOFF_THREADS) --out build/signoff/kvc_shard
+
+signoff-kvc_engine: build/kvc_engine/6_final.gds signoff-kvc_shard
+	signoff run signoff/kvc_engine.toml -j $(SIGNOFF_THREADS) --out build/signoff/kvc_engine
 
 # CHECKS
 check-floorplan-%: build/%/3_place.odb
@@ -60,6 +113,8 @@ early-%: build/%/3_place.odb
 
 eco-check-%: build/%/3_place.odb
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/eco_check.log flow/$*/eco.tcl
+
+eco-check-kvc_shard: build/kvc_shard/6_final.odb
 
 check-floorplan: check-floorplan-kvc_shard check-floorplan-kvc_engine
 early: early-kvc_shard early-kvc_engine

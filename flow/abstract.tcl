@@ -6,7 +6,7 @@ file mkdir $out/views
 # clock to output, which hides hold at the top.
 read_kit_lefs
 read_kit_libs [list $corner]
-read_db $out/$::env(SOURCE_STAGE).odb
+read_db $out/6_final.odb
 
 # The views are written without the driving cell, which write_timing_model would
 # otherwise add to every arc.
@@ -17,10 +17,12 @@ set abstract_sdc $out/views/abstract.sdc
 set channel [open $abstract_sdc w]
 puts $channel [join [lsearch -all -inline -not $lines set_driving_cell*] \n]
 close $channel
+set ::clock_tree_built 1
 read_constraints $abstract_sdc
+set_propagated_clock [all_clocks]
 
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# PARASITICS
+read_spef $out/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
 if {$corner eq "SS"} {

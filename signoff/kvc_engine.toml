@@ -1,4 +1,4 @@
-include = "signoff/kvc_engine.limits.toml"
+include = ["signoff/kvc_engine.limits.toml", "signoff/kvc_engine_bumps.toml"]
 design = "designs/kvc_engine.json"
 patience = 4
 
@@ -73,3 +73,20 @@ load_ff = 10
 name = "rst_*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# SCAN
+# The flow swaps every flop for a scan flop and stitches the chains after the
+# clock tree, so the functional comparison holds scan_en low. The RTL drives
+# the top's own scan outputs low and reads no scan input of its own.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# POWER
+# The value macros count 4 mW each, as the specification's IR-drop budget
+# states. The feed points at the bumps are generated into the included file.
+[power]
+mode = "func"
+macro_mw.fakeram7_2048x39 = 4.0

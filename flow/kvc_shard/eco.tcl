@@ -1,6 +1,6 @@
 source flow/lib/stage.tcl
 source flow/lib/eco.tcl
-set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "3_place"}]
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_final"}]
 read_kit_lefs $abstract_lefs
 read_db $out/$start.odb
 

@@ -1,0 +1,38 @@
+source flow/lib/stage.tcl
+set ::clock_tree_built 1
+open_stage $out/5_route.odb
+set_propagated_clock [all_clocks]
+
+# NET NAMES
+# The scan input and macro clock buffers give their names to their nets as
+# well, and a SPEF reader then takes the nodes of such a net for pins of the
+# instance. Those nets are renamed before anything is written.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+# DATABASE AND NETLIST
+# Both are written ahead of the extraction, which drops the router's patches.
+save_stage 6_final
+write_def $out/6_final.def
+set physical_only {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+    lappend physical_only [[$inst getMaster] getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $out/6_final.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/6_final.spef
+}
+
+report_stage 6_final
+tee -file $out/reports/6_final_hold.txt -quiet {report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1}

@@ -1,0 +1,304 @@
+# Macro clock pins come off the clock net before the tree is built and go
+# back on through hang_macro_clocks.
+proc detach_macro_clocks {pin_name} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    $iterm disconnect
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_clock_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"}]
+}
+
+# The dummy loads that the tree builder adds for balance drive no net.
+proc is_dummy_load {inst} {
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
+}
+
+# Takes out the tree builder's delay buffers, which it puts in to balance the
+# clock gates against the ungated flops as if nothing hung below the gates.
+proc remove_delay_buffers {pattern} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr count
+  }
+  return $count
+}
+
+# 1 if every sink below the net, through buffers, is a flop.
+proc flops_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      if {![flops_only [[$inst findITerm Y] getNet]]} {
+        return 0
+      }
+    } elseif {![string match SDF* [[$inst getMaster] getName]] && ![is_dummy_load $inst]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The clock groups: nets below which only flops hang, each the output of a
+# clock gate or the highest such net of the ungated tree.
+proc clock_groups {net} {
+  if {[flops_only $net]} {
+    return [list $net]
+  }
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      lappend groups {*}[clock_groups [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend groups {*}[clock_groups [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $groups
+}
+
+proc group_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      lappend flops {*}[group_flops [[$inst findITerm Y] getNet]]
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Mean late arrival at the flops' clock pins, in ps.
+proc mean_latency {flops} {
+  set sum 0.0
+  foreach inst $flops {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# Delays the early clock groups up to the latest one. A chain of buffers goes
+# in at the root of each group that is more than one step early, and a second
+# pass corrects the estimate of the step.
+proc balance_clock_groups {root_net buffer_master step_ps} {
+  set groups [clock_groups $root_net]
+  estimate_parasitics -placement
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set latencies [dict create]
+    foreach net $groups {
+      dict set latencies $net [mean_latency [group_flops $net]]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $latencies]]
+    set added 0
+    dict for {net latency} $latencies {
+      set count [expr {int(($target - $latency) / $step_ps)}]
+      for {set index 0} {$index < $count} {incr index} {
+        set driver [driver_of $net]
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell $buffer_master \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_delay_[incr ::clock_delay_count]
+        incr added
+      }
+    }
+    utl::info FLW 20 "clock balance pass $pass: [llength $groups] groups, target [format %.1f $target] ps, $added delay buffers"
+    estimate_parasitics -placement
+  }
+}
+set clock_delay_count 0
+
+# Hangs each macro clock pin on the ungated tree through a buffer of its own
+# placed at the pin, since a macro clock pin loads 25 fF. The buffer's input
+# goes to the tree net whose arrival is nearest the flops' mean less the lead.
+# A second pass moves it by the error that the first one leaves.
+proc hang_macro_clocks {pins root_net buffer_master lead_ps} {
+  set block [ord::get_db_block]
+  set flops [lmap inst [$block getInsts] {
+    expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  set flop_mean [mean_latency $flops]
+  set target [expr {$flop_mean - $lead_ps}]
+
+  # UNGATED TREE NETS
+  set candidates {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      lappend candidates [list $net [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_clock_buffer [$iterm getInst]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+
+  # BUFFERS
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set hung {}
+  foreach pin $pins {
+    set inst [$pin getInst]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set name "[$inst getName]_clock"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x [expr {$pin_y - 4 * $site_height}]
+    $buffer setPlacementStatus PLACED
+    lappend hung [list $pin $buffer 25.0]
+  }
+
+  # SOURCE NETS
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set next {}
+    foreach entry $hung {
+      lassign $entry pin buffer offset
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set best ""
+      set best_cost 1e9
+      foreach candidate $candidates {
+        lassign $candidate net arrival
+        lassign [[[driver_of $net] getInst] getLocation] x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set cost [expr {abs($arrival + $offset - $target) + 0.2 * $distance}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+          set best_arrival $arrival
+        }
+      }
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $best
+      lappend next [list $pin $buffer $best_arrival]
+    }
+    estimate_parasitics -placement
+    set hung {}
+    foreach entry $next {
+      lassign $entry pin buffer source_arrival
+      set inst [$pin getInst]
+      set arrival [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+      utl::info FLW 21 "[$inst getName] clock pass $pass from [[[$buffer findITerm A] getNet] getName] at [format %.1f $arrival] ps, target [format %.1f $target] ps"
+      lappend hung [list $pin $buffer [expr {$arrival - $source_arrival}]]
+    }
+  }
+}
+
+# The clock gate above a flop's clock pin, or "ungated".
+proc clock_gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ungated
+}
+
+# Hangs each pin on the root net through a chain of its own: a buffer at
+# the root driver that carries the long wire, delay buffers next to the pin as
+# the lead requires, and a buffer at the pin. Used for the shards' clock pins,
+# whose targets lie far above the tree's root and far below its leaves near
+# them. Each pass adds delay buffers for what is still early.
+proc hang_on_root {pins root_net buffer_master delay_master lead_ps step_ps} {
+  set block [ord::get_db_block]
+  set flops [lmap inst [$block getInsts] {
+    expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  set target [expr {[mean_latency $flops] - $lead_ps}]
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set root_driver [driver_of $root_net]
+  if {$root_driver ne "NULL"} {
+    lassign [[$root_driver getInst] getLocation] root_x root_y
+  } else {
+    set pin_box [[lindex [[lindex [$root_net getBTerms] 0] getBPins] 0] getBBox]
+    set root_x [$pin_box xMin]
+    set root_y [expr {[$pin_box yMax] + 4 * $site_height}]
+  }
+
+  set chains {}
+  foreach pin $pins {
+    set inst [$pin getInst]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set name "[$inst getName]_clock"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x [expr {$pin_y - 4 * $site_height}]
+    $buffer setPlacementStatus PLACED
+
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "${name}_feed"]
+    set chain_net [odb::dbNet_create $block "${name}_chain"]
+    $chain_net setSigType CLOCK
+    [$feed findITerm A] connect $root_net
+    [$feed findITerm Y] connect $chain_net
+    [$buffer findITerm A] connect $chain_net
+    $feed setLocation $root_x $root_y
+    $feed setPlacementStatus PLACED
+    lappend chains [list $pin $chain_net $pin_x $pin_y]
+  }
+
+  for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    foreach chain $chains {
+      lassign $chain pin chain_net pin_x pin_y
+      set name [[$pin getInst] getName]
+      set arrival [get_property [get_pins $name/[[$pin getMTerm] getName]] arrival_max_rise]
+      set count [expr {int(round(($target - $arrival) / $step_ps))}]
+      utl::info FLW 23 "$name clock pass $pass at [format %.1f $arrival] ps, target [format %.1f $target] ps, $count delay buffers to add"
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -net [$chain_net getName] -buffer_cell $delay_master \
+          -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {$pin_y - 6 * $site_height}]]] \
+          -buffer_name clock_delay_[incr ::clock_delay_count]
+      }
+    }
+  }
+}
