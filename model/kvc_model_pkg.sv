@@ -169,6 +169,7 @@ package kvc_model_pkg;
     int             head_segment;
     int             head_word;
     int             free_segments;
+    int             padded_sets;       // two-word SETs that closed a head with a pad
     bit             placement_exact;   // no cleaning can have started
     int             low_water;
     int             drop_mark;
@@ -206,6 +207,7 @@ package kvc_model_pkg;
       free_segments = SEGMENTS;
       head_segment = -1;
       head_word = 0;
+      padded_sets = 0;
       placement_exact = 1;
       for (int c = 0; c < COUNTERS; c++)
         count[c] = 0;
@@ -238,8 +240,10 @@ package kvc_model_pkg;
       int pointer;
       if (!placement_exact)
         return -1;
-      if (words == 2 && head_word == SEGMENT_WORDS - 1)
+      if (words == 2 && head_word == SEGMENT_WORDS - 1) begin
         head_word = SEGMENT_WORDS;  // pad header in the last word
+        padded_sets++;
+      end
       if (head_word == SEGMENT_WORDS) begin
         segment_state[head_segment] = SEGMENT_FULL;
         open_head();

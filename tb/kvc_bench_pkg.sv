@@ -649,6 +649,12 @@ package kvc_bench_pkg;
       check_counter(COUNT_MOVES, 0, "moves");
       check_counter(COUNT_DROPS, 0, "drops");
       check_counter(COUNT_SWAP_FAILURES, 0, "swap failures");
+
+      // With segments to spare and no copy, a SET waits only behind a pad,
+      // for one cycle at most.
+      if (snap_counter[COUNT_STALL_CYCLES] > 32'(model.padded_sets))
+        fail($sformatf("counter stall cycles reads %0d, but only %0d SETs closed a head with a pad",
+                       snap_counter[COUNT_STALL_CYCLES], model.padded_sets));
       if (!model.free_segments_match(int'(snap_counter[COUNT_FREE_SEGMENTS])))
         fail($sformatf("counter free segments reads %0d, model %0d", snap_counter[COUNT_FREE_SEGMENTS],
                        model.free_segments));
@@ -766,8 +772,8 @@ package kvc_bench_pkg;
     logic [127:0] filler [$];
     logic [127:0] permanent [$];
 
-    task fill_permanent(int salt);
-      int words = P_SEGMENTS * SEGMENT_WORDS - (model.head_segment * SEGMENT_WORDS + model.head_word);
+    task fill_permanent(int salt, int segments = P_SEGMENTS);
+      int words = segments * SEGMENT_WORDS - (model.head_segment * SEGMENT_WORDS + model.head_word);
       if (words < 0)
         fail("bench: store already past the permanent region");
       for (int i = 0; i < words; i++) begin
@@ -791,7 +797,10 @@ package kvc_bench_pkg;
       drain();
     endtask
 
-    task clean_once(int expected_moves, int expected_drops, int expected_checks);
+    // With below_drop_mark, the low-water and drop marks are both set one
+    // above the free-segment count, so every live record of the victim is
+    // dropped instead of copied.
+    task clean_once(int expected_moves, int expected_drops, int expected_checks, bit below_drop_mark = 1'b0);
       longint moves_before;
       longint drops_before;
       longint checks_before;
@@ -806,7 +815,12 @@ package kvc_bench_pkg;
       if (free_before < 2 || free_before > 16)
         fail($sformatf("bench: %0d free segments, a forced cleaning needs 2 to 16", free_before));
 
-      set_low_water(free_before);
+      if (below_drop_mark) begin
+        set_drop_mark(free_before + 1);
+        set_low_water(free_before + 1);
+      end else begin
+        set_low_water(free_before);
+      end
       do begin
         snapshot();
         waited++;
@@ -814,6 +828,8 @@ package kvc_bench_pkg;
           fail("forced cleaning did not finish");
       end while (int'(snap_counter[COUNT_FREE_SEGMENTS]) <= free_before);
       set_low_water(4);
+      if (below_drop_mark)
+        set_drop_mark(2);
 
       if (snap_counter[COUNT_FREE_SEGMENTS] != 32'(free_before + 1))
         fail($sformatf("cleaning left %0d free segments, expected %0d", snap_counter[COUNT_FREE_SEGMENTS],
@@ -1147,6 +1163,25 @@ package kvc_bench_pkg;
         fail($sformatf("hot key took %0d requests in 2048 cycles", window_accepts));
       drain();
 
+      // HOT KEY IN THE OTHER SHARDS
+      // One-word records keep the store above the low-water mark, so that no
+      // copy takes the allocator from a SET.
+      for (int shard = 0; shard < SHARDS - 1; shard++) begin
+        hot = key_at(shard, 123, 12'h0AB);
+        for (int i = 0; i < 1024; i++) begin
+          if (i % 4 == 0)
+            offer_set(hot, one_word_length());
+          else
+            offer_get(hot);
+        end
+        wait_cycles(256);
+        count_window(512);
+        wait (port.cycle >= window_to);
+        if (window_accepts != 512)
+          fail($sformatf("hot key in shard %0d took %0d requests in 512 cycles", shard, window_accepts));
+        drain();
+      end
+
       // TWO WRITE-BACKS, THEN TWO FORWARDED LOOKUPS
       // Each group of four is a SET to one bucket, a SET to the next and two
       // misses in that next bucket. The misses skip their reads, and their
@@ -1433,6 +1468,53 @@ package kvc_bench_pkg;
       if (snap_counter[COUNT_DROPS] == 0)
         fail("the store never fell below the drop mark");
       check_live_bytes(1'b0);
+
+      // WHOLE VICTIM DROPPED AT A DROP MARK OF 10
+      // Segments 0 to 20 hold live records and segment 21 two more among
+      // overwritten fillers. With the head in segment 22, nine segments are
+      // free, one below the marks.
+      reset_engine();
+      latest_only = 1'b0;
+      fill_permanent(7, 21);
+      make_fillers(SEGMENT_WORDS - 4, 8);
+      foreach (filler[i])
+        offer_set(filler[i], one_word_length());
+      for (int i = 0; i < 2; i++) begin
+        fresh.push_back(spread_key(3100 + i, 8));
+        offer_set(fresh[$], 9 + i);
+      end
+      drain();
+      overwrite_fillers();
+      clean_once(0, 2, SEGMENT_WORDS, 1'b1);
+      for (int i = 0; i < 2; i++) begin
+        model.dropped(fresh[$ - i]);
+        offer_get(fresh[$ - i]);
+      end
+      drain();
+      snapshot();
+      check_counters_requests();
+      check_live_bytes();
+
+      // SEGMENT 24 AS THE VICTIM
+      // Segments 0 to 23 stay full of live records while segment 24 is
+      // cleaned, and their live bytes must not change.
+      reset_engine();
+      fill_permanent(9, 24);
+      make_fillers(SEGMENT_WORDS - 3, 10);
+      foreach (filler[i])
+        offer_set(filler[i], one_word_length());
+      reader = spread_key(3102, 10);
+      offer_set(reader, 5);
+      drain();
+      overwrite_fillers();
+      clean_once(1, 0, SEGMENT_WORDS);
+      model.moved(reader);
+      offer_get(reader);
+      drain();
+      expect_last(STATUS_HIT);
+      snapshot();
+      check_counters_requests();
+      check_live_bytes();
     endtask
 
     // FULL_STORE
@@ -1628,11 +1710,23 @@ package kvc_bench_pkg;
       logic [127:0] key;
       logic [127:0] alias_key;
       logic [127:0] bucket_key [9];
-      logic [127:0] group [4];
+      logic [127:0] group [5];
       int           lanes [10] = '{0, 0, 2, 3, 5, 6, 7, 7, 1, 4};
       logic [31:0]  data_flips [10] = '{32'h0000_0020, 32'h0010_0008, 32'h0, 32'h0000_0001, 32'h0000_0100,
                                         32'h8000_4000, 32'h0100_0000, 32'h0000_0003, 32'h0000_0000, 32'h0001_0000};
       logic [6:0]   check_flips [10] = '{7'h00, 7'h00, 7'h10, 7'h40, 7'h00, 7'h00, 7'h00, 7'h00, 7'h03, 7'h00};
+      logic [31:0]  class_data [27] = '{
+        32'h0000_0001, 32'h0000_2000, 32'h0000_0002, 32'h0000_0004, 32'h0000_0008,     // columns 0B 0E 13 23 43
+        32'h0000_0400, 32'h0000_0800, 32'h0000_1000, 32'h0400_0000, 32'h8000_0000,     // columns 31 51 61 54 70
+        32'h0, 32'h0, 32'h0, 32'h0,                                                     // check bits
+        32'h0000_0006, 32'h0000_0003, 32'h0000_0009, 32'h0000_0011, 32'h0000_000A,     // syndromes 30 18 48 06 50
+        32'h0000_000C, 32'h0040_0002, 32'h0, 32'h0, 32'h8000_0000,                      // syndromes 60 0F 03 50 30
+        32'h0000_1000, 32'h0000_0001, 32'h0000_0001};                                   // syndromes 62 07 19
+      logic [6:0]   class_check [27] = '{
+        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,
+        7'h01, 7'h08, 7'h10, 7'h40,
+        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h03, 7'h50, 7'h40,
+        7'h03, 7'h0C, 7'h12};
 
       // EACH LANE CLASS, SINGLE AND DOUBLE, ONE-WORD AND TWO-WORD RECORDS
       for (int i = 0; i < 10; i++) begin
@@ -1663,10 +1757,32 @@ package kvc_bench_pkg;
         offer_get(bucket_key[i]);
       drain();
 
+      // SYNDROME CLASSES ON BOTH BANKS
+      // Each pattern goes into lane 0 of two records in a row, one on each
+      // bank. The single flips split their syndrome weight between bits 3:0
+      // and 6:4 in every way a column or a check bit can, the even patterns
+      // cover both halves, and the three triples give the weight-3 syndromes
+      // that no column uses (07, 19 and 62).
+      for (int i = 0; i < 27; i++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          key = key_at((i + bank) % SHARDS, 100 + i, 12'h0D0 + 12'(bank));
+          injected_set(key, random.range(0, 12), 0, class_data[i], class_check[i]);
+          offer_get(key);
+          drain();
+        end
+      end
+      snapshot();
+      check_counters_exact();
+      check_live_bytes();
+
       // A FORCED MOVE OF DAMAGED RECORDS
+      // The two unreadable headers belong to keys whose bits 95:0 are each
+      // other's inverse, so that every one of those key bits takes both values
+      // in the compactor's hash.
       for (int i = 0; i < 4; i++)
         group[i] = spread_key(3000 + i, 3);
-      make_fillers(126 - 4, 2);
+      group[4] = key_for_hash(~group[1], hash_fields(2, 201, 12'hE55), 10'(random.next()));
+      make_fillers(126 - 5, 2);
       fill_permanent(1);
       foreach (filler[i])
         offer_set(filler[i], one_word_length());
@@ -1675,6 +1791,7 @@ package kvc_bench_pkg;
       injected_set(group[1], 4, 0, 32'h0002_0001, 7'h00);
       injected_set(group[2], 8, 0, 32'h0000_0200, 7'h00);
       injected_set(group[3], 12, 2, 32'h0400_0000, 7'h00);
+      injected_set(group[4], 6, 0, 32'h0000_0006, 7'h00);
       foreach (group[i])
         offer_get(group[i]);
       drain();
@@ -1683,11 +1800,12 @@ package kvc_bench_pkg;
       check_live_bytes();
 
       overwrite_fillers();
-      clean_once(3, 1, SEGMENT_WORDS - 1);
+      clean_once(3, 2, SEGMENT_WORDS - 2);
       model.moved(group[0]);
       model.dropped(group[1]);
       model.moved(group[2]);
       model.moved(group[3]);
+      model.dropped(group[4]);
       foreach (group[i])
         offer_get(group[i]);
       drain();
