@@ -15,7 +15,7 @@ KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 SHARD_THREADS ?= 6
 build/kvc_shard/%: export FLOW_THREADS = $(SHARD_THREADS)
 
-.PHONY: shard shard-views engine ci-flow check-floorplan early model clock-report-kvc_shard signoff signoff-kvc_shard signoff-kvc_engine
+.PHONY: shard shard-views engine ci-flow check-floorplan early model clock-report-kvc_shard signoff signoff-kvc_shard signoff-kvc_engine faults bumps
 .SECONDARY:
 
 shard: build/kvc_shard/6_final.gds
@@ -98,11 +98,27 @@ bumps: build/kvc_engine/2_floorplan.odb scripts/power_sources.tcl
 # Each level whole, the shard first, since the top's level check reads the
 # shard's run.
 SIGNOFF_THREADS ?= 8
+# Only SIGNOFF PASS passes: an open run exits 0 but fails here.
 signoff-kvc_shard: build/kvc_shard/6_final.gds $(SHARD_VIEWS)
-	signoff run signoff/kvc_shard.toml -j $(SIGNOFF_THREADS) --out build/signoff/kvc_shard
+	signoff run signoff/kvc_shard.toml -j $(SIGNOFF_THREADS) --out build/signoff/kvc_shard | tee build/kvc_shard/logs/signoff.log
+	grep -q '^SIGNOFF PASS' build/kvc_shard/logs/signoff.log
 
 signoff-kvc_engine: build/kvc_engine/6_final.gds signoff-kvc_shard
-	signoff run signoff/kvc_engine.toml -j $(SIGNOFF_THREADS) --out build/signoff/kvc_engine
+	signoff run signoff/kvc_engine.toml -j $(SIGNOFF_THREADS) --out build/signoff/kvc_engine | tee build/kvc_engine/logs/signoff.log
+	grep -q '^SIGNOFF PASS' build/kvc_engine/logs/signoff.log
+
+# Every level from its sources to GDS, sign-off at each, and the project's own
+# checks. Each target runs even where an earlier one fails, and any failure
+# fails the whole.
+SIGNOFF_TARGETS = signoff-kvc_shard signoff-kvc_engine check-floorplan clock-report-kvc_shard \
+  scan-shift-kvc_shard scan-shift-kvc_engine check-levels-kvc_shard check-levels-kvc_engine \
+  xcheck flat-timing faults
+
+signoff:
+	status=0; for target in $(SIGNOFF_TARGETS); do $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; done; exit $$status
+
+faults: build/kvc_shard/6_final.odb
+	tests/faults/run.sh
 
 # CHECKS
 check-floorplan-%: build/%/3_place.odb
@@ -127,3 +143,4 @@ model:
 	$(MAKE) -C model/murphi
 
 include ci.mk
+include checks.mk

@@ -18,4 +18,4 @@ ci-mutants:
 
 # Own checks, each first shown to fail on a bad input.
 ci-checks: check-floorplan-kvc_shard
-	tests/faults/run.sh
+	tests/faults/run.sh placed

@@ -3,7 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/faults
+# With the argument "placed", only the cases whose inputs CI builds are run.
+scope=${1:-all}
+out=build/checks/faults
 mkdir -p "$out"
 status=0
 
@@ -16,6 +18,12 @@ expect_failure() {
   else
     echo "ok    $name: the check failed as it should"
   fi
+}
+
+# A bad input that could not be made is a failure of its own, not a pass.
+missing_input() {
+  echo "FAIL  $1: $2"
+  status=1
 }
 
 # Floorplan check on a placed shard with one bucket macro turned round.
@@ -31,11 +39,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-write_db build/faults/kvc_shard/bad_macro.odb
+write_db build/checks/faults/kvc_shard/bad_macro.odb
 TCL
 mkdir -p "$out/kvc_shard"
 openroad -no_init -no_splash -exit "$out/flip_macro.tcl" > "$out/flip_macro.log" 2>&1
-expect_failure floorplan_flipped_macro env BLOCK=kvc_shard STAGE=../faults/kvc_shard/bad_macro \
+expect_failure floorplan_flipped_macro env BLOCK=kvc_shard STAGE=../checks/faults/kvc_shard/bad_macro \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Constraint reading on an SDC with a line that names a missing port.
@@ -46,8 +54,89 @@ source flow/lib/stage.tcl
 read_kit_lefs
 read_kit_libs SS
 read_db build/kvc_shard/3_place.odb
-read_constraints build/faults/missing_port.sdc
+read_constraints build/checks/faults/missing_port.sdc
 TCL
 expect_failure sdc_missing_port openroad -no_init -no_splash -exit "$out/missing_port.tcl"
+
+if [ "$scope" = placed ]; then
+  exit $status
+fi
+
+# Scan shift on a final shard netlist in which two flops of chain 0 have their
+# SI nets swapped. The flops between them close into a loop, so the chain is
+# shorter than the report says. The trace and the simulation must both see it.
+if [ -s build/kvc_shard/6_final.v ] && [ -s build/kvc_shard/reports/scan_chains.txt ]; then
+  python3 - build/kvc_shard/6_final.v build/kvc_shard/reports/scan_chains.txt "$out/swapped_si.v" <<'PYTHON'
+import re
+import sys
+
+netlist, report, result = sys.argv[1:]
+names = [line.split()[1].replace("\\[", "[").replace("\\]", "]") for line in open(report) if line.split()[0] == "0"]
+text = open(netlist).read()
+matches = []
+for name in (names[10], names[20]):
+    written = name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name
+    matches.append(re.search(r" " + re.escape(written) + r" +\([^;]*?\.SI\(([^)]*)\)", text))
+first, second = matches
+for match, net in sorted([(first, second.group(1)), (second, first.group(1))], key=lambda pair: -pair[0].start(1)):
+    text = text[:match.start(1)] + net + text[match.end(1):]
+open(result, "w").write(text)
+PYTHON
+  expect_failure scan_shift_swapped_si env NETLIST="$out/swapped_si.v" OUT="$out/scan_shift" scripts/scan_shift.sh kvc_shard
+  if grep -q '^MISMATCH chain 0 ' "$out/scan_shift_swapped_si.log"; then
+    echo "ok    scan_shift_swapped_si: the simulation shows mismatches on chain 0"
+  else
+    echo "FAIL  scan_shift_swapped_si: the simulation shows no mismatch on chain 0"
+    status=1
+  fi
+else
+  missing_input scan_shift_swapped_si "no final shard netlist or chain report"
+fi
+
+# Level check on a final shard with every third standard cell swapped to SLVT.
+if [ -s build/kvc_shard/6_final.odb ]; then
+  cat > "$out/slvt.tcl" <<'TCL'
+read_db build/kvc_shard/6_final.odb
+set db [ord::get_db]
+set index 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  if {[incr index] % 3} continue
+  set twin [$db findMaster [regsub {_(L|R)$} [$master getName] _SL]]
+  if {$twin ne "NULL" && $twin ne $master} {
+    $inst swapMaster $twin
+  }
+}
+write_db build/checks/faults/kvc_shard/slvt.odb
+TCL
+  openroad -no_init -no_splash -exit "$out/slvt.tcl" > "$out/slvt.log" 2>&1
+  expect_failure levels_slvt_share env BLOCK=kvc_shard FLOW_OUT="$out/kvc_shard" STAGE=slvt \
+    openroad -no_init -no_splash -exit scripts/check_levels.tcl
+else
+  missing_input levels_slvt_share "no final shard database"
+fi
+
+# Four-state check on RTL in which the ingress buffer count has no reset, so
+# req_ready turns unknown once the core is ready.
+rm -rf "$out/xcheck_rtl"
+cp -r rtl "$out/xcheck_rtl"
+sed -i "/^      count <= 2'd0;/d" "$out/xcheck_rtl/kvc_ingress.sv"
+if cmp -s rtl/kvc_ingress.sv "$out/xcheck_rtl/kvc_ingress.sv"; then
+  missing_input xcheck_unreset_count "the reset of count in kvc_ingress.sv was not found"
+else
+  expect_failure xcheck_unreset_count env OUT="$out/xcheck" scripts/xcheck.sh "$out/xcheck_rtl"
+fi
+
+# Flat timing of the shard with its netlist but no SPEF.
+if [ -s build/kvc_shard/6_final.v ]; then
+  mkdir -p "$out/no_spef"
+  rm -f "$out/no_spef/6_final.spef"
+  cp build/kvc_shard/6_final.v "$out/no_spef/"
+  expect_failure flat_timing_missing_spef env BLOCK=kvc_shard SHARD_OUT="$out/no_spef" OUT="$out/flat_timing" \
+    sta -no_init -no_splash -exit scripts/flat_timing.tcl
+else
+  missing_input flat_timing_missing_spef "no final shard netlist"
+fi
 
 exit $status
