@@ -3,8 +3,9 @@ Runs
 
 One row a run. Timing is at SS in func mode with ideal clocks, scan flops, clock
 gates, 5% derates, 10% on the SRAMs and 30 ps setup uncertainty, read from
-``build/NAME/reports/STAGE.txt``. Hold is before any hold repair. No run has been
-routed, so overflow and DRC counts do not exist yet. Area is standard-cell area.
+``build/NAME/reports/STAGE.txt``. Hold is before any hold repair. From the clock
+tree on, clocks are propagated, and 6_final and the sign-off runs read extracted
+parasitics. Area is standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,51 @@ routed, so overflow and DRC counts do not exist yet. Area is standard-cell area.
      - 93,330
      - 49.5% utilization (floorplan check)
      - engine_place.rst
+   * - place-engine-6
+     - kvc_engine, 0097731 RTL, views of route-shard-1
+     - detailed placement
+     - -6.9
+     - -10.2
+     - -18.2
+     - 93,351
+     - 
+     - engine_clock.rst
+   * - route-shard-1
+     - kvc_shard, 0097731 RTL, flow of e5c0edd
+     - GDS and views (a rebuild gave the same DEF, netlist and views)
+     - +27.5
+     - 0
+     - +3.1
+     - 26,965 with fill
+     - 67% utilization (flow report)
+     - shard_route.rst
+   * - signoff-shard-1
+     - kvc_shard, route-shard-1
+     - whole sign-off, SIGNOFF PASS
+     - +27.5
+     - 0
+     - +1.0 (shift, FF)
+     - 19,367 (size check)
+     - 4,273
+     - shard_route.rst
+   * - cts-engine-1, -2
+     - kvc_engine, place-engine-6
+     - clock tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_clock.rst
+   * - cts-engine-3
+     - kvc_engine, place-engine-6
+     - clock tree with repair
+     - -112.4
+     - -466
+     - +7.8
+     - 109,608
+     - 80% utilization (flow report)
+     - engine_clock.rst
    * - bench-1
      - both, 20cf264
      - RTL bench
@@ -108,3 +154,12 @@ routed, so overflow and DRC counts do not exist yet. Area is standard-cell area.
      - 
      - 
      - bench_workload.rst (11 of 11 runs)
+   * - bench-3
+     - both, 0097731 RTL, bench of the commit that adds this row
+     - RTL bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_workload.rst (11 of 11 runs; engine mutants 27 of 30, 20 of 20)

@@ -1,18 +1,56 @@
 source flow/lib/stage.tcl
+source flow/lib/clock.tcl
+source flow/lib/scan_chains.tcl
 open_stage $out/3_place.odb
+set block [ord::get_db_block]
 
 # CLOCK WIRES
 # The platform models clock wires at 51 ohm/um, which is nearer M2 than the M5
-# and M6 that the tree is routed on.
+# and M6 that the trunks are routed on.
 set_wire_rc -clock -layer M5
 
 # TREE
-# The shards' clock pins and the store macros are sinks of the same tree as the
-# top's registers, and the shard views carry each shard's own insertion delay.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# The shards and the store macros come off the clock net first. The tree
+# builder would put them on a macro tree of their own, balanced by guess
+# against the registers, and a shard's pin needs its own insertion delay of
+# lead as well.
+set macro_clocks [detach_macro_clocks clk]
+set store_clocks {}
+set shard_clocks {}
+foreach pin $macro_clocks {
+  if {[[[$pin getInst] getMaster] getName] eq "kvc_shard"} {
+    lappend shard_clocks $pin
+  } else {
+    lappend store_clocks $pin
+  }
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# BALANCE
+utl::info FLW 22 "[remove_delay_buffers delaybuf_*] delay buffers of the tree builder removed"
+balance_clock_groups [$block findNet clk] $clock_delay_buffer $clock_delay_step
+
+# SCAN CHAINS
+file delete $out/reports/scan_chains.txt
+set core_flops [scan_flops_of_clock clk]
+set ring_flops [scan_flops_of_clock clk_ring]
+set all_flops [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+if {[llength $core_flops] + [llength $ring_flops] != [llength $all_flops]} {
+  utl::error FLW 9 "[llength $all_flops] scan flops, but [llength $core_flops] on clk and [llength $ring_flops] on clk_ring"
+}
+stitch_scan_chains $core_flops $core_scan_chains scan_in scan_out BUFx2_ASAP7_75t_L $sync_first_stages $out/reports/scan_chains.txt
+stitch_scan_chains $ring_flops $ring_scan_chains scan_in scan_out BUFx2_ASAP7_75t_L $sync_first_stages $out/reports/scan_chains.txt
+
+# MACRO CLOCKS
+# The store macros are clocked ahead of the registers for their 50 ps of hold.
+# A shard's registers sit the shard's own insertion delay behind its pin, so
+# the pin is clocked that much ahead of the top's registers, from the root.
+hang_macro_clocks $store_clocks [$block findNet clk] $clock_root_buffer $macro_clock_lead
+hang_on_root $shard_clocks [$block findNet clk] $clock_root_buffer $clock_delay_buffer $shard_clock_lead $clock_delay_step
+detailed_placement -max_displacement $legalize_displacement
+estimate_parasitics -placement
 
 # The port budgets count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again.
@@ -21,11 +59,12 @@ read_flow_constraints $sdc_func
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # LEGALIZATION
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

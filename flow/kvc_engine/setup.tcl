@@ -38,3 +38,23 @@ set legalize_displacement {150 150}
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# SCAN
+# Chains 0 to 23 pass through the shards. The top's own flops on clk take the
+# next twelve chains and those on clk_ring the last one.
+set core_scan_chains {24 25 26 27 28 29 30 31 32 33 34 35}
+set ring_scan_chains {36}
+set sync_first_stages {*.meta$*}
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_delay_step 18.0   ;# ps at SS, one delay buffer with its wire
+set macro_clock_lead 50.0   ;# ps at SS
+set shard_clock_lead 298.0  ;# ps at SS, the mean flop latency in the shard's clock report
+
+# REPAIR
+set setup_margin 10.0
+set hold_margin 10.0
+set route_adjustment 0.2

@@ -241,8 +241,8 @@ proc clock_gate_above {iterm} {
   return ungated
 }
 
-# Hangs each pin on the root net through a chain of its own: a buffer at
-# the root driver that carries the long wire, delay buffers next to the pin as
+# Hangs each pin on the root net through a chain of its own: repeaters from
+# the root driver that carry the long wire, delay buffers next to the pin as
 # the lead requires, and a buffer at the pin. Used for the shards' clock pins,
 # whose targets lie far above the tree's root and far below its leaves near
 # them. Each pass adds delay buffers for what is still early.
@@ -275,14 +275,22 @@ proc hang_on_root {pins root_net buffer_master delay_master lead_ps step_ps} {
     $buffer setLocation $pin_x [expr {$pin_y - 4 * $site_height}]
     $buffer setPlacementStatus PLACED
 
-    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "${name}_feed"]
-    set chain_net [odb::dbNet_create $block "${name}_chain"]
-    $chain_net setSigType CLOCK
-    [$feed findITerm A] connect $root_net
-    [$feed findITerm Y] connect $chain_net
+    # Repeaters about every 80 um along the way carry the long wire.
+    set distance [ord::dbu_to_microns [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]]
+    set stages [expr {max(1, int(ceil($distance / 80.0)))}]
+    set source $root_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "${name}_feed_$stage"]
+      set chain_net [odb::dbNet_create $block "${name}_chain_$stage"]
+      $chain_net setSigType CLOCK
+      [$repeater findITerm A] connect $source
+      [$repeater findITerm Y] connect $chain_net
+      set fraction [expr {double($stage) / $stages}]
+      $repeater setLocation [expr {int($root_x + $fraction * ($pin_x - $root_x))}] [expr {int($root_y + $fraction * ($pin_y - $root_y))}]
+      $repeater setPlacementStatus PLACED
+      set source $chain_net
+    }
     [$buffer findITerm A] connect $chain_net
-    $feed setLocation $root_x $root_y
-    $feed setPlacementStatus PLACED
     lappend chains [list $pin $chain_net $pin_x $pin_y]
   }
 

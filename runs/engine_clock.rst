@@ -1,0 +1,78 @@
+Engine clock tree
+=================
+
+The engine's clock tree stage ran three times on the placement of run
+place-engine-6 (RTL of 0097731, shards as the routed shard's views of
+route-shard-1, eight threads). Placed timing at SS read -6.9 ps setup and
+-18.2 ps hold (ideal clocks), with 93,351 cells.
+
+Runs
+----
+
+cts-engine-1 stopped in legalization: the input buffer of the ring scan chain
+was put a band above its pin, which is on the north edge, so outside the die. The
+stitcher now puts it a band inside the core. The same run hung the shards' clock
+pins on tree nets picked by arrival and distance, and they came out 17 to 103 ps
+off their targets, because the wire from a far tree net cost far more than the
+estimate allowed.
+
+cts-engine-2 fed each shard's clock pin from the clock port through one
+buffer. The single wire of up to 450 um gave 237 to 377 ps, far later than the
+target of 220 ps, and the stage was stopped during repair.
+
+cts-engine-3 feeds each shard pin from the port through repeaters about every
+80 um, then a buffer at the pin. It completed, and its database is the one
+routed.
+
+Latencies
+---------
+
+From the stage log of cts-engine-3, at SS with placement parasitics (ps). The
+top's flops have a mean latency of 515.9 ps. The tree builder's 91 delay
+buffers were removed, and 459 delay buffers in two passes padded 84 clock
+groups to 526.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Target
+     - Reached
+   * - Value macros, bank 0
+     - 465.9
+     - 450.3 to 498.4
+   * - Value macros, bank 1
+     - 465.9
+     - 479.3 to 519.1
+   * - u_shard1, u_shard2 clock pins
+     - 219.9
+     - 243.0, 237.4
+   * - u_shard0, u_shard3 clock pins
+     - 219.9
+     - 297.4, 291.5
+
+The shards' targets are the top's mean less the shard's own mean flop latency
+(298 ps at SS in route-shard-1). The outer shards are clocked about 75 ps late,
+which moves that much slack from the shards' outputs to their inputs. Ten of the
+sixteen value macros are clocked less than 25 ps ahead of the flops instead of
+50, and hold repair pads their inputs.
+
+Timing after the tree
+---------------------
+
+From ``build/kvc_engine/reports/4_cts.txt``::
+
+    worst slack max -112.4
+    worst slack min 7.8
+    tns max -465.9
+    Design area 116998 um^2 80% utilization.
+    standard cells 109608, SLVT 1494 (1.4%)
+
+Setup repair left 16 failing endpoints, the worst
+``u_ingress.u_spare_gate.u_icg/ENA``. The clock gates sit near the top of the
+tree, about 400 ps before the flops that launch their enables, so every enable
+path loses that much. The balance pads each gated group below its gate, which
+makes this worse. Padding above the gate, so that the gate is clocked later by
+what its group needs, is the next change and has not been run. Hold repair added
+7,914 buffers. The scan chains are twelve of 2,154 to 2,162 flops on clk and one
+of 211 on clk_ring.
