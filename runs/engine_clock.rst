@@ -69,10 +69,36 @@ From ``build/kvc_engine/reports/4_cts.txt``::
     standard cells 109608, SLVT 1494 (1.4%)
 
 Setup repair left 16 failing endpoints, the worst
-``u_ingress.u_spare_gate.u_icg/ENA``. The clock gates sit near the top of the
-tree, about 400 ps before the flops that launch their enables, so every enable
-path loses that much. The balance pads each gated group below its gate, which
-makes this worse. Padding above the gate, so that the gate is clocked later by
-what its group needs, is the next change and has not been run. Hold repair added
-7,914 buffers. The scan chains are twelve of 2,154 to 2,162 flops on clk and one
-of 211 on clk_ring.
+``u_ingress.u_spare_gate.u_icg/ENA``. Hold repair added 7,914 buffers. The scan
+chains are twelve of 2,154 to 2,162 flops on clk and one of 211 on clk_ring.
+
+Trial with gates padded above
+-----------------------------
+
+The balance pads each gated group below its gate, so every gate is clocked
+early. Trial cts-engine-4 (``clock_gate_padding input`` in the engine's setup,
+database in a folder of its own, not routed) puts each gated group's delay
+buffers ahead of its gate instead. It read -110.1 ps setup, TNS -279.9 ps, hold
++7.1 ps and 110,284 cells, against -112.4, -465.9, +7.8 and 109,608 in
+cts-engine-3. The worst path is the same, and a path report on the trial's
+database shows why padding does not reach it::
+
+    400.0  925.1 ^ input external delay
+      4.0  929.2 ^ req_valid (in)
+     88.6 1101.4 ^ _121814_/Y (AND2x4_ASAP7_75t_SL)
+     65.3 1166.7 ^ _138363_/Y (AND4x2_ASAP7_75t_SL)
+     22.6 1189.2 ^ u_ingress.u_spare_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+     14.1 1213.9 ^ u_ingress.u_spare_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+    -90.4 1093.5   library setup time
+    -95.7   slack (VIOLATED)
+
+The request port's budget counts from the mean arrival at the top's registers
+(525 ps), and ``req_valid`` reaches the enables of two ingress clock gates
+through logic alone. Those gates are clocked at 271 ps, the latest group that
+they feed needs no padding, and the gate's own setup is 90 ps. The next failing
+endpoints are ``u_ingress.u_head_gate`` (-72.3 ps) and the scan outputs in
+func mode (-46.9 ps at ``scan_out[0]``), whose chains end at flops of 525 ps
+latency. The fix for the gates is in the RTL (a registered enable, or the
+request taken into a port register ahead of the gate); for the scan outputs a
+lockup or retiming flop at the chain end, or the chain end chosen near the
+pins. Neither has been made yet.

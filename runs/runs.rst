@@ -136,6 +136,15 @@ parasitics. Area is standard-cell area.
      - 109,608
      - 80% utilization (flow report)
      - engine_clock.rst
+   * - cts-engine-4
+     - kvc_engine, place-engine-6, gated groups padded ahead of their gates (trial)
+     - clock tree with repair
+     - -110.1
+     - -280
+     - +7.1
+     - 110,284
+     - 
+     - engine_clock.rst
    * - bench-1
      - both, 20cf264
      - RTL bench

@@ -111,8 +111,10 @@ proc mean_latency {flops} {
 
 # Delays the early clock groups up to the latest one. A chain of buffers goes
 # in at the root of each group that is more than one step early, and a second
-# pass corrects the estimate of the step.
-proc balance_clock_groups {root_net buffer_master step_ps} {
+# pass corrects the estimate of the step. With gate_side "input", a gated
+# group's chain goes ahead of its clock gate, which is then clocked later and
+# leaves its enable paths that much more time.
+proc balance_clock_groups {root_net buffer_master step_ps {gate_side output}} {
   set groups [clock_groups $root_net]
   estimate_parasitics -placement
   for {set pass 0} {$pass < 2} {incr pass} {
@@ -126,10 +128,16 @@ proc balance_clock_groups {root_net buffer_master step_ps} {
       set count [expr {int(($target - $latency) / $step_ps)}]
       for {set index 0} {$index < $count} {incr index} {
         set driver [driver_of $net]
-        lassign [[$driver getInst] getLocation] x y
-        insert_buffer -net [$net getName] -buffer_cell $buffer_master \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name clock_delay_[incr ::clock_delay_count]
+        set gate [$driver getInst]
+        lassign [$gate getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        if {$gate_side eq "input" && [string match ICG* [[$gate getMaster] getName]]} {
+          insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $buffer_master \
+            -location $location -buffer_name clock_delay_[incr ::clock_delay_count]
+        } else {
+          insert_buffer -net [$net getName] -buffer_cell $buffer_master \
+            -location $location -buffer_name clock_delay_[incr ::clock_delay_count]
+        }
         incr added
       }
     }

@@ -101,9 +101,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 ## Open items
 
 - The engine is not routed and not signed off. Its clock tree leaves 112.4 ps
-  of setup open at the clock gates' enables (runs/engine_clock.rst), and its
-  global and detailed route, GDS, views and whole sign-off run have not
-  completed.
+  of setup open, where `req_valid` reaches two ingress clock-gate enables
+  through logic alone and the gates are clocked 250 ps before the registers that
+  the port budget counts from; the scan outputs miss their func-mode budget by
+  up to 46.9 ps (runs/engine_clock.rst). Both need an RTL or scan change. Its
+  global and detailed route, GDS and whole sign-off run have not completed.
 - The top's own logic is 81,656 cells against a size limit of 54,000
   (signoff/pending), and the all-level cell count exceeds the sum of the limits.
 - The one-word rate is 0.9923 against 1.0 (signoff/pending).
