@@ -57,9 +57,12 @@ module kvc_ingress
   assign pop = (count != 2'd0) & (~checked_valid | checked_taken);
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
-  // With two entries held req_ready is low, so no push meets a full buffer.
-  assign head_load = (push & ((count == 2'd0) | pop)) | (pop & count[1]);
-  assign spare_load = push & (count == 2'd1) & ~pop;
+  // The entries load whenever a request could be taken, valid or not, so that
+  // req_valid reaches no clock-gate enable. The count alone says which entries
+  // hold a request. With two entries held req_ready is low, so no push meets a
+  // full buffer.
+  assign head_load = (req_ready & ((count == 2'd0) | pop)) | (pop & count[1]);
+  assign spare_load = req_ready & (count == 2'd1) & ~pop;
 
   logic head_clk;
   logic spare_clk;
