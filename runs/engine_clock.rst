@@ -102,3 +102,42 @@ latency. The fix for the gates is in the RTL (a registered enable, or the
 request taken into a port register ahead of the gate); for the scan outputs a
 lockup or retiming flop at the chain end, or the chain end chosen near the
 pins. Neither has been made yet.
+
+Ingress enables fixed
+---------------------
+
+The ingress entries now load whenever a request could be taken, valid or not,
+so ``req_valid`` reaches no clock-gate enable (RTL of 1fa2354; the
+bench figures and the mutant count, 27 of 30 and 20 of 20, are unchanged). Run
+place-engine-7 placed the new netlist at -0.6 ps, and cts-engine-5 built the
+tree as cts-engine-3 did (84 groups padded to 536.2 ps, shard pins at 233.5 to
+293.5 ps against 228.4). From its log and ``reports/4_cts.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Failing endpoints
+   * - Before setup repair
+     - -215.7
+     - -55,697.7
+     - 1,114
+   * - After setup repair
+     - -8.8
+     - -17.3
+     - 8
+   * - After hold repair and legalization
+     - -41.1
+     - -151.0
+     -
+
+Setup repair left ``u_shard3/scan_in[0]`` worst at -8.8 ps. Hold repair then
+added 12,712 buffers and still ended at -38.7 ps on scan inputs
+(``store_read_raw[229]$_DFF_P_/SI``). It also took setup to -41.1 ps at the
+request port registers (``req_data[104]`` to ``u_ingress.head[104]``, clocked
+at 447 ps against the 557 ps mean that the budget counts from). The next steps
+are to clock the port registers nearer the mean, to give the shift-mode hold
+its own repair with the shift constraints, and to keep the hold buffers off
+setup-critical pins. This run was not routed.

@@ -145,6 +145,33 @@ parasitics. Area is standard-cell area.
      - 110,284
      - 
      - engine_clock.rst
+   * - route-engine-1
+     - kvc_engine, cts-engine-3
+     - global route, stopped after 80 minutes in its first call with no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_clock.rst
+   * - place-engine-7
+     - kvc_engine, RTL of 1fa2354, views of route-shard-1
+     - detailed placement
+     - -0.6
+     - -0.6
+     - -19.3
+     - 
+     - 
+     - engine_clock.rst
+   * - cts-engine-5
+     - kvc_engine, place-engine-7
+     - clock tree with repair
+     - -41.1 (-8.8 before hold repair)
+     - -151
+     - -38.7
+     - 114,002
+     - 80% utilization (flow report)
+     - engine_clock.rst
    * - bench-1
      - both, 20cf264
      - RTL bench

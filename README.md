@@ -14,8 +14,8 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 The design is in its first full pass. The RTL is complete at full size and
 passes its testbench, with the mutant check met at both levels. The shard is
 routed to GDS and signed off (SIGNOFF PASS, run signoff-shard-1). The engine has
-its clock tree and scan chains (run cts-engine-3, 112 ps short at SS after the
-tree) and is being routed. The engine is not signed off, and the top's size and
+its clock tree and scan chains (run cts-engine-5, 41 ps short at SS after the
+tree) and is not routed yet. The engine is not signed off, and the top's size and
 the one-word rate still miss their targets.
 
 ## Targets and results
@@ -31,15 +31,15 @@ the one-word rate still miss their targets.
 | Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | signoff-shard-1 |
 | Coverage, engine | 90% of lines and branches | 100% and 100% | bench-3 |
 | Shard cells | about 20,000 | 20,811 synthesized, 26,965 routed with fill | route-shard-1 |
-| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 81,656 logic cells synthesized (open) | place-engine-6 |
+| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 81,656 logic cells synthesized (open) | place-engine-7 |
 | Shard setup WNS at SS, sign-off | 0 | +27.5 ps | signoff-shard-1 |
 | Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1 |
 | Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1 |
 | Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1 |
-| Engine placed setup WNS at SS | no worse than -47 ps | -6.9 ps (ideal clocks, shards as routed views) | place-engine-6 |
-| Engine setup WNS at SS after the clock tree | 0 at sign-off | -112.4 ps (open) | cts-engine-3 |
+| Engine placed setup WNS at SS | no worse than -47 ps | -0.6 ps (ideal clocks, shards as routed views) | place-engine-7 |
+| Engine setup WNS at SS after the clock tree | 0 at sign-off | -41.1 ps, hold -38.7 ps (open) | cts-engine-5 |
 | Shard utilization | 52% | 54.1% at placement (check tolerance 3 points) | place-shard-2 |
-| SLVT share | at most 25% a level | shard 1.5%, engine 1.4% | route-shard-1, cts-engine-3 |
+| SLVT share | at most 25% a level | shard 1.5%, engine 1.2% | route-shard-1, cts-engine-5 |
 | Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,154 to 2,162, ring 211 | route-shard-1, cts-engine-3 |
 | Shard outline | about 100 x 120 um | 100.224 x 110.16 um, 11,041 um2 | signoff-shard-1 |
 | Engine outline | about 440 x 340 um, aspect at most 1.5 | 440.208 x 340.2 um (1.29) | place-engine-6 |
@@ -100,12 +100,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- The engine is not routed and not signed off. Its clock tree leaves 112.4 ps
-  of setup open, where `req_valid` reaches two ingress clock-gate enables
-  through logic alone and the gates are clocked 250 ps before the registers that
-  the port budget counts from; the scan outputs miss their func-mode budget by
-  up to 46.9 ps (runs/engine_clock.rst). Both need an RTL or scan change. Its
-  global and detailed route, GDS and whole sign-off run have not completed.
+- The engine is not routed and not signed off. Its latest clock tree
+  (cts-engine-5, after the ingress enables were taken off `req_valid`) reads
+  -41.1 ps setup at the request port registers and -38.7 ps hold on scan inputs
+  after hold repair (runs/engine_clock.rst). A global route of the earlier
+  cts-engine-3 ran 80 minutes without a result and was stopped. GDS, views of
+  the top and a whole sign-off run at the engine have not been made.
 - The top's own logic is 81,656 cells against a size limit of 54,000
   (signoff/pending), and the all-level cell count exceeds the sum of the limits.
 - The one-word rate is 0.9923 against 1.0 (signoff/pending).
