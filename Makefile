@@ -99,13 +99,12 @@ bumps: build/kvc_engine/2_floorplan.odb scripts/power_sources.tcl
 # shard's run.
 SIGNOFF_THREADS ?= 8
 # Only SIGNOFF PASS passes: an open run exits 0 but fails here.
-signoff-kvc_shard: build/kvc_shard/6_final.gds $(SHARD_VIEWS)
-	signoff run signoff/kvc_shard.toml -j $(SIGNOFF_THREADS) --out build/signoff/kvc_shard | tee build/kvc_shard/logs/signoff.log
-	grep -q '^SIGNOFF PASS' build/kvc_shard/logs/signoff.log
+signoff-kvc_shard signoff-kvc_engine: signoff-%: build/%/6_final.gds
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$* | tee build/$*/logs/signoff.log
+	grep -q '^SIGNOFF PASS' build/$*/logs/signoff.log
 
-signoff-kvc_engine: build/kvc_engine/6_final.gds signoff-kvc_shard
-	signoff run signoff/kvc_engine.toml -j $(SIGNOFF_THREADS) --out build/signoff/kvc_engine | tee build/kvc_engine/logs/signoff.log
-	grep -q '^SIGNOFF PASS' build/kvc_engine/logs/signoff.log
+signoff-kvc_shard: $(SHARD_VIEWS)
+signoff-kvc_engine: signoff-kvc_shard
 
 # Every level from its sources to GDS, sign-off at each, and the project's own
 # checks. Each target runs even where an earlier one fails, and any failure

@@ -4,14 +4,14 @@ open_stage $out/5_route.odb
 set_propagated_clock [all_clocks]
 
 # NET NAMES
-# The scan input and macro clock buffers give their names to their nets as
-# well, and a SPEF reader then takes the nodes of such a net for pins of the
-# instance. Those nets are renamed before anything is written.
+# A net named like an instance has its SPEF nodes read as that instance's
+# pins, and is no legal Verilog, so the stage stops on one.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
+set clashes [lmap net [$block getNets] {
+  expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}
+}]
+if {[llength $clashes]} {
+  utl::error FLW 43 "[llength $clashes] nets named like instances: [join [lrange $clashes 0 9] {, }]"
 }
 
 # DATABASE AND NETLIST

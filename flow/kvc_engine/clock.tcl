@@ -12,8 +12,8 @@ set_wire_rc -clock -layer M5
 # TREE
 # The shards and the store macros come off the clock net first. The tree
 # builder would put them on a macro tree of their own, balanced by guess
-# against the registers, and a shard's pin needs its own insertion delay of
-# lead as well.
+# against the registers, and a shard's pin must be clocked ahead by the
+# shard's own insertion delay.
 set macro_clocks [detach_macro_clocks clk]
 set store_clocks {}
 set shard_clocks {}
@@ -36,7 +36,7 @@ balance_clock_groups [$block findNet clk] $clock_delay_buffer $clock_delay_step 
 file delete $out/reports/scan_chains.txt
 set core_flops [scan_flops_of_clock clk]
 set ring_flops [scan_flops_of_clock clk_ring]
-set all_flops [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set all_flops [scan_flops]
 if {[llength $core_flops] + [llength $ring_flops] != [llength $all_flops]} {
   utl::error FLW 9 "[llength $all_flops] scan flops, but [llength $core_flops] on clk and [llength $ring_flops] on clk_ring"
 }
@@ -47,8 +47,8 @@ stitch_scan_chains $ring_flops $ring_scan_chains scan_in scan_out BUFx2_ASAP7_75
 # The store macros are clocked ahead of the registers for their 50 ps of hold.
 # A shard's registers sit the shard's own insertion delay behind its pin, so
 # the pin is clocked that much ahead of the top's registers, from the root.
-hang_macro_clocks $store_clocks [$block findNet clk] $clock_root_buffer $macro_clock_lead
-hang_on_root $shard_clocks [$block findNet clk] $clock_root_buffer $clock_delay_buffer $shard_clock_lead $clock_delay_step
+hang_macro_clocks $store_clocks [$block findNet clk] $clock_root_buffer $macro_clock_advance
+hang_on_root $shard_clocks [$block findNet clk] $clock_root_buffer $clock_delay_buffer $shard_clock_advance $clock_delay_step
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 

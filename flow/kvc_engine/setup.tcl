@@ -52,8 +52,8 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 18.0   ;# ps at SS, one delay buffer with its wire
 set clock_gate_padding output  ;# or input, ahead of the clock gates (trial cts-engine-4)
-set macro_clock_lead 50.0   ;# ps at SS
-set shard_clock_lead 298.0  ;# ps at SS, the mean flop latency in the shard's clock report
+set macro_clock_advance 50.0   ;# ps at SS
+set shard_clock_advance 298.0  ;# ps at SS, the mean flop latency in the shard's clock report
 
 # REPAIR
 set setup_margin 10.0

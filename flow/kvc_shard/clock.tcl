@@ -27,14 +27,13 @@ balance_clock_groups [$block findNet clk] $clock_delay_buffer $clock_delay_step
 
 # SCAN CHAINS
 file delete $out/reports/scan_chains.txt
-set flops [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
-stitch_scan_chains $flops [lsearch -all [lrepeat $scan_chain_count x] x] scan_in scan_out BUFx2_ASAP7_75t_L $sync_first_stages $out/reports/scan_chains.txt
+stitch_scan_chains [scan_flops] $scan_chains scan_in scan_out BUFx2_ASAP7_75t_L $sync_first_stages $out/reports/scan_chains.txt
 
 # MACRO CLOCKS
-# The macros are clocked ahead of the flops. Their read data gains the lead,
-# the paths into them have slack to spare, and the lead covers most of their
+# The macros are clocked ahead of the flops. Their read data gains the advance,
+# the paths into them have slack to spare, and the advance covers most of their
 # 50 ps hold.
-hang_macro_clocks $macro_clocks [$block findNet clk] $clock_root_buffer $macro_clock_lead
+hang_macro_clocks $macro_clocks [$block findNet clk] $clock_root_buffer $macro_clock_advance
 detailed_placement
 estimate_parasitics -placement
 

@@ -35,7 +35,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # SCAN
-set scan_chain_count 6      ;# SHARD_SCAN_CHAINS
+set scan_chains {0 1 2 3 4 5}  ;# SHARD_SCAN_CHAINS
 set sync_first_stages {*.meta$*}
 
 # CLOCK TREE
@@ -43,7 +43,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 18.0   ;# ps at SS, one delay buffer with its wire
-set macro_clock_lead 50.0   ;# ps at SS
+set macro_clock_advance 50.0   ;# ps at SS
 
 # REPAIR
 set setup_margin 10.0

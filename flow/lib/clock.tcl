@@ -147,17 +147,42 @@ proc balance_clock_groups {root_net buffer_master step_ps {gate_side output}} {
 }
 set clock_delay_count 0
 
-# Hangs each macro clock pin on the ungated tree through a buffer of its own
-# placed at the pin, since a macro clock pin loads 25 fF. The buffer's input
-# goes to the tree net whose arrival is nearest the flops' mean less the lead.
-# A second pass moves it by the error that the first one leaves.
-proc hang_macro_clocks {pins root_net buffer_master lead_ps} {
-  set block [ord::get_db_block]
-  set flops [lmap inst [$block getInsts] {
+proc scan_flops {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
   }]
-  set flop_mean [mean_latency $flops]
-  set target [expr {$flop_mean - $lead_ps}]
+}
+
+# The arrival that a pin clocked advance_ps ahead of the flops' mean needs.
+proc clock_target {advance_ps} {
+  return [expr {[mean_latency [scan_flops]] - $advance_ps}]
+}
+
+# A buffer of its own at a macro clock pin, since the pin loads 25 fF. Its
+# output net is named apart from it, so that SPEF readers and Verilog keep the
+# two apart.
+proc pin_clock_buffer {pin buffer_master} {
+  set block [ord::get_db_block]
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set name "[[$pin getInst] getName]_clock"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x [expr {$pin_y - 4 * $site_height}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Hangs each macro clock pin on the ungated tree through a buffer at the pin.
+# The buffer's input goes to the tree net whose arrival is nearest the flops'
+# mean less the advance. A second pass moves it by the error that the first one
+# leaves.
+proc hang_macro_clocks {pins root_net buffer_master advance_ps} {
+  set block [ord::get_db_block]
+  set target [clock_target $advance_ps]
 
   # UNGATED TREE NETS
   set candidates {}
@@ -178,20 +203,9 @@ proc hang_macro_clocks {pins root_net buffer_master lead_ps} {
   }
 
   # BUFFERS
-  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set hung {}
   foreach pin $pins {
-    set inst [$pin getInst]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set name "[$inst getName]_clock"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $pin_x [expr {$pin_y - 4 * $site_height}]
-    $buffer setPlacementStatus PLACED
-    lappend hung [list $pin $buffer 25.0]
+    lappend hung [list $pin [pin_clock_buffer $pin $buffer_master] 25.0]
   }
 
   # SOURCE NETS
@@ -251,15 +265,12 @@ proc clock_gate_above {iterm} {
 
 # Hangs each pin on the root net through a chain of its own: repeaters from
 # the root driver that carry the long wire, delay buffers next to the pin as
-# the lead requires, and a buffer at the pin. Used for the shards' clock pins,
-# whose targets lie far above the tree's root and far below its leaves near
-# them. Each pass adds delay buffers for what is still early.
-proc hang_on_root {pins root_net buffer_master delay_master lead_ps step_ps} {
+# the advance requires, and a buffer at the pin. Used for the shards' clock
+# pins, whose targets lie far above the tree's root and far below its leaves
+# near them. Each pass adds delay buffers for what is still early.
+proc hang_on_root {pins root_net buffer_master delay_master advance_ps step_ps} {
   set block [ord::get_db_block]
-  set flops [lmap inst [$block getInsts] {
-    expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
-  }]
-  set target [expr {[mean_latency $flops] - $lead_ps}]
+  set target [clock_target $advance_ps]
   set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set root_driver [driver_of $root_net]
   if {$root_driver ne "NULL"} {
@@ -272,16 +283,9 @@ proc hang_on_root {pins root_net buffer_master delay_master lead_ps step_ps} {
 
   set chains {}
   foreach pin $pins {
-    set inst [$pin getInst]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set name "[$inst getName]_clock"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $pin_x [expr {$pin_y - 4 * $site_height}]
-    $buffer setPlacementStatus PLACED
+    set buffer [pin_clock_buffer $pin $buffer_master]
+    set name [$buffer getName]
 
     # Repeaters about every 80 um along the way carry the long wire.
     set distance [ord::dbu_to_microns [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]]

@@ -72,7 +72,7 @@ proc stitch_scan_chains {flops chains in_port out_port buffer_master first_stage
     set in_name "scan_input_$chain"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $in_name]
     [$buffer findITerm A] connect [$in_bterm getNet]
-    set previous [odb::dbNet_create $block $in_name]
+    set previous [odb::dbNet_create $block ${in_name}_net]
     [$buffer findITerm Y] connect $previous
     # The buffer goes a band inside the core from the pin, which is on the
     # south edge or, for the ring chain, on the north edge.
@@ -125,8 +125,8 @@ proc stitch_scan_chains {flops chains in_port out_port buffer_master first_stage
 # gates.
 proc scan_flops_of_clock {port} {
   set flops {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq $port} {
+  foreach inst [scan_flops] {
+    if {[clock_source [$inst findITerm CLK]] eq $port} {
       lappend flops $inst
     }
   }
