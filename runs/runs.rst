@@ -106,7 +106,7 @@ parasitics. Area is standard-cell area.
      - +27.5
      - 0
      - +3.1
-     - 26,965 with fill
+     - 26,965
      - 67% utilization (flow report)
      - shard_route.rst
    * - signoff-shard-1

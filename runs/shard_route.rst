@@ -78,7 +78,7 @@ placement or route estimates before 6_final, extracted parasitics at 6_final):
      - +3.1
      - 26,965
 
-The cell count includes fill and decap cells. Detailed routing took 38 min 46 s
+Cell counts leave out fill, decap and tap cells. Detailed routing took 38 min 46 s
 on six threads and ended with no violation and no antenna fault.
 
 A first 6_final had its net ``scan_input_N`` and macro clock nets named like

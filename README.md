@@ -22,31 +22,32 @@ the one-word rate still miss their targets.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| GET hit latency | at most 14 cycles | 14 | bench-3 |
-| One-word rate, compactor running | 1.0 request a cycle | 0.9923 (open) | bench-3, run workload |
-| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | bench-3, run two_word |
-| SET-only rate (characteristic) | stated, no bound | 0.647 | bench-3, run set_only |
-| Hot key, one request a cycle | 1.0 | 1.0 | bench-3, run buckets |
-| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | bench-3 |
-| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | signoff-shard-1 |
-| Coverage, engine | 90% of lines and branches | 100% and 100% | bench-3 |
-| Shard cells | about 20,000 | 20,811 synthesized, 26,965 routed with fill | route-shard-1 |
-| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 81,656 logic cells synthesized (open) | place-engine-7 |
-| Shard setup WNS at SS, sign-off | 0 | +27.5 ps | signoff-shard-1 |
-| Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1 |
-| Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1 |
-| Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1 |
-| Engine placed setup WNS at SS | no worse than -47 ps | -0.6 ps (ideal clocks, shards as routed views) | place-engine-7 |
-| Engine setup WNS at SS after the clock tree | 0 at sign-off | -41.1 ps, hold -38.7 ps (open) | cts-engine-5 |
-| Shard utilization | 52% | 54.1% at placement (check tolerance 3 points) | place-shard-2 |
-| SLVT share | at most 25% a level | shard 1.5%, engine 1.2% | route-shard-1, cts-engine-5 |
-| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,154 to 2,162, ring 211 | route-shard-1, cts-engine-3 |
-| Shard outline | about 100 x 120 um | 100.224 x 110.16 um, 11,041 um2 | signoff-shard-1 |
-| Engine outline | about 440 x 340 um, aspect at most 1.5 | 440.208 x 340.2 um (1.29) | place-engine-6 |
+| GET hit latency | at most 14 cycles | 14 | bench-3, 1fa2354 |
+| One-word rate, compactor running | 1.0 request a cycle | 0.9923 (open) | bench-3, 1fa2354, run workload |
+| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | bench-3, 1fa2354, run two_word |
+| SET-only rate (characteristic) | stated, no bound | 0.647 | bench-3, 1fa2354, run set_only |
+| Hot key, one request a cycle | 1.0 | 1.0 | bench-3, 1fa2354, run buckets |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | bench-3, 1fa2354 |
+| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | signoff-shard-1, e5c0edd |
+| Coverage, engine | 90% of lines and branches | 100% and 100% | bench-3, 1fa2354 |
+| Shard cells | about 20,000 | 20,811 synthesized, 26,965 routed (fill, decap and tap cells apart) | route-shard-1, e5c0edd |
+| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 81,656 logic cells synthesized (open) | place-engine-7, 1fa2354 |
+| Shard setup WNS at SS, sign-off | 0 | +27.5 ps | signoff-shard-1, e5c0edd |
+| Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1, e5c0edd |
+| Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1, e5c0edd |
+| Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1, e5c0edd |
+| Engine placed setup WNS at SS | no worse than -47 ps | -0.6 ps (ideal clocks, shards as routed views) | place-engine-7, 1fa2354 |
+| Engine setup WNS at SS after the clock tree | 0 at sign-off | -41.1 ps, hold -38.7 ps (open) | cts-engine-5, 1fa2354 |
+| Shard utilization | 52% | 54.1% at placement (check tolerance 3 points) | place-shard-2, b035f89; CI at 1fa2354 |
+| SLVT share | at most 25% a level | shard 1.5%, engine 1.2% | route-shard-1, e5c0edd; cts-engine-5, 1fa2354 |
+| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,152 to 2,164, ring 211 | route-shard-1, e5c0edd; cts-engine-5, 1fa2354 |
+| Shard outline | about 100 x 120 um | 100.224 x 110.16 um, 11,041 um2 | signoff-shard-1, e5c0edd |
+| Engine outline | about 440 x 340 um, aspect at most 1.5 | 440.208 x 340.2 um (1.29) | place-engine-7, 1fa2354 |
 
 The runs and their records are in runs/. Figures of bench-3 come from
 `signoff run signoff/kvc_engine.toml --only lock,design,bench,coverage` and
-`--only mutants` on the commit that adds this table.
+`--only mutants` on 1fa2354. The shard's runs are on the flow of e5c0edd with
+the shard RTL unchanged since 0097731.
 
 ## Using the repository
 
