@@ -4,15 +4,8 @@ open_stage $out/5_route.odb
 set_propagated_clock [all_clocks]
 
 # NET NAMES
-# A net named like an instance has its SPEF nodes read as that instance's
-# pins, and is no legal Verilog, so the stage stops on one.
+check_net_names
 set block [ord::get_db_block]
-set clashes [lmap net [$block getNets] {
-  expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}
-}]
-if {[llength $clashes]} {
-  utl::error FLW 43 "[llength $clashes] nets named like instances: [join [lrange $clashes 0 9] {, }]"
-}
 
 # DATABASE AND NETLIST
 # Both are written ahead of the extraction, which drops the router's patches.

@@ -67,6 +67,18 @@ proc open_stage {odb} {
   set_dont_use_cells
 }
 
+# A net named like an instance has its SPEF nodes read as that instance's
+# pins, and is no legal Verilog, so the stage stops on one.
+proc check_net_names {} {
+  set block [ord::get_db_block]
+  set clashes [lmap net [$block getNets] {
+    expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}
+  }]
+  if {[llength $clashes]} {
+    utl::error FLW 43 "[llength $clashes] nets named like instances: [join [lrange $clashes 0 9] {, }]"
+  }
+}
+
 proc save_stage {name} {
   global out
   write_db $out/$name.odb

@@ -62,6 +62,27 @@ if [ "$scope" = placed ]; then
   exit $status
 fi
 
+# Final-stage net names on a routed shard with one clock net renamed after the
+# buffer that drives it.
+if [ -s build/kvc_shard/6_final.odb ]; then
+  cat > "$out/net_name.tcl" <<'TCL'
+set ::env(BLOCK) kvc_shard
+source flow/lib/stage.tcl
+read_kit_lefs
+read_db build/kvc_shard/6_final.odb
+set block [ord::get_db_block]
+[$block findNet u_ram_low.u_ram_clock_net] rename u_ram_low.u_ram_clock
+check_net_names
+TCL
+  expect_failure net_named_like_instance openroad -no_init -no_splash -exit "$out/net_name.tcl"
+  if ! grep -q 'FLW-0043' "$out/net_named_like_instance.log"; then
+    echo "FAIL  net_named_like_instance: the stage stopped for another reason"
+    status=1
+  fi
+else
+  missing_input net_named_like_instance "no final shard database"
+fi
+
 # Scan shift on a final shard netlist in which two flops of chain 0 have their
 # SI nets swapped. The flops between them close into a loop, so the chain is
 # shorter than the report says. The trace and the simulation must both see it.
