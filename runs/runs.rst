@@ -102,7 +102,7 @@ parasitics. Area is standard-cell area.
      - engine_clock.rst
    * - route-shard-1
      - kvc_shard, 0097731 RTL, flow of e5c0edd
-     - GDS and views (a rebuild gave the same DEF, netlist and views)
+     - GDS and views (rebuilds at e5c0edd and 00eeda3 gave the same DEF, netlist and views)
      - +27.5
      - 0
      - +3.1

@@ -84,9 +84,15 @@ on six threads and ended with no violation and no antenna fault.
 A first 6_final had its net ``scan_input_N`` and macro clock nets named like
 the buffers that drive them. OpenSTA then read about a thousand SPEF nodes of
 those nets as instance pins and dropped them (STA-1652) while the views were
-written. The final stage now renames such nets before anything is written, and
-the views read the SPEF with no warning. Setup at 6_final moved from +29.2 to
-+27.5 ps with the complete parasitics.
+written. route-shard-1 renamed such nets in its final stage (flow of e5c0edd),
+and the views then read the SPEF with no warning. Setup at 6_final moved from
++29.2 to +27.5 ps with the complete parasitics. From 17f49a8 the buffers name
+their nets apart when they are made (the same names that the rename gave), and
+the final stage stops on any net named like an instance. A rebuild of the shard
+from synthesis on the flow of 00eeda3 gave the same DEF, netlist, LEF and
+Liberty views as route-shard-1, byte for byte, so signoff-shard-1 stands for
+that flow. ``tests/faults/run.sh`` then passed all eight of its fault cases on the
+rebuilt shard.
 
 Sign-off
 --------
