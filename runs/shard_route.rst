@@ -91,7 +91,7 @@ their nets apart when they are made (the same names that the rename gave), and
 the final stage stops on any net named like an instance. A rebuild of the shard
 from synthesis on the flow of 00eeda3 gave the same DEF, netlist, LEF and
 Liberty views as route-shard-1, byte for byte, so signoff-shard-1 stands for
-that flow. ``tests/faults/run.sh`` then passed all eight of its fault cases on the
+that flow. ``tests/faults/run.sh`` then passed all seven of its fault cases on the
 rebuilt shard.
 
 Sign-off
