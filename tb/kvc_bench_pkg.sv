@@ -23,6 +23,7 @@ package kvc_bench_pkg;
     localparam int  WINDOW_CYCLES = 8192;
     localparam int  STORE_WORDS = SEGMENTS * SEGMENT_WORDS;
     localparam int  P_SEGMENTS = 14;          // full segments of live records under a forced cleaning
+    localparam int  RESPONSE_PLACES = 8;      // response queue, skid and response register
 
     // MODEL AND RANDOM SOURCE
 
@@ -1243,6 +1244,7 @@ package kvc_bench_pkg;
       check_live_bytes();
 
       fixup_turn();
+      check_beside_full_buffer();
     endtask
 
     task wait_offered();
@@ -1352,6 +1354,107 @@ package kvc_bench_pkg;
       check_live_bytes();
     endtask
 
+    // CHECK IN STAGE 5 BESIDE A FULL BUFFER
+    // Shard 0 is stopped with its result credits spent and seven requests
+    // queued, while the first two CHECKs of a forced cleaning, both for one
+    // bucket, wait behind them. Credits then come back one a cycle. The first
+    // CHECK issues after a miss and two SETs, whose write-backs take both
+    // buffer entries. A CHECK writes nothing back, so the miss behind it still
+    // reads, and the second CHECK waits for three more requests. The second of
+    // these rewrites its key, so that CHECK is answered CHECK_DEAD.
+    task check_beside_full_buffer();
+      logic [127:0] live_key;
+      logic [127:0] rewritten_key;
+      logic [31:0]  checks_before;
+      logic [31:0]  moves_before;
+      logic [31:0]  failures_before;
+      logic [31:0]  checks_seen;
+      int           free_before;
+      int           waited = 0;
+
+      // VICTIM WITH BOTH KEYS AT ITS START
+      reset_engine();
+      fill_permanent(13);
+      live_key = key_at(0, 50, 12'hC01);
+      rewritten_key = key_at(0, 50, 12'hC02);
+      make_fillers(SEGMENT_WORDS - 4, 14);
+      offer_set(live_key, 3);
+      offer_set(rewritten_key, 6);
+      foreach (filler[i])
+        offer_set(filler[i], one_word_length());
+      drain();
+      overwrite_fillers();
+      snapshot();
+      checks_before = snap_counter[COUNT_CHECKS];
+      moves_before = snap_counter[COUNT_MOVES];
+      failures_before = snap_counter[COUNT_SWAP_FAILURES];
+      free_before = int'(snap_counter[COUNT_FREE_SEGMENTS]);
+
+      // SHARD 0 STOPPED
+      // Its misses fill the response places and then its buffer at the top.
+      resp_ready_percent = 0;
+      for (int i = 0; i < RESPONSE_PLACES + CHAN_BUFFER_DEPTH; i++)
+        offer_get(key_at(0, 100 + i, 12'hC03));
+      wait_offered();
+      wait_cycles(100);
+
+      // QUEUED REQUESTS
+      offer_get(key_at(0, 60, 12'hC04));
+      offer_set(key_at(0, 61, 12'hC04), 2);
+      offer_set(key_at(0, 62, 12'hC04), 4);
+      offer_get(key_at(0, 63, 12'hC04));
+      offer_set(rewritten_key, 8);
+      offer_get(key_at(0, 64, 12'hC04));
+      offer_get(key_at(0, 65, 12'hC04));
+      wait_offered();
+      wait_cycles(100);
+
+      // CLEANING UNTIL THE COMPACTOR WAITS
+      set_low_water(free_before);
+      do begin
+        checks_seen = snap_counter[COUNT_CHECKS];
+        snapshot();
+        waited++;
+        if (waited > 50)
+          fail("the forced cleaning never settled while shard 0 was stopped");
+      end while (snap_counter[COUNT_CHECKS] - checks_before < 2 || snap_counter[COUNT_CHECKS] != checks_seen);
+
+      // RELEASE
+      // The head has one word left for the copy, so the end of the cleaning
+      // is found from the CHECK count and a quiet compactor.
+      resp_ready_percent = 100;
+      drain();
+      waited = 0;
+      do begin
+        snapshot();
+        waited++;
+        if (waited > 200)
+          fail("forced cleaning did not check every record");
+      end while (snap_counter[COUNT_CHECKS] - checks_before < 32'(SEGMENT_WORDS));
+      wait_quiet_compactor();
+      set_low_water(4);
+      model.placement_exact = 1'b0;
+
+      if (snap_counter[COUNT_CHECKS] - checks_before != 32'(SEGMENT_WORDS))
+        fail($sformatf("cleaning checked %0d records, expected %0d", snap_counter[COUNT_CHECKS] - checks_before,
+                       SEGMENT_WORDS));
+      if (snap_counter[COUNT_MOVES] - moves_before != 32'd1 || snap_counter[COUNT_SWAP_FAILURES] != failures_before)
+        fail($sformatf("cleaning moved %0d records with %0d swap failures, expected 1 and 0 %s",
+                       snap_counter[COUNT_MOVES] - moves_before, snap_counter[COUNT_SWAP_FAILURES] - failures_before,
+                       "(the second CHECK goes after the SET of its key)"));
+      if (snap_counter[COUNT_FREE_SEGMENTS] != 32'(free_before + 1))
+        fail($sformatf("cleaning left %0d free segments, expected %0d", snap_counter[COUNT_FREE_SEGMENTS],
+                       free_before + 1));
+
+      model.moved(live_key);
+      offer_get(live_key);
+      offer_get(rewritten_key);
+      drain();
+      wait_quiet_compactor();
+      check_counters_requests();
+      check_live_bytes();
+    endtask
+
     // Three write-back patterns offered one a cycle into one shard. Buckets
     // base to base + 7 and tags tag to tag + 11 are used.
     task bucket_sequences(int shard, int base, logic [11:0] tag);
@@ -1415,6 +1518,8 @@ package kvc_bench_pkg;
     task run_eviction();
       logic [127:0] reader;
       logic [127:0] fresh [$];
+      logic [127:0] first;
+      logic [127:0] padded;
 
       // READ-ONLY KEY THROUGH FIVE CLEANINGS OF ITS SEGMENT
       reader = spread_key(3000, 3);
@@ -1472,17 +1577,21 @@ package kvc_bench_pkg;
       // WHOLE VICTIM DROPPED AT A DROP MARK OF 10
       // Segments 0 to 20 hold live records and segment 21 two more among
       // overwritten fillers. With the head in segment 22, nine segments are
-      // free, one below the marks.
+      // free, one below the marks. The first of the two is a key of shard 1
+      // whose older version at pointer 0 holds slot 0 of its bucket.
       reset_engine();
       latest_only = 1'b0;
+      first = key_at(1, 200, 12'hE21);
+      offer_set(first, 4);
+      drain();
       fill_permanent(7, 21);
       make_fillers(SEGMENT_WORDS - 4, 8);
       foreach (filler[i])
         offer_set(filler[i], one_word_length());
-      for (int i = 0; i < 2; i++) begin
-        fresh.push_back(spread_key(3100 + i, 8));
-        offer_set(fresh[$], 9 + i);
-      end
+      fresh.push_back(first);
+      offer_set(first, 9);
+      fresh.push_back(spread_key(3101, 8));
+      offer_set(fresh[$], 10);
       drain();
       overwrite_fillers();
       clean_once(0, 2, SEGMENT_WORDS, 1'b1);
@@ -1490,6 +1599,21 @@ package kvc_bench_pkg;
         model.dropped(fresh[$ - i]);
         offer_get(fresh[$ - i]);
       end
+      drain();
+      snapshot();
+      check_counters_requests();
+      check_live_bytes();
+
+      // DEAD RECORD AT POINTER 0 AGAINST AN EMPTIED SLOT 0
+      // The DROP left slot 0 of that bucket all zero, so its pointer field
+      // reads 0. Segment 0 is next, with one live record fewer than the other
+      // full segments, and its dead first record must be checked dead.
+      clean_once(0, SEGMENT_WORDS - 1, SEGMENT_WORDS, 1'b1);
+      for (int i = 0; i < SEGMENT_WORDS - 1; i++)
+        model.dropped(permanent[i]);
+      offer_get(first);
+      offer_get(permanent[0]);
+      offer_get(permanent[SEGMENT_WORDS - 1]);
       drain();
       snapshot();
       check_counters_requests();
@@ -1510,6 +1634,35 @@ package kvc_bench_pkg;
       clean_once(1, 0, SEGMENT_WORDS);
       model.moved(reader);
       offer_get(reader);
+      drain();
+      expect_last(STATUS_HIT);
+      snapshot();
+      check_counters_requests();
+      check_live_bytes();
+
+      // PAD WRITTEN BEHIND A STREAM OF READS
+      // One key takes the first 127 words of segment 15, and a two-word
+      // version of it then leaves a pad in the last word. GETs of the record
+      // at pointer 1 keep bank 1 busy one a cycle around that SET, so the pad
+      // waits for its bank. The word still holds a record header from the
+      // case above, and the cleaning must find only the 127 dead versions.
+      reset_engine();
+      fill_permanent(11, 15);
+      padded = spread_key(3104, 11);
+      for (int i = 0; i < SEGMENT_WORDS - 1; i++)
+        offer_set(padded, one_word_length());
+      drain();
+      for (int i = 0; i < 24; i++)
+        offer_get(permanent[1]);
+      offer_set(padded, two_word_length());
+      for (int i = 0; i < 8; i++)
+        offer_get(permanent[1]);
+      drain();
+      if (model.padded_sets != 1 || model.head_segment != 16)
+        fail($sformatf("bench: %0d pads, head in segment %0d before the padded victim", model.padded_sets,
+                       model.head_segment));
+      clean_once(0, 0, SEGMENT_WORDS - 1);
+      offer_get(padded);
       drain();
       expect_last(STATUS_HIT);
       snapshot();
