@@ -81,3 +81,12 @@ set_input_delay {*}$ring_outside -max 4000 [get_ports "scan_in\[$ring_chain\]"]
 set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
 set_output_delay {*}$ring_outside -max 4000 [get_ports "scan_out\[$ring_chain\]"]
 set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
+
+# Functional mode holds scan_en low, so no flop selects its scan input and the
+# tester reads no scan output. The scan ports are then false paths for setup.
+# Without this, a chain into a shard would be timed against the shard's clock
+# pin, which is clocked a shard's insertion delay ahead of the top's registers.
+# Their hold checks stay. scripts/flat_timing.tcl shows on the final netlists
+# that every scan input reaches only SI pins.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

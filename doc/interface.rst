@@ -125,7 +125,10 @@ taken. ``resp_ready`` may be low for any time, and requests then back up to
 Scan chains 0 to 23 belong to the shards (shard *s* has chains 6\ *s* to
 6\ *s* + 5), chains 24 to 35 are the top's own chains on ``clk`` and chain 36
 is on ``clk_ring``. In the RTL every chain output is 0, because chains are
-stitched in the flow.
+stitched in the flow. The scan ports carry data only while ``scan_en`` is 1. In
+functional mode the engine ignores ``scan_in`` and ``scan_out`` may toggle
+freely, so the chip must not sample it, and the functional constraints time
+neither.
 
 Requests
 --------

@@ -158,6 +158,50 @@ foreach master $sram_masters {
   }
 }
 
+# SCAN INPUTS
+# The functional constraints make the scan ports false paths, which holds only
+# while every scan input reaches nothing but SI pins, whose flops load D with
+# scan_en low. The search follows nets through buffers, inverters and the
+# shards' boundaries.
+set scan_ends 0
+set functional_ends {}
+set nets {}
+foreach port [get_ports scan_in*] {
+  lappend nets [get_nets [get_full_name $port]]
+}
+set seen [dict create]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach pin [get_pins -of_objects $net] {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name] || [get_property $pin direction] ne "input"} continue
+    dict set seen $name 1
+    if {[get_property $pin is_hierarchical]} {
+      lappend nets [get_nets $name]
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      incr scan_ends
+    } elseif {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend nets [get_nets -of_objects $output]
+      }
+    } else {
+      lappend functional_ends $name
+    }
+  }
+}
+set line "$scan_ends SI pins reached from the scan inputs"
+if {!$scan_ends} {
+  fail "no SI pin reached from the scan inputs"
+} elseif {[llength $functional_ends]} {
+  fail "$line, and [llength $functional_ends] pins that are not SI, first [join [lrange $functional_ends 0 2] {, }]"
+} else {
+  puts "ok    $line, and no other pin"
+}
+
 # SLACK
 set report $out/${top}_$mode.txt
 file delete $report

@@ -160,4 +160,22 @@ else
   missing_input flat_timing_missing_spef "no final shard netlist"
 fi
 
+# Flat timing of the shard with one flop's D pin moved onto a scan input, which
+# the false paths of the functional constraints do not allow.
+if [ -s build/kvc_shard/6_final.v ] && [ -s build/kvc_shard/6_final.spef ]; then
+  mkdir -p "$out/scan_to_d"
+  cp build/kvc_shard/6_final.spef "$out/scan_to_d/"
+  sed '0,/\.D([^)]*)/s//.D(scan_in[0])/' build/kvc_shard/6_final.v > "$out/scan_to_d/6_final.v"
+  expect_failure flat_timing_scan_to_d env BLOCK=kvc_shard SHARD_OUT="$out/scan_to_d" OUT="$out/flat_timing" \
+    sta -no_init -no_splash -exit scripts/flat_timing.tcl
+  if grep -q 'SI pins reached from the scan inputs, and 1 pins that are not SI' "$out/flat_timing_scan_to_d.log"; then
+    echo "ok    flat_timing_scan_to_d: the scan input check names the D pin"
+  else
+    echo "FAIL  flat_timing_scan_to_d: the scan input check did not name the D pin"
+    status=1
+  fi
+else
+  missing_input flat_timing_scan_to_d "no final shard netlist or SPEF"
+fi
+
 exit $status
