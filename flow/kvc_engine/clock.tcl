@@ -49,6 +49,12 @@ stitch_scan_chains $ring_flops $ring_scan_chains scan_in scan_out BUFx2_ASAP7_75
 # the pin is clocked that much ahead of the top's registers, from the root.
 hang_macro_clocks $store_clocks [$block findNet clk] $clock_root_buffer $macro_clock_advance
 hang_on_root $shard_clocks [$block findNet clk] $clock_root_buffer $clock_delay_buffer $shard_clock_advance $clock_delay_step
+
+# PORT REGISTERS
+# The request and response budgets count from the mean arrival at the flops,
+# and the port registers must be clocked near it.
+align_port_registers {req_valid req_ready req_data* resp_valid resp_ready resp_data*} clk \
+  $clock_delay_buffer $clock_delay_step $port_clock_tolerance
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
@@ -62,6 +68,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+pad_scan_hold $hold_buffer $hold_step $hold_margin
 
 # LEGALIZATION
 detailed_placement -max_displacement $legalize_displacement

@@ -322,3 +322,104 @@ proc hang_on_root {pins root_net buffer_master delay_master advance_ps step_ps} 
     }
   }
 }
+
+# Registers on the paths of the ports named: the flops that an input reaches
+# through logic alone, at D, and those that reach an output through logic alone.
+proc port_registers {ports} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set forward {}
+  set backward {}
+  foreach port [get_ports $ports] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $forward]} {
+    set net [lindex $forward 0]
+    set forward [lrange $forward 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set registers [$inst getName] $inst
+        }
+      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $backward]} {
+    set net [lindex $backward 0]
+    set backward [lrange $backward 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      dict set registers [$inst getName] $inst
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![$input isClocked]} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# Puts the port registers' clock within tolerance_ps of the mean arrival at the
+# flops of the clock, since their port budgets count from that mean. Early
+# registers get delay buffers at their clock pins, grouped by leaf net and by
+# the number of steps they need. A late register cannot be moved up without
+# leaving its clock gate, and is reported.
+proc align_port_registers {ports clock_port buffer_master step_ps tolerance_ps} {
+  set target [mean_latency [scan_flops_of_clock $clock_port]]
+  set registers [port_registers $ports]
+  set added 0
+  set late 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set buckets [dict create]
+    set late 0
+    foreach inst $registers {
+      set clock_pin [get_pins [$inst getName]/CLK]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {$arrival > $target + $tolerance_ps} {
+        incr late
+      } elseif {$arrival < $target - $tolerance_ps} {
+        set steps [expr {max(1, int(round(($target - $arrival) / $step_ps)))}]
+        dict lappend buckets [list [[[$inst findITerm CLK] getNet] getName] $steps] $clock_pin
+      }
+    }
+    set early 0
+    dict for {key pins} $buckets {
+      lassign $key net steps
+      incr early [llength $pins]
+      for {set step 0} {$step < $steps} {incr step} {
+        insert_buffer -load_pins $pins -buffer_cell $buffer_master \
+          -buffer_name clock_delay_[incr ::clock_delay_count] -net_name clock_delay_net_$::clock_delay_count
+        incr added
+      }
+    }
+    utl::info FLW 24 "port registers pass $pass: [llength $registers] on $ports, target [format %.1f $target] ps, $early early, $late late, $added delay buffers in all"
+  }
+  estimate_parasitics -placement
+  return $late
+}

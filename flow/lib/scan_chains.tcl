@@ -193,3 +193,25 @@ proc remove_dead_tie {net} {
   odb::dbInst_destroy [$iterm getInst]
   odb::dbNet_destroy $net
 }
+
+# Hold misses that the resizer leaves on scan inputs get delay buffers at the
+# SI pin, as many as the miss and the margin need. The SI pin is a scan path
+# alone, so the delay costs no functional path anything.
+proc pad_scan_hold {buffer_master step_ps margin_ps} {
+  tee -variable listing -quiet [list report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max $margin_ps]
+  set added 0
+  set pins 0
+  foreach line [split $listing \n] {
+    if {![regexp {^(\S+/SI) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} continue
+    set count [expr {int(ceil(($margin_ps - $slack) / $step_ps))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $buffer_master \
+        -buffer_name scan_hold_[incr ::scan_hold_count] -net_name scan_hold_net_$::scan_hold_count
+      incr added
+    }
+    incr pins
+  }
+  utl::info FLW 25 "scan hold: $added delay buffers at $pins SI pins"
+  return $added
+}
+set scan_hold_count 0
