@@ -7,9 +7,40 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
+# CLOCK NET RULES
+# Under congestion the router takes the tree's double-spacing rule off one net
+# at a time and repeats all its iterations after each, which never ended on the
+# engine. A block that sets clock_default_rule routes its clock nets at default
+# width and spacing from the start.
+if {[info exists clock_default_rule] && $clock_default_rule} {
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  utl::info FLW 44 "$released clock nets routed at default width and spacing"
+}
+
 # GLOBAL ROUTE
+# A block that sets route_keep_congested keeps its route even with overflow, so
+# that the congestion report and the database can be read, and the stage then
+# stops.
+set route_options [list -congestion_iterations $congestion_iterations \
+  -congestion_report_file $out/reports/5_1_congestion.rpt]
+if {[info exists route_keep_congested] && $route_keep_congested} {
+  lappend route_options -allow_congestion
+}
+if {[info exists route_critical_nets]} {
+  lappend route_options -critical_nets_percentage $route_critical_nets
+}
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1_congestion.rpt
+global_route {*}$route_options
+if {[file exists $out/reports/5_1_congestion.rpt] && [file size $out/reports/5_1_congestion.rpt]} {
+  save_stage 5_1_grt_congested
+  utl::error FLW 45 "global route overflow, see $out/reports/5_1_congestion.rpt and $out/5_1_grt_congested.odb"
+}
 estimate_parasitics -global_routing
 
 # REPAIR

@@ -54,8 +54,17 @@ set clock_delay_step 18.0   ;# ps at SS, one delay buffer with its wire
 set clock_gate_padding output  ;# or input, ahead of the clock gates (trial cts-engine-4)
 set macro_clock_advance 50.0   ;# ps at SS
 set shard_clock_advance 298.0  ;# ps at SS, the mean flop latency in the shard's clock report
+set port_clock_tolerance 20.0  ;# ps at SS, port registers from the flops' mean
 
 # REPAIR
 set setup_margin 10.0
 set hold_margin 10.0
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_step 10.0          ;# ps at FF, one hold buffer with its wire
 set route_adjustment 0.2
+set congestion_iterations 30
+# The router's timing-driven mode asks the timer for the slack of every net
+# in each iteration, which took hours at this size.
+set route_critical_nets 0
+set route_keep_congested 1
+set clock_default_rule 1

@@ -49,3 +49,4 @@ set macro_clock_advance 50.0   ;# ps at SS
 set setup_margin 10.0
 set hold_margin 10.0
 set route_adjustment 0.25
+set congestion_iterations 100
