@@ -16,7 +16,7 @@ set synth_vt_flavours {L R}
 
 # FLOORPLAN
 set die_width 440.208       ;# 8152 sites
-set die_height 340.2        ;# 1260 rows
+set die_height 380.16       ;# 1408 rows
 set core_margin 2.16
 set macro_halo 2.16
 set shard_channel 10.0      ;# plain, snapped so that every shard lands on the same track offsets
