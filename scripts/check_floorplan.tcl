@@ -449,13 +449,14 @@ if {$block_name eq "kvc_engine"} {
   }
 
   # Requests, responses and the core chains under the corridor; the ring, its
-  # clock and reset and chain 32 in the channel between S1 and S2.
+  # clock and reset and the last chain in the channel between S1 and S2.
   set middle [expr {$die_width / 2}]
   set span [expr {$corridor_width / 2 + 8}]
   set ring_x1 [um [[[lindex $shards 1] getBBox] xMax]]
   set ring_x2 [um [[[lindex $shards 2] getBBox] xMin]]
+  set ring_chain [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]] - 1}]
   check_pins [list \
-    {clk_ring|rst_ring_n|ring_.*|scan_in\[32\]|scan_out\[32\]} top $ring_x1 $ring_x2 \
+    "clk_ring|rst_ring_n|ring_.*|scan_in\\\[$ring_chain\\\]|scan_out\\\[$ring_chain\\\]" top $ring_x1 $ring_x2 \
     {clk|rst_n|req_.*|resp_.*|scan_en|scan_in\[\d+\]|scan_out\[\d+\]} bottom [expr {$middle - $span}] [expr {$middle + $span}]]
   check_supply_pins [dict get $target supply_layer]
 
