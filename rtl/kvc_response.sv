@@ -405,6 +405,11 @@ module kvc_response
   // resp_ready reaches only the load of the output register and the skid
   // flag. Everything behind the stage sees the registered skid flag, and the
   // skid register keeps the response that was on its way when resp_ready fell.
+  // Neither clock gate enable depends on resp_ready, because a clock gate is
+  // clocked well ahead of its registers and the port's budget left no time for
+  // its setup. The output register holds through its data instead, and the
+  // skid register loads whenever it is free, its content counting only once
+  // the skid flag is set.
   logic         output_load;
   logic         skid_load;
   logic         output_clk;
@@ -415,11 +420,11 @@ module kvc_response
   logic [319:0] skid_value;
 
   assign output_load = ~resp_valid | resp_ready;
-  assign skid_load = next_valid & stage_ready & ~output_load;
+  assign skid_load = next_valid & stage_ready;
 
   kvc_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load & (skid_valid | next_valid)),
+    .enable      (skid_valid | next_valid),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -432,8 +437,10 @@ module kvc_response
   );
 
   always_ff @(posedge output_clk) begin
-    output_summary <= skid_valid ? skid_summary : next_summary;
-    output_value <= skid_valid ? skid_value : next_value;
+    if (output_load) begin
+      output_summary <= skid_valid ? skid_summary : next_summary;
+      output_value <= skid_valid ? skid_value : next_value;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
