@@ -71,9 +71,13 @@ build/%/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 build/%/6_final.gds: build/%/6_final.odb build/%/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
-	  -rd in_files="$(KIT_GDS)" -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -rd in_files="$(KIT_GDS) $(BLOCK_GDS)" -rd layer_map= -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=build/$*/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 \
 	  || { tail -20 build/$*/logs/6_gds.log; rm -f $@; exit 1; }
+
+# The engine's GDS takes the shards' layout from the routed shard.
+build/kvc_engine/6_final.gds: BLOCK_GDS = build/kvc_shard/6_final.gds
+build/kvc_engine/6_final.gds: build/kvc_shard/6_final.gds
 
 # SHARD VIEWS
 # Written from the routed database only, one corner a session.
