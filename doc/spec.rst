@@ -862,8 +862,9 @@ handshake.
 Floorplan
 ---------
 
-The engine is a rectangle of about 440 x 340 um (aspect 1.3). Its outline is
-fixed at RTL freeze, after the trial synthesis has given the shard's size.
+The engine is a rectangle of 440.208 x 380.16 um (aspect 1.16), and the
+shard one of 100.224 x 110.16 um. Both outlines are fixed at RTL freeze (see
+RTL freeze below).
 
 - The four shards stand in one row along the north edge, S0 to S3 from west to
   east, with plain 10 um channels between them.
@@ -927,26 +928,31 @@ Engine
 
    * - Item
      - Size (um)
-   * - Shard row, 4 x 100 + 3 channels x 10
-     - 430 wide
-   * - Outline width, with 5 um at each side
-     - 440
-   * - One bank, 8 ``fakeram7_2048x39`` macros x 20.33 + 4 pin channels x 7
-     - 190.6 wide
-   * - Two banks and the 40 um corridor
-     - 421.3 wide
-   * - Shard row 120 + band 40 + value store 166.6
-     - 326.6 tall
-   * - Outline height, with the macro halo, the south pin strip and the north
-       margin
-     - 340
+   * - Shard row, 4 x 100.224 + 3 channels x 10
+     - 430.9 wide
+   * - Outline width, 8,152 sites of 0.054 um
+     - 440.208
+   * - One bank, 8 ``fakeram7_2048x39`` macros x 20.33 + 4 pin channels x 6.71
+     + 3 gaps x 2.16
+     - 195.9 wide
+   * - Two banks, the 44 um corridor and 2.16 um core margins
+     - 440.2 wide
+   * - Value store 166.6 from the core margin, band 99.1, shard row 110.16
+     - 378.0 tall
+   * - Outline height, 1,408 rows of 0.27 um
+     - 380.16
 
-The 18.7 um left across the store row is shared between the gaps of back-to-back
-macro pairs and the side margins. The channels of 10 um are within the 12 um
-allowed. The outline is 149,600 um\ :sup:`2`, of which the shards take 48,000 and
-the value macros 54,192 (16 x 3,387). The top's 18,000 cells (at most about
-5,000 um\ :sup:`2`) fill about a tenth of the rest, so the engine's size is set
-by the macros and the shard row, not by the top's logic.
+The outline is 440.208 x 380.16 um (167,350 um\ :sup:`2`, aspect 1.16), of
+which the shards take 44,163 um\ :sup:`2` and the value macros 54,192. The
+plan's 340 um height left a band of 58 um under the shards, sized for 18,000
+cells of top logic. The top's own logic synthesizes to 81,656 cells (about
+19,000 um\ :sup:`2` after the clock tree), and four result channels of 523 bits,
+the store's read data and the dispatch buses all cross that band east to west.
+At 340.2 um the global route of the clock-tree database was still rerouting
+overflow after 77 minutes. At 380.16 um the band is 99 um, the top's placed
+cells fill 31.7% of the area that macros, halos and channels leave (floorplan
+check of run place-engine-9), and the global route ends without overflow (run
+route-engine-3). The width stays set by the shard row and the store.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -961,6 +967,45 @@ The mesh on M8 and M9 is fed at the chip's bumps, one for each rail every 50 um
 and staggered, each a 16 um pad. The static IR-drop limit of 3% per rail is
 shared as 1% in the shard and 2% at the top, counting 3 mW for each bucket macro
 and 4 mW for each value macro.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The last change that
+the first full pass called for took ``resp_ready`` out of the response stage's
+clock gate enables (run cts-engine-7 read -81.0 ps there at SS, and the change
+passes the bench and the mutant check). Later RTL changes need a reason from a
+report, a review or a failing test. The outlines are fixed with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - die_area_um2
+   * - ``kvc_shard``
+     - 100.224 (1,856 sites)
+     - 110.16 (408 rows)
+     - 11,040.7
+   * - ``kvc_engine``
+     - 440.208 (8,152 sites)
+     - 380.16 (1,408 rows)
+     - 167,349.5
+
+The shard's width is set by the shard row, four shards and three channels of
+10 um across the engine. Its height comes from 52% utilization. The scan
+netlist's cell area is 3,582 um\ :sup:`2` (3,101 synthesized, plus 0.0729
+um\ :sup:`2` for each of the 6,598 flops made scan flops), which at 52% needs
+6,888 um\ :sup:`2` of free core. The two bucket macros with their halos take
+3,626 um\ :sup:`2` of the 98.064 um wide core, so the core is 107.2 um tall and
+the outline at least 109.4 um (406 rows), and 408 rows were taken. Placement
+adds repair buffers. The placed shard of run route-shard-1 holds 3,741.5
+um\ :sup:`2` of cells, 53.7% by this count (the floorplan check read 54.1% on
+place-shard-2). A height of 112.59 um (417 rows) would give 52.0% on that area. We keep 110.16 um, since the shard is routed and signed off at it,
+and list the difference as a known deviation. The engine's height is derived in
+Floorplan above.
 
 Scan
 ----

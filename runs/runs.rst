@@ -136,6 +136,87 @@ parasitics. Area is standard-cell area.
      - 109,608
      - 80% utilization (flow report)
      - engine_clock.rst
+   * - place-engine-8
+     - kvc_engine, 1fa2354 RTL, flow of 6265e39 with the scan ports false for hold too (working tree), outline 440.208 x 340.2 um
+     - detailed placement
+     - -38.5
+     - -41.3
+     - -19.2
+     - 93,322
+     - 79% (flow report)
+     - engine_route.rst
+   * - cts-engine-6
+     - kvc_engine, place-engine-8
+     - clock tree with repair
+     - -61.2 (-40.9 before hold repair)
+     - -232.6
+     - -13.9
+     - 114,871
+     - 80% (flow report)
+     - engine_route.rst
+   * - route-engine-2
+     - kvc_engine, cts-engine-6, flow of f0c237c
+     - global route, stopped after 77 minutes in maze rerouting
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route.rst
+   * - place-engine-9
+     - kvc_engine, 1fa2354 RTL, flow of 852969d, outline 440.208 x 380.16 um
+     - detailed placement
+     - -0.1
+     - -0.1
+     - -19.2
+     - 90,802
+     - 31.7% of the free core (floorplan check)
+     - engine_route.rst
+   * - cts-engine-7
+     - kvc_engine, place-engine-9
+     - clock tree with repair
+     - -81.0 (-80.9 before hold repair)
+     - -157.7
+     - +5.0
+     - 104,549
+     - 71% (flow report)
+     - engine_route.rst
+   * - route-engine-3
+     - kvc_engine, cts-engine-7
+     - global route, no overflow
+     - -41.8
+     - -170.1
+     - +0.7
+     - 105,733
+     - 71% (flow report)
+     - engine_route.rst
+   * - route-engine-3, final
+     - kvc_engine, route-engine-3
+     - detailed route (0 violations, 12 threads), final stage, GDS
+     - -88.6
+     - -10,794.5
+     - -19.7
+     - 105,733
+     - 71% (flow report)
+     - engine_route.rst
+   * - signoff-engine-1
+     - kvc_engine, route-engine-3, configuration of 1d3ef9d
+     - sign-off run, open (slack, electrical, ir, size; structure and crossings then configured)
+     - -88.6
+     - -10,780
+     - -19.7
+     - 
+     - 
+     - engine_route.rst
+   * - cts-engine-8
+     - kvc_engine, e96a565 RTL, flow of 154a31e, three threads (trial)
+     - clock tree with repair
+     - +1.8 (placement -2.1)
+     - 0
+     - +9.6
+     - 106,308
+     - 71% (flow report)
+     - engine_route.rst
    * - cts-engine-4
      - kvc_engine, place-engine-6, gated groups padded ahead of their gates (trial)
      - clock tree with repair
@@ -172,6 +253,87 @@ parasitics. Area is standard-cell area.
      - 114,002
      - 80% utilization (flow report)
      - engine_clock.rst
+   * - place-engine-8
+     - kvc_engine, 1fa2354 RTL, flow of 6265e39 with the scan ports false for hold too (working tree), outline 440.208 x 340.2 um
+     - detailed placement
+     - -38.5
+     - -41.3
+     - -19.2
+     - 93,322
+     - 79% (flow report)
+     - engine_route.rst
+   * - cts-engine-6
+     - kvc_engine, place-engine-8
+     - clock tree with repair
+     - -61.2 (-40.9 before hold repair)
+     - -232.6
+     - -13.9
+     - 114,871
+     - 80% (flow report)
+     - engine_route.rst
+   * - route-engine-2
+     - kvc_engine, cts-engine-6, flow of f0c237c
+     - global route, stopped after 77 minutes in maze rerouting
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route.rst
+   * - place-engine-9
+     - kvc_engine, 1fa2354 RTL, flow of 852969d, outline 440.208 x 380.16 um
+     - detailed placement
+     - -0.1
+     - -0.1
+     - -19.2
+     - 90,802
+     - 31.7% of the free core (floorplan check)
+     - engine_route.rst
+   * - cts-engine-7
+     - kvc_engine, place-engine-9
+     - clock tree with repair
+     - -81.0 (-80.9 before hold repair)
+     - -157.7
+     - +5.0
+     - 104,549
+     - 71% (flow report)
+     - engine_route.rst
+   * - route-engine-3
+     - kvc_engine, cts-engine-7
+     - global route, no overflow
+     - -41.8
+     - -170.1
+     - +0.7
+     - 105,733
+     - 71% (flow report)
+     - engine_route.rst
+   * - route-engine-3, final
+     - kvc_engine, route-engine-3
+     - detailed route (0 violations, 12 threads), final stage, GDS
+     - -88.6
+     - -10,794.5
+     - -19.7
+     - 105,733
+     - 71% (flow report)
+     - engine_route.rst
+   * - signoff-engine-1
+     - kvc_engine, route-engine-3, configuration of 1d3ef9d
+     - sign-off run, open (slack, electrical, ir, size; structure and crossings then configured)
+     - -88.6
+     - -10,780
+     - -19.7
+     - 
+     - 
+     - engine_route.rst
+   * - cts-engine-8
+     - kvc_engine, e96a565 RTL, flow of 154a31e, three threads (trial)
+     - clock tree with repair
+     - +1.8 (placement -2.1)
+     - 0
+     - +9.6
+     - 106,308
+     - 71% (flow report)
+     - engine_route.rst
    * - bench-1
      - both, 20cf264
      - RTL bench
@@ -199,3 +361,21 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - bench_workload.rst (11 of 11 runs; engine mutants 27 of 30, 20 of 20)
+   * - bench-4
+     - both, bc6613b
+     - RTL bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine mutants 29 of 30, shard 29 of 30, 20 of 20 each
+   * - bench-5
+     - engine, e96a565
+     - RTL bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 runs, coverage 100% and 100%, mutants 29 of 30, 20 of 20

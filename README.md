@@ -11,43 +11,52 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 
 ![The routed shard, run route-shard-1: the two bucket macros and the standard-cell area around them](runs/kvc_shard_route.png)
 
-The design is in its first full pass. The RTL is complete at full size and
-passes its testbench, with the mutant check met at both levels. The shard is
-routed to GDS and signed off (SIGNOFF PASS, run signoff-shard-1). The engine has
-its clock tree and scan chains (run cts-engine-5, 41 ps short at SS after the
-tree) and is not routed yet. The engine is not signed off, and the top's size and
-the one-word rate still miss their targets.
+The design is in its first full pass, and the RTL is frozen (see the
+specification, RTL freeze). The shard is routed to GDS and signed off (SIGNOFF
+PASS, run signoff-shard-1). The engine is routed to GDS on its frozen outline
+(run route-engine-3, RTL of 1fa2354, 0 routing violations), and its first
+sign-off run (signoff-engine-1) is open: -88.6 ps setup at SS, -19.7 ps hold at
+FF, slew misses and 3.8% IR drop against 2%, so it is not signed off.
+The last RTL change, which takes ``resp_ready`` out of two clock gate enables,
+came after that route and has been taken only to its clock tree (trial
+cts-engine-8, +1.8 ps). The top's size and the one-word rate still miss their
+targets.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| GET hit latency | at most 14 cycles | 14 | bench-3, 1fa2354 |
-| One-word rate, compactor running | 1.0 request a cycle | 0.9923 (open) | bench-3, 1fa2354, run workload |
-| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | bench-3, 1fa2354, run two_word |
-| SET-only rate (characteristic) | stated, no bound | 0.647 | bench-3, 1fa2354, run set_only |
-| Hot key, one request a cycle | 1.0 | 1.0 | bench-3, 1fa2354, run buckets |
-| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | bench-3, 1fa2354 |
-| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | signoff-shard-1, e5c0edd |
-| Coverage, engine | 90% of lines and branches | 100% and 100% | bench-3, 1fa2354 |
+| GET hit latency | at most 14 cycles | 14 | bench-5, e96a565 |
+| One-word rate, compactor running | 1.0 request a cycle | 0.9923 (open) | bench-5, e96a565, run workload |
+| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | bench-5, e96a565, run two_word |
+| SET-only rate (characteristic) | stated, no bound | 0.647 | bench-5, e96a565, run set_only |
+| Hot key, one request a cycle | 1.0 | 1.0 | bench-5, e96a565, run buckets |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-5, e96a565 |
+| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-4, bc6613b |
+| Coverage, engine | 90% of lines and branches | 100% and 100% | bench-5, e96a565 |
 | Shard cells | about 20,000 | 20,811 synthesized, 26,965 routed (fill, decap and tap cells apart) | route-shard-1, e5c0edd |
-| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 81,656 logic cells synthesized (open) | place-engine-7, 1fa2354 |
+| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 82,917 logic cells synthesized (open) | cts-engine-8, e96a565 |
 | Shard setup WNS at SS, sign-off | 0 | +27.5 ps | signoff-shard-1, e5c0edd |
 | Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1, e5c0edd |
 | Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1, e5c0edd |
 | Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1, e5c0edd |
-| Engine placed setup WNS at SS | no worse than -47 ps | -0.6 ps (ideal clocks, shards as routed views) | place-engine-7, 1fa2354 |
-| Engine setup WNS at SS after the clock tree | 0 at sign-off | -41.1 ps, hold -38.7 ps (open) | cts-engine-5, 1fa2354 |
+| Engine placed setup WNS at SS | no worse than -47 ps | -0.1 ps (ideal clocks, shards as routed views) | place-engine-9, 1fa2354 RTL |
+| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -88.6 ps, TNS -10,794 ps, hold -19.7 ps (open) | route-engine-3, 1fa2354 RTL |
+| Engine after the clock tree, last RTL change | 0 at sign-off | +1.8 ps, hold +9.6 ps (trial, not routed) | cts-engine-8, e96a565 |
+| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-3 |
+| Engine IR drop | 2% a rail | 3.79% VDD, 3.12% VSS (open) | signoff-engine-1 |
 | Shard utilization | 52% | 54.1% at placement (check tolerance 3 points) | place-shard-2, b035f89; CI at 1fa2354 |
-| SLVT share | at most 25% a level | shard 1.5%, engine 1.2% | route-shard-1, e5c0edd; cts-engine-5, 1fa2354 |
-| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,152 to 2,164, ring 211 | route-shard-1, e5c0edd; cts-engine-5, 1fa2354 |
-| Shard outline | about 100 x 120 um | 100.224 x 110.16 um, 11,041 um2 | signoff-shard-1, e5c0edd |
-| Engine outline | about 440 x 340 um, aspect at most 1.5 | 440.208 x 340.2 um (1.29) | place-engine-7, 1fa2354 |
+| SLVT share | at most 25% a level | shard 1.5%, engine 1.4% | route-shard-1, e5c0edd; route-engine-3 |
+| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,155 to 2,164, ring 211 | route-shard-1, e5c0edd; route-engine-3 |
+| Shard outline, frozen | 52% utilization | 100.224 x 110.16 um, 11,040.7 um2 (53.7% on the placed cells; 112.59 um would give 52.0%) | route-shard-1, e5c0edd |
+| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3 |
 
-The runs and their records are in runs/. Figures of bench-3 come from
+The runs and their records are in runs/. Figures of bench-5 come from
 `signoff run signoff/kvc_engine.toml --only lock,design,bench,coverage` and
-`--only mutants` on 1fa2354. The shard's runs are on the flow of e5c0edd with
-the shard RTL unchanged since 0097731.
+`--only mutants` on e96a565, and the shard's mutant count from `signoff run
+signoff/kvc_shard.toml --only mutants` on bc6613b (bench-4). The shard's runs
+are on the flow of e5c0edd with the shard RTL unchanged since 0097731. The
+engine's route-engine-3 is on the RTL of 1fa2354 and the flow of 852969d.
 
 ## Using the repository
 
@@ -101,23 +110,31 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- The engine is not routed and not signed off. Its latest clock tree
-  (cts-engine-5, after the ingress enables were taken off `req_valid`) reads
-  -41.1 ps setup at the request port registers and -38.7 ps hold on scan inputs
-  after hold repair (runs/engine_clock.rst). A global route of the earlier
-  cts-engine-3 ran 80 minutes without a result and was stopped. GDS, views of
-  the top and a whole sign-off run at the engine have not been made.
-- The top's own logic is 81,656 cells against a size limit of 54,000
+- The engine is not signed off. Its routed database (route-engine-3, RTL of
+  1fa2354) reads -88.6 ps setup at SS after extraction, with a total of
+  -10,794 ps, against -41.8 ps at global route. The worst paths run from the
+  channel receive selects into the bank scheduler. On the worst of them the
+  scheduler's flop is clocked at 424.5 ps (early-derated) and the launching
+  flop at 574.2 ps, and the select fans out through four buffers to 160 loads.
+  Its sign-off run is recorded in runs/engine_route.rst, and every failing item
+  stands in signoff/pending. No timing ECO has been run on it yet.
+- The last RTL change (e96a565) has been taken only to the clock tree, as a
+  trial on three threads (cts-engine-8, +1.8 ps setup, +9.6 ps hold). The
+  engine has to be routed again from it.
+- Flat timing, the scan shift simulation and the level check ran on the routed
+  engine of route-engine-3 (runs/engine_route.rst), not on the RTL of e96a565.
+- The top's own logic is 82,917 cells against a size limit of 54,000
   (signoff/pending), and the all-level cell count exceeds the sum of the limits.
-- The one-word rate is 0.9923 against 1.0 (signoff/pending).
-- Mutant survivors with no better test yet: at the engine, `pad_done` inverted
-  and a shard's `hit[0]` stuck at 1 in `live`; at the shard, `stage_may_write`
-  stuck at 1 in `stage_allocates`. The third engine survivor, a same-record term
-  stuck at 1 in the bank grant, is argued as changing no output (a forwarded GET
-  reads the banks that its SET is writing), and so is the shard's fix-up port
-  clock gate enable stuck at 1. These arguments are reasoning, not proofs.
-- The shard's hold slack is 1.0 ps. Flat timing of the whole engine, which reads
-  a few picoseconds worse inside a block, has not been run on a routed engine.
-- The scan shift simulation and flat timing of the engine have run only on a
-  netlist written from its clock-tree database, not on a routed one.
-- RTL freeze is not declared, since the engine's full pass has not completed.
+- The one-word rate is 0.9923 against 1.0 (signoff/pending). All 63 lost
+  cycles of the measured window come from the allocator's rule that a copy
+  which has waited takes the next cycle. Lifting it needs a change of the
+  specification, and a probe of that change reached 0.9995, not 1.0.
+- The shard's outline (110.16 um tall) gives 53.7% utilization on its placed
+  cells instead of 52%. A height of 112.59 um would give 52.0%. The shard is
+  kept at 110.16 um because it is routed and signed off at that height.
+- Mutant survivors: at the engine, a same-record term stuck at 1 in the bank
+  grant; at the shard, the fix-up port clock gate enable stuck at 1. Both are
+  argued to change no output, with a small formal proof of part of each
+  argument (the first under one assumption about its inputs, the second on the
+  fix-up queue alone). They are arguments, not full proofs.
+- The shard's hold slack is 1.0 ps at sign-off.
