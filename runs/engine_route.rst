@@ -134,8 +134,9 @@ for the output register's hold path). From ``reports/4_cts.txt``::
     tns max 0.0
     standard cells 106308, SLVT 684 (0.6%)
 
-Its global route was started on the same three threads and had not ended when
-this record was written.
+Its global route, on the same three threads, ended without overflow and read
+-5.6 ps setup (TNS -6.5 ps), +8.3 ps hold and 108,038 cells. It was not taken
+further.
 
 Detailed route and final stage
 ------------------------------
@@ -189,6 +190,24 @@ run read::
     FAIL  ir           0 of 2 items passed
         fail drop/VDD: 3.7893 % (at most 2), 26.5 mV at _119487_ (210.357, 264.33)
         fail drop/VSS: 3.1193 % (at most 2), 21.8 mV at u_shard2_clock (269.73, 265.68)
+
+The rest of that run, from its log::
+
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions, constrained, sdc
+    FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 103.77 ps (at most 60), g_channel[0].u_receive.entry[1299]$_DFF_P_/CLK; 29 of 26111 pins over
+    FAIL  levels       0 of 1 items passed
+        fail kvc_shard: build/signoff/kvc_shard/report.json says PASS, but changed since: rtl/kvc_ingress.sv
+    OPEN  goals        2 of 3 items passed
+    ERROR record       runs/signoff.csv has no row for kvc_engine
+    SIGNOFF FAIL kvc_engine (not signed off): 17 passed; failed: structure, crossings, ir, slack, clocks, electrical, levels, record; open: size, goals
+
+The second run read ``PASS lvs 7 of 7`` (the kit has no LVS deck, so the GDS's
+metal was traced to the cells' pins and the shards were traced to their pins
+only). Its DRC deck had not ended when this record was written. Power at TT on
+the workload reads 224.2 mW.
 
 Structure and crossings failed only for want of configuration: the reserved
 port bits and the ring's crossings had no entries. With the entries of the
