@@ -208,6 +208,15 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - engine_route.rst
+   * - signoff-shard-2
+     - kvc_shard, route-shard-1, at f98afdb
+     - whole sign-off run, SIGNOFF PASS (28 checks)
+     - +27.5
+     - 0
+     - +1.0
+     - 26,965
+     - 
+     - shard_route.rst (figures as signoff-shard-1)
    * - cts-engine-8
      - kvc_engine, e96a565 RTL, flow of 154a31e, three threads (trial)
      - clock tree with repair

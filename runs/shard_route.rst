@@ -122,3 +122,14 @@ Hold is thin: 1.0 ps in shift mode and 3.1 ps in func mode at FF. Hold inside a
 block reads a few picoseconds worse in flat timing than alone, so the flat
 timing of the engine decides whether the shard needs a hold ECO with a larger
 margin. That has not been run yet.
+
+Second sign-off run
+-------------------
+
+The engine's level check found signoff-shard-1 older than a change of
+``rtl/kvc_ingress.sv``, a file of the shard's bench. Run signoff-shard-2 is the
+whole ``signoff run signoff/kvc_shard.toml`` at f98afdb on the same routed
+shard. It reads SIGNOFF PASS with 28 checks passed, and the same figures as
+signoff-shard-1 (setup +27.5 ps, hold +1.0 ps, 17.5 mW at TT, mutants 29 of 30
+and 20 of 20). It was not run with ``--record``.
+

@@ -13,13 +13,13 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 
 The design is in its first full pass, and the RTL is frozen (see the
 specification, RTL freeze). The shard is routed to GDS and signed off (SIGNOFF
-PASS, run signoff-shard-1). The engine is routed to GDS on its frozen outline
+PASS, runs signoff-shard-1 and signoff-shard-2 at f98afdb). The engine is routed to GDS on its frozen outline
 (run route-engine-3, RTL of 1fa2354, 0 routing violations), and its first
 sign-off run (signoff-engine-1) is open: -88.6 ps setup at SS, -19.7 ps hold at
 FF, slew misses and 3.8% IR drop against 2%, so it is not signed off.
 The last RTL change, which takes ``resp_ready`` out of two clock gate enables,
-came after that route and has been taken only to its clock tree (trial
-cts-engine-8, +1.8 ps). The top's size and the one-word rate still miss their
+came after that route and has been taken only through global route (trial
+cts-engine-8, +1.8 ps after the clock tree, -5.6 ps after global route). The top's size and the one-word rate still miss their
 targets.
 
 ## Targets and results
@@ -32,7 +32,7 @@ targets.
 | SET-only rate (characteristic) | stated, no bound | 0.647 | bench-5, e96a565, run set_only |
 | Hot key, one request a cycle | 1.0 | 1.0 | bench-5, e96a565, run buckets |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-5, e96a565 |
-| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-4, bc6613b |
+| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-2, f98afdb |
 | Coverage, engine | 90% of lines and branches | 100% and 100% | bench-5, e96a565 |
 | Shard cells | about 20,000 | 20,811 synthesized, 26,965 routed (fill, decap and tap cells apart) | route-shard-1, e5c0edd |
 | Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 82,917 logic cells synthesized (open) | cts-engine-8, e96a565 |
@@ -118,9 +118,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   flop at 574.2 ps, and the select fans out through four buffers to 160 loads.
   Its sign-off run is recorded in runs/engine_route.rst, and every failing item
   stands in signoff/pending. No timing ECO has been run on it yet.
-- The last RTL change (e96a565) has been taken only to the clock tree, as a
-  trial on three threads (cts-engine-8, +1.8 ps setup, +9.6 ps hold). The
-  engine has to be routed again from it.
+- The last RTL change (e96a565) has been taken only through global route, as
+  a trial on three threads (cts-engine-8, +1.8 ps setup and +9.6 ps hold after
+  the clock tree, -5.6 ps and +8.3 ps after global route). The engine has to be
+  routed again from it.
 - Flat timing, the scan shift simulation and the level check ran on the routed
   engine of route-engine-3 (runs/engine_route.rst), not on the RTL of e96a565.
 - The top's own logic is 82,917 cells against a size limit of 54,000
