@@ -35,6 +35,7 @@ if {[info exists route_keep_congested] && $route_keep_congested} {
 if {[info exists route_critical_nets]} {
   lappend route_options -critical_nets_percentage $route_critical_nets
 }
+file delete $out/reports/5_1_congestion.rpt
 pin_access
 global_route {*}$route_options
 if {[file exists $out/reports/5_1_congestion.rpt] && [file size $out/reports/5_1_congestion.rpt]} {

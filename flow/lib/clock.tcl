@@ -393,7 +393,6 @@ proc align_port_registers {ports clock_port buffer_master step_ps tolerance_ps} 
   set target [mean_latency [scan_flops_of_clock $clock_port]]
   set registers [port_registers $ports]
   set added 0
-  set late 0
   for {set pass 0} {$pass < 2} {incr pass} {
     estimate_parasitics -placement
     set buckets [dict create]

@@ -24,14 +24,14 @@ proc read_constraints {sdc} {
 
 # Stops the stage on an unconstrained endpoint. OpenSTA also lists endpoints
 # that only a set_max_delay bounds (the reset synchronizers), so those with a
-# path to report pass. Scan outputs and the heads of the chains pass, since the
-# functional constraints make the scan ports false paths.
+# path to report pass. Scan outputs pass until the chains are stitched, because
+# a shard's abstract has no arc to its scan_out pins before that.
 proc check_constraints {} {
   tee -variable listing -quiet {check_setup -verbose -unconstrained_endpoints}
   set unconstrained {}
   foreach endpoint [lrange [split [string trim $listing] \n] 1 end] {
     set endpoint [string trim $endpoint]
-    if {[string match {scan_out\[*} $endpoint] || [string match */SI $endpoint] || [string match {u_shard*/scan_in\[*} $endpoint]} continue
+    if {[string match {scan_out\[*} $endpoint]} continue
     tee -variable path -quiet "report_checks -to {$endpoint} -format end"
     if {![regexp {\((MET|VIOLATED)\)} $path]} {
       lappend unconstrained $endpoint

@@ -13,14 +13,15 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 
 The design is in its first full pass, and the RTL is frozen (see the
 specification, RTL freeze). The shard is routed to GDS and signed off (SIGNOFF
-PASS, runs signoff-shard-1 and signoff-shard-2 at f98afdb). The engine is routed to GDS on its frozen outline
-(run route-engine-3, RTL of 1fa2354, 0 routing violations), and its first
-sign-off run (signoff-engine-1) is open: -88.6 ps setup at SS, -19.7 ps hold at
-FF, slew misses and 3.8% IR drop against 2%, so it is not signed off.
-The last RTL change, which takes ``resp_ready`` out of two clock gate enables,
+PASS, runs signoff-shard-1 at e5c0edd and signoff-shard-2 at f98afdb). The
+engine is routed to GDS on its frozen outline (run route-engine-3, RTL of
+1fa2354, flow of 852969d, 0 routing violations), and its first sign-off run
+(signoff-engine-1) is open: -88.6 ps setup at SS, -19.7 ps hold at FF, slew
+misses and 3.8% IR drop against 2%, so it is not signed off. The last RTL
+change (e96a565), which takes ``resp_ready`` out of two clock gate enables,
 came after that route and has been taken only through global route (trial
-cts-engine-8, +1.8 ps after the clock tree, -5.6 ps after global route). The top's size and the one-word rate still miss their
-targets.
+cts-engine-8, +1.8 ps after the clock tree, -5.6 ps after global route). The
+top's size and the one-word rate still miss their targets.
 
 ## Targets and results
 
@@ -35,21 +36,21 @@ targets.
 | Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-2, f98afdb |
 | Coverage, engine | 90% of lines and branches | 100% and 100% | bench-5, e96a565 |
 | Shard cells | about 20,000 | 20,811 synthesized, 26,965 routed (fill, decap and tap cells apart) | route-shard-1, e5c0edd |
-| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 82,917 logic cells synthesized (open) | cts-engine-8, e96a565 |
+| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 82,917 logic cells synthesized (open) | cts-engine-8, e96a565 RTL |
 | Shard setup WNS at SS, sign-off | 0 | +27.5 ps | signoff-shard-1, e5c0edd |
 | Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1, e5c0edd |
 | Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1, e5c0edd |
 | Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1, e5c0edd |
 | Engine placed setup WNS at SS | no worse than -47 ps | -0.1 ps (ideal clocks, shards as routed views) | place-engine-9, 1fa2354 RTL |
-| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -88.6 ps, TNS -10,794 ps, hold -19.7 ps (open) | route-engine-3, 1fa2354 RTL |
-| Engine after the clock tree, last RTL change | 0 at sign-off | +1.8 ps, hold +9.6 ps (trial, not routed) | cts-engine-8, e96a565 |
-| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-3 |
-| Engine IR drop | 2% a rail | 3.79% VDD, 3.12% VSS (open) | signoff-engine-1 |
+| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -88.6 ps, TNS -10,794 ps, hold -19.7 ps (open) | route-engine-3, 1fa2354 RTL, 852969d flow |
+| Engine after the clock tree, last RTL change | 0 at sign-off | +1.8 ps, hold +9.6 ps (trial, three threads, not routed) | cts-engine-8, e96a565 RTL, 154a31e flow |
+| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-3, 1fa2354 RTL, 852969d flow |
+| Engine IR drop | 2% a rail | 3.79% VDD, 3.12% VSS (open) | signoff-engine-1 on route-engine-3, 1fa2354 RTL, 852969d flow, configuration of 1d3ef9d |
 | Shard utilization | 52% | 54.1% at placement (check tolerance 3 points) | place-shard-2, b035f89; CI at 1fa2354 |
-| SLVT share | at most 25% a level | shard 1.5%, engine 1.4% | route-shard-1, e5c0edd; route-engine-3 |
-| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,155 to 2,164, ring 211 | route-shard-1, e5c0edd; route-engine-3 |
+| SLVT share | at most 25% a level | shard 1.5%, engine 1.4% | route-shard-1, e5c0edd; route-engine-3, 1fa2354 RTL, 852969d flow |
+| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,155 to 2,164, ring 211 | route-shard-1, e5c0edd; route-engine-3, 1fa2354 RTL, 852969d flow |
 | Shard outline, frozen | 52% utilization | 100.224 x 110.16 um, 11,040.7 um2 (53.7% on the placed cells; 112.59 um would give 52.0%) | route-shard-1, e5c0edd |
-| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3 |
+| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3, 1fa2354 RTL, 852969d flow |
 
 The runs and their records are in runs/. Figures of bench-5 come from
 `signoff run signoff/kvc_engine.toml --only lock,design,bench,coverage` and
