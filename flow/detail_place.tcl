@@ -3,7 +3,7 @@ open_stage $out/3_1_global.odb
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -repair_tns 100
 
 # LEGALIZATION

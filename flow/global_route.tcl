@@ -48,7 +48,7 @@ estimate_parasitics -global_routing
 # Wire estimates from the routes replace those from placement, so the design
 # is repaired once more. Moved and new cells get their routes incrementally.
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement

@@ -54,9 +54,12 @@ for {set index 0} {$index < 4} {incr index} {
   place_macro -macro_name [lindex $shards $index] -location [list $x $shard_y] -orientation R0
 }
 
-# The channels between shards carry only wires, so their rows are removed. A
-# placement blockage there is not enough, since tapcell still fills its rows and
-# check_placement then fails on those cells.
+# The shard row, with its channels and the halo under it, carries only wires,
+# so its rows are removed. A placement blockage there is not enough, since
+# tapcell still fills its rows and check_placement then fails on those cells.
+# The rows in the halo under the shards would also lie beyond the core grid's
+# M5 straps, which end at the halo: on route-engine-3 the cells there (the
+# shards' clock buffers and fill) read the worst drop on VSS.
 proc cut_rows_under {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
@@ -81,12 +84,8 @@ proc cut_rows_under {x1 y1 x2 y2} {
   }
 }
 
-for {set index 0} {$index < 3} {incr index} {
-  set x1 [expr {$shard_x0 + $index * $shard_pitch + $shard_width}]
-  set x2 [expr {$shard_x0 + ($index + 1) * $shard_pitch}]
-  cut_rows_under [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$shard_y - $macro_halo}]] \
-    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $die_height]
-}
+cut_rows_under 0 [ord::microns_to_dbu [expr {$shard_y - $macro_halo}]] \
+  [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]
 
 # VALUE STORE
 # Bank 0 fills the south-west and bank 1 the south-east, with the corridor
@@ -160,16 +159,16 @@ set track_pitch [ord::dbu_to_microns [expr {[lindex $track_x 1] - [lindex $track
 set first_track [ord::dbu_to_microns [lindex $track_x 0]]
 set m7_start [expr {$first_track + $track_pitch * (3 * ceil(($core_margin - $first_track) / (3 * $track_pitch)) + 1)}]
 set m7_offset [expr {$m7_start - $core_margin}]
-set m7_pitch [expr {28 * 3 * $track_pitch}]
+set m7_pitch [expr {$pdn_m7_triads * 3 * $track_pitch}]
 
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn_m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width [expr {$track_pitch / 2}] -spacing [expr {$track_pitch / 2}] -pitch $m7_pitch -offset $m7_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $pdn_m8_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $pdn_m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

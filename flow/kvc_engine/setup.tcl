@@ -24,6 +24,20 @@ set corridor_width 44.0     ;# between the value banks
 set store_back_gap 2.16     ;# between the backs of neighbouring macro pairs
 set pin_layers {M3 M5}
 set reserved_layer M7       ;# every third track is the chip's packet-buffer bus
+# Power straps: the M5 pitch, M7 VDD and VSS pairs every so many triads of M7
+# tracks, and the M8 and M9 mesh pitches, in um. With M5 at 5.4 um, 28 triads
+# and M8 at 20 um the routed engine dropped 3.79% on VDD (signoff-engine-1):
+# about 7 mV along the thin M7 straps between their vias, and up to 12 mV more
+# along the 18 nm rails in the top rows of the band, where the dispatch drivers
+# under the shards' pins draw 7 uW/um2 against an average of 1.3. The grid
+# rebuilt on that routed database with signoff's solver and power read 2.64%
+# on VDD with M7 at 14 triads and M8 at 10 um, and 1.68% with M5 at 2.7 um as
+# well; VSS then read 2.81%, worst in the row inside the shards' halo, and
+# 1.51% with that row's cells removed, as the floorplan now removes the rows.
+set pdn_m5_pitch 2.7
+set pdn_m7_triads 14
+set pdn_m8_pitch 10.0
+set pdn_m9_pitch 20.0
 
 # PLACEMENT
 set place_density 0.60
@@ -59,6 +73,10 @@ set port_clock_tolerance 20.0  ;# ps at SS, port registers from the flops' mean
 # REPAIR
 set setup_margin 10.0
 set hold_margin 10.0
+# signoff-engine-1 found 511 pins over the 0.32 ns slew limit at SS and 11 over
+# the capacitance limit on the routed engine, all on nets that the estimates
+# had passed.
+set repair_design_options {-slew_margin 20 -cap_margin 20}
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_step 10.0          ;# ps at FF, one hold buffer with its wire
 set route_adjustment 0.2
@@ -68,3 +86,10 @@ set congestion_iterations 30
 set route_critical_nets 0
 set route_keep_congested 1
 set clock_default_rule 1
+
+# POST-ROUTE REPAIR
+set route_eco 1
+# signoff holds clock pins to 60 ps of slew at TT; the repair takes those over
+# 55 ps there.
+set eco_clock_slew_ps 55.0
+set eco_clock_buffer BUFx4f_ASAP7_75t_L

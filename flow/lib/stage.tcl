@@ -10,6 +10,11 @@ set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 source flow/lib/kit.tcl
 source flow/$block/setup.tcl
 set_thread_count $thread_count
+# A block may ask repair_design for a margin below the slew and capacitance
+# limits, since routed wires come out longer than the estimates.
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
 file mkdir $out/reports
 
 # A constraint that matches nothing only warns in OpenSTA, so any warning while
@@ -55,12 +60,12 @@ proc read_flow_constraints {sdc} {
   check_constraints
 }
 
-# Loads a saved stage with the Liberty of both timing corners, the wire model and
-# the functional constraints.
-proc open_stage {odb} {
+# Loads a saved stage with the Liberty of both timing corners (or of those
+# given), the wire model and the functional constraints.
+proc open_stage {odb {corners {SS FF}}} {
   global platform_dir sdc_func abstract_lefs abstract_libs
   read_kit_lefs $abstract_lefs
-  read_kit_libs {SS FF} $abstract_libs
+  read_kit_libs $corners $abstract_libs
   read_db $odb
   read_flow_constraints $sdc_func
   source $platform_dir/setRC.tcl
