@@ -15,7 +15,7 @@ KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 SHARD_THREADS ?= 6
 build/kvc_shard/%: export FLOW_THREADS = $(SHARD_THREADS)
 
-.PHONY: shard shard-views engine ci-flow check-floorplan early model clock-report-kvc_shard signoff signoff-kvc_shard signoff-kvc_engine faults bumps
+.PHONY: shard shard-views engine ci-flow check-floorplan early model clock-report-kvc_shard clock-report-kvc_engine signoff signoff-kvc_shard signoff-kvc_engine faults bumps
 .SECONDARY:
 
 shard: build/kvc_shard/6_final.gds
@@ -59,6 +59,14 @@ build/%/5_1_grt.odb: build/%/4_cts.odb flow/global_route.tcl
 build/%/5_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_2_route.log flow/detail_route.tcl
 
+# POST-ROUTE REPAIR
+# The engine's routed database is repaired with extracted parasitics and routed
+# again where it changed; the final stage starts from the repaired one.
+build/kvc_engine/5_3_eco.odb: build/kvc_engine/5_route.odb flow/route_eco.tcl flow/lib/route_eco.tcl
+	BLOCK=kvc_engine $(OPENROAD) -log build/kvc_engine/logs/5_3_eco.log flow/route_eco.tcl
+
+build/kvc_engine/6_final.odb: build/kvc_engine/5_3_eco.odb
+
 # FINISH
 # The final stage writes the database, DEF, netlist and SPEF. The GDS merges
 # the DEF with the kit's cell layouts. The bucket macros have no layout and
@@ -87,9 +95,11 @@ build/kvc_shard/views/kvc_shard_%.lib: build/kvc_shard/6_final.odb flow/abstract
 
 build/kvc_shard/views/kvc_shard.lef: build/kvc_shard/views/kvc_shard_SS.lib
 
-clock-report-kvc_shard: build/kvc_shard/6_final.odb scripts/clock_report.tcl
+# Clock latency and skew by group at each level and corner; flat-timing gives
+# them across both levels.
+clock-report-kvc_shard clock-report-kvc_engine: clock-report-%: build/%/6_final.odb scripts/clock_report.tcl
 	for corner in SS TT FF; do \
-	  BLOCK=kvc_shard CORNER=$$corner STAGE=6_final $(OPENROAD) -log build/kvc_shard/logs/clock_$$corner.log scripts/clock_report.tcl || exit 1; \
+	  BLOCK=$* CORNER=$$corner STAGE=6_final $(OPENROAD) -log build/$*/logs/clock_$$corner.log scripts/clock_report.tcl || exit 1; \
 	done
 
 # BUMPS
@@ -113,7 +123,7 @@ signoff-kvc_engine: signoff-kvc_shard
 # Every level from its sources to GDS, sign-off at each, and the project's own
 # checks. Each target runs even where an earlier one fails, and any failure
 # fails the whole.
-SIGNOFF_TARGETS = signoff-kvc_shard signoff-kvc_engine check-floorplan clock-report-kvc_shard \
+SIGNOFF_TARGETS = signoff-kvc_shard signoff-kvc_engine check-floorplan clock-report-kvc_shard clock-report-kvc_engine \
   scan-shift-kvc_shard scan-shift-kvc_engine check-levels-kvc_shard check-levels-kvc_engine \
   xcheck flat-timing faults
 

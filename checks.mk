@@ -40,4 +40,9 @@ flat-timing: build/kvc_engine/6_final.v build/kvc_engine/6_final.spef build/kvc_
 	  BLOCK=kvc_engine MODE=$$mode $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(ok|FAIL|flat_timing|paths|Error)' $$log || tail -5 $$log; \
 	done; \
+	for corner in SS TT FF; do \
+	  log=$(CHECK_LOGS)/flat_clocks_$$corner.log; \
+	  BLOCK=kvc_engine MODE=func CLOCKS=1 CORNERS=$$corner $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|flat_timing|clocks|Error)' $$log || tail -5 $$log; \
+	done; \
 	exit $$status

@@ -1,6 +1,7 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
-open_stage $out/5_route.odb
+# A block with a post-route repair starts from the repaired database.
+open_stage $out/[expr {[info exists route_eco] && $route_eco ? "5_3_eco" : "5_route"}].odb
 set_propagated_clock [all_clocks]
 
 # NET NAMES

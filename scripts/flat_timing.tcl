@@ -3,7 +3,14 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set engine_dir [expr {[info exists ::env(ENGINE_OUT)] ? $::env(ENGINE_OUT) : "build/kvc_engine"}]
 set shard_dir [expr {[info exists ::env(SHARD_OUT)] ? $::env(SHARD_OUT) : "build/kvc_shard"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks/flat_timing"}]
-set corners {SS FF}
+# Timing reads SS and FF in one session. A clock report (CLOCKS=1) reads one
+# corner, since a pin's arrival property is the worst over the corners loaded.
+set clocks_only [expr {[info exists ::env(CLOCKS)] && $::env(CLOCKS)}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS FF"}]
+if {$clocks_only && [llength $corners] != 1} {
+  puts "FAIL  a clock report reads one corner, not $corners"
+  exit 1
+}
 set shards {u_shard0 u_shard1 u_shard2 u_shard3}
 set failures 0
 
@@ -46,6 +53,9 @@ file mkdir $out
 # corner give a warning a cell, which are left out.
 suppress_msg 1212 1140
 source flow/lib/kit.tcl
+if {[llength $corners] == 1} {
+  define_corners {*}$corners
+}
 read_kit_libs $corners
 read_verilog $shard_dir/6_final.v
 if {$top eq "kvc_engine"} {
@@ -200,6 +210,65 @@ if {!$scan_ends} {
   fail "$line, and [llength $functional_ends] pins that are not SI, first [join [lrange $functional_ends 0 2] {, }]"
 } else {
   puts "ok    $line, and no other pin"
+}
+
+# CLOCK LATENCY
+# Rise arrivals at every register's clock pin across both levels, grouped by
+# level: the top's own registers and macros, and each shard's registers seen
+# through the top's tree. The skew is the latest late arrival less the earliest
+# early one, over all groups.
+if {$clocks_only} {
+  set corner [lindex $corners 0]
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set group top
+    foreach shard $shards {
+      if {[string match $shard/* $name]} {
+        set group $shard
+      }
+    }
+    dict lappend groups $group $pin
+  }
+  set levels [expr {$top eq "kvc_engine" ? [concat top $shards] : "top"}]
+  foreach group $levels {
+    if {![dict exists $groups $group]} {
+      fail "no register clock pins in $group"
+    }
+  }
+  set report $out/${top}_clocks_$corner.txt
+  set channel [open $report w]
+  puts $channel "flat clock latency of $top at $corner, mode $mode (ps)"
+  puts $channel [format "%-10s %6s %9s %9s %9s %9s" group pins min_early mean_late max_late spread]
+  set all_late {}
+  set all_early {}
+  dict for {group pins} $groups {
+    set late {}
+    set early {}
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![llength [get_property $pin clocks]] || $arrival eq "" || abs($arrival) > 1e6} {
+        fail "[get_full_name $pin] has no clock arrival"
+        continue
+      }
+      lappend late $arrival
+      lappend early [get_property $pin arrival_min_rise]
+    }
+    if {![llength $late]} continue
+    lappend all_late {*}$late
+    lappend all_early {*}$early
+    puts $channel [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f" $group [llength $late] \
+      [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+      [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+  }
+  if {[llength $all_late]} {
+    set skew [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_early]}]
+    puts $channel [format "skew over all groups at %s: %.1f ps" $corner $skew]
+    puts "ok    [llength $all_late] register clock pins, skew over all register clock pins [format %.1f $skew] ps at $corner"
+  }
+  close $channel
+  puts "clocks: $report"
+  finish
 }
 
 # SLACK

@@ -1,0 +1,138 @@
+# Procedures of the post-route repair.
+
+proc report_eco_state {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 63 "$label: worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+proc is_supply {net} {
+  return [expr {[$net getSigType] in {POWER GROUND}}]
+}
+
+# For each signal net, the sorted names of the pins that it joins.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[is_supply $net]} continue
+    dict set signatures [$net getName] [net_signature $net]
+  }
+  return $signatures
+}
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# For each cell, its master, origin and orientation.
+proc instance_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [instance_place $inst]
+  }
+  return $places
+}
+
+proc instance_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+}
+
+proc lock_unchanged_cells {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [instance_place $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 64 "[llength $locked] unchanged cells locked for the legalization"
+  return $locked
+}
+
+proc unlock_cells {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Signal nets that are new, whose pins changed, or that reach a cell that is
+# new, moved or of another master. Fillers are left out, since the repair
+# removed and placed them again and they have no signal pins.
+proc changed_nets {signatures places} {
+  set moved [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [instance_place $inst]} {
+      dict set moved $name 1
+    }
+  }
+  set dirty {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[is_supply $net]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend dirty $net
+    }
+  }
+  return $dirty
+}
+
+# Register clock pins whose slew at the corner exceeds the limit are taken off
+# their leaf net by a buffer at their centroid. A pin within the limit at the
+# slowest corner is within it at every corner, so only the others are read at
+# the corner that the limit names.
+proc fix_clock_pin_slew {corner limit_ps buffer_master} {
+  set far [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[sta::time_sta_ui [get_property $pin slew_max]] <= $limit_ps} continue
+    tee -variable text -quiet [list report_slews -corner $corner $pin]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      utl::error FLW 67 "cannot read the slew of [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) <= $limit_ps} continue
+    set net [get_nets -of_objects $pin]
+    dict lappend far [get_full_name $net] $pin
+  }
+  set added 0
+  dict for {net_name pins} $far {
+    set xs 0.0
+    set ys 0.0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set count [llength $pins]
+    set x [ord::dbu_to_microns [expr {round($xs / $count)}]]
+    set y [ord::dbu_to_microns [expr {round($ys / $count)}]]
+    incr ::eco_clock_count
+    insert_buffer -buffer_cell $buffer_master -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_$::eco_clock_count -net_name eco_clock_net_$::eco_clock_count
+    incr added
+    utl::info FLW 65 "clock net $net_name: buffer eco_clock_$::eco_clock_count at ($x, $y) for $count pins over $limit_ps ps at $corner"
+  }
+  utl::info FLW 66 "[dict size $far] clock nets with pins over $limit_ps ps at $corner, $added buffers added"
+  return $added
+}
+set eco_clock_count 0

@@ -1,0 +1,93 @@
+# Post-route repair on the routed database, with the parasitics extracted from
+# its wires: clock pins over the slew limit, slew and capacitance, setup and
+# hold. Changed cells are legalized, the wires of every net whose pins changed
+# or moved are removed, and those nets are routed again.
+source flow/lib/stage.tcl
+source flow/lib/route_eco.tcl
+set ::clock_tree_built 1
+# The typical corner is read as well, since signoff holds clock pins to their
+# slew limit there.
+open_stage $out/5_route.odb {SS TT FF}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set block [ord::get_db_block]
+
+# PARASITICS
+# The extraction that the final stage makes, read for each corner.
+define_process_corner -ext_model_index 0 typical
+proc extract_for_corners {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS TT FF} {
+    read_spef -corner $corner $spef
+  }
+}
+extract_for_corners $out/5_3_eco_input.spef
+report_eco_state "routed, extracted"
+
+# The state of every net and cell ahead of the edits.
+set before [net_signatures]
+set places [instance_places]
+
+# The global router follows every edit from here on.
+remove_fillers
+global_route -start_incremental
+
+# CLOCK PINS
+# A leaf net that reaches a far register gives that register's clock pin a slow
+# edge. A buffer near the far pins takes them off the net.
+fix_clock_pin_slew TT $eco_clock_slew_ps $eco_clock_buffer
+
+# REPAIR
+repair_design {*}$repair_design_options
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move.
+set locked [lock_unchanged_cells $places]
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+global_connect
+
+# ROUTING
+# Every net whose pins changed, or whose cells moved or changed size, loses its
+# wires and is routed again.
+set dirty [changed_nets $before $places]
+utl::info FLW 60 "[llength $dirty] nets to route again"
+foreach net $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out/reports/5_3_eco_congestion.rpt
+
+set fillers {}
+foreach flavour $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  save_stage 5_3_eco_failed
+  utl::error FLW 61 "$violations routing violations left after the repair, see $out/reports/5_3_eco_drc.rpt"
+}
+if {[check_antennas -report_file $out/reports/5_3_antennas.txt]} {
+  utl::error FLW 62 "antenna violations after the repair"
+}
+
+save_stage 5_3_eco
+extract_for_corners $out/5_3_eco.spef
+report_eco_state "repaired, routed, extracted"
+report_stage 5_3_eco

@@ -82,8 +82,8 @@ Other targets:
 | `make scan-shift-kvc_shard`, `make scan-shift-kvc_engine` | scan shift simulation through every chain of a final netlist (Verilator, cells from the kit's Liberty) |
 | `make check-levels-kvc_shard`, `make check-levels-kvc_engine` | SLVT share of each level, and the all-level cell and SRAM counts |
 | `make xcheck` | four-state simulation (Icarus) of the RTL as Yosys reads it, in which no control output may be unknown after both resets |
-| `make flat-timing` | both levels' final netlists and SPEFs in OpenSTA, at SS and FF, in func and shift mode |
-| `make clock-report-kvc_shard` | clock latency and skew by group at each corner |
+| `make flat-timing` | both levels' final netlists and SPEFs in OpenSTA, at SS and FF, in func and shift mode, and the clock latency at every register of both levels by level and the skew over them, one corner (SS, TT, FF) a session |
+| `make clock-report-kvc_shard`, `make clock-report-kvc_engine` | clock latency and skew by group at each corner, one level |
 | `make bumps` | regenerates the engine's bump feed points (signoff/kvc_engine_bumps.toml) from its grid |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
