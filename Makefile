@@ -61,11 +61,12 @@ build/%/5_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl
 
 # POST-ROUTE REPAIR
 # The engine's routed database is repaired with extracted parasitics and routed
-# again where it changed; the final stage starts from the repaired one.
+# again where it changed. The stage is a trial: the final stage starts from the
+# repaired database only where the block's setup sets route_eco.
+.PHONY: eco-route-kvc_engine
+eco-route-kvc_engine: build/kvc_engine/5_3_eco.odb
 build/kvc_engine/5_3_eco.odb: build/kvc_engine/5_route.odb flow/route_eco.tcl flow/lib/route_eco.tcl
 	BLOCK=kvc_engine $(OPENROAD) -log build/kvc_engine/logs/5_3_eco.log flow/route_eco.tcl
-
-build/kvc_engine/6_final.odb: build/kvc_engine/5_3_eco.odb
 
 # FINISH
 # The final stage writes the database, DEF, netlist and SPEF. The GDS merges

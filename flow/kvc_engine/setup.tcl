@@ -88,7 +88,10 @@ set route_keep_congested 1
 set clock_default_rule 1
 
 # POST-ROUTE REPAIR
-set route_eco 1
+# The repair stage (make eco-route-kvc_engine) is a trial and the final stage
+# starts from the detailed route: on route-engine-3 its detailed route ran out
+# of memory beside another detailed route (43 GB), before it ended.
+set route_eco 0
 # signoff holds clock pins to 60 ps of slew at TT; the repair takes those over
 # 55 ps there.
 set eco_clock_slew_ps 55.0
