@@ -65,8 +65,11 @@ build/%/5_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl
 # repaired database only where the block's setup sets route_eco.
 .PHONY: eco-route-kvc_engine
 eco-route-kvc_engine: build/kvc_engine/5_3_eco.odb
-build/kvc_engine/5_3_eco.odb: build/kvc_engine/5_route.odb flow/route_eco.tcl flow/lib/route_eco.tcl
-	BLOCK=kvc_engine $(OPENROAD) -log build/kvc_engine/logs/5_3_eco.log flow/route_eco.tcl
+build/kvc_engine/5_3_eco_grt.odb: build/kvc_engine/5_route.odb flow/route_eco.tcl flow/lib/route_eco.tcl
+	BLOCK=kvc_engine $(OPENROAD) -log build/kvc_engine/logs/5_3_eco_grt.log flow/route_eco.tcl
+
+build/kvc_engine/5_3_eco.odb: build/kvc_engine/5_3_eco_grt.odb flow/detail_route.tcl
+	BLOCK=kvc_engine ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco $(OPENROAD) -log build/kvc_engine/logs/5_3_eco.log flow/detail_route.tcl
 
 # FINISH
 # The final stage writes the database, DEF, netlist and SPEF. The GDS merges

@@ -77,17 +77,6 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-if {$violations} {
-  save_stage 5_3_eco_failed
-  utl::error FLW 61 "$violations routing violations left after the repair, see $out/reports/5_3_eco_drc.rpt"
-}
-if {[check_antennas -report_file $out/reports/5_3_antennas.txt]} {
-  utl::error FLW 62 "antenna violations after the repair"
-}
-
-save_stage 5_3_eco
-extract_for_corners $out/5_3_eco.spef
-report_eco_state "repaired, routed, extracted"
-report_stage 5_3_eco
+# The detailed route runs in a session of its own (flow/detail_route.tcl),
+# without the parasitics of three corners in memory.
+save_stage 5_3_eco_grt
