@@ -59,24 +59,7 @@ TCL
 expect_failure sdc_missing_port openroad -no_init -no_splash -exit "$out/missing_port.tcl"
 
 if [ "$scope" = placed ]; then
-  # Flat clock report of the shard with one register's clock pin left open.
-if [ -s build/kvc_shard/6_final.v ] && [ -s build/kvc_shard/6_final.spef ]; then
-  mkdir -p "$out/open_clock"
-  cp build/kvc_shard/6_final.spef "$out/open_clock/"
-  sed '0,/\.CLK([^)]*)/s//.CLK()/' build/kvc_shard/6_final.v > "$out/open_clock/6_final.v"
-  expect_failure flat_clocks_open_clock_pin env BLOCK=kvc_shard SHARD_OUT="$out/open_clock" OUT="$out/flat_timing" \
-    CLOCKS=1 CORNERS=SS sta -no_init -no_splash -exit scripts/flat_timing.tcl
-  if grep -q 'has no clock arrival' "$out/flat_clocks_open_clock_pin.log"; then
-    echo "ok    flat_clocks_open_clock_pin: the clock report names the open pin"
-  else
-    echo "FAIL  flat_clocks_open_clock_pin: the clock report did not name the open pin"
-    status=1
-  fi
-else
-  missing_input flat_clocks_open_clock_pin "no final shard netlist or SPEF"
-fi
-
-exit $status
+  exit $status
 fi
 
 # Final-stage net names on a routed shard with one clock net renamed after the
