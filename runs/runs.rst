@@ -226,6 +226,60 @@ parasitics. Area is standard-cell area.
      - 106,308
      - 71% (flow report)
      - engine_route.rst
+   * - eco-engine-1
+     - kvc_engine, copy of route-engine-3's routed database, flow of 73f452f, four threads (trial)
+     - post-route repair; stopped by the kernel for memory in its detailed route
+     - -88.6 before, -55.4 by the resizer's estimate after
+     - -10,794.5 before
+     - -19.7 before
+     - 
+     - 
+     - engine_route2.rst
+   * - place-engine-10
+     - kvc_engine, e96a565 RTL, flow of b527397 (grid and rows against IR drop)
+     - detailed placement
+     - +4.8 (global placement -5.6)
+     - 0
+     - -19.0
+     - 92,539
+     - 70% (flow report)
+     - engine_route2.rst
+   * - cts-engine-9
+     - kvc_engine, place-engine-10
+     - clock tree with repair
+     - -3.3
+     - -3.3
+     - +8.7
+     - 108,272
+     - 71% (flow report)
+     - engine_route2.rst
+   * - route-engine-4
+     - kvc_engine, cts-engine-9
+     - global route, no overflow
+     - -20.1
+     - -434.4
+     - -10.4
+     - 111,249
+     - 72% (flow report)
+     - engine_route2.rst
+   * - route-engine-4, final
+     - kvc_engine, route-engine-4
+     - detailed route (0 violations, 12 threads), final stage, GDS
+     - -121.3
+     - -21,017.2
+     - -44.3
+     - 111,249
+     - 72% (flow report)
+     - engine_route2.rst
+   * - signoff-engine-2
+     - kvc_engine, route-engine-4, at 73f452f to f3737dc, with --record
+     - whole sign-off run in three parts, open (slack, electrical, clocks, ir, drc, size, goals)
+     - -121.3
+     - -20,130
+     - -44.3
+     - 
+     - 
+     - engine_route2.rst
    * - cts-engine-4
      - kvc_engine, place-engine-6, gated groups padded ahead of their gates (trial)
      - clock tree with repair
@@ -343,6 +397,60 @@ parasitics. Area is standard-cell area.
      - 106,308
      - 71% (flow report)
      - engine_route.rst
+   * - eco-engine-1
+     - kvc_engine, copy of route-engine-3's routed database, flow of 73f452f, four threads (trial)
+     - post-route repair; stopped by the kernel for memory in its detailed route
+     - -88.6 before, -55.4 by the resizer's estimate after
+     - -10,794.5 before
+     - -19.7 before
+     - 
+     - 
+     - engine_route2.rst
+   * - place-engine-10
+     - kvc_engine, e96a565 RTL, flow of b527397 (grid and rows against IR drop)
+     - detailed placement
+     - +4.8 (global placement -5.6)
+     - 0
+     - -19.0
+     - 92,539
+     - 70% (flow report)
+     - engine_route2.rst
+   * - cts-engine-9
+     - kvc_engine, place-engine-10
+     - clock tree with repair
+     - -3.3
+     - -3.3
+     - +8.7
+     - 108,272
+     - 71% (flow report)
+     - engine_route2.rst
+   * - route-engine-4
+     - kvc_engine, cts-engine-9
+     - global route, no overflow
+     - -20.1
+     - -434.4
+     - -10.4
+     - 111,249
+     - 72% (flow report)
+     - engine_route2.rst
+   * - route-engine-4, final
+     - kvc_engine, route-engine-4
+     - detailed route (0 violations, 12 threads), final stage, GDS
+     - -121.3
+     - -21,017.2
+     - -44.3
+     - 111,249
+     - 72% (flow report)
+     - engine_route2.rst
+   * - signoff-engine-2
+     - kvc_engine, route-engine-4, at 73f452f to f3737dc, with --record
+     - whole sign-off run in three parts, open (slack, electrical, clocks, ir, drc, size, goals)
+     - -121.3
+     - -20,130
+     - -44.3
+     - 
+     - 
+     - engine_route2.rst
    * - bench-1
      - both, 20cf264
      - RTL bench

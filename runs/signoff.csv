@@ -1,4 +1,10 @@
 name,figure,value
+kvc_engine,bench_get_hit_latency,14
+kvc_engine,bench_hot_key_rate,1
+kvc_engine,bench_one_word_rate,0.9923
+kvc_engine,bench_set_only_rate,0.6471
+kvc_engine,bench_two_word_rate,0.5
+kvc_engine,synth_cells,87615
 kvc_shard,bench_get_hit_latency,14
 kvc_shard,bench_hot_key_rate,1
 kvc_shard,bench_one_word_rate,0.9923

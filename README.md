@@ -14,14 +14,15 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 The design is in its first full pass, and the RTL is frozen (see the
 specification, RTL freeze). The shard is routed to GDS and signed off (SIGNOFF
 PASS, runs signoff-shard-1 at e5c0edd and signoff-shard-2 at f98afdb). The
-engine is routed to GDS on its frozen outline (run route-engine-3, RTL of
-1fa2354, flow of 852969d, 0 routing violations), and its first sign-off run
-(signoff-engine-1) is open: -88.6 ps setup at SS, -19.7 ps hold at FF, slew
-misses and 3.8% IR drop against 2%, so it is not signed off. The last RTL
-change (e96a565), which takes ``resp_ready`` out of two clock gate enables,
-came after that route and has been taken only through global route (trial
-cts-engine-8, +1.8 ps after the clock tree, -5.6 ps after global route). The
-top's size and the one-word rate still miss their targets.
+engine is routed to GDS from the frozen RTL (e96a565) on its frozen outline, on
+a grid strengthened against IR drop (run route-engine-4, flow of 73f452f, 0
+routing violations), and its sign-off run (signoff-engine-2) is open: -121.3 ps setup at SS
+and -44.3 ps hold at FF, 267 slew misses at SS, port-register skew and 5 clock
+pins over their slew limit, 3.24% IR drop on VSS against 2% (VDD 1.54% passes),
+22 DRC markers of one via-enclosure rule near the north edge, and the size and
+one-word goals, so it is not signed off. A post-route repair stage exists as a trial
+(`make eco-route-kvc_engine`) and has not run to its end. The top's size and
+the one-word rate still miss their targets.
 
 ## Targets and results
 
@@ -36,28 +37,34 @@ top's size and the one-word rate still miss their targets.
 | Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-2, f98afdb |
 | Coverage, engine | 90% of lines and branches | 100% and 100% | bench-5, e96a565 |
 | Shard cells | about 20,000 | 20,811 synthesized, 26,965 routed (fill, decap and tap cells apart) | route-shard-1, e5c0edd |
-| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 82,917 logic cells synthesized (open) | cts-engine-8, e96a565 RTL |
+| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 82,917 logic cells synthesized (open) | signoff-engine-2, e96a565 RTL |
 | Shard setup WNS at SS, sign-off | 0 | +27.5 ps | signoff-shard-1, e5c0edd |
 | Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1, e5c0edd |
 | Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1, e5c0edd |
 | Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1, e5c0edd |
-| Engine placed setup WNS at SS | no worse than -47 ps | -0.1 ps (ideal clocks, shards as routed views) | place-engine-9, 1fa2354 RTL |
-| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -88.6 ps, TNS -10,794 ps, hold -19.7 ps (open) | route-engine-3, 1fa2354 RTL, 852969d flow |
-| Engine after the clock tree, last RTL change | 0 at sign-off | +1.8 ps, hold +9.6 ps (trial, three threads, not routed) | cts-engine-8, e96a565 RTL, 154a31e flow |
-| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-3, 1fa2354 RTL, 852969d flow |
-| Engine IR drop | 2% a rail | 3.79% VDD, 3.12% VSS (open) | signoff-engine-1 on route-engine-3, 1fa2354 RTL, 852969d flow, configuration of 1d3ef9d |
+| Engine placed setup WNS at SS | no worse than -47 ps | +4.8 ps (ideal clocks, shards as routed views) | place-engine-10, e96a565 RTL, b527397 flow |
+| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -121.3 ps, TNS -21,017 ps, hold -44.3 ps (open; no post-route repair) | route-engine-4, e96a565 RTL, 73f452f flow |
+| Engine after the clock tree | 0 at sign-off | -3.3 ps, hold +8.7 ps | cts-engine-9, e96a565 RTL, b527397 flow |
+| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-4, e96a565 RTL, 73f452f flow |
+| Engine IR drop | 2% a rail | 1.54% VDD, 3.24% VSS (open; 3.79% and 3.12% on route-engine-3 before the grid change) | signoff-engine-2 on route-engine-4, e96a565 RTL, b527397 flow |
 | Shard utilization | 52% | 54.1% at placement (check tolerance 3 points) | place-shard-2, b035f89; CI at 1fa2354 |
-| SLVT share | at most 25% a level | shard 1.5%, engine 1.4% | route-shard-1, e5c0edd; route-engine-3, 1fa2354 RTL, 852969d flow |
-| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,155 to 2,164, ring 211 | route-shard-1, e5c0edd; route-engine-3, 1fa2354 RTL, 852969d flow |
+| SLVT share | at most 25% a level | shard 1.5%, engine 1.7% | route-shard-1, e5c0edd; route-engine-4, e96a565 RTL, 73f452f flow |
+| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,154 to 2,161, ring 211 | route-shard-1, e5c0edd; route-engine-4, e96a565 RTL, b527397 flow |
 | Shard outline, frozen | 52% utilization | 100.224 x 110.16 um, 11,040.7 um2 (53.7% on the placed cells; 112.59 um would give 52.0%) | route-shard-1, e5c0edd |
-| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3, 1fa2354 RTL, 852969d flow |
+| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3 and route-engine-4 |
 
 The runs and their records are in runs/. Figures of bench-5 come from
 `signoff run signoff/kvc_engine.toml --only lock,design,bench,coverage` and
 `--only mutants` on e96a565, and the shard's mutant count from `signoff run
 signoff/kvc_shard.toml --only mutants` on bc6613b (bench-4). The shard's runs
 are on the flow of e5c0edd with the shard RTL unchanged since 0097731. The
-engine's route-engine-3 is on the RTL of 1fa2354 and the flow of 852969d.
+engine's route-engine-4 is on the RTL of e96a565 and the flow of 73f452f (its
+stages as of b527397), run stage by stage with `openroad` in build/ rather
+than through make, so that make would not build the shard again for flow
+files whose shard settings did not change. signoff-engine-2 is on 73f452f to
+f3737dc (no file that it reads changed between them), in three runs: `--only
+lock,design,bench,coverage,mutants,size,goals --record`, every other check but
+the decks with `--record`, and `--only drc,lvs`.
 
 ## Using the repository
 
@@ -111,20 +118,34 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- The engine is not signed off. Its routed database (route-engine-3, RTL of
-  1fa2354) reads -88.6 ps setup at SS after extraction, with a total of
-  -10,794 ps, against -41.8 ps at global route. The worst paths run from the
-  channel receive selects into the bank scheduler. On the worst of them the
-  scheduler's flop is clocked at 424.5 ps (early-derated) and the launching
-  flop at 574.2 ps, and the select fans out through four buffers to 160 loads.
-  Its sign-off run is recorded in runs/engine_route.rst, and every failing item
-  stands in signoff/pending. No timing ECO has been run on it yet.
-- The last RTL change (e96a565) has been taken only through global route, as
-  a trial on three threads (cts-engine-8, +1.8 ps setup and +9.6 ps hold after
-  the clock tree, -5.6 ps and +8.3 ps after global route). The engine has to be
-  routed again from it.
-- Flat timing, the scan shift simulation and the level check ran on the routed
-  engine of route-engine-3 (runs/engine_route.rst), not on the RTL of e96a565.
+- The engine is not signed off. Its routed database of the frozen RTL
+  (route-engine-4) reads -121.3 ps setup at SS after extraction (TNS
+  -21,017 ps) and -44.3 ps hold at FF, against -20.1 ps and -10.4 ps at global
+  route. The worst setup paths run from the channel receive selects into the
+  bank scheduler, with 127 ps of clock skew against them; the worst hold paths
+  run from the shards' result outputs into the receive entries. Both come from
+  the receive entries being clocked late behind their clock gates' subtrees
+  (runs/engine_route2.rst). Its sign-off run is recorded there too, and every
+  failing item stands in signoff/pending.
+- The post-route repair stage (`make eco-route-kvc_engine`, flow/route_eco.tcl)
+  is a trial. On route-engine-3 it repaired by its own estimate and marked the
+  changed nets, but its detailed route was stopped by the kernel for memory
+  while another detailed route ran; it now routes in a session of its own and
+  has not been run since. It has not run on route-engine-4.
+- Flat timing (route-engine-4 with route-shard-1) fails in func mode: setup
+  -273.1 ps at SS, on ``disp_data[404]`` into ``u_shard3``, where one stage into
+  the shard's input hold buffer takes 914 ps; the engine alone reads -121.3 ps,
+  and the cause of the difference has not been found. Hold reads -43.5 ps at SS
+  and -55.1 ps at FF. Shift mode passes (hold +3.7 ps at FF).
+- `make signoff` has not been run end to end. The engine's stages of
+  route-engine-4 and the own checks were run one by one with the commands that
+  make uses; make itself would rebuild the shard first, since flow files that
+  the shard reads changed after its run (their shard settings did not).
+- IR drop on VSS (3.24%) and the DRC rule V7.M7.EN.1 (22 markers) come from
+  this session's grid change: the band's top row keeps its VSS rail on the
+  edge of the shards' halo where the M5 straps end, and the one-track M7 straps
+  end under an M8 strap near the north edge. Both need a floorplan change and
+  a new route.
 - The top's own logic is 82,917 cells against a size limit of 54,000
   (signoff/pending), and the all-level cell count exceeds the sum of the limits.
 - The one-word rate is 0.9923 against 1.0 (signoff/pending). All 63 lost
