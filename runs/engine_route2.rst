@@ -231,7 +231,11 @@ f3737dc. Items that fail, from the logs::
 
 Passed: lock, design, bench (15 runs), coverage, mutants (29 of 30, 20 of 20
 in control logic), gatesim, equiv, rtl, structure, crossings, placement,
-macros, grid, power, parasitics, corners, sdc, constrained, exceptions, lvs;
+macros, grid, routing, power (227.7 mW), parasitics, corners, sdc,
+constrained, exceptions, lvs, and levels (the shard's run signoff-shard-2
+holds); levels and record failed only on their pending rows, which nothing
+failed under any more and which were removed; the record wrote the engine's
+figures to runs/signoff.csv;
 antenna, frozen and rebuilt are not applicable. Output setup, which failed on
 route-engine-3 (resp_data[12]), now passes, and so does VDD's drop (1.54%).
 The VSS drop sits in the band's top row, whose VSS rail lies on the edge of

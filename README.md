@@ -42,6 +42,7 @@ the one-word rate still miss their targets.
 | Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1, e5c0edd |
 | Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1, e5c0edd |
 | Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1, e5c0edd |
+| Engine power (TT, workload) | none stated | 227.7 mW | signoff-engine-2 on route-engine-4 |
 | Engine placed setup WNS at SS | no worse than -47 ps | +4.8 ps (ideal clocks, shards as routed views) | place-engine-10, e96a565 RTL, b527397 flow |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -121.3 ps, TNS -21,017 ps, hold -44.3 ps (open; no post-route repair) | route-engine-4, e96a565 RTL, 73f452f flow |
 | Engine after the clock tree | 0 at sign-off | -3.3 ps, hold +8.7 ps | cts-engine-9, e96a565 RTL, b527397 flow |
