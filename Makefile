@@ -62,9 +62,13 @@ build/%/5_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl
 # POST-ROUTE REPAIR
 # The engine's routed database is repaired with extracted parasitics and routed
 # again where it changed. The stage is a trial: the final stage starts from the
-# repaired database only where the block's setup sets route_eco.
+# repaired database only where the block's setup sets route_eco, and the
+# dependency below is read from that setting.
 .PHONY: eco-route-kvc_engine
 eco-route-kvc_engine: build/kvc_engine/5_3_eco.odb
+ifneq ($(shell grep -E '^set route_eco 1' flow/kvc_engine/setup.tcl),)
+build/kvc_engine/6_final.odb: build/kvc_engine/5_3_eco.odb
+endif
 build/kvc_engine/5_3_eco_grt.odb: build/kvc_engine/5_route.odb flow/route_eco.tcl flow/lib/route_eco.tcl
 	BLOCK=kvc_engine $(OPENROAD) -log build/kvc_engine/logs/5_3_eco_grt.log flow/route_eco.tcl
 

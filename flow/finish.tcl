@@ -21,12 +21,7 @@ foreach inst [$block getInsts] {
 write_verilog -remove_cells [lsort -unique $physical_only] $out/6_final.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $out/6_final.spef
-}
+extract_for_corners $out/6_final.spef {SS FF}
 
 report_stage 6_final
 tee -file $out/reports/6_final_hold.txt -quiet {report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1}

@@ -65,16 +65,8 @@ if {[check_antennas -report_file $out/reports/5_1_antennas.txt]} {
 }
 
 # FILL
-# Every free site gets a decap or a filler. The placer takes the flavour of
-# the neighbours' implant, so all three flavours are offered. This is done
-# ahead of the detailed route, because the decaps carry M1 shapes.
-set fillers {}
-foreach flavour $vt_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
+# Ahead of the detailed route (place_fill in flow/lib/stage.tcl).
+place_fill
 check_placement -verbose
 global_connect
 

@@ -15,16 +15,7 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # The extraction that the final stage makes, read for each corner.
-define_process_corner -ext_model_index 0 typical
-proc extract_for_corners {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {SS TT FF} {
-    read_spef -corner $corner $spef
-  }
-}
-extract_for_corners $out/5_3_eco_input.spef
+extract_for_corners $out/5_3_eco_input.spef {SS TT FF}
 report_eco_state "routed, extracted"
 
 # The state of every net and cell ahead of the edits.
@@ -67,13 +58,7 @@ foreach net $dirty {
 }
 global_route -end_incremental -congestion_report_file $out/reports/5_3_eco_congestion.rpt
 
-set fillers {}
-foreach flavour $vt_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
+place_fill
 check_placement -verbose
 global_connect
 

@@ -115,3 +115,29 @@ proc report_vt_share {} {
   }
   puts "standard cells $cells, SLVT $slvt ([format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]%)"
 }
+
+# Every free site gets a decap or a filler. The placer takes the flavour of
+# the neighbours' implant, so all three flavours are offered. Stages call this
+# ahead of a detailed route, because the decaps carry M1 shapes.
+proc place_fill {} {
+  global vt_flavours
+  set fillers {}
+  foreach flavour $vt_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
+}
+
+# Extracts the routed wires into a SPEF file and reads it for each corner.
+# One extraction serves every corner.
+proc extract_for_corners {spef corners} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
