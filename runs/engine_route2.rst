@@ -106,7 +106,18 @@ get no extracted parasitics, EST-0027), and hold repair inserted 2,109 buffers.
 their wires. The incremental global route ended; the detailed route was
 stopped by the kernel's out-of-memory killer at 43 GB, while the engine's own
 detailed route ran beside it. The stage has not run to its end, and the final
-stage of the engine starts from the detailed route.
+stage of the engine starts from the detailed route. Since then the stage
+ends at its incremental global route (5_3_eco_grt) and its detailed route runs
+in a session of its own through ``flow/detail_route.tcl``; that form has not
+been run.
+
+Two earlier attempts of the same trial were stopped by hand. The first chose
+clock pins by their slew at SS over 55 ps and put buffers on 3,538 clock nets,
+nearly every leaf, because clock pins read far slower at SS than at TT, where
+signoff holds them (17.5 against 12.4 ps on one shard pin); the limit is now
+read at TT. The second was stopped while its log, written in blocks, still
+showed the setup repair, although the gdb stack showed it already in the
+incremental global route; it was restarted as the run above.
 
 Detailed route and final stage
 ------------------------------

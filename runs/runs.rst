@@ -226,6 +226,24 @@ parasitics. Area is standard-cell area.
      - 106,308
      - 71% (flow report)
      - engine_route.rst
+   * - ir-grid-1
+     - kvc_engine, copies of route-engine-3's routed database with the grid rebuilt, signoff-engine-1's solver script and powers
+     - static IR drop only, seven grids
+     - 
+     - 
+     - 
+     - 
+     - VDD 3.79% as routed, 1.68% with M5 2.7 um, M7 14 triads, M8 10 um; VSS 1.51% with the halo rows removed
+     - engine_route2.rst
+   * - eco-engine-1a, eco-engine-1b
+     - kvc_engine, copy of route-engine-3's routed database, flow of 73f452f's working tree (trial)
+     - post-route repair, both stopped by hand (clock pins chosen at SS: 3,538 buffers; a stop in the incremental global route)
+     - -88.6 before
+     - 
+     - -19.7 before
+     - 
+     - 
+     - engine_route2.rst
    * - eco-engine-1
      - kvc_engine, copy of route-engine-3's routed database, flow of 73f452f, four threads (trial)
      - post-route repair; stopped by the kernel for memory in its detailed route
@@ -278,6 +296,15 @@ parasitics. Area is standard-cell area.
      - -20,130
      - -44.3
      - 
+     - 
+     - engine_route2.rst
+   * - checks-engine-4
+     - kvc_engine, route-engine-4 with route-shard-1, scripts of f3737dc
+     - own checks: scan shift (pass), floorplan (pass), levels (all-level cells fail), flat timing (func fails, shift passes), clock reports
+     - -273.1 (flat, func, SS)
+     - 
+     - -55.1 (flat, func, FF)
+     - 219,109 (all levels)
      - 
      - engine_route2.rst
    * - cts-engine-4
@@ -316,141 +343,6 @@ parasitics. Area is standard-cell area.
      - 114,002
      - 80% utilization (flow report)
      - engine_clock.rst
-   * - place-engine-8
-     - kvc_engine, 1fa2354 RTL, flow of 6265e39 with the scan ports false for hold too (working tree), outline 440.208 x 340.2 um
-     - detailed placement
-     - -38.5
-     - -41.3
-     - -19.2
-     - 93,322
-     - 79% (flow report)
-     - engine_route.rst
-   * - cts-engine-6
-     - kvc_engine, place-engine-8
-     - clock tree with repair
-     - -61.2 (-40.9 before hold repair)
-     - -232.6
-     - -13.9
-     - 114,871
-     - 80% (flow report)
-     - engine_route.rst
-   * - route-engine-2
-     - kvc_engine, cts-engine-6, flow of f0c237c
-     - global route, stopped after 77 minutes in maze rerouting
-     - 
-     - 
-     - 
-     - 
-     - 
-     - engine_route.rst
-   * - place-engine-9
-     - kvc_engine, 1fa2354 RTL, flow of 852969d, outline 440.208 x 380.16 um
-     - detailed placement
-     - -0.1
-     - -0.1
-     - -19.2
-     - 90,802
-     - 31.7% of the free core (floorplan check)
-     - engine_route.rst
-   * - cts-engine-7
-     - kvc_engine, place-engine-9
-     - clock tree with repair
-     - -81.0 (-80.9 before hold repair)
-     - -157.7
-     - +5.0
-     - 104,549
-     - 71% (flow report)
-     - engine_route.rst
-   * - route-engine-3
-     - kvc_engine, cts-engine-7
-     - global route, no overflow
-     - -41.8
-     - -170.1
-     - +0.7
-     - 105,733
-     - 71% (flow report)
-     - engine_route.rst
-   * - route-engine-3, final
-     - kvc_engine, route-engine-3
-     - detailed route (0 violations, 12 threads), final stage, GDS
-     - -88.6
-     - -10,794.5
-     - -19.7
-     - 105,733
-     - 71% (flow report)
-     - engine_route.rst
-   * - signoff-engine-1
-     - kvc_engine, route-engine-3, configuration of 1d3ef9d
-     - sign-off run, open (slack, electrical, ir, size; structure and crossings then configured)
-     - -88.6
-     - -10,780
-     - -19.7
-     - 
-     - 
-     - engine_route.rst
-   * - cts-engine-8
-     - kvc_engine, e96a565 RTL, flow of 154a31e, three threads (trial)
-     - clock tree with repair
-     - +1.8 (placement -2.1)
-     - 0
-     - +9.6
-     - 106,308
-     - 71% (flow report)
-     - engine_route.rst
-   * - eco-engine-1
-     - kvc_engine, copy of route-engine-3's routed database, flow of 73f452f, four threads (trial)
-     - post-route repair; stopped by the kernel for memory in its detailed route
-     - -88.6 before, -55.4 by the resizer's estimate after
-     - -10,794.5 before
-     - -19.7 before
-     - 
-     - 
-     - engine_route2.rst
-   * - place-engine-10
-     - kvc_engine, e96a565 RTL, flow of b527397 (grid and rows against IR drop)
-     - detailed placement
-     - +4.8 (global placement -5.6)
-     - 0
-     - -19.0
-     - 92,539
-     - 70% (flow report)
-     - engine_route2.rst
-   * - cts-engine-9
-     - kvc_engine, place-engine-10
-     - clock tree with repair
-     - -3.3
-     - -3.3
-     - +8.7
-     - 108,272
-     - 71% (flow report)
-     - engine_route2.rst
-   * - route-engine-4
-     - kvc_engine, cts-engine-9
-     - global route, no overflow
-     - -20.1
-     - -434.4
-     - -10.4
-     - 111,249
-     - 72% (flow report)
-     - engine_route2.rst
-   * - route-engine-4, final
-     - kvc_engine, route-engine-4
-     - detailed route (0 violations, 12 threads), final stage, GDS
-     - -121.3
-     - -21,017.2
-     - -44.3
-     - 111,249
-     - 72% (flow report)
-     - engine_route2.rst
-   * - signoff-engine-2
-     - kvc_engine, route-engine-4, at 73f452f to f3737dc, with --record
-     - whole sign-off run in three parts, open (slack, electrical, clocks, ir, drc, size, goals)
-     - -121.3
-     - -20,130
-     - -44.3
-     - 
-     - 
-     - engine_route2.rst
    * - bench-1
      - both, 20cf264
      - RTL bench

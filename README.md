@@ -11,6 +11,8 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 
 ![The routed shard, run route-shard-1: the two bucket macros and the standard-cell area around them](runs/kvc_shard_route.png)
 
+![The routed engine, run route-engine-4: the M8 and M9 mesh over the shard row (north), the band and the value store with its corridor](runs/kvc_engine_route2.png)
+
 The design is in its first full pass, and the RTL is frozen (see the
 specification, RTL freeze). The shard is routed to GDS and signed off (SIGNOFF
 PASS, runs signoff-shard-1 at e5c0edd and signoff-shard-2 at f98afdb). The
@@ -42,17 +44,21 @@ the one-word rate still miss their targets.
 | Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1, e5c0edd |
 | Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1, e5c0edd |
 | Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1, e5c0edd |
-| Engine power (TT, workload) | none stated | 227.7 mW | signoff-engine-2 on route-engine-4 |
+| Engine power (TT, workload) | none stated | 227.7 mW | signoff-engine-2 at f3737dc on route-engine-4 (e96a565 RTL, 73f452f flow) |
 | Engine placed setup WNS at SS | no worse than -47 ps | +4.8 ps (ideal clocks, shards as routed views) | place-engine-10, e96a565 RTL, b527397 flow |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -121.3 ps, TNS -21,017 ps, hold -44.3 ps (open; no post-route repair) | route-engine-4, e96a565 RTL, 73f452f flow |
 | Engine after the clock tree | 0 at sign-off | -3.3 ps, hold +8.7 ps | cts-engine-9, e96a565 RTL, b527397 flow |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-4, e96a565 RTL, 73f452f flow |
-| Engine IR drop | 2% a rail | 1.54% VDD, 3.24% VSS (open; 3.79% and 3.12% on route-engine-3 before the grid change) | signoff-engine-2 on route-engine-4, e96a565 RTL, b527397 flow |
+| Engine IR drop | 2% a rail | 1.54% VDD, 3.24% VSS (open; 3.79% and 3.12% on route-engine-3 before the grid change) | signoff-engine-2 at f3737dc on route-engine-4 (e96a565 RTL, 73f452f flow; grid of b527397) |
+| Engine clocks | port registers within 47.15 ps of the mean, clock pins at most 60 ps of slew at TT | port skew 129.8 ps at SS (486 of 1,308 registers), 116.6 ps slew on 5 of 26,111 pins (open) | signoff-engine-2 at f3737dc on route-engine-4 |
+| Engine slew | 0.32 ns at SS | 267 pins over, worst 0.421 ns (open) | signoff-engine-2 at f3737dc on route-engine-4 |
+| Engine DRC and LVS | no marker, every pin on its net | LVS passes; 22 markers of V7.M7.EN.1 on 351 of 1,755 windows (open) | signoff-engine-2 at f3737dc on route-engine-4 |
+| Flat timing, func mode | 0 | setup -273.1 ps at SS, hold -55.1 ps at FF (open); shift mode passes | scripts/flat_timing.tcl on route-engine-4 and route-shard-1, at f3737dc |
 | Shard utilization | 52% | 54.1% at placement (check tolerance 3 points) | place-shard-2, b035f89; CI at 1fa2354 |
 | SLVT share | at most 25% a level | shard 1.5%, engine 1.7% | route-shard-1, e5c0edd; route-engine-4, e96a565 RTL, 73f452f flow |
 | Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,154 to 2,161, ring 211 | route-shard-1, e5c0edd; route-engine-4, e96a565 RTL, b527397 flow |
 | Shard outline, frozen | 52% utilization | 100.224 x 110.16 um, 11,040.7 um2 (53.7% on the placed cells; 112.59 um would give 52.0%) | route-shard-1, e5c0edd |
-| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3 and route-engine-4 |
+| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3 (1fa2354 RTL, 852969d flow) and route-engine-4 (e96a565 RTL, 73f452f flow) |
 
 The runs and their records are in runs/. Figures of bench-5 come from
 `signoff run signoff/kvc_engine.toml --only lock,design,bench,coverage` and
