@@ -30,7 +30,8 @@ set_propagated_clock [all_clocks]
 
 # BALANCE
 utl::info FLW 22 "[remove_delay_buffers delaybuf_*] delay buffers of the tree builder removed"
-balance_clock_groups [$block findNet clk] $clock_delay_buffer $clock_delay_step $clock_gate_padding
+balance_clock_groups [$block findNet clk] $clock_delay_buffer $clock_delay_step $clock_gate_padding \
+  $clock_balance_passes $legalize_displacement
 
 # SCAN CHAINS
 file delete $out/reports/scan_chains.txt

@@ -59,7 +59,12 @@ for {set index 0} {$index < 4} {incr index} {
 # tapcell still fills its rows and check_placement then fails on those cells.
 # The rows in the halo under the shards would also lie beyond the core grid's
 # M5 straps, which end at the halo: on route-engine-3 the cells there (the
-# shards' clock buffers and fill) read the worst drop on VSS.
+# shards' clock buffers and fill) read the worst drop on VSS. The straps stop
+# at the halo's edge, and pdngen then trims them to their last via stack, which
+# is the rail two rows below: on route-engine-4 the M5 straps ended at 265.16 um
+# and the band's top row, whose VSS rail lay on the halo's edge at 265.68 um,
+# had no via to M5 over the whole width (3.24% of drop on VSS there). So the
+# rows go from two rows under the halo, and the top rail left has its vias.
 proc cut_rows_under {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
@@ -84,7 +89,8 @@ proc cut_rows_under {x1 y1 x2 y2} {
   }
 }
 
-cut_rows_under 0 [ord::microns_to_dbu [expr {$shard_y - $macro_halo}]] \
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+cut_rows_under 0 [ord::microns_to_dbu [expr {$shard_y - $macro_halo - 2 * $row_height}]] \
   [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]
 
 # VALUE STORE
@@ -173,7 +179,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
+# A strap's end lies on an M8 strap at the north edge, and a via array that
+# fills the whole crossing leaves its last cut flush with the M7 end, which
+# breaks V7.M7.EN.1 (signoff-engine-2: 22 markers there). At most 16 cuts
+# leave about 0.1 um of M7 beyond the last cut at either end.
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 16
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name shards -macro -cells kvc_shard -halo [lrepeat 4 $macro_halo]

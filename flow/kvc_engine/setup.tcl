@@ -65,6 +65,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 18.0   ;# ps at SS, one delay buffer with its wire
+# Each balance pass is legalized and measured again; the third pass takes up
+# what the legalizer moved (cts-engine-9: one gate's delay chain spread over
+# 25 um a buffer, its group 65 ps behind the others at the end of the stage).
+set clock_balance_passes 3
 set clock_gate_padding output  ;# or input, ahead of the clock gates (trial cts-engine-4)
 set macro_clock_advance 50.0   ;# ps at SS
 set shard_clock_advance 298.0  ;# ps at SS, the mean flop latency in the shard's clock report

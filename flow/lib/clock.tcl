@@ -113,11 +113,15 @@ proc mean_latency {flops} {
 # in at the root of each group that is more than one step early, and a second
 # pass corrects the estimate of the step. With gate_side "input", a gated
 # group's chain goes ahead of its clock gate, which is then clocked later and
-# leaves its enable paths that much more time.
-proc balance_clock_groups {root_net buffer_master step_ps {gate_side output}} {
+# leaves its enable paths that much more time. With a displacement limit given,
+# each pass ends with a legalization, so that the next pass measures the chains
+# where they stand: on route-engine-4 the legalizer moved the three delay
+# buffers of one gate 25 um apart each, which made that group 80 ps late
+# before any pass could see it.
+proc balance_clock_groups {root_net buffer_master step_ps {gate_side output} {passes 2} {legalize {}}} {
   set groups [clock_groups $root_net]
   estimate_parasitics -placement
-  for {set pass 0} {$pass < 2} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set latencies [dict create]
     foreach net $groups {
       dict set latencies $net [mean_latency [group_flops $net]]
@@ -141,7 +145,11 @@ proc balance_clock_groups {root_net buffer_master step_ps {gate_side output}} {
         incr added
       }
     }
-    utl::info FLW 20 "clock balance pass $pass: [llength $groups] groups, target [format %.1f $target] ps, $added delay buffers"
+    set latest [lindex [lsort -real -stride 2 -index 1 $latencies] end-1]
+    utl::info FLW 20 "clock balance pass $pass: [llength $groups] groups, target [format %.1f $target] ps from [$latest getName], $added delay buffers"
+    if {[llength $legalize]} {
+      detailed_placement -max_displacement $legalize
+    }
     estimate_parasitics -placement
   }
 }
