@@ -12,6 +12,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# ELECTRICAL LIMITS
+# The shards' timing views carry no slew limit on their input pins, so nothing
+# held the nets into the shards: on route-engine-4 one dispatch bit, a single
+# driver for all four shards across 330 um, reached u_shard3 with 1.89 ns of
+# slew at SS, which the flat timing showed as 914 ps through the shard's first
+# buffer. The standard cells' own limit of 320 ps now holds on every pin.
+set_max_transition 320 [current_design]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
