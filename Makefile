@@ -129,14 +129,15 @@ signoff-kvc_shard: $(SHARD_VIEWS)
 signoff-kvc_engine: signoff-kvc_shard
 
 # Every level from its sources to GDS, sign-off at each, and the project's own
-# checks. Each target runs even where an earlier one fails, and any failure
-# fails the whole.
+# checks. Each target runs even where another one fails (make -k), and any
+# failure fails the whole. With -j the checks run beside the sign-off runs, and
+# the top's sign-off still follows the shard's.
 SIGNOFF_TARGETS = signoff-kvc_shard signoff-kvc_engine check-floorplan clock-report-kvc_shard clock-report-kvc_engine \
   scan-shift-kvc_shard scan-shift-kvc_engine check-levels-kvc_shard check-levels-kvc_engine \
   xcheck flat-timing faults
 
 signoff:
-	status=0; for target in $(SIGNOFF_TARGETS); do $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; done; exit $$status
+	$(MAKE) -k $(SIGNOFF_TARGETS) || { echo "make signoff: at least one of $(SIGNOFF_TARGETS) failed"; exit 1; }
 
 faults: build/kvc_shard/6_final.odb
 	tests/faults/run.sh
