@@ -1,8 +1,10 @@
 # Post-route repair on the routed database, with the parasitics extracted from
 # its wires: clock pins over the slew limit, slew and capacitance, setup and
-# hold. Changed cells are legalized, the wires of every net whose pins changed
+# hold, after the clock groups are balanced again.
+# Changed cells are legalized, the wires of every net whose pins changed
 # or moved are removed, and those nets are routed again.
 source flow/lib/stage.tcl
+source flow/lib/clock.tcl
 source flow/lib/route_eco.tcl
 set ::clock_tree_built 1
 # The typical corner is read as well, since signoff holds clock pins to their
@@ -25,6 +27,12 @@ set places [instance_places]
 # The global router follows every edit from here on.
 remove_fillers
 global_route -start_incremental
+
+# CLOCK BALANCE
+# Groups that routing left early get delay buffers up to the latest one, and
+# the macros' clock pins keep their advance (balance_routed_clocks).
+balance_routed_clocks [$block findNet clk] $clock_delay_buffer $clock_delay_step \
+  $shard_clock_advance $macro_clock_advance
 
 # CLOCK PINS
 # A leaf net that reaches a far register gives that register's clock pin a slow

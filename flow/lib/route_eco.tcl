@@ -136,3 +136,60 @@ proc fix_clock_pin_slew {corner limit_ps buffer_master} {
   return $added
 }
 set eco_clock_count 0
+
+# Post-route clock balance. The tree was balanced on estimated wires, and the
+# routed groups drift apart: on route-engine-4 the groups' mean arrivals at SS
+# spread from 530.6 to 613.3 ps (653.2 behind one displaced delay chain), where
+# the tree had left them within 37 ps of each other, that chain aside (clock
+# reports at 4_cts and 6_final, runs/engine_route3.rst). Each group more than a step
+# behind the latest one gets delay buffers at its root for the difference,
+# rounded down, since the new wires add delay of their own. The shards' and the
+# store macros' clock pins keep their advance on the new mean: each gets delay
+# buffers ahead of its pin buffer. Reads the arrivals of the extracted
+# parasitics in memory, so it runs once.
+proc balance_routed_clocks {root_net buffer_master step_ps shard_advance_ps macro_advance_ps} {
+  set block [ord::get_db_block]
+  set groups [clock_groups $root_net]
+  set latencies [dict create]
+  foreach net $groups {
+    dict set latencies $net [mean_latency [group_flops $net]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  set low [tcl::mathfunc::min {*}[dict values $latencies]]
+  set added 0
+  set padded 0
+  dict for {net latency} $latencies {
+    set count [expr {int(($target - $latency) / $step_ps)}]
+    if {$count < 1} continue
+    incr padded
+    set gate [[driver_of $net] getInst]
+    lassign [$gate getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net [$net getName] -buffer_cell $buffer_master -location $location \
+        -buffer_name eco_clock_delay_[incr ::eco_clock_delay_count]
+      incr added
+    }
+  }
+  utl::info FLW 68 "routed clock balance: [llength $groups] groups from [format %.1f $low] to [format %.1f $target] ps at SS, $added delay buffers in $padded groups"
+
+  # MACRO PINS
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set pin_buffer [[driver_of [$pin getNet]] getInst]
+    set advance [expr {[[$inst getMaster] getName] eq "kvc_shard" ? $shard_advance_ps : $macro_advance_ps}]
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set count [expr {int(($target - $advance - $arrival) / $step_ps)}]
+    utl::info FLW 69 "[$inst getName] clock pin at [format %.1f $arrival] ps, target [format %.1f [expr {$target - $advance}]] ps, [expr {max($count, 0)}] delay buffers"
+    lassign [$pin_buffer getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [get_pins [$pin_buffer getName]/A] -buffer_cell $buffer_master \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clock_delay_[incr ::eco_clock_delay_count] -net_name eco_clock_delay_net_$::eco_clock_delay_count
+      incr added
+    }
+  }
+  return $added
+}
+set eco_clock_delay_count 0
