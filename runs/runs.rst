@@ -307,6 +307,78 @@ parasitics. Area is standard-cell area.
      - 219,109 (all levels)
      - 
      - engine_route2.rst
+   * - place-engine-11
+     - kvc_engine, e96a565 RTL, flow of 7421ca2 (rows, via arrays, balance passes, slew limit on every pin)
+     - detailed placement
+     - +2.4
+     - 0
+     - -19.1
+     - 93,419
+     - 70% (flow report)
+     - engine_route3.rst
+   * - cts-engine-10
+     - kvc_engine, place-engine-11
+     - clock tree, scan stitching, repair
+     - +10.0
+     - 0
+     - +9.4
+     - 107,444
+     - 71% (flow report)
+     - engine_route3.rst
+   * - route-engine-5
+     - kvc_engine, cts-engine-10
+     - global route, no overflow (12 threads)
+     - -5.2
+     - -10.4
+     - -6.1
+     - 109,287
+     - 72% (flow report)
+     - engine_route3.rst
+   * - route-engine-5, final
+     - kvc_engine, route-engine-5
+     - detailed route (0 violations, 14 threads), final stage, GDS
+     - -95.8
+     - -13,345.5
+     - -29.1
+     - 109,287
+     - 72% (flow report)
+     - engine_route3.rst
+   * - signoff-shard-3
+     - kvc_shard, route-shard-1, in make signoff at 64062d9
+     - whole sign-off run, SIGNOFF PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route3.rst
+   * - signoff-engine-3
+     - kvc_engine, route-engine-5, in make signoff at 64062d9
+     - whole sign-off run, fail (ir and drc only on stale pending rows, record on the old setup figure), open (slack, electrical, clocks, size, goals)
+     - -95.8
+     - -14,570
+     - -29.1
+     - 
+     - 
+     - engine_route3.rst
+   * - eco-engine-2
+     - kvc_engine, route-engine-5, flow/route_eco.tcl of 7aa7319
+     - post-route repair trial: clock balance, slew, setup and hold repair (resizer's estimates +10.1 ps and +10.0 ps); incremental global route stopped by hand after at least 84 minutes, no database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route3.rst
+   * - checks-engine-5
+     - kvc_engine, route-engine-5 with route-shard-1, in make signoff at 64062d9
+     - own checks: floorplan, clock reports, scan shift, xcheck, fault cases (pass), levels (all-level cells fail), flat timing (func fails, shift passes)
+     - -95.8 (flat, func, SS)
+     - 
+     - -39.5 (flat, func, FF)
+     - 217,147 (all levels)
+     - 
+     - engine_route3.rst
    * - cts-engine-4
      - kvc_engine, place-engine-6, gated groups padded ahead of their gates (trial)
      - clock tree with repair

@@ -11,20 +11,22 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 
 ![The routed shard, run route-shard-1: the two bucket macros and the standard-cell area around them](runs/kvc_shard_route.png)
 
-![The routed engine, run route-engine-4: the M8 and M9 mesh over the shard row (north), the band and the value store with its corridor](runs/kvc_engine_route2.png)
+![The routed engine, run route-engine-5: the four shards (north), the band and the value store with its corridor](runs/kvc_engine_route3.png)
 
 The design is in its first full pass, and the RTL is frozen (see the
 specification, RTL freeze). The shard is routed to GDS and signed off (SIGNOFF
-PASS, runs signoff-shard-1 at e5c0edd and signoff-shard-2 at f98afdb). The
-engine is routed to GDS from the frozen RTL (e96a565) on its frozen outline, on
-a grid strengthened against IR drop (run route-engine-4, flow of 73f452f, 0
-routing violations), and its sign-off run (signoff-engine-2) is open: -121.3 ps setup at SS
-and -44.3 ps hold at FF, 267 slew misses at SS, port-register skew and 5 clock
-pins over their slew limit, 3.24% IR drop on VSS against 2% (VDD 1.54% passes),
-22 DRC markers of one via-enclosure rule near the north edge, and the size and
-one-word goals, so it is not signed off. A post-route repair stage exists as a trial
-(`make eco-route-kvc_engine`) and has not run to its end. The top's size and
-the one-word rate still miss their targets.
+PASS, runs signoff-shard-1 at e5c0edd, signoff-shard-2 at f98afdb and
+signoff-shard-3, part of `make signoff` at 64062d9). The engine is routed to
+GDS from the frozen RTL (e96a565) on its frozen outline (run route-engine-5,
+flow of 7421ca2, 0 routing violations), and its sign-off runs (signoff-engine-3
+in `make signoff`, signoff-engine-4 with the stale pending rows removed) are
+open: -95.8 ps setup at SS and -29.1 ps hold at FF, 114 slew misses at SS (the
+worst on a constant net that one tie cell drives to 36 loads), 47 clock pins over
+their slew limit at TT, and the size and one-word goals, so it is not signed
+off. IR drop (1.55%), DRC (0 markers), LVS and port-register skew now pass. A
+post-route repair stage exists as a trial (`make eco-route-kvc_engine`) and has
+not run to its end. The top's size and the one-word rate still miss their
+targets.
 
 ## Targets and results
 
@@ -39,24 +41,24 @@ the one-word rate still miss their targets.
 | Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-2, f98afdb |
 | Coverage, engine | 90% of lines and branches | 100% and 100% | bench-5, e96a565 |
 | Shard cells | about 20,000 | 20,811 synthesized, 26,965 routed (fill, decap and tap cells apart) | route-shard-1, e5c0edd |
-| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 82,917 logic cells synthesized (open) | signoff-engine-2, e96a565 RTL |
+| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 82,917 logic cells synthesized (open) | signoff-engine-3, e96a565 RTL |
 | Shard setup WNS at SS, sign-off | 0 | +27.5 ps | signoff-shard-1, e5c0edd |
 | Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1, e5c0edd |
 | Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1, e5c0edd |
 | Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1, e5c0edd |
-| Engine power (TT, workload) | none stated | 227.7 mW | signoff-engine-2 at f3737dc on route-engine-4 (e96a565 RTL, 73f452f flow) |
-| Engine placed setup WNS at SS | no worse than -47 ps | +4.8 ps (ideal clocks, shards as routed views) | place-engine-10, e96a565 RTL, b527397 flow |
-| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -121.3 ps, TNS -21,017 ps, hold -44.3 ps (open; no post-route repair) | route-engine-4, e96a565 RTL, 73f452f flow |
-| Engine after the clock tree | 0 at sign-off | -3.3 ps, hold +8.7 ps | cts-engine-9, e96a565 RTL, b527397 flow |
-| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-4, e96a565 RTL, 73f452f flow |
-| Engine IR drop | 2% a rail | 1.54% VDD, 3.24% VSS (open; 3.79% and 3.12% on route-engine-3 before the grid change) | signoff-engine-2 at f3737dc on route-engine-4 (e96a565 RTL, 73f452f flow; grid of b527397) |
-| Engine clocks | port registers within 47.15 ps of the mean, clock pins at most 60 ps of slew at TT | port skew 129.8 ps at SS (486 of 1,308 registers), 116.6 ps slew on 5 of 26,111 pins (open) | signoff-engine-2 at f3737dc on route-engine-4 |
-| Engine slew | 0.32 ns at SS | 267 pins over, worst 0.421 ns (open) | signoff-engine-2 at f3737dc on route-engine-4 |
-| Engine DRC and LVS | no marker, every pin on its net | LVS passes; 22 markers of V7.M7.EN.1 on 351 of 1,755 windows (open) | signoff-engine-2 at f3737dc on route-engine-4 |
-| Flat timing, func mode | 0 | setup -273.1 ps at SS, hold -55.1 ps at FF (open); shift mode passes | scripts/flat_timing.tcl on route-engine-4 and route-shard-1, at f3737dc |
+| Engine power (TT, workload) | none stated | 227.1 mW | signoff-engine-3 at 64062d9 on route-engine-5 (e96a565 RTL, 7421ca2 flow) |
+| Engine placed setup WNS at SS | no worse than -47 ps | +2.4 ps (ideal clocks, shards as routed views) | place-engine-11, e96a565 RTL, 7421ca2 flow |
+| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -95.8 ps, TNS -13,345.5 ps, hold -29.1 ps at FF (open; no post-route repair) | route-engine-5, e96a565 RTL, 7421ca2 flow; the same in signoff-engine-3 |
+| Engine after the clock tree | 0 at sign-off | +10.0 ps, hold +9.4 ps | cts-engine-10, e96a565 RTL, 7421ca2 flow |
+| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-5, e96a565 RTL, 7421ca2 flow |
+| Engine IR drop | 2% a rail | 1.48% VDD, 1.55% VSS (3.24% VSS on route-engine-4, 3.79% VDD on route-engine-3) | signoff-engine-3 at 64062d9 on route-engine-5 (grid of fb01f37) |
+| Engine clocks | port registers within 47.15 ps of the mean, clock pins at most 60 ps of slew at TT | port skew 41.9 ps at SS (passes), 122.6 ps slew on 47 of 26,111 pins (open) | signoff-engine-3 at 64062d9 on route-engine-5 |
+| Engine slew | 0.32 ns at SS, now on every pin (SDC) | 114 pins over, worst 3.27 ns on the constant net of disp_data[503], then 0.485 ns (open) | signoff-engine-3 at 64062d9 on route-engine-5 |
+| Engine DRC and LVS | no marker, every pin on its net | 0 markers (22 of V7.M7.EN.1 on route-engine-4); LVS passes | signoff-engine-3 at 64062d9 on route-engine-5 |
+| Flat timing, func mode | 0 | setup -95.8 ps at SS, hold -39.5 ps at FF (open; -273.1 ps on route-engine-4); shift mode passes | scripts/flat_timing.tcl in `make signoff` at 64062d9, on route-engine-5 and route-shard-1 |
 | Shard utilization | 52% | 54.1% at placement (check tolerance 3 points) | place-shard-2, b035f89; CI at 1fa2354 |
-| SLVT share | at most 25% a level | shard 1.5%, engine 1.7% | route-shard-1, e5c0edd; route-engine-4, e96a565 RTL, 73f452f flow |
-| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,154 to 2,161, ring 211 | route-shard-1, e5c0edd; route-engine-4, e96a565 RTL, b527397 flow |
+| SLVT share | at most 25% a level | shard 1.5%, engine 1.4% | route-shard-1, e5c0edd; route-engine-5, e96a565 RTL, 7421ca2 flow |
+| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,149 to 2,165, ring 211 | route-shard-1, e5c0edd; route-engine-5, e96a565 RTL, 7421ca2 flow |
 | Shard outline, frozen | 52% utilization | 100.224 x 110.16 um, 11,040.7 um2 (53.7% on the placed cells; 112.59 um would give 52.0%) | route-shard-1, e5c0edd |
 | Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3 (1fa2354 RTL, 852969d flow) and route-engine-4 (e96a565 RTL, 73f452f flow) |
 
@@ -65,13 +67,17 @@ The runs and their records are in runs/. Figures of bench-5 come from
 `--only mutants` on e96a565, and the shard's mutant count from `signoff run
 signoff/kvc_shard.toml --only mutants` on bc6613b (bench-4). The shard's runs
 are on the flow of e5c0edd with the shard RTL unchanged since 0097731. The
-engine's route-engine-4 is on the RTL of e96a565 and the flow of 73f452f (its
-stages as of b527397), run stage by stage with `openroad` in build/ rather
-than through make, so that make would not build the shard again for flow
-files whose shard settings did not change. signoff-engine-2 is on 73f452f to
-f3737dc (no file that it reads changed between them), in three runs: `--only
-lock,design,bench,coverage,mutants,size,goals --record`, every other check but
-the decks with `--record`, and `--only drc,lvs`.
+engine's route-engine-5 is on the RTL of e96a565 and the flow of 7421ca2, built
+with make stage by stage (`make -o` on every shard stage, whose inputs changed
+since route-shard-1 in date and in the refactor of 40cad46 only, which gave the
+same shard; the shard's synthesis, run again by mistake, gave the same netlist
+byte for byte). `make -j3 signoff KEEP=...` (64062d9; KEEP names the same shard
+files) then ran the whole `signoff run` at the shard (signoff-shard-3, PASS)
+and at the engine (signoff-engine-3), and every own check; it failed, as it
+should, on the engine's verdict, on the all-level cell count and on flat
+timing. signoff-engine-4 is the engine's whole run again with `--record`, after
+the pending rows of ir and drc, under which nothing failed any more, were
+removed. No run has yet built both levels from a clean checkout in one go.
 
 ## Using the repository
 
@@ -125,34 +131,32 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- The engine is not signed off. Its routed database of the frozen RTL
-  (route-engine-4) reads -121.3 ps setup at SS after extraction (TNS
-  -21,017 ps) and -44.3 ps hold at FF, against -20.1 ps and -10.4 ps at global
-  route. The worst setup paths run from the channel receive selects into the
-  bank scheduler, with 127 ps of clock skew against them; the worst hold paths
-  run from the shards' result outputs into the receive entries. Both come from
-  the receive entries being clocked late behind their clock gates' subtrees
-  (runs/engine_route2.rst). Its sign-off run is recorded there too, and every
-  failing item stands in signoff/pending.
+- The engine is not signed off. Its routed database (route-engine-5) reads
+  -95.8 ps setup at SS after extraction (TNS -13,345.5 ps) and -29.1 ps hold at
+  FF, against -5.2 ps and -6.1 ps at global route. The worst setup path runs
+  from the scheduler's write bank select (149 loads) into the ECC encoder of
+  the store's write data, with 67 ps of clock skew against it; the worst hold
+  paths run from the shards' result outputs into the channel 0 receive
+  entries. The clock groups' mean arrivals at SS spread from 524.0 to 583.7 ps
+  on the routed database, where the tree had balanced them on estimated wires
+  (runs/engine_route3.rst). Every failing item stands in signoff/pending.
+- The slew check now covers every pin (the engine's SDC sets 320 ps), which
+  showed that the nets into the shards were held by nothing before (up to
+  3.28 ns on route-engine-4). On route-engine-5, 114 pins remain over at SS: the
+  worst is a constant net that one tie cell drives to 36 loads across the die
+  (the floorplan has no repair_tie_fanout), then ring outputs and logic pins up
+  to 0.485 ns.
 - The post-route repair stage (`make eco-route-kvc_engine`, flow/route_eco.tcl)
-  is a trial. On route-engine-3 it repaired by its own estimate and marked the
-  changed nets, but its detailed route was stopped by the kernel for memory
-  while another detailed route ran; it now routes in a session of its own and
-  has not been run since. It has not run on route-engine-4.
-- Flat timing (route-engine-4 with route-shard-1) fails in func mode: setup
-  -273.1 ps at SS, on ``disp_data[404]`` into ``u_shard3``, where one stage into
-  the shard's input hold buffer takes 914 ps; the engine alone reads -121.3 ps,
-  and the cause of the difference has not been found. Hold reads -43.5 ps at SS
-  and -55.1 ps at FF. Shift mode passes (hold +3.7 ps at FF).
-- `make signoff` has not been run end to end. The engine's stages of
-  route-engine-4 and the own checks were run one by one with the commands that
-  make uses; make itself would rebuild the shard first, since flow files that
-  the shard reads changed after its run (their shard settings did not).
-- IR drop on VSS (3.24%) and the DRC rule V7.M7.EN.1 (22 markers) come from
-  this session's grid change: the band's top row keeps its VSS rail on the
-  edge of the shards' halo where the M5 straps end, and the one-track M7 straps
-  end under an M8 strap near the north edge. Both need a floorplan change and
-  a new route.
+  is a trial, now with a clock balance on the extracted wires
+  (balance_routed_clocks). It has not run to its end on any database: on
+  route-engine-3 its detailed route was stopped for memory, and on
+  route-engine-5 see runs/engine_route3.rst.
+- Flat timing (route-engine-5 with route-shard-1) fails in func mode: setup
+  -95.8 ps at SS, the engine's own worst path; hold -2.1 ps at SS and -39.5 ps
+  at FF. Shift mode passes (hold +0.5 ps at FF). The 914 ps stage of
+  route-engine-4 was the unlimited slew at the shards' pins. The flat clock
+  report's skew over all register clock pins mixes clk and clk_ring registers,
+  so that figure (455.4 ps at SS) says little.
 - The top's own logic is 82,917 cells against a size limit of 54,000
   (signoff/pending), and the all-level cell count exceeds the sum of the limits.
 - The one-word rate is 0.9923 against 1.0 (signoff/pending). All 63 lost
