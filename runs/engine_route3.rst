@@ -175,6 +175,15 @@ wire). The next slews are the ring outputs ``ring_out_data[38]`` (0.485 ns) and
 ``ring_in_ready`` (0.388 ns), and logic pins up to 0.372 ns (OpenSTA on the
 final netlist and SPEF with the engine's SDC).
 
+Run signoff-engine-4 is ``signoff run signoff/kvc_engine.toml -j 8 --record``
+on the same database at bf47568, after the pending rows of ir and drc were
+removed. SIGNOFF OPEN kvc_engine: 24 passed; open: size, slack, clocks,
+electrical, goals, with the same figures as signoff-engine-3. IR drop reads
+1.4843% on VDD (10.4 mV at u_shard3) and 1.5499% on VSS (10.8 mV at u_shard2),
+DRC 0 markers on 351 of the die's 1,755 windows (the draw of the default
+seed), and the record wrote the engine's figures to runs/signoff.csv (setup
+-0.095763 ns, hold -0.02911 ns, 227.11 mW).
+
 Post-route repair, trial eco-engine-2
 -------------------------------------
 

@@ -370,6 +370,15 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - engine_route3.rst
+   * - signoff-engine-4
+     - kvc_engine, route-engine-5, at bf47568, with --record
+     - whole sign-off run, open (slack, electrical, clocks, size, goals); ir, drc, levels pass
+     - -95.8
+     - -14,570
+     - -29.1
+     - 
+     - 
+     - engine_route3.rst
    * - checks-engine-5
      - kvc_engine, route-engine-5 with route-shard-1, in make signoff at 64062d9
      - own checks: floorplan, clock reports, scan shift, xcheck, fault cases (pass), levels (all-level cells fail), flat timing (func fails, shift passes)

@@ -23,7 +23,8 @@ in `make signoff`, signoff-engine-4 with the stale pending rows removed) are
 open: -95.8 ps setup at SS and -29.1 ps hold at FF, 114 slew misses at SS (the
 worst on a constant net that one tie cell drives to 36 loads), 47 clock pins over
 their slew limit at TT, and the size and one-word goals, so it is not signed
-off. IR drop (1.55%), DRC (0 markers), LVS and port-register skew now pass. A
+off (signoff-engine-4: SIGNOFF OPEN). IR drop (1.55%), DRC (0 markers), LVS and
+port-register skew now pass. A
 post-route repair stage exists as a trial (`make eco-route-kvc_engine`) and has
 not run to its end. The top's size and the one-word rate still miss their
 targets.
