@@ -216,3 +216,17 @@ signoff-engine-3. From its output:
   hold buffers in the channel receive entries' rows, legalized up to 99 um from
   where the repair put them, are a likely source of new congestion, but that
   was not measured.
+
+Tie cells, trial tie-engine-1
+-----------------------------
+
+Synthesis maps every constant to one tie cell of each kind (``hilomap
+-singleton``), and the engine's floorplan had no ``repair_tie_fanout``, so one
+TIELOx1 drove the 49 constant loads (36 after scan stitching) across the die.
+The floorplan now gives each load a tie cell of its own. Run on the synthesis
+of route-engine-5 in a folder of its own (FLOW_OUT, five threads), through the
+clock tree: the floorplan inserted 49 TIELOx1 cells, each with one load; after
+the tree's scan stitching 36 tie cells remain, each with one load; the 37
+chains are stitched (2,154 to 2,166 flops on clk, 211 on clk_ring); the tree
+stage reads +10.1 ps setup and +7.3 ps hold, 107,305 cells. It has not been
+routed.

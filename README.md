@@ -144,9 +144,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 - The slew check now covers every pin (the engine's SDC sets 320 ps), which
   showed that the nets into the shards were held by nothing before (up to
   3.28 ns on route-engine-4). On route-engine-5, 114 pins remain over at SS: the
-  worst is a constant net that one tie cell drives to 36 loads across the die
-  (the floorplan has no repair_tie_fanout), then ring outputs and logic pins up
-  to 0.485 ns.
+  worst is a constant net that one tie cell drives to 36 loads across the die,
+  then ring outputs and logic pins up to 0.485 ns. The engine's floorplan now
+  gives each load a tie cell of its own (repair_tie_fanout), tried through the
+  clock tree only (runs/engine_route3.rst), not routed. The shard keeps its one
+  tie cell of each kind, which passes its slew check.
 - The post-route repair stage (`make eco-route-kvc_engine`, flow/route_eco.tcl)
   is a trial, now with a clock balance on the extracted wires
   (balance_routed_clocks). It has not run to its end on any database: on
