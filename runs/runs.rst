@@ -379,6 +379,15 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - engine_route3.rst
+   * - tie-engine-1
+     - kvc_engine, e96a565 RTL, floorplan of c5c6673 (one tie cell a load)
+     - clock tree, in a folder of its own
+     - +10.1
+     - 0
+     - +7.3
+     - 107,305
+     - 71% (flow report)
+     - engine_route3.rst
    * - checks-engine-5
      - kvc_engine, route-engine-5 with route-shard-1, in make signoff at 64062d9
      - own checks: floorplan, clock reports, scan shift, xcheck, fault cases (pass), levels (all-level cells fail), flat timing (func fails, shift passes)

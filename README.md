@@ -98,7 +98,7 @@ Other targets:
 |---|---|
 | `make shard`, `make engine` | synthesis, floorplan, scan flop substitution, placement, clock tree with scan stitching, global and detailed route, final database, netlist, SPEF and GDS, a database saved after each stage under build/NAME/ |
 | `make shard-views` | the shard's LEF abstract and one Liberty view a corner, each corner in a session of its own, from the routed shard |
-| `make signoff` | every level from its sources to GDS, the whole `signoff run` at the shard and then at the engine, and every check below; fails where any of them fails, and on any verdict but SIGNOFF PASS |
+| `make signoff` | every level from its sources to GDS, the whole `signoff run` at the shard and then at the engine, and every check below, in one make with -k (so `make -j3 signoff` runs the checks beside the sign-off runs); fails where any of them fails, and on any verdict but SIGNOFF PASS. `KEEP="FILES"` names stage files that make takes as up to date |
 | `make check-floorplan`, `make early` | the floorplan and scan check, and `signoff run --early`, on placed databases |
 | `make scan-shift-kvc_shard`, `make scan-shift-kvc_engine` | scan shift simulation through every chain of a final netlist (Verilator, cells from the kit's Liberty) |
 | `make check-levels-kvc_shard`, `make check-levels-kvc_engine` | SLVT share of each level, and the all-level cell and SRAM counts |
