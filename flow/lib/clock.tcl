@@ -116,8 +116,8 @@ proc mean_latency {flops} {
 # leaves its enable paths that much more time. With a displacement limit given,
 # each pass ends with a legalization, so that the next pass measures the chains
 # where they stand: on route-engine-4 the legalizer moved the three delay
-# buffers of one gate 25 um apart each, which made that group 80 ps late
-# before any pass could see it.
+# buffers of one gate 25 um apart each, which left that group 65 ps behind the
+# others at the end of the stage, where no pass saw it.
 proc balance_clock_groups {root_net buffer_master step_ps {gate_side output} {passes 2} {legalize {}}} {
   set groups [clock_groups $root_net]
   estimate_parasitics -placement
