@@ -81,7 +81,7 @@ abc {*}$abc_args {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # REPORTS

@@ -148,15 +148,10 @@ set_io_pin_constraint -region top:$ring_x1-$ring_x2 \
 place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
 
 # TIE CELLS
-# Synthesis maps every constant to one tie cell of each kind (hilomap
-# -singleton). On route-engine-5 the TIELO net reached 32 scan-out buffers and
-# the four shards' disp_data[503] pins across the die with 3.27 ns of slew
-# (signoff-engine-3). Each load gets a tie cell of its own here.
-foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  lassign [split $tie /] tie_cell tie_port
-  set tie_lib [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
-  repair_tie_fanout -separation 0 $tie_lib/$tie_cell/$tie_port
-}
+# On route-engine-5 the one TIELO net reached 32 scan-out buffers and the four
+# shards' disp_data[503] pins across the die with 3.27 ns of slew
+# (signoff-engine-3), so each load gets a tie cell of its own.
+split_tie_cells
 
 # POWER GRID
 # Rails on M1 and M2, straps on M5 and M6 as in the shards, then thin M7 straps

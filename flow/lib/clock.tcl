@@ -109,6 +109,15 @@ proc mean_latency {flops} {
   return [expr {$sum / [llength $flops]}]
 }
 
+# Each group's mean late arrival at its flops, by group net.
+proc group_latencies {groups} {
+  set latencies [dict create]
+  foreach net $groups {
+    dict set latencies $net [mean_latency [group_flops $net]]
+  }
+  return $latencies
+}
+
 # Delays the early clock groups up to the latest one. A chain of buffers goes
 # in at the root of each group that is more than one step early, and a second
 # pass corrects the estimate of the step. With gate_side "input", a gated
@@ -122,10 +131,7 @@ proc balance_clock_groups {root_net buffer_master step_ps {gate_side output} {pa
   set groups [clock_groups $root_net]
   estimate_parasitics -placement
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set latencies [dict create]
-    foreach net $groups {
-      dict set latencies $net [mean_latency [group_flops $net]]
-    }
+    set latencies [group_latencies $groups]
     set target [tcl::mathfunc::max {*}[dict values $latencies]]
     set added 0
     dict for {net latency} $latencies {

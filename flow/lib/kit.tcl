@@ -16,6 +16,10 @@ set synth_dont_use_cells [concat $dont_use_cells SDF* ICG*]
 
 set sram_masters {fakeram_256x128 fakeram7_2048x39}
 
+# Tie cells and their output pins, for synthesis and for the floorplans.
+set tie_hi {TIEHIx1_ASAP7_75t_L H}
+set tie_lo {TIELOx1_ASAP7_75t_L L}
+
 proc cell_libs {corner {flavours {}}} {
   global kit_lib_dir vt_flavours
   if {![llength $flavours]} {

@@ -150,10 +150,7 @@ set eco_clock_count 0
 proc balance_routed_clocks {root_net buffer_master step_ps shard_advance_ps macro_advance_ps} {
   set block [ord::get_db_block]
   set groups [clock_groups $root_net]
-  set latencies [dict create]
-  foreach net $groups {
-    dict set latencies $net [mean_latency [group_flops $net]]
-  }
+  set latencies [group_latencies $groups]
   set target [tcl::mathfunc::max {*}[dict values $latencies]]
   set low [tcl::mathfunc::min {*}[dict values $latencies]]
   set added 0

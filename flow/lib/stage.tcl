@@ -132,6 +132,16 @@ proc place_fill {} {
 
 # Extracts the routed wires into a SPEF file and reads it for each corner.
 # One extraction serves every corner.
+# Synthesis maps every constant to one tie cell of each kind (hilomap
+# -singleton). This gives each load a tie cell of its own, before placement.
+proc split_tie_cells {} {
+  foreach tie [list $::tie_lo $::tie_hi] {
+    lassign $tie cell port
+    set lib [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0 $lib/$cell/$port
+  }
+}
+
 proc extract_for_corners {spef corners} {
   global platform_dir
   define_process_corner -ext_model_index 0 typical
