@@ -60,6 +60,10 @@ flow/lib/route_eco.tcl), which has not run on a routed database yet.
 Placement, clock tree and global route
 --------------------------------------
 
+A first start of this run on fb01f37 (place-engine-11a) was stopped by hand in
+detailed placement, once the missing slew limit at the shards' pins was found,
+and started again from the floorplan with the limit (7421ca2).
+
 Synthesis gave the same netlist as route-engine-4 (byte for byte). From the
 stages' reports:
 

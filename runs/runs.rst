@@ -307,6 +307,24 @@ parasitics. Area is standard-cell area.
      - 219,109 (all levels)
      - 
      - engine_route2.rst
+   * - place-engine-11a
+     - kvc_engine, e96a565 RTL, flow of fb01f37 (before the slew limit)
+     - stopped by hand in detailed placement, when the shards' pins were found to have no slew limit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route3.rst
+   * - clock-estimate-1
+     - kvc_engine, cts-engine-9 and route-engine-4 (probes in /var/cache, not committed)
+     - clock group means at 4_cts with the clock wire's R or C scaled by 1.3, and after a global route, against 6_final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route3.rst (error sd 16.9 ps, 14.4 with R x 1.3, 13.6 from the global route)
    * - place-engine-11
      - kvc_engine, e96a565 RTL, flow of 7421ca2 (rows, via arrays, balance passes, slew limit on every pin)
      - detailed placement
@@ -342,6 +360,15 @@ parasitics. Area is standard-cell area.
      - -29.1
      - 109,287
      - 72% (flow report)
+     - engine_route3.rst
+   * - make-signoff-1a
+     - both, make signoff at a4cca04 with make -o
+     - stopped by hand at once: make does not pass -o to the inner make, which started the shard's synthesis (same netlist); KEEP added at 64062d9
+     - 
+     - 
+     - 
+     - 
+     - 
      - engine_route3.rst
    * - signoff-shard-3
      - kvc_shard, route-shard-1, in make signoff at 64062d9

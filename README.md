@@ -26,7 +26,9 @@ their slew limit at TT, and the size and one-word goals, so it is not signed
 off (signoff-engine-4: SIGNOFF OPEN). IR drop (1.55%), DRC (0 markers), LVS and
 port-register skew now pass. A
 post-route repair stage exists as a trial (`make eco-route-kvc_engine`) and has
-not run to its end. The top's size and the one-word rate still miss their
+not run to its end (eco-engine-2 stopped in its incremental global route). The
+floorplan now splits the one tie cell behind the worst slew, tried through the
+clock tree only (tie-engine-1). The top's size and the one-word rate still miss their
 targets.
 
 ## Targets and results
@@ -61,7 +63,8 @@ targets.
 | SLVT share | at most 25% a level | shard 1.5%, engine 1.4% | route-shard-1, e5c0edd; route-engine-5, e96a565 RTL, 7421ca2 flow |
 | Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,149 to 2,165, ring 211 | route-shard-1, e5c0edd; route-engine-5, e96a565 RTL, 7421ca2 flow |
 | Shard outline, frozen | 52% utilization | 100.224 x 110.16 um, 11,040.7 um2 (53.7% on the placed cells; 112.59 um would give 52.0%) | route-shard-1, e5c0edd |
-| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3 (1fa2354 RTL, 852969d flow) and route-engine-4 (e96a565 RTL, 73f452f flow) |
+| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3 (1fa2354 RTL, 852969d flow), route-engine-4 (e96a565 RTL, 73f452f flow) and route-engine-5 (e96a565 RTL, 7421ca2 flow) |
+| All levels, cells and SRAMs | at most 196,000 standard cells (the sum of the levels' limits), 24 SRAMs | 217,147 cells (open), 24 SRAMs | checks-engine-5 (scripts/check_levels.tcl in `make signoff` at 64062d9) on route-engine-5 and route-shard-1 |
 
 The runs and their records are in runs/. Figures of bench-5 come from
 `signoff run signoff/kvc_engine.toml --only lock,design,bench,coverage` and
