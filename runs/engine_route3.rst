@@ -52,10 +52,11 @@ other (that one chain aside), at 6_final from 530.6 to 613.3 ps. Scaling the
 estimate's clock wire resistance by 1.3 reduced the spread of the differences
 only from 16.9 to 14.4 ps (standard deviation over the 53 groups of more than
 100 registers), and the means estimated from a global route of cts-engine-9's
-database still differed by 13.6 ps; neither follows the routed groups closely
+database still differed by 13.6 ps (clock-estimate-1); neither follows the routed groups closely
 enough to balance on. The post-route repair stage now balances
 the groups again on the extracted wires (``balance_routed_clocks`` in
-flow/lib/route_eco.tcl), which has not run on a routed database yet.
+flow/lib/route_eco.tcl), which ran in the trial eco-engine-2 below without
+reaching a routed database.
 
 Placement, clock tree and global route
 --------------------------------------
