@@ -67,9 +67,11 @@ proc overlaps {a b} {
 
 # TARGETS
 # Numbers from the floorplan in the specification. The shard's utilization is
-# cell area over the core less macros and halos, held to 52% within 3 points.
+# cell area over the core less macros and halos, held to 52% within the step
+# that one pair of rows gives (about 0.4 points at 52%), so that the outline
+# stands at the row pair nearest the target.
 set targets [dict create \
-  kvc_shard  [dict create utilization 52.0 tolerance 3.0 top_layer M6 supply_layer M6] \
+  kvc_shard  [dict create utilization 52.0 rows 2 top_layer M6 supply_layer M6] \
   kvc_engine [dict create top_layer M7 supply_layer M9 aspect 1.5 shard_channel 12.0]]
 set target [dict get $targets $block_name]
 
@@ -158,11 +160,12 @@ foreach macro $macros {
 set utilization [expr {100.0 * $cell_area / $free_area}]
 if {[dict exists $target utilization]} {
   set goal [dict get $target utilization]
-  set tolerance [dict get $target tolerance]
+  set row_area [expr {double([$core dx]) * [[[lindex [$block getRows] 0] getSite] getHeight] * [dict get $target rows]}]
+  set tolerance [expr {$goal * $row_area / ($free_area + $row_area)}]
   if {abs($utilization - $goal) > $tolerance} {
-    fail "utilization [format %.1f $utilization]%, target $goal% within $tolerance points"
+    fail "utilization [format %.2f $utilization]%, target $goal% within [format %.2f $tolerance] points"
   } else {
-    pass "utilization [format %.1f $utilization]%, target $goal% within $tolerance points"
+    pass "utilization [format %.2f $utilization]%, target $goal% within [format %.2f $tolerance] points"
   }
 } else {
   pass "utilization [format %.1f $utilization]% (no target at this level)"

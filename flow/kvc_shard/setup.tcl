@@ -18,7 +18,7 @@ set synth_vt_flavours {L R}
 
 # FLOORPLAN
 set die_width 100.224       ;# 1856 sites
-set die_height 110.16       ;# 408 rows
+set die_height 112.59       ;# 417 rows, 52% on the placed cells
 set core_margin 1.08
 set macro_halo 2.16
 set macro_channel 24.192    ;# between the facing pin edges of the bucket macros
@@ -47,6 +47,9 @@ set macro_clock_advance 50.0   ;# ps at SS
 
 # REPAIR
 set setup_margin 10.0
-set hold_margin 10.0
+# Hold inside a shard reads several ps worse in flat timing than in the shard
+# alone, where it signed off at +1.0 ps with a margin of 10 ps. A margin of
+# 20 ps asked for 7,194 endpoints and ran out of buffers (RSZ-0060).
+set hold_margin 15.0
 set route_adjustment 0.25
 set congestion_iterations 100
