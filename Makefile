@@ -168,5 +168,25 @@ ci-flow: check-floorplan-kvc_shard early-kvc_shard build/kvc_engine/1_synth.v
 model:
 	$(MAKE) -C model/murphi
 
+# KIT UPDATE
+# The late kit update's banned cells, extraction rules and layer RC, written
+# from the installed kit. KIT_UPDATE_DIR moves them, for trials.
+PDK_ROOT ?= /opt/pdk
+KIT_UPDATE_DIR ?= build/kit_update
+KIT_NETLISTS = $(foreach flavour,R L SL,$(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_$(flavour).cdl)
+KIT_UPDATE_RULES = $(foreach corner,SS TT FF,$(KIT_UPDATE_DIR)/rcx_$(corner).rules)
+
+.PHONY: kit-update check-kit-update
+kit-update: $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_RULES)
+
+$(KIT_UPDATE_DIR)/banned_cells.txt: scripts/kit_cells.py $(KIT_NETLISTS) $(KIT_LIBS)
+	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) PDK_ROOT=$(PDK_ROOT) python3 scripts/kit_cells.py
+
+$(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_RULES) &: scripts/kit_wires.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_HOME)/platforms/asap7/setRC.tcl
+	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) tclsh scripts/kit_wires.tcl
+
+check-kit-update: kit-update scripts/check_kit_wires.tcl
+	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) tclsh scripts/check_kit_wires.tcl
+
 include ci.mk
 include checks.mk

@@ -46,6 +46,30 @@ openroad -no_init -no_splash -exit "$out/flip_macro.tcl" > "$out/flip_macro.log"
 expect_failure floorplan_flipped_macro env BLOCK=kvc_shard STAGE=../checks/faults/kvc_shard/bad_macro \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Floorplan check on a placed shard with every twentieth logic cell removed,
+# about 2.6 points of utilization under the outline's.
+cat > "$out/thin_cells.tcl" <<'TCL'
+source flow/lib/kit.tcl
+read_kit_lefs
+read_db build/kvc_shard/3_place.odb
+set index 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[incr index] % 20 == 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_db build/checks/faults/kvc_shard/thin_cells.odb
+TCL
+openroad -no_init -no_splash -exit "$out/thin_cells.tcl" > "$out/thin_cells.log" 2>&1
+expect_failure floorplan_utilization env BLOCK=kvc_shard STAGE=../checks/faults/kvc_shard/thin_cells \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+if ! grep -q '^FAIL  utilization' "$out/floorplan_utilization.log"; then
+  echo "FAIL  floorplan_utilization: the check failed for another reason"
+  status=1
+fi
+
 # Constraint reading on an SDC with a line that names a missing port.
 sed 's/^create_clock .*/&\nset_input_delay 10 -clock clk [get_ports no_such_port]/' constraints/kvc_shard_func.sdc > "$out/missing_port.sdc"
 cat > "$out/missing_port.tcl" <<'TCL'
@@ -57,6 +81,60 @@ read_db build/kvc_shard/3_place.odb
 read_constraints build/checks/faults/missing_port.sdc
 TCL
 expect_failure sdc_missing_port openroad -no_init -no_splash -exit "$out/missing_port.tcl"
+
+# Kit update check on rules and layer RC in which M4 took the factor of M1 to
+# M3, 1.10 in place of 1.06.
+KIT_UPDATE_DIR="$out/kit_update" python3 scripts/kit_cells.py > "$out/kit_cells.log" 2>&1 || true
+KIT_UPDATE_DIR="$out/kit_update" tclsh scripts/kit_wires.tcl > "$out/kit_wires.log" 2>&1 || true
+mkdir -p "$out/kit_update_m4"
+for corner in SS TT FF; do
+  awk '/^Metal / { wrong = ($2 == 4 && $3 != "RESOVER") }
+    wrong && NF == 4 && $1 ~ /^[0-9.]/ { printf "%s %.9g %.9g %s\n", $1, $2 * 1.10 / 1.06, $3 * 1.10 / 1.06, $4; next }
+    { print }' "$out/kit_update/rcx_$corner.rules" > "$out/kit_update_m4/rcx_$corner.rules" || true
+done
+awk '$2 == "-layer" && $3 == "M4" { $7 = sprintf("%.9g", $7 * 1.10 / 1.06) } { print }' \
+  "$out/kit_update/setRC.tcl" > "$out/kit_update_m4/setRC.tcl" || true
+expect_failure kit_update_m4_factor env KIT_UPDATE_DIR="$out/kit_update_m4" tclsh scripts/check_kit_wires.tcl
+if [ "$(grep -c '^FAIL  .* M4 capacitance' "$out/kit_update_m4_factor.log")" != 4 ] \
+  || grep '^FAIL' "$out/kit_update_m4_factor.log" | grep -qv ' M4 capacitance'; then
+  echo "FAIL  kit_update_m4_factor: the check did not name the M4 capacitance of the three rules files and setRC.tcl alone"
+  status=1
+fi
+
+# Banned-cell generator on cell netlists in which both pull-down stacks of
+# AOI33xp33_ASAP7_75t_R are cut to two, against three in its Liberty.
+kit_netlists=${PDK_ROOT:-/opt/pdk}/asap7/netlist
+mkdir -p "$out/kit_netlist_stack" "$out/kit_netlist_unreadable"
+for flavour in L SL; do
+  ln -sf "$kit_netlists/asap7sc7p5t_28_$flavour.cdl" "$out/kit_netlist_stack/"
+  ln -sf "$kit_netlists/asap7sc7p5t_28_$flavour.cdl" "$out/kit_netlist_unreadable/"
+done
+sed -E '/^\.SUBCKT AOI33xp33_ASAP7_75t_R /,/^\.ENDS/{s/^(MM45 net52 B2) net51/\1 VSS/;s/^(MM46 net54 A2) net53/\1 VSS/}' \
+  "$kit_netlists/asap7sc7p5t_28_R.cdl" > "$out/kit_netlist_stack/asap7sc7p5t_28_R.cdl" || true
+if cmp -s "$kit_netlists/asap7sc7p5t_28_R.cdl" "$out/kit_netlist_stack/asap7sc7p5t_28_R.cdl"; then
+  missing_input kit_cells_stack_mismatch "the pull-down devices of AOI33xp33_ASAP7_75t_R were not found"
+else
+  expect_failure kit_cells_stack_mismatch env KIT_NETLIST_DIR="$out/kit_netlist_stack" KIT_UPDATE_DIR="$out/kit_cells_stack" \
+    python3 scripts/kit_cells.py
+  if ! grep -q '^kit_cells: AOI33xp33_ASAP7_75t_R: the netlist gives a pull-down stack of 2 and a pull-up stack of 2, Liberty 3 and 2' "$out/kit_cells_stack_mismatch.log"; then
+    echo "FAIL  kit_cells_stack_mismatch: the generator stopped for another reason"
+    status=1
+  fi
+fi
+
+# Banned-cell generator on a cell netlist with a device line cut short.
+sed -E '/^\.SUBCKT AOI33xp33_ASAP7_75t_R /,/^\.ENDS/s/^(MM44 Y B1) .*/\1/' \
+  "$kit_netlists/asap7sc7p5t_28_R.cdl" > "$out/kit_netlist_unreadable/asap7sc7p5t_28_R.cdl" || true
+if cmp -s "$kit_netlists/asap7sc7p5t_28_R.cdl" "$out/kit_netlist_unreadable/asap7sc7p5t_28_R.cdl"; then
+  missing_input kit_cells_unreadable "the first device of AOI33xp33_ASAP7_75t_R was not found"
+else
+  expect_failure kit_cells_unreadable env KIT_NETLIST_DIR="$out/kit_netlist_unreadable" KIT_UPDATE_DIR="$out/kit_cells_unreadable" \
+    python3 scripts/kit_cells.py
+  if ! grep -q 'cannot read device line in AOI33xp33_ASAP7_75t_R' "$out/kit_cells_unreadable.log"; then
+    echo "FAIL  kit_cells_unreadable: the generator stopped for another reason"
+    status=1
+  fi
+fi
 
 if [ "$scope" = placed ]; then
   exit $status
@@ -193,6 +271,21 @@ if [ -s build/kvc_shard/6_final.v ] && [ -s build/kvc_shard/6_final.spef ]; then
   fi
 else
   missing_input flat_clocks_open_clock_pin "no final shard netlist or SPEF"
+fi
+
+# Banned-instance count over the engine, with one AOI21x1 instance of the shard
+# netlist changed to AOI31xp33 (its A3 stays open). Each of the four shard
+# instances counts it.
+if [ -s build/kvc_shard/6_final.v ] && [ -s build/kvc_engine/6_final.v ] && [ -s "$out/kit_update/banned_cells.txt" ]; then
+  sed -E '0,/^( *)AOI21x1_ASAP7_75t_R /s//\1AOI31xp33_ASAP7_75t_R /' build/kvc_shard/6_final.v > "$out/banned_shard.v"
+  expect_failure count_banned_shard_cell python3 scripts/count_banned.py --banned "$out/kit_update/banned_cells.txt" \
+    build/kvc_engine/6_final.v "$out/banned_shard.v"
+  if ! grep -q '^count_banned kvc_engine: 4 banned instances' "$out/count_banned_shard_cell.log"; then
+    echo "FAIL  count_banned_shard_cell: the count did not find the cell once in each shard"
+    status=1
+  fi
+else
+  missing_input count_banned_shard_cell "no final netlist of both levels, or no banned list"
 fi
 
 exit $status
