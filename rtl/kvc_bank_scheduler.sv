@@ -295,7 +295,7 @@ module kvc_bank_scheduler
   logic              write_valid;
   logic [1:0]        write_banks;
   logic              write_two_word;
-  logic              write_first_bank;
+  logic [1:0][LANES-1:0] write_first_bank;   // one copy per bank and lane
   logic [1:0][10:0]  write_row;
   logic [11:0]       write_pointer;
   logic [127:0]      write_key;
@@ -316,9 +316,21 @@ module kvc_bank_scheduler
     .gated_clk   (write_clk)
   );
 
+  // The first-bank select is held once per bank and lane, so that no single flop
+  // drives the whole store's write data. Each copy is a one-bit register of its
+  // own with the keep attribute, because synthesis merges equal flops and trims
+  // the repeated bits of a wider register.
+  for (genvar b = 0; b < 2; b++) begin : g_first_bank
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      (* keep *)
+      always_ff @(posedge write_clk) begin
+        write_first_bank[b][lane] <= set_first_bank;
+      end
+    end
+  end
+
   always_ff @(posedge write_clk) begin
     write_two_word <= &set_banks;
-    write_first_bank <= set_first_bank;
     write_row[0] <= set_entry_pointer[11:1] + 11'(set_entry_pointer[0]);
     write_row[1] <= set_entry_pointer[11:1];
     write_pointer <= set_entry_pointer;
@@ -408,7 +420,10 @@ module kvc_bank_scheduler
     assign bank_log_read[b] = log_read_here;
     assign bank_forward[b] = write_banks[b] & get_forward;
 
-    assign bank_data[b] = write_banks[b] ? ((write_first_bank == b) ? first_word : second_word) : store_write_data;
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign bank_data[b][32*lane +: 32] = write_banks[b] ? ((write_first_bank[b][lane] == b) ? first_word[32*lane +: 32] : second_word[32*lane +: 32]) : store_write_data[32*lane +: 32];
+    end
+
     assign bank_raw[b] = store_write_raw;
     assign bank_keep_raw[b] = write_banks[b] ? 8'd0 : store_write_keep_raw;
 
@@ -416,7 +431,7 @@ module kvc_bank_scheduler
       bank_flip[b] = '0;
       // A shift rather than an indexed part-select: Verilator misplaces the
       // negative-based select that Yosys writes for it in the flat netlist.
-      if (write_valid && inject_valid && (write_first_bank == b)) begin
+      if (write_valid && inject_valid && (write_first_bank[b][0] == b)) begin
         bank_flip[b] = 312'({inject_check, inject_data}) << (39 * inject_lane);
       end
     end
@@ -429,8 +444,8 @@ module kvc_bank_scheduler
     if (!rst_n) begin
       set_written_valid <= 2'b00;
     end else begin
-      set_written_valid[0] <= write_valid & ~write_first_bank;
-      set_written_valid[1] <= write_valid & write_first_bank;
+      set_written_valid[0] <= write_valid & ~write_first_bank[0][0];
+      set_written_valid[1] <= write_valid & write_first_bank[1][0];
     end
   end
 
