@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Entries R1 to R10
 and the note on shard area come from that review. R11 to R13 were found
 afterwards by reading the plan. R14 came from testbench runs of the RTL and R15
-from the RTL work. Neither has had a review of its own. Every fix listed is part
-of the specification. Tests are runs of the testbench ``kvc_tb``, and R1 and R3
-are also covered by the protocol models.
+from the RTL work. Neither has had a review of its own. W1 to W7 come from a
+review of the paired allocation of SETs and copies, which was reviewed against
+the requirements and the changed specification before its RTL was written.
+Every fix listed is part of the specification. Tests are runs of the testbench
+``kvc_tb``, and R1 and R3 are also covered by the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +149,79 @@ are also covered by the protocol models.
        when free segments are below the effective drop mark, or when a SET
        waits for a segment.
      - ``+test=full_store``
+   * - W1
+     - Two segments are free at the default drop mark of 2 and the head is
+       full. A SET opens a new head while a live record asks for its copy in
+       the same cycle. Counted before the open the record is moved, counted
+       after it the record is dropped, and the workload run fails on a DROP.
+     - medium
+     - Every placement rule and the drop test read the free count at the start
+       of the cycle. The drop test now takes off a head opened in the cycle
+       before, which the registered free count still holds.
+     - ``+test=full_store``, ``+test=workload`` (no DROP); the cycle of the
+       decision is not checked
+   * - W2
+     - A closed segment becomes full, or a segment is released, in the cycle
+       before a waiting SET needs a new head. If its room is worked out from
+       the old counts, the SET waits a cycle and a copy placed alone opens the
+       head instead, so two readings give different stall counts.
+     - medium
+     - The SET's room is worked out a cycle ahead from the counts as they will
+       be at the start of its cycle. Only the pad state lags a cycle, and the
+       interface description lists that wait. A release no longer holds a SET
+       back. The allocator asserts that every SET placed had room.
+     - ``+test=workload`` (stall counter), ``+test=full_store``,
+       ``+test=set_only``, allocator assertions
+   * - W3
+     - Two shards return CHECK_LIVE in one cycle. Only one copy is placed a
+       cycle, so the second record waits in mid-segment, and with 32 records
+       waiting the last one waits far beyond the stated three cycles.
+     - medium
+     - Records wait in one FIFO for each shard and are taken one at a time,
+       the shards in turn. Only the current record asks and takes the drop
+       test. The bound is stated per record, as its position plus at most two
+       cycles in which a SET pushes it out, and the allocator asserts the
+       per-record part.
+     - ``+test=two_word``, ``+test=workload``
+   * - W4
+     - Copies are placed in CHECK_LIVE order but get their MOVE or DROP in
+       victim order. A record held behind a stalled channel keeps two closed
+       segments from becoming full while it waits for a head, and the
+       allocator deadlocks.
+     - medium
+     - None needed in the RTL. Copy reads, writes and MOVE or DROP follow
+       placement order, at most four copy words are unwritten, and a closed
+       segment becomes full without waiting for its copy words. The argument
+       is in section Copy writes. The relocation model leaves the followed
+       limit and the copy order out, and was not changed or run again.
+     - ``+test=workload``, ``+test=full_store``, ``+test=two_word``
+   * - W5
+     - Every GET of the 3 to 1 mix goes to one hot one-word record. Its bank
+       is idle one cycle in eight, a cleaning takes at least 8 (64 + *L*)
+       cycles, and each one falls 3\ *L* words short of what SETs use.
+     - medium
+     - None within the memory organisation. The limit is stated as a
+       characteristic with its derivation in section Hot keys, like the
+       SET-only rate.
+     - none, no run measures it
+   * - W6
+     - A copy takes the last word of the head beside a SET. The next SET then
+       needs a new head while three segments are followed and waits, which it
+       would not have done without the copy.
+     - low
+     - The interface description now says that a copy never takes a SET's
+       place in a cycle, and that copies can bring the next wait for an open
+       forward.
+     - none, wording
+   * - W7
+     - Both banks are idle, and a read of each bank and a copy write to bank
+       0 are waiting. With one grant a cycle the write is made only in the
+       third idle cycle of its bank, not the first or second.
+     - low
+     - The log has one read and one write a cycle, each on its own idle bank.
+       A read and a write for the same bank take turns, and the bound adds a
+       cycle for each pad header that takes a turn in between.
+     - ``+test=workload``, ``+test=two_word`` (timing of the bound not checked)
    * - Note
      - The 16-entry queue alone is about 8,000 scan flops (2,900
        um\ :sup:`2`) against about 4,400 um\ :sup:`2` of cell area in a shard of

@@ -310,8 +310,10 @@ the compactor, meet on one key, bucket, slot, segment or bank.
        GET of the record that the SET just ahead of it writes takes the
        written word. Other bank orders are free and change only timing.
    * - SET allocation against a compactor copy on one head segment
-     - The order of the two allocations is free. It changes which segment
-       holds a record, never a response.
+     - In one cycle the SET's record is placed first and the copy right behind
+       it, so a copy never takes a SET's place. Which cycle a copy is placed
+       in, and so which segment holds each record, is free. It never changes a
+       response.
    * - Snapshot against counting
      - The hold register takes every counter and live-byte count from one
        core cycle. An event of that cycle is in this snapshot or the next.
@@ -544,10 +546,19 @@ not cleared by a snapshot. Counts 8 and 9 include compactor reads, so they can b
 predicted only while no cleaning runs. Counts 5 to 7 are taken when a fix-up is sent,
 not when its result comes back.
 
-Besides the waits for a free segment, ``COUNT_STALL_CYCLES`` counts a cycle in
-which the allocator serves a compactor copy that has waited a cycle, when a SET
-waits in it, and the extra cycle that a two-word SET can wait behind a pad
-header.
+A SET waits for its allocation only in cycles in which the head has no room for
+it and no head can open for it. The counts are those at the start of the cycle
+(specification, section Decision state). These are cycles in which
+
+- fewer than two segments are free,
+- the allocator follows three open or closed segments, or
+- a two-word SET needs a pad header while an earlier pad header waits for its
+  bank. Room is decided a cycle ahead, with the pad state of that earlier
+  cycle, so this wait can last one cycle beyond that pad's write.
+
+A compactor copy placed in the same cycle, or a release in the cycle before,
+never makes a SET wait. Copies do fill the head, though, so they can bring the
+next of these waits forward.
 
 Live bytes of segment *s* count 32 for every word allocated in *s* to a record
 that has not been freed. Pad words are not counted. At quiescence (no request

@@ -27,8 +27,11 @@ returns one response per request. It is built on ASAP7 with a core clock of
      - ingress, hash, dispatch, value log (``kvc_log``), value store and ECC,
        responses, register ring (``kvc_ring``)
 
-We plan 20,000 cells per shard and 18,000 in the top's own logic. The trial
-synthesis gives 20,811 cells a shard. The ports and registers, with every field
+We plan 20,000 cells per shard and 88,000 in the top's own logic. The first
+estimate of 18,000 for the top left out the four result channels' buffers (six
+entries of 523 bits each), the read path and the response stage, and the trial
+synthesis gave 82,917 to 87,615 cells there, with no function added or removed.
+The trial synthesis gives 20,811 cells a shard. The ports and registers, with every field
 and the outcome wherever requests meet, are given in the Tinkerbird-KVC
 interface description.
 
@@ -230,40 +233,159 @@ Value log
 The allocator appends at one head for SETs and for compactor copies, at
 consecutive word addresses. After reset all 32 segments are free and no head is
 open. The first allocation opens segment 0, and every later head is the
-lowest-numbered free segment. A two-word record never crosses a segment end. If
-only the last word of the head is left, a pad header is written there and the
-next segment opened.
+lowest-numbered segment that was free in the cycle before the open. A two-word
+record never crosses a segment end. If a two-word record finds only the last
+word of the head left, a pad header is written there and the next segment
+opened.
 
-The allocator makes one allocation a cycle. A SET waiting at dispatch goes
-first. A copy takes the allocator in any cycle in which no SET waits there, and
-a copy that has waited a cycle takes the next one, so a stream of SETs cannot
-hold a cleaning back.
-
-The room for a SET is decided one cycle ahead, for each record size, from the
-head as it will be after the allocation of the current cycle. A two-word SET
-that must open a new head can therefore wait one extra cycle behind a pad header
-that is still being written.
+The allocator places at most one SET and one copy a cycle, the SET first, and
+dispatch sends at most one SET a cycle. A copy therefore never takes a SET's
+place in a cycle. The copy takes the words right behind the SET's record, in
+the same segment. This also holds when the SET opens a new head, so the copy
+then lands at offset 1 or 2 of that segment. A copy that does not fit behind the
+SET in the head waits for the next cycle. In a cycle in which no SET is placed,
+the copy is placed alone and may open a new head itself, the reserve included.
 
 A segment is in one of five states:
 
 - Free.
 - Open, when it is the head.
-- Closed, when every word is allocated but record or pad writes are still in
-  flight.
-- Full, when those writes are done. A segment that ends in a pad becomes full
-  only after the pad is written.
+- Closed, when every word is allocated but SET records or its pad header are
+  still to be written.
+- Full, when those writes are done. Copy words placed in the segment are not
+  waited for (section Copy writes).
 - Cleaning, while the compactor empties it.
 
-One free segment is held in reserve. A SET may open a new head only while at
-least two segments are free, and otherwise stalls at dispatch. Compactor copies
-may open the reserve, so a cleaning can always finish whatever the thresholds
-hold.
+The allocator follows at most three segments that are open or closed. It sees
+store writes through registers, so a closed segment stops being followed in the
+fourth cycle after the store write of its last SET record, or in the second
+cycle after the write of its pad header, whichever is later. A cleaned segment
+is free from the cycle after its live count is cleared, which we call its
+release.
+
+One free segment is held in reserve. A new head can open only when:
+
+- fewer than three segments are followed,
+- no head opened in the cycle before,
+- for a record that leaves a pad, no earlier pad header still waits for its
+  bank,
+- for a SET, at least two segments are free,
+- for a copy placed alone, at least one segment is free and no segment was
+  released in the cycle before.
+
+The last rule exists because the lowest free segment is found from the free
+segments of the cycle before. A SET opens with at least two free, so one of
+those was already free then. A release ends a cleaning, so no copy asks in the
+cycle after it, and the rule only keeps the allocator safe on its own. A copy behind a SET goes into the head or into the
+segment that the SET opened, so only a copy placed alone can open the reserve.
+Cleanings can therefore always finish whatever the thresholds hold.
 
 Live bytes count 32 for each allocated word of a record, in 13 bits per segment.
 They go up at allocation and down when a record is freed, always on the segment
 of the freed pointer. Pad words are not live bytes. A count that would go below
 0 stops at 0, which can happen only after a record with an unreadable header and
 key was left in a cleaned segment.
+
+Decision state
+~~~~~~~~~~~~~~
+
+Every rule of section Value log, and the drop test of section Compactor, reads
+the free count, the followed count and the pad state as they are at the start of
+the cycle in which the record is placed or dropped. That is after every open,
+release and placement of the cycle before, and with a closed segment followed
+for as long as section Value log states. A SET that opens a head and a copy
+that takes the drop test in the same cycle therefore both see the free count
+from before that open.
+
+Dispatch sees the SET's room as two flops, one for each record size, worked out
+a cycle ahead. They take the head, the free count and the followed count as they
+will be at the start of the next cycle, so they count that cycle's placements
+(the copy's included), a release and a segment that becomes full, and they give
+the same answer as the rules above. The one exception is the pad state, which
+the flops take from the cycle in which they are worked out. A two-word SET that
+must open a head with a pad can therefore wait one cycle beyond the write of an
+earlier pad header.
+
+Copy order and wait
+~~~~~~~~~~~~~~~~~~~
+
+The compactor keeps the live records of each shard in a FIFO, in the order of
+their CHECK_LIVE results. It takes them one at a time into a waiting register
+and from there into the current record, choosing among the shards in turn,
+starting after the shard last taken. Only the current record asks the allocator
+and takes the drop test, in every cycle until it is placed or dropped. The
+record behind it asks at the earliest in the cycle after the current record's
+last word has been read from the victim (a dropped record reads its header
+once). At most one record is therefore placed or dropped a cycle. Each shard
+holds at most 8 CHECKs and live records, so at most 33 records can be ahead of a
+live record, the waiting and current ones included.
+
+The current record waits for its place only at a segment end or while no head
+can open for it:
+
+- A copy of *c* words is pushed out in a cycle when a SET placed in the head in
+  that cycle leaves it fewer than *c* words. The head then keeps at most
+  *c* - 1 words.
+- A one-word copy then finds the head full. In the next cycle in which it can be
+  placed it either goes behind a SET that opens a new head or opens one itself.
+- A two-word copy can find one word left, which a one-word SET takes in the next
+  cycle. After that it is placed as above.
+
+A copy is therefore pushed out in at most *c* cycles. Every other cycle in which
+it asks and is not placed is one in which no SET is placed and no head can open
+for it. A record with *k* records ahead of it asks once each of them has been
+placed or dropped and read, so it is pushed out in at most 2(*k* + 1) of the
+cycles in which the current record asks, or *k* + 1 when all these records are
+one-word records. Below the effective drop mark a record is not placed at all
+(section Compactor).
+
+Copy writes
+~~~~~~~~~~~
+
+Placing a copy only reserves its words. The compactor then reads the record from
+the victim and writes it at its new place. Copy reads, copy writes and the MOVE
+or DROP of each record all follow the order of placement. The copy buffer holds
+two words, and the next record is placed only after the last word of the current
+one has been read, so at most four placed copy words (three records) are
+unwritten at any time. These records no longer count in their shard's 8. A
+record's MOVE is sent after its last word is written, and a DROP after its header
+is read. The last word of a record is not written while the MOVE or DROP of the
+record before it still waits for a fix-up credit.
+
+The log has one read and one write on the banks in each cycle. The compactor
+issues at most one read, and the log at most one write, a pad header before the
+copy word at the head of the copy buffer. Each goes to a bank that requests leave
+idle in that cycle, so with both banks idle a read and a write go together. When
+the read and the write want the same idle bank, the one that lost their last such
+meeting goes first. Counted over the cycles in which requests leave its bank
+idle and no pad header waits, a copy word at the head of the copy buffer is
+therefore written in the first or second such cycle, and one cycle later for
+each pad header that takes a turn from a read in between.
+
+No placement waits for a copy write, so the two cannot hold each other up:
+
+- A closed segment becomes full when its SET records and pad header are written,
+  whether or not copies placed in it have been written. Those writes go ahead of
+  every copy write on their banks and do not wait for a copy to be placed.
+- A cleaning ends only when all its copies are written and their MOVEs or DROPs
+  sent, and the next victim is chosen only after that. No victim therefore holds
+  an unwritten copy, and a GET reaches a copy only through its MOVE.
+- A copy write waits only for idle cycles on its bank, its own read from the
+  victim and the fix-up credit of the record before it. The shards give fix-ups
+  at least one slot in four, so those credits come back as long as results can
+  leave the shards.
+
+Requests can keep one bank busy for as long as they keep arriving (one hot key
+read every cycle does), so the store write has no bound in plain cycles. It
+cannot stop a cleaning, though. If SETs run out of space they stall at dispatch
+and hold every request behind them, and the banks fall idle once the requests
+already dispatched have been served.
+
+A copy that needs the reserve is placed in the first cycle in which no SET is
+placed and a head can open. Such a cycle always comes, because SETs stall once
+they need a head while only the reserve is free. Once the reserve is open no
+segment is free, which is below the effective drop mark (at least 1), and every
+later record of the cleaning is dropped with no allocation.
 
 Compactor
 ~~~~~~~~~
@@ -298,9 +420,11 @@ records that wait for their copy are in flight for each shard.
 
 - After CHECK_DEAD the record is no longer held by a slot, and nothing more is
   done.
-- After CHECK_LIVE the record asks the allocator for space. If free segments are
-  below the effective drop mark in that cycle, the record is dropped. The
-  compactor sends DROP, and DROP_DONE frees the old record.
+- After CHECK_LIVE the record joins its shard's FIFO of live records and, once
+  it is the current record, asks the allocator for space (section Copy order
+  and wait). If free segments at the start of a cycle in which it asks are
+  below the effective drop mark, the record is dropped in that cycle, without a
+  place. The compactor sends DROP, and DROP_DONE frees the old record.
 - Otherwise the allocator gives the record space at the head, the compactor
   copies it and sends MOVE with the record's size (``two_word``). MOVE_DONE
   frees the old record. MOVE_FAIL means that the slot changed in between, and
@@ -463,9 +587,10 @@ banks for the write in cycle *n* + 2, together with a GET granted in cycle
 *n* + 1. Such a GET is therefore not granted on a bank that the SET will write.
 The GET right behind that SET in its channel reads the same record, so it is
 granted anyway and takes the written word instead of reading the macros. The
-compactor gets a bank that neither the SET write nor the GET granted in the
-previous cycle uses. Both come from registers, so the compactor's grant settles
-early in the cycle.
+value log gets every bank that neither the SET write nor the GET granted in the
+previous cycle uses, for one compactor read and one pad or copy write a cycle
+(section Copy writes). With both banks idle, both can go in one cycle. The busy
+banks come from registers, so these grants settle early in the cycle.
 
 The response queue has 6 entries and is followed by a skid register and the
 response register, 8 places in all. Each grant holds a place until its response
@@ -605,6 +730,31 @@ Store bandwidth
   records give the same bound counted in live words, because the continuation
   word of a readable two-word header is not read.
 
+Allocation
+~~~~~~~~~~
+
+Dispatch passes at most one request a cycle, and the allocator places a SET in
+every cycle in which the head has room for it or a head can open for it
+(section Value log). Copies are placed beside SETs and never take a SET's
+place. They do fill the head, so they can bring the next open forward, but an
+open costs a SET nothing while it can happen. In the workload the limits on
+opens do not arise:
+
+- One-word records leave no pad header.
+- A closed segment is followed only until its last SET records reach the store,
+  typically a few tens of cycles. Copies placed in it are not waited for
+  (section Copy writes). A cleaning that frees 128 - *L* words copies
+  *L*, so copies add 0.25 *L* / (128 - *L*) words a cycle to the SETs' 0.25,
+  about 0.33 in all at *L* = 32. A head then takes several hundred cycles to
+  fill, and at most the head and one closed segment are followed.
+- SETs wait for the reserve only when one segment is free, which is below the
+  default drop mark of 2. The compactor would then already be behind, and any
+  copy asked for would be a DROP, which fails the run.
+
+A one-word SET therefore never waits at dispatch for its place in the workload,
+and the workload run fails if ``COUNT_STALL_CYCLES`` changes across the
+measurement window.
+
 Fix-up round trip
 ~~~~~~~~~~~~~~~~~
 
@@ -641,10 +791,46 @@ No change within the memory organisation removes this limit. The SET-only rate
 is therefore a characteristic, not a target. The set_only run measures it at the
 default thresholds.
 
-The measured one-word rate still misses its target by about 63 requests in the
-8,192-cycle window, and this is open. The workload run counts 99 cycles in which
-a SET waited at dispatch for its allocation (``COUNT_STALL_CYCLES`` over the
-whole run, not only the window). We have not traced the shortfall further.
+Hot keys
+~~~~~~~~
+
+The target assumes uniformly hashed keys. GETs of one hot record all read the
+same bank, and the compactor, which needs both banks, then gets fewer accesses
+on it. Keep the workload's 3 GETs to 1 SET, and let a fraction *g* of all
+requests (at most 0.75) be GETs of one hot one-word record.
+
+- The hot bank is busy (1 + *g*) / 2 of the cycles. With the compactor using
+  0.9 of the rest, it gets 0.45 (1 - *g*) accesses a cycle there.
+- A cleaning needs 64 header reads on each bank, and its copies read and write
+  about *L* words on the hot bank. It takes (64 + *L*) / (0.45 (1 - *g*))
+  cycles.
+- SETs use 0.25 words a cycle, so the compactor keeps up while
+  64 + *L* ≤ 1.8 (1 - *g*)(128 - *L*). With *g* = 0 this is the bound *L* ≤ 59
+  of section Store bandwidth. At *L* = 32 it holds for *g* up to 0.44, that is
+  while at most 59% of the GETs go to the hot record.
+
+Beyond that, free segments fall to the drop mark and the compactor drops live
+records. A dropped record still costs a header read, so a cleaning then needs
+64 + *L* / 2 accesses on the hot bank and frees all 128 words. This keeps up
+only while 64 + *L* / 2 ≤ 230 (1 - *g*). With every GET on the hot record
+(*g* = 0.75) it fails for any *L*, SETs stall at dispatch, and the request rate
+falls below one a cycle. We state this as a characteristic, like the SET-only
+rate. Lifting it would need repeated GETs of one store word served without a
+bank access, which the design does not have. No bench run measures it.
+
+Measured rates
+~~~~~~~~~~~~~~
+
+The first build placed one record a cycle and gave the allocator to a copy that
+had waited one cycle, so two SETs that met a waiting copy lost a cycle at
+dispatch. Its workload run read 0.9923, with 99 stall cycles over the whole run,
+and a trace of the measured window put all 63 lost cycles on that rule. With
+the paired allocation of section Value log the workload run reads 0.9993 and
+``COUNT_STALL_CYCLES`` reads 0 over the whole run, so no SET waited for its
+place. The remaining 6 requests of the window are lost elsewhere. An earlier
+probe found the shards short of dispatch credits at this point, and we have not
+traced it further, so the one-word rate is still open. The set_only rate moved
+from 0.6471 to 0.6406 with the same change. We have not traced that difference.
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +842,7 @@ whole run, not only the window). We have not traced the shortfall further.
      - Bench run
    * - ``one_word_rate``
      - at least 1.0 per cycle
-     - 0.9923 (open)
+     - 0.9993 (open)
      - workload
    * - ``two_word_rate``
      - at least 0.5 per cycle
@@ -668,7 +854,7 @@ whole run, not only the window). We have not traced the shortfall further.
      - workload
    * - ``set_only_rate``
      - none, recorded
-     - 0.6471
+     - 0.6406
      - set_only
 
 Clocking
@@ -863,7 +1049,7 @@ Floorplan
 ---------
 
 The engine is a rectangle of 440.208 x 380.16 um (aspect 1.16), and the
-shard one of 100.224 x 110.16 um. Both outlines are fixed at RTL freeze (see
+shard one of 100.224 x 112.59 um. Both outlines are fixed at RTL freeze (see
 RTL freeze below).
 
 - The four shards stand in one row along the north edge, S0 to S3 from west to
@@ -932,12 +1118,12 @@ Engine
      - 430.9 wide
    * - Outline width, 8,152 sites of 0.054 um
      - 440.208
-   * - One bank, 8 ``fakeram7_2048x39`` macros x 20.33 + 4 pin channels x 6.71
-     + 3 gaps x 2.16
+   * - One bank, 8 ``fakeram7_2048x39`` macros x 20.33, 4 pin channels x 6.71
+       and 3 gaps x 2.16
      - 195.9 wide
    * - Two banks, the 44 um corridor and 2.16 um core margins
      - 440.2 wide
-   * - Value store 166.6 from the core margin, band 99.1, shard row 110.16
+   * - Value store 166.6 from the core margin, band 96.7, shard row 112.59
      - 378.0 tall
    * - Outline height, 1,408 rows of 0.27 um
      - 380.16
@@ -949,10 +1135,12 @@ cells of top logic. The top's own logic synthesizes to 81,656 cells (about
 19,000 um\ :sup:`2` after the clock tree), and four result channels of 523 bits,
 the store's read data and the dispatch buses all cross that band east to west.
 At 340.2 um the global route of the clock-tree database was still rerouting
-overflow after 77 minutes. At 380.16 um the band is 99 um, the top's placed
+overflow after 77 minutes. At 380.16 um the band was 99 um, the top's placed
 cells fill 31.7% of the area that macros, halos and channels leave (floorplan
 check of run place-engine-9), and the global route ends without overflow (run
-route-engine-3). The width stays set by the shard row and the store.
+route-engine-3). The width stays set by the shard row and the store. The
+shard's outline then grew to 112.59 um for its utilization (RTL freeze below),
+and the band gave up the 2.43 um.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -987,8 +1175,8 @@ report, a review or a failing test. The outlines are fixed with it:
      - die_area_um2
    * - ``kvc_shard``
      - 100.224 (1,856 sites)
-     - 110.16 (408 rows)
-     - 11,040.7
+     - 112.59 (417 rows)
+     - 11,284.2
    * - ``kvc_engine``
      - 440.208 (8,152 sites)
      - 380.16 (1,408 rows)
@@ -1000,11 +1188,12 @@ netlist's cell area is 3,582 um\ :sup:`2` (3,101 synthesized, plus 0.0729
 um\ :sup:`2` for each of the 6,598 flops made scan flops), which at 52% needs
 6,888 um\ :sup:`2` of free core. The two bucket macros with their halos take
 3,626 um\ :sup:`2` of the 98.064 um wide core, so the core is 107.2 um tall and
-the outline at least 109.4 um (406 rows), and 408 rows were taken. Placement
-adds repair buffers. The placed shard of run route-shard-1 holds 3,741.5
-um\ :sup:`2` of cells, 53.7% by this count (the floorplan check read 54.1% on
-place-shard-2). A height of 112.59 um (417 rows) would give 52.0% on that area. We keep 110.16 um, since the shard is routed and signed off at it,
-and list the difference as a known deviation. The engine's height is derived in
+the outline at least 109.4 um (406 rows), and 408 rows were taken at first.
+Placement adds port and repair buffers. The placed shard of run route-shard-1
+held 3,741.5 um\ :sup:`2` of cells, 53.7% by this count at 408 rows, and 417
+rows (112.59 um) give 52.0% on that area, so the outline was raised to 417 rows
+after route-shard-1. The floorplan check holds the placed shard to 52% within
+the step of one row pair, about 0.4 points. The engine's height is derived in
 Floorplan above.
 
 Scan
@@ -1043,6 +1232,14 @@ leaves out:
   way free.
 - The split of copy and MOVE, which are one step.
 - The timing of the GET's store read, which happens at channel receive.
+- The allocator's cycle rules. SETs and copies take space in any order, which
+  includes a copy placed right behind a SET in the same cycle, and a copy may
+  open a head whenever one segment is free. There is no limit of three followed
+  segments, so no open ever waits for a closed segment to become full.
+- The compactor's copy order. Records are copied in any order, and a copy is
+  written in the step that places it. That a closed segment does not wait for
+  its copy words, and that copy writes follow placement order, is argued in
+  section Copy writes and not checked by the model.
 - More than one shard.
 
 We took these from it:

@@ -81,9 +81,11 @@ module kvc_allocator
 
   // LOWEST FREE SEGMENT
   // Registered, so it lags the free mask by a cycle. No head opens in the
-  // cycle after an open or a release, when it may still be out of date.
+  // cycle after an open, and no copy placed alone opens one in the cycle after
+  // a release, when it may still be out of date.
   logic [4:0] next_free;
   logic       free_settled;
+  logic       release_settled;
   logic       opened;
 
   always_ff @(posedge clk) begin
@@ -124,6 +126,8 @@ module kvc_allocator
   logic       free_two;
   logic       can_open;
   logic       can_open_padded;
+  logic       can_open_alone;
+  logic       can_open_alone_padded;
   logic [4:0] effective_drop;
 
   assign room_one = head_valid;
@@ -133,6 +137,8 @@ module kvc_allocator
   assign can_open = track_room && free_settled;
   // A two-word record that finds one word left needs a pad, and only one pad can wait for the store.
   assign can_open_padded = can_open && !(head_valid && pad_valid);
+  assign can_open_alone = can_open && release_settled;
+  assign can_open_alone_padded = can_open_padded && release_settled;
 
   // THRESHOLDS
   always_ff @(posedge clk) begin
@@ -143,21 +149,62 @@ module kvc_allocator
     end
   end
 
-  // ARBITRATION
-  // A SET waiting at dispatch goes first, and a copy that has waited one cycle
-  // takes the next one, so a stream of SETs cannot hold a cleaning back. The
-  // copy's turn does not wait for the SET's room, and dispatch sees that room
-  // as two flops, one for each record size, set a cycle ahead.
-  logic        copy_waited;
-  logic        copy_turn;
+  // The free count still holds a segment opened in the cycle before. The drop
+  // test takes it off, so that it sees the free segments at the start of the
+  // cycle, as the opens do.
+  logic below_drop;
+
+  assign below_drop = opened ? {1'b0, free_count} <= {2'b0, effective_drop} : {1'b0, free_count} < {2'b0, effective_drop};
+
+  // SET AND COPY SIZES
+  logic [2:0] set_size;
+  logic [2:0] copy_size;
+  logic [2:0] pair_size;
+  logic       set_fits;
+  logic       copy_fits;
+
+  assign set_size = set_alloc_two_word ? 3'd2 : 3'd1;
+  assign copy_size = copy_two_word ? 3'd2 : 3'd1;
+  assign pair_size = set_size + copy_size;
+  assign set_fits = set_alloc_two_word ? room_two : room_one;
+  assign copy_fits = copy_two_word ? room_two : room_one;
+
+  // HEAD OFFSET SUMS
+  // Offsets after one to four words, and the compares against the segment end
+  // for each count, all taken from flops ahead of the grant.
+  logic [4:0][6:0] offset_plus;
+  logic [5:0]      below_end;       // head valid, and more than w words left
+  logic [4:1]      ends_at;         // exactly w words left
+
+  always_comb begin
+    for (int w = 0; w <= 4; w++) begin
+      offset_plus[w] = head_offset + 7'(w);
+    end
+    for (int w = 1; w <= 4; w++) begin
+      ends_at[w] = head_offset == 7'(SEGMENT_WORDS - w);
+    end
+    for (int w = 0; w <= 5; w++) begin
+      below_end[w] = head_valid && {1'b0, head_offset} < 8'(SEGMENT_WORDS - w);
+    end
+  end
+
+  // PLACEMENT
+  // Every outcome is found from flops both with and without a SET, and the
+  // SET's handshake only chooses between them, because it comes late through
+  // the dispatch credit select.
   logic        set_room;
   logic        set_offer_one;
   logic        set_offer_two;
-  logic        copy_room;
   logic        set_fire;
-  logic        below_drop;
   logic [11:0] place_one;
   logic [11:0] place_two;
+  logic        copy_asks;
+  logic        copy_room;
+  logic        copy_behind_fits;
+  logic        grant_alone;
+  logic        grant_with_set;
+  logic [11:0] copy_alone_pointer;
+  logic [11:0] copy_with_set_pointer;
 
   assign place_one = room_one ? {head_segment, head_offset} : {next_free, 7'd0};
   assign place_two = room_two ? {head_segment, head_offset} : {next_free, 7'd0};
@@ -167,92 +214,111 @@ module kvc_allocator
   assign set_alloc_pointer = set_alloc_two_word ? place_two : place_one;
   assign set_fire = set_alloc_valid && set_alloc_ready;
 
-  assign below_drop = {1'b0, free_count} < {2'b0, effective_drop};
-  assign copy_room = copy_two_word ? (room_two || (free_one && can_open_padded)) : (room_one || (free_one && can_open));
-  assign copy_turn = copy_request && (copy_waited || !set_alloc_valid);
-  assign copy_drop = copy_turn && below_drop;
-  assign copy_grant = copy_turn && !below_drop && copy_room;
-  assign copy_pointer = copy_two_word ? place_two : place_one;
+  assign copy_asks = copy_request && !below_drop;
+  assign copy_room = copy_two_word ? (room_two || (free_one && can_open_alone_padded)) : (room_one || (free_one && can_open_alone));
+  assign copy_behind_fits = below_end[pair_size - 3'd1];
+  assign grant_alone = copy_asks && copy_room;
+  assign grant_with_set = copy_asks && (!set_fits || copy_behind_fits);
+  assign copy_alone_pointer = copy_two_word ? place_two : place_one;
+  assign copy_with_set_pointer = set_fits ? {head_segment, offset_plus[set_size]} : {next_free, 4'd0, set_size};
+
+  assign copy_drop = copy_request && below_drop;
+  assign copy_grant = set_fire ? grant_with_set : grant_alone;
+  assign copy_pointer = set_fire ? copy_with_set_pointer : copy_alone_pointer;
+
+  // ALLOCATION
+  logic [2:0] words_alone;
+  logic [2:0] words_with_set;
+  logic       opens_alone;
+  logic       fills_alone;
+  logic       fills_with_set;
+  logic [6:0] offset_alone;
+  logic [6:0] offset_with_set;
+  logic       alloc_go;
+  logic [2:0] alloc_words;
+  logic [4:0] alloc_segment;
+  logic       alloc_fills;
+  logic       alloc_pads;
+  logic       alloc_opens;
+
+  assign words_alone = grant_alone ? copy_size : 3'd0;
+  assign words_with_set = grant_with_set ? pair_size : set_size;
+  assign opens_alone = grant_alone && !copy_fits;
+  assign fills_alone = grant_alone && copy_fits && ends_at[copy_size];
+  assign fills_with_set = set_fits && ends_at[words_with_set];
+  assign offset_alone = opens_alone ? 7'(copy_size) : offset_plus[words_alone];
+  assign offset_with_set = set_fits ? offset_plus[words_with_set] : 7'(words_with_set);
+
+  assign alloc_go = set_fire || grant_alone;
+  assign alloc_words = set_fire ? words_with_set : words_alone;
+  assign alloc_segment = set_fire ? set_alloc_pointer[11:7] : copy_alone_pointer[11:7];
+  assign alloc_opens = set_fire ? !set_fits : opens_alone;
+  assign alloc_fills = set_fire ? fills_with_set : fills_alone;
+  assign alloc_pads = alloc_opens && head_valid;
+
+  // COPY WAIT CHECK
+  // Cycles in which a SET placed in the head leaves a waiting copy too few
+  // words. A copy of c words sees at most c of them before it is placed.
+  logic [1:0] copy_waits;
+  logic       copy_pushed_out;
+
+  assign copy_pushed_out = set_fire && copy_asks && set_fits && !copy_behind_fits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_waits <= '0;
+    end else if (copy_request && !copy_grant && !copy_drop) begin
+      copy_waits <= copy_waits + 2'(copy_pushed_out);
+    end else begin
+      copy_waits <= '0;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!set_fire || set_room);
-      assert (!set_fire || !copy_turn);
+      assert (!(copy_grant && copy_drop));
+      assert (!(set_fire && copy_grant) || copy_pointer == set_alloc_pointer + 12'(set_size));
+      assert (!(set_fire && copy_grant) || copy_pointer[11:7] == set_alloc_pointer[11:7]);
+      assert (!copy_pushed_out || copy_waits < 2'(copy_size));
+      assert (!alloc_go || (alloc_words != 3'd0 && alloc_words <= 3'd4));
+      assert (!alloc_go || alloc_opens || {1'b0, head_offset} + 8'(alloc_words) <= 8'(SEGMENT_WORDS));
+      assert (!alloc_opens || free_mask[next_free]);
+      assert (below_drop == ($countones(free_mask) < int'(effective_drop)));
     end
   end
-
-  // ALLOCATION
-  logic        alloc_go;
-  logic        alloc_two_word;
-  logic        alloc_fills;
-  logic        alloc_pads;
-  logic        alloc_opens;
-  logic [11:0] alloc_pointer;
-
-  // Whether a SET or a copy would fill or open the head is found from flops
-  // for each, and the grant only chooses.
-  logic set_fits;
-  logic copy_fits;
-  logic set_fills;
-  logic copy_fills;
-
-  assign set_fits = set_alloc_two_word ? room_two : room_one;
-  assign copy_fits = copy_two_word ? room_two : room_one;
-  assign set_fills = set_fits && (head_offset == 7'd127 || (set_alloc_two_word && head_offset == 7'd126));
-  assign copy_fills = copy_fits && (head_offset == 7'd127 || (copy_two_word && head_offset == 7'd126));
-
-  assign alloc_go = set_fire || copy_grant;
-  assign alloc_two_word = copy_turn ? copy_two_word : set_alloc_two_word;
-  assign alloc_pointer = copy_turn ? copy_pointer : set_alloc_pointer;
-  assign alloc_fills = (set_fire && set_fills) || (copy_grant && copy_fills);
-  assign alloc_opens = (set_fire && !set_fits) || (copy_grant && !copy_fits);
-  assign alloc_pads = alloc_opens && head_valid;
 
   // SET OFFERS
   // Each offer is the room of the cycle after, found from the head as it will
-  // be after this cycle's allocation. A pad still waiting counts as present,
-  // which can hold a two-word SET back one cycle. Opening a head needs a
-  // settled lowest free segment, and no open or release is settled in the
-  // next cycle.
+  // be after this cycle's placements, the copy's included. A pad still waiting
+  // counts as present, which can hold a two-word SET back one cycle. Opening a
+  // head needs a settled lowest free segment, and an open is not settled in
+  // the next cycle. A release is, because a SET opens only with two segments
+  // free, so the lowest one of the cycle before is still free.
   logic [5:0] free_count_next;
-  logic       copy_waited_next;
   logic       open_next;
-  logic       valid_after;
-  logic       two_room_after;
-  logic       offer_one_next;
-  logic       offer_two_next;
   logic       track_room_next;
+  logic       offer_one_alone;
+  logic       offer_two_alone;
+  logic       offer_one_with_set;
+  logic       offer_two_with_set;
 
   assign free_count_next = free_count - 6'(opened) + 6'(release_done);
-  assign copy_waited_next = copy_request && !copy_grant && !copy_drop;
   assign track_room_next = |(~track_valid | track_full);
-  assign open_next = free_count_next > 6'd1 && track_room_next && !release_done;
+  assign open_next = free_count_next > 6'd1 && track_room_next;
 
-  always_comb begin
-    if (!alloc_go) begin
-      valid_after = head_valid;
-      two_room_after = head_valid && head_offset != 7'd127;
-    end else if (!alloc_two_word) begin
-      valid_after = head_valid && head_offset != 7'd127;
-      two_room_after = head_valid && head_offset < 7'd126;
-    end else begin
-      valid_after = head_valid && head_offset < 7'd126;
-      two_room_after = head_valid && head_offset < 7'd125;
-    end
-  end
-
-  assign offer_one_next = alloc_opens || valid_after || open_next;
-  assign offer_two_next = alloc_opens || two_room_after || (open_next && !(valid_after && pad_valid));
+  assign offer_one_alone = opens_alone || below_end[words_alone] || open_next;
+  assign offer_two_alone = opens_alone || below_end[words_alone + 3'd1] || (open_next && !(below_end[words_alone] && pad_valid));
+  assign offer_one_with_set = !set_fits || below_end[words_with_set] || open_next;
+  assign offer_two_with_set = !set_fits || below_end[words_with_set + 3'd1] || (open_next && !(below_end[words_with_set] && pad_valid));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copy_waited <= 1'b0;
       set_offer_one <= 1'b0;
       set_offer_two <= 1'b0;
     end else begin
-      copy_waited <= copy_waited_next;
-      set_offer_one <= !copy_waited_next && offer_one_next;
-      set_offer_two <= !copy_waited_next && offer_two_next;
+      set_offer_one <= set_fire ? offer_one_with_set : offer_one_alone;
+      set_offer_two <= set_fire ? offer_two_with_set : offer_two_alone;
     end
   end
 
@@ -315,10 +381,8 @@ module kvc_allocator
   always_ff @(posedge clk) begin
     if (alloc_opens) begin
       head_segment <= next_free;
-      head_offset <= alloc_two_word ? 7'd2 : 7'd1;
-    end else if (alloc_go) begin
-      head_offset <= head_offset + (alloc_two_word ? 7'd2 : 7'd1);
     end
+    head_offset <= set_fire ? offset_with_set : offset_alone;
 
     if (alloc_pads) begin
       pad_pointer <= {head_segment, 7'd127};
@@ -369,9 +433,11 @@ module kvc_allocator
     if (!rst_n) begin
       opened <= 1'b0;
       free_settled <= 1'b0;
+      release_settled <= 1'b0;
     end else begin
       opened <= alloc_opens;
-      free_settled <= !alloc_opens && !release_done;
+      free_settled <= !alloc_opens;
+      release_settled <= !release_done;
     end
   end
 
@@ -473,8 +539,8 @@ module kvc_allocator
     .clk            (clk),
     .rst_n          (rst_n),
     .alloc_valid    (alloc_go),
-    .alloc_segment  (alloc_pointer[11:7]),
-    .alloc_two_word (alloc_two_word),
+    .alloc_segment  (alloc_segment),
+    .alloc_words    (alloc_words),
     .free_valid     (free_valid),
     .free_segment   (free_segment),
     .free_two_word  (free_two_word),

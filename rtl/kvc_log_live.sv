@@ -10,7 +10,7 @@ module kvc_log_live
 
   input  logic                              alloc_valid,
   input  logic [4:0]                        alloc_segment,
-  input  logic                              alloc_two_word,
+  input  logic [2:0]                        alloc_words,      // 1 to 4, a SET and a copy together
 
   input  logic [FREES-1:0]                  free_valid,
   input  logic [FREES-1:0][4:0]             free_segment,
@@ -23,7 +23,7 @@ module kvc_log_live
   output logic [SEGMENTS-1:0][WORDS_W-1:0]  live_words
 );
 
-  localparam int DELTA_W = $clog2(2 * FREES + 1) + 1;   // signed, -2 * FREES to +2
+  localparam int DELTA_W = $clog2(2 * FREES + 1) + 1;   // signed, -2 * FREES to +4
 
   // The pipeline registers below take new values in every cycle from sources
   // that the core reset clears, so they are flushed long before rst_n ends
@@ -31,8 +31,7 @@ module kvc_log_live
 
   // EVENT REGISTERS
   // Each event is decoded to its segment before the register.
-  logic [SEGMENTS-1:0]            alloc_one;
-  logic [SEGMENTS-1:0]            alloc_two;
+  logic [2:0][SEGMENTS-1:0]       alloc_bits;    // one, two and four words
   logic [FREES-1:0][SEGMENTS-1:0] free_one;
   logic [FREES-1:0][SEGMENTS-1:0] free_two;
   logic [SEGMENTS-1:0]            clear_hit;
@@ -40,8 +39,9 @@ module kvc_log_live
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SEGMENTS; s++) begin
-      alloc_one[s] <= alloc_valid && !alloc_two_word && alloc_segment == 5'(s);
-      alloc_two[s] <= alloc_valid && alloc_two_word && alloc_segment == 5'(s);
+      for (int b = 0; b < 3; b++) begin
+        alloc_bits[b][s] <= alloc_valid && alloc_words[b] && alloc_segment == 5'(s);
+      end
       clear_hit[s] <= clear_valid && clear_segment == 5'(s);
       for (int e = 0; e < FREES; e++) begin
         free_one[e][s] <= free_valid[e] && !free_two_word[e] && free_segment[e] == 5'(s);
@@ -58,7 +58,7 @@ module kvc_log_live
 
   always_comb begin
     for (int s = 0; s < SEGMENTS; s++) begin
-      delta[s] = DELTA_W'(alloc_one[s]) + DELTA_W'({alloc_two[s], 1'b0});
+      delta[s] = DELTA_W'(alloc_bits[0][s]) + DELTA_W'({alloc_bits[1][s], 1'b0}) + DELTA_W'({alloc_bits[2][s], 2'b0});
       for (int e = 0; e < FREES; e++) begin
         delta[s] = delta[s] - DELTA_W'(free_one[e][s]) - DELTA_W'({free_two[e][s], 1'b0});
       end
