@@ -1,7 +1,15 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
-# A block with a post-route repair starts from the repaired database.
-open_stage $out/[expr {[info exists route_eco] && $route_eco ? "5_3_eco" : "5_route"}].odb
+# A block with a post-route repair starts from the repaired database, and the
+# late kit update from its own (FINISH_FROM).
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+} elseif {[info exists route_eco] && $route_eco} {
+  set finish_from 5_3_eco
+} else {
+  set finish_from 5_route
+}
+open_stage $out/$finish_from.odb
 set_propagated_clock [all_clocks]
 
 # NET NAMES

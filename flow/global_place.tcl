@@ -28,6 +28,15 @@ if {$place_routability} {
   lappend modes -routability_driven
 }
 global_placement -skip_initial_place {*}$modes -density $place_density -pad_left 1 -pad_right 1
+
+# FAR PORT BUFFERS
+# A pin that lies far from every row (the engine's ring pins, at the end of the
+# channel between two shards) gets its port buffer on the nearest row, sized to
+# drive the wire to the pin: on route-engine-5 the placer left the ring output
+# buffers 190 um from their pins, with up to 0.485 ns of slew at SS.
+if {[info exists far_port_buffer]} {
+  place_far_port_buffers {*}$far_port_buffer
+}
 estimate_parasitics -placement
 
 # New buffers join the supply nets of the grid.

@@ -27,17 +27,9 @@ if {[info exists clock_default_rule] && $clock_default_rule} {
 # A block that sets route_keep_congested keeps its route even with overflow, so
 # that the congestion report and the database can be read, and the stage then
 # stops.
-set route_options [list -congestion_iterations $congestion_iterations \
-  -congestion_report_file $out/reports/5_1_congestion.rpt]
-if {[info exists route_keep_congested] && $route_keep_congested} {
-  lappend route_options -allow_congestion
-}
-if {[info exists route_critical_nets]} {
-  lappend route_options -critical_nets_percentage $route_critical_nets
-}
 file delete $out/reports/5_1_congestion.rpt
 pin_access
-global_route {*}$route_options
+global_route {*}[route_options] -congestion_report_file $out/reports/5_1_congestion.rpt
 if {[file exists $out/reports/5_1_congestion.rpt] && [file size $out/reports/5_1_congestion.rpt]} {
   save_stage 5_1_grt_congested
   utl::error FLW 45 "global route overflow, see $out/reports/5_1_congestion.rpt and $out/5_1_grt_congested.odb"
@@ -47,13 +39,13 @@ estimate_parasitics -global_routing
 # REPAIR
 # Wire estimates from the routes replace those from placement, so the design
 # is repaired once more. Moved and new cells get their routes incrementally.
-global_route -start_incremental
+global_route -start_incremental {*}[route_options]
 repair_design {*}$repair_design_options
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
+global_route -end_incremental {*}[route_options] -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
 global_connect
 estimate_parasitics -global_routing
 

@@ -2,14 +2,18 @@
 # its wires: clock pins over the slew limit, slew and capacitance, setup and
 # hold, after the clock groups are balanced again.
 # Changed cells are legalized, the wires of every net whose pins changed
-# or moved are removed, and those nets are routed again.
+# or moved are removed, and those nets are routed again. The late kit update
+# runs the same round on the frozen database (ECO_FROM, ECO_TO).
 source flow/lib/stage.tcl
 source flow/lib/clock.tcl
+source flow/lib/eco.tcl
 source flow/lib/route_eco.tcl
 set ::clock_tree_built 1
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "$out/5_route.odb"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco_grt"}]
 # The typical corner is read as well, since signoff holds clock pins to their
 # slew limit there.
-open_stage $out/5_route.odb {SS TT FF}
+open_stage $eco_from {SS TT FF}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -17,8 +21,11 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # The extraction that the final stage makes, read for each corner.
-extract_for_corners $out/5_3_eco_input.spef {SS TT FF}
+extract_for_corners $out/${eco_to}_input.spef {SS TT FF}
 report_eco_state "routed, extracted"
+
+# BANNED CELLS
+swap_banned_cells
 
 # The state of every net and cell ahead of the edits.
 set before [net_signatures]
@@ -26,7 +33,7 @@ set places [instance_places]
 
 # The global router follows every edit from here on.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental {*}[route_options]
 
 # CLOCK BALANCE
 # Groups that routing left early get delay buffers up to the latest one, and
@@ -40,9 +47,11 @@ balance_routed_clocks [$block findNet clk] $clock_delay_buffer $clock_delay_step
 fix_clock_pin_slew TT $eco_clock_slew_ps $eco_clock_buffer
 
 # REPAIR
+# The margins are those that the late kit update takes away, since its ECO
+# starts from this database.
 repair_design {*}$repair_design_options
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_pin_swap
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized
@@ -64,7 +73,7 @@ foreach net $dirty {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $out/reports/5_3_eco_congestion.rpt
+global_route -end_incremental {*}[route_options] -congestion_report_file $out/reports/${eco_to}_congestion.rpt
 
 place_fill
 check_placement -verbose
@@ -72,4 +81,4 @@ global_connect
 
 # The detailed route runs in a session of its own (flow/detail_route.tcl),
 # without the parasitics of three corners in memory.
-save_stage 5_3_eco_grt
+save_stage $eco_to

@@ -25,7 +25,7 @@ foreach pin $macro_clocks {
   }
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter $clock_leaf_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # BALANCE

@@ -1,14 +1,8 @@
-source flow/lib/stage.tcl
-source flow/lib/eco.tcl
-set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "3_place"}]
-read_kit_lefs $abstract_lefs
-read_db $out/$start.odb
-
-# BANNED CELLS
-# Synthesis and repair never use xp cells, so the database should hold none of
-# the banned masters and the cell part of the update needs no change.
-set banned [banned_instances]
-if {[llength $banned]} {
-  utl::error FLW 30 "[llength $banned] instances of banned masters, first [lindex $banned 0]"
-}
-utl::info FLW 31 "$start holds no instance of a banned master"
+# Late kit update on the engine's frozen database, with the shards' views from
+# their own ECO. make passes the database (ECO_FROM), the ECO's own build folder
+# (FLOW_OUT), the shard views (SHARD_VIEWS) and the updated extraction rules and
+# layer RC (EXTRACTION_RULES, LAYER_RC). The round is the post-route repair of
+# the closure flow, with its settings: banned cells swapped, clock groups
+# balanced again, then slew, capacitance, setup and hold repaired at every
+# corner under the updated wires, and the changed nets routed again.
+source flow/route_eco.tcl

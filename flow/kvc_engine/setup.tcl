@@ -41,6 +41,7 @@ set pdn_m9_pitch 20.0
 
 # PLACEMENT
 set place_density 0.60
+set far_port_buffer {20.0 BUFx12f_ASAP7_75t_R}   ;# pin distance from the rows (um), cell
 set place_timing 1
 # Routability mode inflated cells until the placement diverged and was reverted
 # at an overflow of 0.21, with cells left over the shards.
@@ -69,6 +70,10 @@ set clock_delay_step 18.0   ;# ps at SS, one delay buffer with its wire
 # what the legalizer moved (cts-engine-9: one gate's delay chain spread over
 # 25 um a buffer, its group 65 ps behind the others at the end of the stage).
 set clock_balance_passes 3
+# Leaf clusters of at most 30 um across, where the tree builder's default is
+# 50: on route-engine-5, 47 clock pins at the far ends of leaf nets in the
+# channel 0 receive entries read up to 122.6 ps of slew at TT against 60.
+set clock_leaf_diameter 30
 set clock_gate_padding output  ;# or input, ahead of the clock gates (trial cts-engine-4)
 set macro_clock_advance 50.0   ;# ps at SS
 set shard_clock_advance 298.0  ;# ps at SS, the mean flop latency in the shard's clock report
@@ -92,10 +97,13 @@ set route_keep_congested 1
 set clock_default_rule 1
 
 # POST-ROUTE REPAIR
-# The repair stage (make eco-route-kvc_engine) is a trial and the final stage
-# starts from the detailed route: on route-engine-3 its detailed route ran out
-# of memory beside another detailed route (43 GB), before it ended.
-set route_eco 0
+# The final stage starts from the repaired database. The kit update's wire
+# capacitance took 29.9 ps of setup and 7.8 ps of hold from route-engine-5
+# (kit-cost-1). The repair asks for the plan's 20 ps of setup and leaves hold
+# to the kit update's own repair, so that it touches few nets.
+set route_eco 1
+set eco_setup_margin 20.0
+set eco_hold_margin 2.0
 # signoff holds clock pins to 60 ps of slew at TT; the repair takes those over
 # 55 ps there.
 set eco_clock_slew_ps 55.0

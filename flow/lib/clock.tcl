@@ -132,8 +132,22 @@ proc balance_clock_groups {root_net buffer_master step_ps {gate_side output} {pa
   estimate_parasitics -placement
   for {set pass 0} {$pass < $passes} {incr pass} {
     set latencies [group_latencies $groups]
-    set target [tcl::mathfunc::max {*}[dict values $latencies]]
+
+    # TARGET
+    # The first pass sets it at the latest group, and later passes raise it only
+    # for a group without a delay chain of its own. A group that a chain
+    # overshoots loses buffers instead.
+    if {$pass == 0} {
+      set target [tcl::mathfunc::max {*}[dict values $latencies]]
+    }
+    dict for {net latency} $latencies {
+      if {$latency > $target && ![string match clock_delay_* [[[driver_of $net] getInst] getName]]} {
+        set target $latency
+      }
+    }
+
     set added 0
+    set removed 0
     dict for {net latency} $latencies {
       set count [expr {int(($target - $latency) / $step_ps)}]
       for {set index 0} {$index < $count} {incr index} {
@@ -150,14 +164,55 @@ proc balance_clock_groups {root_net buffer_master step_ps {gate_side output} {pa
         }
         incr added
       }
+      for {set index $count} {$index < 0 && [remove_last_delay $net]} {incr index} {
+        incr removed
+      }
     }
-    set latest [lindex [lsort -real -stride 2 -index 1 $latencies] end-1]
-    utl::info FLW 20 "clock balance pass $pass: [llength $groups] groups, target [format %.1f $target] ps from [$latest getName], $added delay buffers"
+    utl::info FLW 20 "clock balance pass $pass: [llength $groups] groups, target [format %.1f $target] ps, $added delay buffers added, $removed removed"
     if {[llength $legalize]} {
-      detailed_placement -max_displacement $legalize
+      legalize_around_clock_tree $legalize
     }
     estimate_parasitics -placement
   }
+}
+
+# Legalizes with the clock tree's own buffers and gates held in place, so that
+# the delay buffers and the logic make room around them. With every cell free
+# to move up to 150 um, a group that got no delay buffers came out 76 ps later
+# after the first pass's legalization (cts-engine-12, 844 delay buffers).
+proc legalize_around_clock_tree {displacement} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match clock_delay_* [$inst getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  detailed_placement -max_displacement $displacement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Takes the delay buffer that drives a group net out of its chain. Returns 0
+# where the net's driver is no delay buffer.
+proc remove_last_delay {net} {
+  set buffer [[driver_of $net] getInst]
+  if {![string match clock_delay_* [$buffer getName]]} {
+    return 0
+  }
+  set input [[$buffer findITerm A] getNet]
+  set previous [driver_of $input]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  $previous disconnect
+  $previous connect $net
+  odb::dbInst_destroy $buffer
+  if {[llength [$input getITerms]] == 0} {
+    odb::dbNet_destroy $input
+  }
+  return 1
 }
 set clock_delay_count 0
 

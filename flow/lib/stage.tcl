@@ -9,6 +9,12 @@ set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 
 source flow/lib/kit.tcl
 source flow/$block/setup.tcl
+
+# WIRE MODELS
+# The late kit update's stages get its own extraction rules and layer RC from
+# make.
+set extraction_rules [expr {[info exists ::env(EXTRACTION_RULES)] ? $::env(EXTRACTION_RULES) : "$platform_dir/rcx_patterns.rules"}]
+set layer_rc [expr {[info exists ::env(LAYER_RC)] ? $::env(LAYER_RC) : "$platform_dir/setRC.tcl"}]
 set_thread_count $thread_count
 # A block may ask repair_design for a margin below the slew and capacitance
 # limits, since routed wires come out longer than the estimates.
@@ -63,12 +69,12 @@ proc read_flow_constraints {sdc} {
 # Loads a saved stage with the Liberty of both timing corners (or of those
 # given), the wire model and the functional constraints.
 proc open_stage {odb {corners {SS FF}}} {
-  global platform_dir sdc_func abstract_lefs abstract_libs
+  global layer_rc sdc_func abstract_lefs abstract_libs
   read_kit_lefs $abstract_lefs
   read_kit_libs $corners $abstract_libs
   read_db $odb
   read_flow_constraints $sdc_func
-  source $platform_dir/setRC.tcl
+  source $layer_rc
   set_dont_use_cells
 }
 
@@ -82,6 +88,54 @@ proc check_net_names {} {
   if {[llength $clashes]} {
     utl::error FLW 43 "[llength $clashes] nets named like instances: [join [lrange $clashes 0 9] {, }]"
   }
+}
+
+proc place_far_port_buffers {distance_um master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set limit [ord::microns_to_dbu $distance_um]
+  set rows [lmap row [$block getRows] {$row getBBox}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best {}
+    foreach box $rows {
+      set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set y [$box yMin]
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    lassign $best distance x y
+    if {$distance <= $limit} continue
+    $buffer swapMaster $master
+    $buffer setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 11 "$moved port buffers put on the rows nearest their pins, as $master_name"
+}
+
+# Options of every global_route call. The command sets what a call leaves out
+# back to its defaults (50 congestion iterations, no congestion allowed), the
+# incremental calls too. With the block's own options the post-route repair's
+# incremental route of 4,576 nets ended in 13 minutes (eco-engine-4).
+proc route_options {} {
+  global congestion_iterations route_keep_congested route_critical_nets
+  set options [list -congestion_iterations $congestion_iterations]
+  if {[info exists route_keep_congested] && $route_keep_congested} {
+    lappend options -allow_congestion
+  }
+  if {[info exists route_critical_nets]} {
+    lappend options -critical_nets_percentage $route_critical_nets
+  }
+  return $options
 }
 
 proc save_stage {name} {
@@ -130,8 +184,6 @@ proc place_fill {} {
   filler_placement $fillers
 }
 
-# Extracts the routed wires into a SPEF file and reads it for each corner.
-# One extraction serves every corner.
 # Synthesis maps every constant to one tie cell of each kind (hilomap
 # -singleton). This gives each load a tie cell of its own, before placement.
 proc split_tie_cells {} {
@@ -142,10 +194,12 @@ proc split_tie_cells {} {
   }
 }
 
+# Extracts the routed wires into a SPEF file and reads it for each corner.
+# One extraction serves every corner.
 proc extract_for_corners {spef corners} {
-  global platform_dir
+  global extraction_rules
   define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $extraction_rules
   write_spef $spef
   foreach corner $corners {
     read_spef -corner $corner $spef
