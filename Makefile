@@ -60,25 +60,25 @@ build/%/5_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_2_route.log flow/detail_route.tcl
 
 # POST-ROUTE REPAIR
-# The engine's routed database is repaired with extracted parasitics and routed
-# again where it changed. The stage is a trial: the final stage starts from the
-# repaired database only where the block's setup sets route_eco, and the
-# dependency below is read from that setting.
-.PHONY: eco-route-kvc_engine
-eco-route-kvc_engine: build/kvc_engine/5_3_eco.odb
-ifneq ($(shell grep -E '^set route_eco 1' flow/kvc_engine/setup.tcl),)
-build/kvc_engine/6_final.odb: build/kvc_engine/5_3_eco.odb
-endif
-build/kvc_engine/5_3_eco_grt.odb: build/kvc_engine/5_route.odb flow/route_eco.tcl flow/lib/route_eco.tcl
-	BLOCK=kvc_engine $(OPENROAD) -log build/kvc_engine/logs/5_3_eco_grt.log flow/route_eco.tcl
+# A level's routed database is repaired with extracted parasitics and routed
+# again where it changed. The final stage starts from the repaired database
+# where the level's setup sets route_eco, and the dependency below is read from
+# that setting.
+.PHONY: eco-route-kvc_shard eco-route-kvc_engine
+eco-route-kvc_shard eco-route-kvc_engine: eco-route-%: build/%/5_3_eco.odb
+$(foreach level,kvc_shard kvc_engine,$(if $(shell grep -E '^set route_eco 1' flow/$(level)/setup.tcl),$(eval build/$(level)/6_final.odb: build/$(level)/5_3_eco.odb)))
 
-build/kvc_engine/5_3_eco.odb: build/kvc_engine/5_3_eco_grt.odb flow/detail_route.tcl
-	BLOCK=kvc_engine ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco $(OPENROAD) -log build/kvc_engine/logs/5_3_eco.log flow/detail_route.tcl
+build/%/5_3_eco_grt.odb: build/%/5_route.odb flow/route_eco.tcl flow/lib/route_eco.tcl flow/lib/eco.tcl
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_3_eco_grt.log flow/route_eco.tcl
+
+build/%/5_3_eco.odb: build/%/5_3_eco_grt.odb flow/detail_route.tcl
+	BLOCK=$* ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco $(OPENROAD) -log build/$*/logs/5_3_eco.log flow/detail_route.tcl
 
 # FINISH
 # The final stage writes the database, DEF, netlist and SPEF. The GDS merges
 # the DEF with the kit's cell layouts. The bucket macros have no layout and
-# stay empty cells.
+# stay empty cells. The rule also serves the ECO's build folders (NAME_eco),
+# whose GDS keeps the design's own name.
 build/%/6_final.odb: build/%/5_route.odb flow/finish.tcl
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/6_final.log flow/finish.tcl
 
@@ -86,13 +86,15 @@ build/%/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@
 
 build/%/6_final.gds: build/%/6_final.odb build/%/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
-	  -rd in_files="$(KIT_GDS) $(BLOCK_GDS)" -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(patsubst %_eco,%,$*) -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(BLOCK_GDS_$*)" -rd layer_map= -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=build/$*/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 \
 	  || { tail -20 build/$*/logs/6_gds.log; rm -f $@; exit 1; }
 
-# The engine's GDS takes the shards' layout from the routed shard.
-build/kvc_engine/6_final.gds: BLOCK_GDS = build/kvc_shard/6_final.gds
+# The engine's GDS takes the shards' layout from the routed shard. The name
+# follows the level, since a target-specific variable would also reach the
+# shard's own GDS rule when the engine's GDS asks for it.
+BLOCK_GDS_kvc_engine = build/kvc_shard/6_final.gds
 build/kvc_engine/6_final.gds: build/kvc_shard/6_final.gds
 
 # SHARD VIEWS
@@ -121,7 +123,7 @@ bumps: build/kvc_engine/2_floorplan.odb scripts/power_sources.tcl
 # shard's run.
 SIGNOFF_THREADS ?= 8
 # Only SIGNOFF PASS passes: an open run exits 0 but fails here.
-signoff-kvc_shard signoff-kvc_engine: signoff-%: build/%/6_final.gds
+signoff-kvc_shard signoff-kvc_engine signoff-kvc_shard_eco signoff-kvc_engine_eco: signoff-%: build/%/6_final.gds
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$* | tee build/$*/logs/signoff.log
 	grep -q '^SIGNOFF PASS' build/$*/logs/signoff.log
 
@@ -132,7 +134,8 @@ signoff-kvc_engine: signoff-kvc_shard
 # checks. Each target runs even where another one fails (make -k), and any
 # failure fails the whole. With -j the checks run beside the sign-off runs, and
 # the top's sign-off still follows the shard's.
-SIGNOFF_TARGETS = signoff-kvc_shard signoff-kvc_engine check-floorplan clock-report-kvc_shard clock-report-kvc_engine \
+SIGNOFF_TARGETS = signoff-kvc_shard signoff-kvc_engine signoff-kvc_shard_eco signoff-kvc_engine_eco count-banned \
+  check-floorplan clock-report-kvc_shard clock-report-kvc_engine \
   scan-shift-kvc_shard scan-shift-kvc_engine check-levels-kvc_shard check-levels-kvc_engine \
   xcheck flat-timing faults
 
@@ -152,11 +155,6 @@ check-floorplan-%: build/%/3_place.odb
 
 early-%: build/%/3_place.odb
 	signoff run signoff/$*.toml --early build/$*/3_place.odb
-
-eco-check-%: build/%/3_place.odb
-	BLOCK=$* $(OPENROAD) -log build/$*/logs/eco_check.log flow/$*/eco.tcl
-
-eco-check-kvc_shard: build/kvc_shard/6_final.odb
 
 check-floorplan: check-floorplan-kvc_shard check-floorplan-kvc_engine
 early: early-kvc_shard early-kvc_engine
@@ -187,6 +185,84 @@ $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_RULES) &: scripts/kit_wires.tcl $(FLOW_
 
 check-kit-update: kit-update scripts/check_kit_wires.tcl
 	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) tclsh scripts/check_kit_wires.tcl
+
+# LATE KIT UPDATE ECO
+# Each level's frozen database takes the kit update in a build folder of its
+# own (build/NAME_eco), the shard first. The engine's ECO reads the shard ECO's
+# views and GDS. Every stage runs under the kit update's wire models, the
+# shard's with its own thread count.
+ECO_LEVELS = kvc_shard kvc_engine
+KIT_UPDATE_FILES = $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_RULES)
+ECO_SCRIPTS = flow/route_eco.tcl flow/lib/route_eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/stage.tcl
+SHARD_ECO_VIEWS = build/kvc_shard_eco/views/kvc_shard.lef $(foreach corner,SS TT FF,build/kvc_shard_eco/views/kvc_shard_$(corner).lib)
+ENGINE_ECO_VIEWS = build/kvc_engine_eco/views/kvc_engine.lef $(foreach corner,SS TT FF,build/kvc_engine_eco/views/kvc_engine_$(corner).lib)
+ECO_ENV = BLOCK=$* FLOW_OUT=build/$*_eco EXTRACTION_RULES=$(KIT_UPDATE_DIR)/rcx_SS.rules LAYER_RC=$(KIT_UPDATE_DIR)/setRC.tcl $(ECO_ENV_$*)
+ECO_ENV_kvc_shard = FLOW_THREADS=$(SHARD_THREADS)
+ECO_ENV_kvc_engine = SHARD_VIEW_DIR=build/kvc_shard_eco/views
+
+.PHONY: eco-kvc_shard eco-kvc_engine signoff-kvc_shard_eco signoff-kvc_engine_eco count-banned handoff
+eco-kvc_shard: build/kvc_shard_eco/6_final.gds $(SHARD_ECO_VIEWS)
+eco-kvc_engine: build/kvc_engine_eco/6_final.gds
+
+# The kit update's files are named one by one, since a phony kit-update would
+# make every ECO stage out of date on each call.
+$(ECO_LEVELS:%=build/%_eco/7_eco_grt.odb): build/%_eco/7_eco_grt.odb: build/%/6_final.odb flow/%/eco.tcl $(ECO_SCRIPTS) $(KIT_UPDATE_FILES)
+	mkdir -p build/$*_eco/logs
+	$(ECO_ENV) ECO_FROM=$< ECO_TO=7_eco_grt $(OPENROAD) -log build/$*_eco/logs/7_eco_grt.log flow/$*/eco.tcl
+
+build/kvc_engine_eco/7_eco_grt.odb: $(SHARD_ECO_VIEWS)
+
+$(ECO_LEVELS:%=build/%_eco/7_eco.odb): build/%_eco/7_eco.odb: build/%_eco/7_eco_grt.odb flow/detail_route.tcl
+	$(ECO_ENV) ROUTE_FROM=7_eco_grt ROUTE_TO=7_eco $(OPENROAD) -log build/$*_eco/logs/7_eco.log flow/detail_route.tcl
+
+$(ECO_LEVELS:%=build/%_eco/6_final.odb): build/%_eco/6_final.odb: build/%_eco/7_eco.odb flow/finish.tcl
+	$(ECO_ENV) FINISH_FROM=7_eco $(OPENROAD) -log build/$*_eco/logs/6_final.log flow/finish.tcl
+
+# GDS by the final stage's rule above
+BLOCK_GDS_kvc_engine_eco = build/kvc_shard_eco/6_final.gds
+build/kvc_engine_eco/6_final.gds: build/kvc_shard_eco/6_final.gds
+
+# Views, one corner a session
+build/kvc_shard_eco/views/kvc_shard_%.lib: build/kvc_shard_eco/6_final.odb flow/abstract.tcl constraints/kvc_shard_func.sdc
+	mkdir -p $(@D)
+	BLOCK=kvc_shard FLOW_OUT=build/kvc_shard_eco CORNER=$* $(OPENROAD) -log build/kvc_shard_eco/logs/views_$*.log flow/abstract.tcl
+
+build/kvc_shard_eco/views/kvc_shard.lef: build/kvc_shard_eco/views/kvc_shard_SS.lib
+
+build/kvc_engine_eco/views/kvc_engine_%.lib: build/kvc_engine_eco/6_final.odb flow/abstract.tcl constraints/kvc_engine_func.sdc $(SHARD_ECO_VIEWS)
+	mkdir -p $(@D)
+	BLOCK=kvc_engine FLOW_OUT=build/kvc_engine_eco SHARD_VIEW_DIR=build/kvc_shard_eco/views CORNER=$* $(OPENROAD) -log build/kvc_engine_eco/logs/views_$*.log flow/abstract.tcl
+
+build/kvc_engine_eco/views/kvc_engine.lef: build/kvc_engine_eco/views/kvc_engine_SS.lib
+
+# Sign-off of each ECO level, with the recipe of signoff-% above
+signoff-kvc_shard_eco: $(SHARD_ECO_VIEWS)
+signoff-kvc_engine_eco: signoff-kvc_shard_eco
+
+# Banned cells over the flat design, with the shard's netlist counted once for
+# each shard instance of the engine. Any banned instance fails the target.
+count-banned: build/kvc_engine_eco/6_final.odb build/kvc_shard_eco/6_final.odb scripts/count_banned.py $(KIT_UPDATE_DIR)/banned_cells.txt
+	python3 scripts/count_banned.py --banned $(KIT_UPDATE_DIR)/banned_cells.txt build/kvc_engine_eco/6_final.v build/kvc_shard_eco/6_final.v
+
+# HAND-OFF
+# What chip integration reads, from the ECO databases of both levels. ASAP7's
+# extraction rules hold one model for every corner, and so do the kit
+# update's, so each corner's SPEF is a copy of the final stage's extraction.
+HANDOFF_DIR = build/handoff
+handoff: $(ECO_LEVELS:%=build/%_eco/6_final.gds) $(SHARD_ECO_VIEWS) $(ENGINE_ECO_VIEWS)
+	mkdir -p $(HANDOFF_DIR)
+	for level in $(ECO_LEVELS); do \
+	  cp build/$${level}_eco/6_final.gds $(HANDOFF_DIR)/$$level.gds || exit 1; \
+	  cp build/$${level}_eco/6_final.v $(HANDOFF_DIR)/$$level.v || exit 1; \
+	  cp build/$${level}_eco/views/$$level.lef $(HANDOFF_DIR)/$$level.lef || exit 1; \
+	  for corner in SS TT FF; do \
+	    cp build/$${level}_eco/views/$${level}_$$corner.lib $(HANDOFF_DIR)/$${level}_$$corner.lib || exit 1; \
+	    cp build/$${level}_eco/6_final.spef $(HANDOFF_DIR)/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	  for mode in func shift; do \
+	    cp constraints/$${level}_$$mode.sdc $(HANDOFF_DIR)/$${level}_$$mode.sdc || exit 1; \
+	  done; \
+	done
 
 include ci.mk
 include checks.mk

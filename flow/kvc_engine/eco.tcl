@@ -1,6 +1,6 @@
 # Late kit update on the engine's frozen database, with the shards' views from
 # their own ECO. make passes the database (ECO_FROM), the ECO's own build folder
-# (FLOW_OUT), the shard views (SHARD_VIEWS) and the updated extraction rules and
+# (FLOW_OUT), the shard views (SHARD_VIEW_DIR) and the updated extraction rules and
 # layer RC (EXTRACTION_RULES, LAYER_RC). The round is the post-route repair of
 # the closure flow, with its settings: banned cells swapped, clock groups
 # balanced again, then slew, capacitance, setup and hold repaired at every

@@ -4,7 +4,7 @@ set rtl_files [concat rtl/kvc_pkg.sv [lsearch -all -inline -not [lsort [glob rtl
 set sdc_func constraints/kvc_engine_func.sdc
 set clock_period_ps 943
 # A trial can read the shard's views from a folder of its own.
-set shard_views [expr {[info exists ::env(SHARD_VIEWS)] ? $::env(SHARD_VIEWS) : "build/kvc_shard/views"}]
+set shard_views [expr {[info exists ::env(SHARD_VIEW_DIR)] ? $::env(SHARD_VIEW_DIR) : "build/kvc_shard/views"}]
 set abstract_lefs [list $shard_views/kvc_shard.lef]
 set abstract_libs [list SS $shard_views/kvc_shard_SS.lib TT $shard_views/kvc_shard_TT.lib FF $shard_views/kvc_shard_FF.lib]
 

@@ -53,3 +53,14 @@ set setup_margin 10.0
 set hold_margin 15.0
 set route_adjustment 0.25
 set congestion_iterations 100
+
+# POST-ROUTE REPAIR
+# The final stage starts from the repaired database. The shard with 15 ps of
+# hold margin came out of its detailed route at -9.1 ps of setup (route-shard-2),
+# where route-shard-1 with 10 ps read +27.5.
+set route_eco 1
+set eco_setup_margin 10.0
+set eco_hold_margin 5.0
+set eco_clock_slew_ps 55.0
+set eco_clock_buffer BUFx4f_ASAP7_75t_L
+set shard_clock_advance 0.0   ;# no block inside the shard
