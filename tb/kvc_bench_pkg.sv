@@ -920,6 +920,8 @@ package kvc_bench_pkg;
       int     latency = 0;
       longint moves_start;
       longint moves_end;
+      longint stalls_start;
+      longint stalls_end;
       real    rate;
 
       // FILL HALF THE STORE
@@ -955,6 +957,10 @@ package kvc_bench_pkg;
       watching_drops = 1'b0;
 
       // MEASUREMENT WINDOW
+      // Stall cycles are read before the window opens and after it closes,
+      // moves from inside it.
+      snapshot();
+      stalls_start = snap_counter[COUNT_STALL_CYCLES];
       count_window(WINDOW_CYCLES);
       snapshot();
       moves_start = snap_counter[COUNT_MOVES];
@@ -964,6 +970,8 @@ package kvc_bench_pkg;
       snapshot();
       moves_end = snap_counter[COUNT_MOVES];
       wait (port.cycle >= window_to);
+      snapshot();
+      stalls_end = snap_counter[COUNT_STALL_CYCLES];
       stop_traffic();
 
       rate = real'(window_accepts) / real'(WINDOW_CYCLES);
@@ -979,8 +987,15 @@ package kvc_bench_pkg;
         fail($sformatf("%0d DROPs during the workload", snap_counter[COUNT_DROPS]));
       if (moves_end == moves_start)
         fail("no record moved in the measurement window");
-      $display("moves in window %0d, checks %0d, swap failures %0d, stall cycles %0d", moves_end - moves_start,
-               snap_counter[COUNT_CHECKS], snap_counter[COUNT_SWAP_FAILURES], snap_counter[COUNT_STALL_CYCLES]);
+      $display("moves in window %0d, checks %0d, swap failures %0d, stall cycles %0d (%0d in the window)",
+               moves_end - moves_start, snap_counter[COUNT_CHECKS], snap_counter[COUNT_SWAP_FAILURES],
+               snap_counter[COUNT_STALL_CYCLES], stalls_end - stalls_start);
+
+      // One-word SETs never wait for their place in this workload. Two-word
+      // SETs can, behind a pad header.
+      if (!two_word && stalls_end != stalls_start)
+        fail($sformatf("stall cycles went from %0d to %0d across the measurement window", stalls_start,
+                       stalls_end));
       check_counters_requests();
       wait_quiet_compactor();
       check_live_bytes();
@@ -1030,6 +1045,45 @@ package kvc_bench_pkg;
         if (rounds > 100)
           fail("compactor never went idle");
       end while (snap_counter[COUNT_CHECKS] != checks);
+    endtask
+
+    // CLEANING DUE
+    // At quiescence a cleaning is due while free segments are at or below the
+    // low-water mark and a full segment holds 126 live words or fewer. Full
+    // segments cannot be told from the head on the ring, so one segment that
+    // is not free is allowed to hold that little.
+    function bit cleaning_due();
+      int candidates = 0;
+      if (int'(snap_counter[COUNT_FREE_SEGMENTS]) > model.low_water)
+        return 1'b0;
+      foreach (snap_live[g])
+        if (snap_live[g] <= (SEGMENT_WORDS - 2) * 32)
+          candidates++;
+      return candidates - int'(snap_counter[COUNT_FREE_SEGMENTS]) > 1;
+    endfunction
+
+    // COMPACTOR DONE
+    // Fix-up counts must hold still over one interval with no cleaning due,
+    // within the bound.
+    task wait_compactor_done(int bound, output int waited);
+      longint      start = port.cycle;
+      logic [31:0] checks;
+      logic [31:0] moves;
+      logic [31:0] drops;
+
+      snapshot();
+      do begin
+        checks = snap_counter[COUNT_CHECKS];
+        moves = snap_counter[COUNT_MOVES];
+        drops = snap_counter[COUNT_DROPS];
+        wait_cycles(256);
+        snapshot();
+        if (port.cycle - start > bound)
+          fail($sformatf("compactor not done %0d cycles after traffic stopped (%0d free segments)", bound,
+                         snap_counter[COUNT_FREE_SEGMENTS]));
+      end while (snap_counter[COUNT_CHECKS] != checks || snap_counter[COUNT_MOVES] != moves ||
+                 snap_counter[COUNT_DROPS] != drops || cleaning_due());
+      waited = int'(port.cycle - start);
     endtask
 
     // SET_ONLY
@@ -1166,7 +1220,8 @@ package kvc_bench_pkg;
 
       // HOT KEY IN THE OTHER SHARDS
       // One-word records keep the store above the low-water mark, so that no
-      // copy takes the allocator from a SET.
+      // fix-up takes a turn in the hot shard, and need no pad header, so that
+      // no SET waits at dispatch for its place.
       for (int shard = 0; shard < SHARDS - 1; shard++) begin
         hot = key_at(shard, 123, 12'h0AB);
         for (int i = 0; i < 1024; i++) begin
@@ -2532,6 +2587,130 @@ package kvc_bench_pkg;
           check_counters_requests();
           wait_quiet_compactor();
         end
+        check_live_bytes();
+      end
+
+      stops_during_cleanings();
+      push_outs_at_segment_ends();
+    endtask
+
+    localparam int COMPACTOR_BOUND = 16384;  // core cycles after the last response
+
+    // STOPS DURING CLEANINGS
+    // Two-word records that stay live are written among one-word records of
+    // a small churn set, so every segment of that fill keeps some two-word
+    // records once the churn is overwritten. Bursts of churn SETs then run
+    // against the compactor with the low-water mark at 16 and stop at random
+    // points, after which the compactor must finish alone, with two-word
+    // copies that can find one word left in the head. The live set stays far
+    // below 15 segments of 127 words, so a finished compactor always leaves
+    // more free segments than the low-water mark.
+    localparam int STOP_LIVE = 400;
+    localparam int STOP_CHURN = 64;
+    localparam int STOP_BURSTS = 6;
+
+    task stops_during_cleanings();
+      logic [127:0] live [$];
+      logic [127:0] churn [$];
+      int           waited;
+      int           longest = 0;
+      logic [31:0]  drops;
+
+      snapshot();
+      drops = snap_counter[COUNT_DROPS];
+      for (int i = 0; i < STOP_LIVE; i++)
+        live.push_back(random.wide128());
+      for (int i = 0; i < STOP_CHURN; i++)
+        churn.push_back(random.wide128());
+      set_low_water(16);
+
+      // TWO-WORD RECORDS AMONG THE CHURN
+      foreach (live[i]) begin
+        offer_set(live[i], two_word_length());
+        repeat (3)
+          offer_set(churn[random.below(STOP_CHURN)], one_word_length());
+      end
+      drain();
+
+      for (int burst = 0; burst < STOP_BURSTS; burst++) begin
+        repeat (random.range(200, 1000)) begin
+          @(posedge port.clk);
+          if (random.chance(90))
+            offer_set(churn[random.below(STOP_CHURN)], one_word_length());
+          else
+            offer_get(live[random.below(STOP_LIVE)]);
+        end
+        drain();
+        wait_compactor_done(COMPACTOR_BOUND, waited);
+        if (waited > longest)
+          longest = waited;
+        if (snap_counter[COUNT_DROPS] != drops)
+          fail($sformatf("%0d DROPs with the live set in %0d segments", snap_counter[COUNT_DROPS] - drops,
+                         SEGMENTS - snap_counter[COUNT_FREE_SEGMENTS]));
+        check_counters_requests();
+        check_live_bytes();
+      end
+      set_low_water(4);
+      $display("stops during cleanings: %0d moves, compactor done at most %0d cycles after a stop",
+               snap_counter[COUNT_MOVES], longest);
+    endtask
+
+    // PUSH-OUTS AT SEGMENT ENDS
+    // Each prepared segment holds 32 live two-word records among churn
+    // records that die at once. Fresh one-word SETs at one a cycle then fill
+    // wholly live segments, so only the prepared segments are victims, and
+    // their copies are placed among SETs across segment ends. A copy is
+    // pushed out twice only if it first asks just as a SET takes the last but
+    // one word, which is down to timing, so the round is repeated.
+    localparam int PUSH_ROUNDS = 4;
+    localparam int PUSH_SEGMENTS = 6;
+    localparam int PUSH_CHURN = 16;
+    localparam int PUSH_CYCLES = 2800;
+
+    task push_outs_at_segment_ends();
+      logic [127:0] churn [PUSH_CHURN];
+      logic [127:0] kept [$];
+      logic [31:0]  moves;
+      int           waited;
+
+      for (int round = 0; round < PUSH_ROUNDS; round++) begin
+        reset_engine();
+        kept.delete();
+        foreach (churn[i])
+          churn[i] = random.wide128();
+        for (int segment = 0; segment < PUSH_SEGMENTS; segment++)
+          for (int group = 0; group < SEGMENT_WORDS / 4; group++) begin
+            kept.push_back(random.wide128());
+            offer_set(kept[$], two_word_length());
+            offer_set(churn[random.below(PUSH_CHURN)], one_word_length());
+            offer_set(churn[random.below(PUSH_CHURN)], one_word_length());
+          end
+        drain();
+        snapshot();
+        moves = snap_counter[COUNT_MOVES];
+        set_low_water(16);
+
+        // FRESH ONE-WORD SETS AT ONE A CYCLE
+        // The stream stops at a random point of the cleanings, so that the
+        // copies left are placed alone and can meet a segment end.
+        repeat (random.range(PUSH_CYCLES / 2, PUSH_CYCLES)) begin
+          @(posedge port.clk);
+          offer_set(random.wide128(), one_word_length());
+        end
+        drain();
+        wait_compactor_done(COMPACTOR_BOUND, waited);
+        if (snap_counter[COUNT_DROPS] != 0)
+          fail($sformatf("%0d DROPs while the prepared segments were cleaned", snap_counter[COUNT_DROPS]));
+        if (snap_counter[COUNT_MOVES] - moves < PUSH_SEGMENTS * SEGMENT_WORDS / 8)
+          fail($sformatf("only %0d records moved out of the prepared segments",
+                         snap_counter[COUNT_MOVES] - moves));
+
+        foreach (kept[i])
+          offer_get(kept[i]);
+        drain();
+        set_low_water(4);
+        snapshot();
+        check_counters_requests();
         check_live_bytes();
       end
     endtask
