@@ -134,7 +134,7 @@ signoff-kvc_engine: signoff-kvc_shard
 # checks. Each target runs even where another one fails (make -k), and any
 # failure fails the whole. With -j the checks run beside the sign-off runs, and
 # the top's sign-off still follows the shard's.
-SIGNOFF_TARGETS = signoff-kvc_shard signoff-kvc_engine signoff-kvc_shard_eco signoff-kvc_engine_eco count-banned \
+SIGNOFF_TARGETS = signoff-kvc_shard signoff-kvc_engine signoff-kvc_shard_eco signoff-kvc_engine_eco count-banned check-frozen-macros \
   check-floorplan clock-report-kvc_shard clock-report-kvc_engine \
   scan-shift-kvc_shard scan-shift-kvc_engine check-levels-kvc_shard check-levels-kvc_engine \
   xcheck flat-timing faults
@@ -200,7 +200,7 @@ ECO_ENV = BLOCK=$* FLOW_OUT=build/$*_eco EXTRACTION_RULES=$(KIT_UPDATE_DIR)/rcx_
 ECO_ENV_kvc_shard = FLOW_THREADS=$(SHARD_THREADS)
 ECO_ENV_kvc_engine = SHARD_VIEW_DIR=build/kvc_shard_eco/views
 
-.PHONY: eco-kvc_shard eco-kvc_engine signoff-kvc_shard_eco signoff-kvc_engine_eco count-banned handoff
+.PHONY: eco-kvc_shard eco-kvc_engine signoff-kvc_shard_eco signoff-kvc_engine_eco count-banned check-frozen-macros handoff
 eco-kvc_shard: build/kvc_shard_eco/6_final.gds $(SHARD_ECO_VIEWS)
 eco-kvc_engine: build/kvc_engine_eco/6_final.gds
 
@@ -243,6 +243,12 @@ signoff-kvc_engine_eco: signoff-kvc_shard_eco
 # each shard instance of the engine. Any banned instance fails the target.
 count-banned: build/kvc_engine_eco/6_final.odb build/kvc_shard_eco/6_final.odb scripts/count_banned.py $(KIT_UPDATE_DIR)/banned_cells.txt
 	python3 scripts/count_banned.py --banned $(KIT_UPDATE_DIR)/banned_cells.txt build/kvc_engine_eco/6_final.v build/kvc_shard_eco/6_final.v
+
+# Macros and shards in their frozen places at both ECO levels.
+check-frozen-macros: build/kvc_shard/6_final.odb build/kvc_shard_eco/6_final.odb build/kvc_engine/6_final.odb build/kvc_engine_eco/6_final.odb scripts/check_frozen_macros.tcl
+	for level in $(ECO_LEVELS); do \
+	  FROZEN=build/$$level/6_final.odb ECO=build/$${level}_eco/6_final.odb openroad -no_init -no_splash -exit scripts/check_frozen_macros.tcl || exit 1; \
+	done
 
 # HAND-OFF
 # What chip integration reads, from the ECO databases of both levels. ASAP7's

@@ -140,6 +140,35 @@ if [ "$scope" = placed ]; then
   exit $status
 fi
 
+# Frozen macro check on a copy of the routed shard with one bucket macro moved
+# up by one row pair.
+if [ -s build/kvc_shard/6_final.odb ]; then
+  cat > "$out/move_macro.tcl" <<'TCL'
+source flow/lib/kit.tcl
+read_kit_lefs
+read_db build/kvc_shard/6_final.odb
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + 540}]
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+write_db build/checks/faults/kvc_shard/moved_macro.odb
+TCL
+  openroad -no_init -no_splash -exit "$out/move_macro.tcl" > "$out/move_macro.log" 2>&1
+  expect_failure frozen_macro_moved env FROZEN=build/kvc_shard/6_final.odb ECO=build/checks/faults/kvc_shard/moved_macro.odb \
+    openroad -no_init -no_splash -exit scripts/check_frozen_macros.tcl
+  if ! grep -q '^FAIL  .* moved from' "$out/frozen_macro_moved.log"; then
+    echo "FAIL  frozen_macro_moved: the check failed for another reason"
+    status=1
+  fi
+else
+  missing_input frozen_macro_moved "no routed shard database"
+fi
+
 # Final-stage net names on a routed shard with one clock net renamed after the
 # buffer that drives it.
 if [ -s build/kvc_shard/6_final.odb ]; then
