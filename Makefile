@@ -97,6 +97,18 @@ build/%/6_final.gds: build/%/6_final.odb build/%/klayout.lyt
 BLOCK_GDS_kvc_engine = build/kvc_shard/6_final.gds
 build/kvc_engine/6_final.gds: build/kvc_shard/6_final.gds
 
+# LAYOUT PICTURES
+# The routed DEF of a level drawn with its signal routing, for the README and
+# the run records (scripts/layout_picture.py).
+PICTURE_LEFS = $(subst $(eval) ,$(comma),$(KIT_LEFS))
+comma = ,
+build/kvc_shard/layout.png: build/kvc_shard/6_final.odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd input=build/kvc_shard/6_final.def -rd lefs=$(PICTURE_LEFS) -rd out=$@ > build/kvc_shard/logs/layout_picture.log 2>&1
+
+build/kvc_engine/layout.png: build/kvc_engine/6_final.odb $(SHARD_VIEWS) scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd input=build/kvc_engine/6_final.def \
+	  -rd lefs=$(PICTURE_LEFS),build/kvc_shard/views/kvc_shard.lef -rd out=$@ > build/kvc_engine/logs/layout_picture.log 2>&1
+
 # SHARD VIEWS
 # Written from the routed database only, one corner a session.
 build/kvc_shard/views/kvc_shard_%.lib: build/kvc_shard/6_final.odb flow/abstract.tcl constraints/kvc_shard_func.sdc
