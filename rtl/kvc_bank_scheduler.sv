@@ -106,6 +106,9 @@ module kvc_bank_scheduler
   logic [1:0][10:0]   get_row;
   logic [15:0]        granted_error_id;
   logic [SHARDS-1:0]  set_granted;       // one-hot, channel of the SET pick
+  logic [3:0][SHARDS-1:0] key_granted;   // copies of set_granted, one per 32 key bits
+  logic [9:0][SHARDS-1:0] value_granted; // one per 32 value bits
+  logic [SHARDS-1:0]  field_granted;     // id, lengths, pointer and evicted flag
   logic [1:0]         set_banks;
   logic               set_first_bank;
 
@@ -228,6 +231,43 @@ module kvc_bank_scheduler
     end
   end
 
+  // SET PICK SELECT COPIES
+  // The SET select is held once per 32 bits of the record it picks, so that no
+  // single flop drives the whole key and value. Each copy is a one-bit register
+  // of its own with the keep attribute, because synthesis merges equal flops.
+  for (genvar s = 0; s < SHARDS; s++) begin : g_set_copy
+    for (genvar group = 0; group < 4; group++) begin : g_key
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          key_granted[group][s] <= 1'b0;
+        end else begin
+          key_granted[group][s] <= set_grant[s];
+        end
+      end
+    end
+
+    for (genvar group = 0; group < 10; group++) begin : g_value
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          value_granted[group][s] <= 1'b0;
+        end else begin
+          value_granted[group][s] <= set_grant[s];
+        end
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        field_granted[s] <= 1'b0;
+      end else begin
+        field_granted[s] <= set_grant[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     get_two_word <= |(read_grant[SHARDS-1:0] & head_two_word);
     get_first_bank <= |(read_grant[SHARDS-1:0] & head_first_bank);
@@ -266,13 +306,17 @@ module kvc_bank_scheduler
       read_key = read_key | (taken_key[s] & {128{read_granted[s]}});
       read_entry_id = read_entry_id | (taken_id[s] & {16{read_granted[s]}});
       read_entry_length = read_entry_length | (taken_length[s] & {6{read_granted[s]}});
-      set_key = set_key | (taken_key[s] & {128{set_granted[s]}});
-      set_entry_id = set_entry_id | (taken_id[s] & {16{set_granted[s]}});
-      set_entry_length = set_entry_length | (taken_length[s] & {6{set_granted[s]}});
-      set_entry_freed_length = set_entry_freed_length | (taken_freed_length[s] & {6{set_granted[s]}});
-      set_entry_pointer = set_entry_pointer | (taken_pointer[s] & {12{set_granted[s]}});
-      set_entry_evicted = set_entry_evicted | (taken_evicted[s] & set_granted[s]);
-      set_entry_value = set_entry_value | (taken_value[s] & {320{set_granted[s]}});
+      set_entry_id = set_entry_id | (taken_id[s] & {16{field_granted[s]}});
+      set_entry_length = set_entry_length | (taken_length[s] & {6{field_granted[s]}});
+      set_entry_freed_length = set_entry_freed_length | (taken_freed_length[s] & {6{field_granted[s]}});
+      set_entry_pointer = set_entry_pointer | (taken_pointer[s] & {12{field_granted[s]}});
+      set_entry_evicted = set_entry_evicted | (taken_evicted[s] & field_granted[s]);
+      for (int group = 0; group < 4; group++) begin
+        set_key[32*group +: 32] = set_key[32*group +: 32] | (taken_key[s][32*group +: 32] & {32{key_granted[group][s]}});
+      end
+      for (int group = 0; group < 10; group++) begin
+        set_entry_value[32*group +: 32] = set_entry_value[32*group +: 32] | (taken_value[s][32*group +: 32] & {32{value_granted[group][s]}});
+      end
     end
   end
 

@@ -48,7 +48,8 @@ module kvc_channel_receive
   logic [DEPTH-1:0]     write_select;      // one-hot, next entry to fill
   logic [SLOT_W-1:0]    head_slot;
   logic [SLOT_W-1:0]    second_slot;       // the entry behind the head
-  logic [DEPTH-1:0]     taken_select;      // one-hot, head in the last cycle
+  logic [9:0][DEPTH-1:0] value_select;    // one-hot, head in the last cycle, one copy per 32 value bits
+  logic [DEPTH-1:0]     field_select;      // the same for id, lengths, pointer and evicted flag
   logic [DEPTH-1:0]     taken_key_select;  // one-hot, head at the last pop
   logic [COUNT_W-1:0]   count;
   logic                 head_fix;
@@ -112,7 +113,6 @@ module kvc_channel_receive
       write_select <= DEPTH'(1);
       head_slot <= '0;
       second_slot <= SLOT_W'(1);
-      taken_select <= DEPTH'(1);
       taken_key_select <= DEPTH'(1);
       count <= '0;
     end else begin
@@ -124,8 +124,33 @@ module kvc_channel_receive
         second_slot <= next_slot(second_slot);
         taken_key_select <= DEPTH'(1) << head_slot;
       end
-      taken_select <= DEPTH'(1) << head_slot;
       count <= count + COUNT_W'(chan_valid) - COUNT_W'(pop);
+    end
+  end
+
+  // TAKEN SELECT COPIES
+  // The head select is held once per 32 bits of the taken entry, so that no
+  // single flop drives the whole value. Each copy is a one-bit register of its
+  // own with the keep attribute, because synthesis merges equal flops.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_select
+    for (genvar group = 0; group < 10; group++) begin : g_value
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          value_select[group][slot] <= slot == 0;
+        end else begin
+          value_select[group][slot] <= head_slot == SLOT_W'(slot);
+        end
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        field_select[slot] <= slot == 0;
+      end else begin
+        field_select[slot] <= head_slot == SLOT_W'(slot);
+      end
     end
   end
 
@@ -198,23 +223,28 @@ module kvc_channel_receive
   // refilled before then, because the credit for it leaves only in that cycle.
   // The key has a select register of its own, loaded at pops only so that
   // synthesis keeps it apart, to halve the select fanout ahead of the SET hash.
-  result_t taken;
-
+  // Only the fields that the scheduler reads are selected, so that every select
+  // copy has a load.
   always_comb begin
-    taken = '0;
+    taken_id = '0;
+    taken_length = '0;
+    taken_pointer = '0;
+    taken_freed_length = '0;
+    taken_evicted = 1'b0;
+    taken_value = '0;
     taken_key = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      taken = taken | (entry[slot] & {RESULT_W{taken_select[slot]}});
+      taken_id = taken_id | (entry[slot].id & {16{field_select[slot]}});
+      taken_length = taken_length | (entry[slot].length & {6{field_select[slot]}});
+      taken_pointer = taken_pointer | (entry[slot].pointer & {12{field_select[slot]}});
+      taken_freed_length = taken_freed_length | (entry[slot].freed_length & {6{field_select[slot]}});
+      taken_evicted = taken_evicted | (entry[slot].evicted & field_select[slot]);
+      for (int group = 0; group < 10; group++) begin
+        taken_value[32*group +: 32] = taken_value[32*group +: 32] | (entry[slot].value[32*group +: 32] & {32{value_select[group][slot]}});
+      end
       taken_key = taken_key | (entry[slot].key & {128{taken_key_select[slot]}});
     end
   end
-
-  assign taken_id = taken.id;
-  assign taken_length = taken.length;
-  assign taken_pointer = taken.pointer;
-  assign taken_freed_length = taken.freed_length;
-  assign taken_evicted = taken.evicted;
-  assign taken_value = taken.value;
 
   // LOG MANAGER OUTPUTS
   // Fix-up results and SET frees leave in the cycle after their pop, in
