@@ -825,12 +825,21 @@ The first build placed one record a cycle and gave the allocator to a copy that
 had waited one cycle, so two SETs that met a waiting copy lost a cycle at
 dispatch. Its workload run read 0.9923, with 99 stall cycles over the whole run,
 and a trace of the measured window put all 63 lost cycles on that rule. With
-the paired allocation of section Value log the workload run reads 0.9993 and
+the paired allocation of section Value log the workload run read 0.9993 and
 ``COUNT_STALL_CYCLES`` reads 0 over the whole run, so no SET waited for its
-place. The remaining 6 requests of the window are lost elsewhere. An earlier
-probe found the shards short of dispatch credits at this point, and we have not
-traced it further, so the one-word rate is still open. The set_only rate moved
-from 0.6471 to 0.6406 with the same change. We have not traced that difference.
+place. The run now reads the stall counter over the ring before the window
+opens, which moves the window, and reads 0.9999. The set_only rate moved from
+0.6471 to 0.6406 with the same change. We have not traced that difference.
+
+The requests still lost come in bursts, and a trace of the window puts each of
+them on one chain. The response port serves one response a cycle and had 3
+idle cycles in the window, because the bank scheduler's one read pick found
+only GETs barred from the bank that the SET granted in the cycle before writes.
+Each idle cycle leaves one more request in flight, until one shard's 6-entry
+channel buffer and queue are full, its dispatch credits reach 0 and
+``req_ready`` falls. A probe with 10 response queue entries read 1.0000 in both
+window placements, and a SET allowed to take the read turn when the GETs are
+barred read 0.9998. Neither is adopted, so the one-word rate is still open.
 
 .. list-table::
    :header-rows: 1
@@ -842,7 +851,7 @@ from 0.6471 to 0.6406 with the same change. We have not traced that difference.
      - Bench run
    * - ``one_word_rate``
      - at least 1.0 per cycle
-     - 0.9993 (open)
+     - 0.9999 (open)
      - workload
    * - ``two_word_rate``
      - at least 0.5 per cycle
