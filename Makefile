@@ -151,12 +151,14 @@ SIGNOFF_TARGETS = signoff-kvc_shard signoff-kvc_engine signoff-kvc_shard_eco sig
   scan-shift-kvc_shard scan-shift-kvc_engine check-levels-kvc_shard check-levels-kvc_engine \
   xcheck flat-timing faults
 
+# The own checks report a miss that signoff/pending lists as open; STRICT=1
+# makes it fail here, since such a level is not signed off.
 # KEEP names files that make takes as up to date (make -o, which make does not
 # pass to the inner make), for a level whose inputs changed in date but not in
 # what they give.
 KEEP ?=
 signoff:
-	$(MAKE) -k $(addprefix -o ,$(KEEP)) $(SIGNOFF_TARGETS) || { echo "make signoff: at least one of $(SIGNOFF_TARGETS) failed"; exit 1; }
+	STRICT=1 $(MAKE) -k $(addprefix -o ,$(KEEP)) $(SIGNOFF_TARGETS) || { echo "make signoff: at least one of $(SIGNOFF_TARGETS) failed"; exit 1; }
 
 faults: build/kvc_shard/6_final.odb
 	tests/faults/run.sh

@@ -14,6 +14,26 @@ proc fail {message} {
   puts "FAIL  $message"
 }
 
+# A miss that signoff/pending lists under check_floorplan is reported as open.
+# It fails the check only with STRICT=1, as make signoff runs it, since such a
+# level is not signed off.
+set open_items 0
+set pending_listed 0
+if {[file readable signoff/pending]} {
+  set channel [open signoff/pending]
+  set pending_listed [regexp -line {^check_floorplan\s} [read $channel]]
+  close $channel
+}
+
+proc miss {message} {
+  if {$::pending_listed && !([info exists ::env(STRICT)] && $::env(STRICT))} {
+    incr ::open_items
+    puts "OPEN  $message (signoff/pending)"
+  } else {
+    fail $message
+  }
+}
+
 proc pass {message} {
   puts "ok    $message"
 }
@@ -163,7 +183,7 @@ if {[dict exists $target utilization]} {
   set row_area [expr {double([$core dx]) * [[[lindex [$block getRows] 0] getSite] getHeight] * [dict get $target rows]}]
   set tolerance [expr {$goal * $row_area / ($free_area + $row_area)}]
   if {abs($utilization - $goal) > $tolerance} {
-    fail "utilization [format %.2f $utilization]%, target $goal% within [format %.2f $tolerance] points"
+    miss "utilization [format %.2f $utilization]%, target $goal% within [format %.2f $tolerance] points"
   } else {
     pass "utilization [format %.2f $utilization]%, target $goal% within [format %.2f $tolerance] points"
   }
@@ -530,5 +550,9 @@ if {$block_name eq "kvc_engine"} {
 if {$failures} {
   puts "check_floorplan $block_name $stage: $failures failures"
   exit 1
+}
+if {$open_items} {
+  puts "check_floorplan $block_name $stage: $open_items open, listed in signoff/pending"
+  exit 0
 }
 puts "check_floorplan $block_name $stage: all passed"

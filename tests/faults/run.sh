@@ -63,7 +63,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_db build/checks/faults/kvc_shard/thin_cells.odb
 TCL
 openroad -no_init -no_splash -exit "$out/thin_cells.tcl" > "$out/thin_cells.log" 2>&1
-expect_failure floorplan_utilization env BLOCK=kvc_shard STAGE=../checks/faults/kvc_shard/thin_cells \
+expect_failure floorplan_utilization env STRICT=1 BLOCK=kvc_shard STAGE=../checks/faults/kvc_shard/thin_cells \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 if ! grep -q '^FAIL  utilization' "$out/floorplan_utilization.log"; then
   echo "FAIL  floorplan_utilization: the check failed for another reason"
