@@ -75,6 +75,17 @@ foreach net $dirty {
 }
 global_route -end_incremental {*}[route_options] -congestion_report_file $out/reports/${eco_to}_congestion.rpt
 
+# The detailed router stopped with a broken net (checkConnectivity, then a
+# crash) when the untouched nets kept their wires (route-shard-2's repair), so
+# every signal net is routed again along the guides.
+set wires 0
+foreach net [$block getNets] {
+  if {[is_supply $net] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr wires
+}
+utl::info FLW 61 "wires of $wires more nets removed, the guides kept"
+
 place_fill
 check_placement -verbose
 global_connect
