@@ -505,3 +505,129 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 15 of 15 runs, coverage 100% and 100%, mutants 29 of 30, 20 of 20
+   * - kit-cost-1
+     - kvc_engine, route-engine-5 extracted with the kit update's rules at 11acc93
+     - final database, STA only
+     - -125.7 (installed rules -95.8)
+     - -29,693.1
+     - -36.9 (-29.1)
+     - 109,287
+     - 
+     - engine_route4.rst
+   * - hold-census-1
+     - kvc_engine, route-engine-5 databases
+     - count of hold buffers by the pin they drive
+     - 
+     - 
+     - 
+     - 6,484 at 4_cts, 7,671 at 6_final
+     - 
+     - engine_route4.rst
+   * - eco-engine-3
+     - kvc_engine, route-engine-5 5_route, route_eco.tcl of fc158da without the repairs
+     - clock balance and incremental global route (249 nets)
+     - -100.1 (estimate)
+     - 
+     - -29.1
+     - 
+     - 
+     - engine_route4.rst
+   * - eco-engine-3b
+     - kvc_engine, as eco-engine-4 without route options
+     - stopped by hand in the incremental global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route4.rst
+   * - eco-engine-4
+     - kvc_engine, route-engine-5 5_route, route_eco.tcl of fc158da, hold margin 0
+     - incremental global route of 4,576 nets (13 min, congestion left)
+     - +10.1 (estimate)
+     - 
+     - 0.0 (estimate)
+     - 
+     - 
+     - engine_route4.rst
+   * - cts-engine-11
+     - kvc_engine, route-engine-5 3_place, clock gates split
+     - clock tree up to the repair, stopped
+     - -336.8 (clock gate enable, before repair)
+     - 
+     - 
+     - 
+     - 
+     - engine_route4.rst
+   * - cts-engine-12
+     - kvc_engine, as cts-engine-11 with the held target
+     - clock tree up to the repair
+     - -432.6 (before repair)
+     - 
+     - 
+     - 
+     - 
+     - engine_route4.rst
+   * - cts-engine-13
+     - kvc_engine, route-engine-5 3_place, fc158da clock stage with a root delay
+     - clock tree up to the repair
+     - -240.1 (before repair)
+     - 
+     - -127.0
+     - 
+     - 
+     - engine_route4.rst
+   * - route-shard-2
+     - kvc_shard, 8cbb3e5 (417 rows, hold margin 15)
+     - final database, GDS and views; its post-route repair stopped in detailed route
+     - -9.1
+     - -16.1
+     - +8.9
+     - 27,975
+     - 
+     - engine_route4.rst
+   * - bench-6
+     - engine, 7908c36 (first-bank select copies)
+     - RTL bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 runs, one-word 0.9923, coverage 100%, mutants 29 of 30 and 20 of 20
+   * - bench-7
+     - engine, RTL of 127f69b, bench of 25690c0
+     - RTL bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 runs, one-word 0.9999, coverage 100% of 1,575 lines and 580 branches, mutants 29 of 30 and 20 of 20 (mutant 94 caught)
+   * - bench-8
+     - engine, 7db3fdd RTL with the bench of 127f69b
+     - RTL bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 runs, one-word 0.9993, coverage 100%, mutants 29 of 30 and 19 of 20 (survivor 94, caught by bench-7's runs)
+   * - route-engine-6
+     - kvc_engine, RTL 127f69b, flow f7c8d50, views of route-shard-2
+     - final database from 5_route and GDS; post-route repair not routed
+     - -108.3
+     - -13,792.6
+     - -17.0
+     - 98,250
+     - 117,035
+     - engine_route4.rst
+   * - signoff-shard-4
+     - kvc_shard, route-shard-2, checkout of f7c8d50 with 127f69b RTL
+     - whole signoff run
+     - -9.1
+     - -16.1
+     - +5.6
+     - 27,973
+     - 
+     - engine_route4.rst (FAIL: slack, gatesim, record)

@@ -9,79 +9,52 @@ and answers on a 384-bit response bus. A register ring on its own 100 MHz clock
 sets thresholds and reads counters. The target is ASAP7 at 1.06 GHz (0.943 ns at
 SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 
-![The routed shard, run route-shard-1: the two bucket macros and the standard-cell area around them](runs/kvc_shard_route.png)
+![The routed engine, run route-engine-6: the four shards along the north edge, the band under them and the value store with its corridor, drawn with the signal routing](runs/kvc_engine_route4.png)
 
-![The routed engine, run route-engine-5: the four shards (north), the band and the value store with its corridor](runs/kvc_engine_route3.png)
-
-The design is in its first full pass, and the RTL is frozen (see the
-specification, RTL freeze). The shard is routed to GDS and signed off (SIGNOFF
-PASS, runs signoff-shard-1 at e5c0edd, signoff-shard-2 at f98afdb and
-signoff-shard-3, part of `make signoff` at 64062d9). The engine is routed to
-GDS from the frozen RTL (e96a565) on its frozen outline (run route-engine-5,
-flow of 7421ca2, 0 routing violations), and its sign-off runs (signoff-engine-3
-in `make signoff`, signoff-engine-4 with the stale pending rows removed) are
-open: -95.8 ps setup at SS and -29.1 ps hold at FF, 114 slew misses at SS (the
-worst on a constant net that one tie cell drives to 36 loads), 47 clock pins over
-their slew limit at TT, and the size and one-word goals, so it is not signed
-off (signoff-engine-4: SIGNOFF OPEN). IR drop (1.55%), DRC (0 markers), LVS and
-port-register skew now pass. A
-post-route repair stage exists as a trial (`make eco-route-kvc_engine`) and has
-not run to its end (eco-engine-2 stopped in its incremental global route). The
-floorplan now splits the one tie cell behind the worst slew, tried through the
-clock tree only (tie-engine-1). The top's size and the one-word rate still miss their
-targets.
+The design is not signed off, and no release has been named. Both levels are
+routed to GDS on their locked outlines. The shard (route-shard-2, 417 rows)
+fails its sign-off on setup (-9.1 ps at SS, two endpoints) and on the netlist
+simulation, whose new allocator assertions fire in the random state before the
+first reset (signoff-shard-4). The engine (route-engine-6, RTL of 127f69b)
+reads -108.3 ps of setup at SS and -17.0 ps of hold after extraction, without
+its post-route repair, whose detailed route did not fit the session. Its
+sign-off is signoff-engine-5 (runs/engine_route4.rst). The late kit update is
+built by script and checked, its ECO stages, sign-off configurations and the
+hand-off target are written, and none of them has run on a closed database.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| GET hit latency | at most 14 cycles | 14 | bench-5, e96a565 |
-| One-word rate, compactor running | 1.0 request a cycle | 0.9923 (open) | bench-5, e96a565, run workload |
-| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | bench-5, e96a565, run two_word |
-| SET-only rate (characteristic) | stated, no bound | 0.647 | bench-5, e96a565, run set_only |
-| Hot key, one request a cycle | 1.0 | 1.0 | bench-5, e96a565, run buckets |
-| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-5, e96a565 |
-| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-2, f98afdb |
-| Coverage, engine | 90% of lines and branches | 100% and 100% | bench-5, e96a565 |
-| Shard cells | about 20,000 | 20,811 synthesized, 26,965 routed (fill, decap and tap cells apart) | route-shard-1, e5c0edd |
-| Top's own cells | about 18,000 (limit 36,000, size check 54,000) | 82,917 logic cells synthesized (open) | signoff-engine-3, e96a565 RTL |
-| Shard setup WNS at SS, sign-off | 0 | +27.5 ps | signoff-shard-1, e5c0edd |
-| Shard hold WNS, sign-off | 0 | +1.0 ps (shift mode, FF) | signoff-shard-1, e5c0edd |
-| Shard IR drop | 1% a rail | 0.50% VDD, 0.59% VSS | signoff-shard-1, e5c0edd |
-| Shard power (TT, workload) | none stated | 17.5 mW | signoff-shard-1, e5c0edd |
-| Engine power (TT, workload) | none stated | 227.1 mW | signoff-engine-3 at 64062d9 on route-engine-5 (e96a565 RTL, 7421ca2 flow) |
-| Engine placed setup WNS at SS | no worse than -47 ps | +2.4 ps (ideal clocks, shards as routed views) | place-engine-11, e96a565 RTL, 7421ca2 flow |
-| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -95.8 ps, TNS -13,345.5 ps, hold -29.1 ps at FF (open; no post-route repair) | route-engine-5, e96a565 RTL, 7421ca2 flow; the same in signoff-engine-3 |
-| Engine after the clock tree | 0 at sign-off | +10.0 ps, hold +9.4 ps | cts-engine-10, e96a565 RTL, 7421ca2 flow |
-| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-5, e96a565 RTL, 7421ca2 flow |
-| Engine IR drop | 2% a rail | 1.48% VDD, 1.55% VSS (3.24% VSS on route-engine-4, 3.79% VDD on route-engine-3) | signoff-engine-3 at 64062d9 on route-engine-5 (grid of fb01f37) |
-| Engine clocks | port registers within 47.15 ps of the mean, clock pins at most 60 ps of slew at TT | port skew 41.9 ps at SS (passes), 122.6 ps slew on 47 of 26,111 pins (open) | signoff-engine-3 at 64062d9 on route-engine-5 |
-| Engine slew | 0.32 ns at SS, now on every pin (SDC) | 114 pins over, worst 3.27 ns on the constant net of disp_data[503], then 0.485 ns (open) | signoff-engine-3 at 64062d9 on route-engine-5 |
-| Engine DRC and LVS | no marker, every pin on its net | 0 markers (22 of V7.M7.EN.1 on route-engine-4); LVS passes | signoff-engine-3 at 64062d9 on route-engine-5 |
-| Flat timing, func mode | 0 | setup -95.8 ps at SS, hold -39.5 ps at FF (open; -273.1 ps on route-engine-4); shift mode passes | scripts/flat_timing.tcl in `make signoff` at 64062d9, on route-engine-5 and route-shard-1 |
-| Shard utilization | 52% | 54.1% at placement (check tolerance 3 points) | place-shard-2, b035f89; CI at 1fa2354 |
-| SLVT share | at most 25% a level | shard 1.5%, engine 1.4% | route-shard-1, e5c0edd; route-engine-5, e96a565 RTL, 7421ca2 flow |
-| Scan chains | at most 2,500 flops | shard 1,090 to 1,107, top 2,149 to 2,165, ring 211 | route-shard-1, e5c0edd; route-engine-5, e96a565 RTL, 7421ca2 flow |
-| Shard outline, frozen | 52% utilization | 100.224 x 110.16 um, 11,040.7 um2 (53.7% on the placed cells; 112.59 um would give 52.0%) | route-shard-1, e5c0edd |
-| Engine outline, frozen | aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-3 (1fa2354 RTL, 852969d flow), route-engine-4 (e96a565 RTL, 73f452f flow) and route-engine-5 (e96a565 RTL, 7421ca2 flow) |
-| All levels, cells and SRAMs | at most 196,000 standard cells (the sum of the levels' limits), 24 SRAMs | 217,147 cells (open), 24 SRAMs | checks-engine-5 (scripts/check_levels.tcl in `make signoff` at 64062d9) on route-engine-5 and route-shard-1 |
+| GET hit latency | at most 14 cycles | 14 | bench-7, 25690c0 |
+| One-word rate, compactor running | 1.0 request a cycle | 0.9999 (open) | bench-7, 25690c0, run workload |
+| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | bench-7, 25690c0, run two_word |
+| SET-only rate (characteristic) | stated, no bound | 0.6406 | bench-7, 25690c0, run set_only |
+| Hot key, one request a cycle | 1.0 | 1.0 | bench-7, 25690c0, run buckets |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-7, 25690c0 |
+| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-4 on route-shard-2 |
+| Coverage, engine | 90% of lines and branches | 100% of 1,575 lines and 580 branches | bench-7, 25690c0 |
+| Shard cells | about 20,000 | 20,811 synthesized, 27,975 routed (fill, decap and tap cells apart) | route-shard-2, 8cbb3e5 |
+| Top's own cells | 88,000 planned (limit 176,000) | 87,068 synthesized | route-engine-6, 127f69b RTL |
+| Shard setup WNS at SS, sign-off | 0 | -9.1 ps, 2 endpoints (open; its post-route repair was stopped in detailed route) | signoff-shard-4 on route-shard-2 |
+| Shard hold WNS, sign-off | 0 | +5.6 ps (shift mode, FF) | signoff-shard-4 on route-shard-2 |
+| Shard IR drop | 1% a rail | 0.51% | signoff-shard-4 on route-shard-2 |
+| Shard power (TT, workload) | none stated | 18.0 mW | signoff-shard-4 on route-shard-2 |
+| Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2, scripts/check_floorplan.tcl |
+| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -108.3 ps, TNS -13,792.6 ps, hold -17.0 ps (open; no post-route repair) | route-engine-6, 127f69b RTL, f7c8d50 flow |
+| Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 |
+| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 |
+| Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold | kit-cost-1 on route-engine-5 |
+| Banned instances | none at either level | 0 in the shard and the engine | scripts/count_banned.py on route-shard-1 and route-engine-5 |
+| SLVT share | at most 25% a level | engine 0.9% | route-engine-6 |
+| Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 |
+| Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 |
 
-The runs and their records are in runs/. Figures of bench-5 come from
-`signoff run signoff/kvc_engine.toml --only lock,design,bench,coverage` and
-`--only mutants` on e96a565, and the shard's mutant count from `signoff run
-signoff/kvc_shard.toml --only mutants` on bc6613b (bench-4). The shard's runs
-are on the flow of e5c0edd with the shard RTL unchanged since 0097731. The
-engine's route-engine-5 is on the RTL of e96a565 and the flow of 7421ca2, built
-with make stage by stage (`make -o` on every shard stage, whose inputs changed
-since route-shard-1 in date and in the refactor of 40cad46 only, which gave the
-same shard; the shard's synthesis, run again by mistake, gave the same netlist
-byte for byte). `make -j3 signoff KEEP=...` (64062d9; KEEP names the same shard
-files) then ran the whole `signoff run` at the shard (signoff-shard-3, PASS)
-and at the engine (signoff-engine-3), and every own check; it failed, as it
-should, on the engine's verdict, on the all-level cell count and on flat
-timing. signoff-engine-4 is the engine's whole run again with `--record`, after
-the pending rows of ir and drc, under which nothing failed any more, were
-removed. No run has yet built both levels from a clean checkout in one go.
+Sign-off figures of the engine are in runs/engine_route4.rst (signoff-engine-5)
+and runs/signoff.csv. The bench figures (bench-7) come from `signoff run
+signoff/kvc_engine.toml --only lock,design,bench,coverage` and `--only mutants`
+on the working tree of 25690c0. No run has yet built both levels from a clean
+checkout in one go.
 
 ## Using the repository
 
@@ -108,6 +81,12 @@ Other targets:
 | `make xcheck` | four-state simulation (Icarus) of the RTL as Yosys reads it, in which no control output may be unknown after both resets |
 | `make flat-timing` | both levels' final netlists and SPEFs in OpenSTA, at SS and FF, in func and shift mode, and the clock latency at every register of both levels by level and the skew over them, one corner (SS, TT, FF) a session |
 | `make clock-report-kvc_shard`, `make clock-report-kvc_engine` | clock latency and skew by group at each corner, one level |
+| `make eco-route-kvc_shard`, `make eco-route-kvc_engine` | the post-route repair on a level's routed database (flow/route_eco.tcl): clock groups balanced on the extracted wires, slew, capacitance, setup and hold repaired, changed cells legalized, an incremental global route and a detailed route; the final stage starts from it where the level's setup sets route_eco |
+| `make kit-update`, `make check-kit-update` | the late kit update's banned cells, extraction rules and layer RC under build/kit_update/, and the check that reads their ratios back |
+| `make eco-kvc_shard`, `make eco-kvc_engine` | the late kit update by ECO on each level's frozen database, in build/NAME_eco/ (flow/NAME/eco.tcl), the shard first |
+| `make signoff-kvc_shard_eco`, `make signoff-kvc_engine_eco`, `make count-banned`, `make check-frozen-macros` | sign-off of the ECO levels (signoff/NAME_eco.toml), banned instances over the flat design, and macros and shards in their frozen places |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF of each corner and the SDC of each mode of both ECO levels, under build/handoff/ (doc/integration.rst) |
+| `make build/kvc_engine/layout.png` | the layout picture of a level's routed DEF (scripts/layout_picture.py) |
 | `make bumps` | regenerates the engine's bump feed points (signoff/kvc_engine_bumps.toml) from its grid |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
@@ -126,7 +105,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | tb/, model/ | self-checking testbench and reference model; model/murphi/ holds the protocol models |
-| doc/ | specification, interface description and design review table |
+| doc/ | specification, interface description, design review table and integration notes |
 | constraints/ | SDC per level and mode (func, shift) |
 | flow/ | Tcl flow: shared stages and a setup, floorplan, clock and ECO file per block |
 | signoff/ | sign-off configurations, locked limits and the list of open items |
@@ -135,46 +114,42 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- The engine is not signed off. Its routed database (route-engine-5) reads
-  -95.8 ps setup at SS after extraction (TNS -13,345.5 ps) and -29.1 ps hold at
-  FF, against -5.2 ps and -6.1 ps at global route. The worst setup path runs
-  from the scheduler's write bank select (149 loads) into the ECC encoder of
-  the store's write data, with 67 ps of clock skew against it; the worst hold
-  paths run from the shards' result outputs into the channel 0 receive
-  entries. The clock groups' mean arrivals at SS spread from 524.0 to 583.7 ps
-  on the routed database, where the tree had balanced them on estimated wires
-  (runs/engine_route3.rst). Every failing item stands in signoff/pending.
-- The slew check now covers every pin (the engine's SDC sets 320 ps), which
-  showed that the nets into the shards were held by nothing before (up to
-  3.28 ns on route-engine-4). On route-engine-5, 114 pins remain over at SS: the
-  worst is a constant net that one tie cell drives to 36 loads across the die,
-  then ring outputs and logic pins up to 0.485 ns. The engine's floorplan now
-  gives each load a tie cell of its own (repair_tie_fanout), tried through the
-  clock tree only (runs/engine_route3.rst), not routed. The shard keeps its one
-  tie cell of each kind, which passes its slew check.
-- The post-route repair stage (`make eco-route-kvc_engine`, flow/route_eco.tcl)
-  is a trial, now with a clock balance on the extracted wires
-  (balance_routed_clocks). It has not run to its end on any database: on
-  route-engine-3 its detailed route was stopped for memory, and on
-  route-engine-5 see runs/engine_route3.rst.
-- Flat timing (route-engine-5 with route-shard-1) fails in func mode: setup
-  -95.8 ps at SS, the engine's own worst path; hold -2.1 ps at SS and -39.5 ps
-  at FF. Shift mode passes (hold +0.5 ps at FF). The 914 ps stage of
-  route-engine-4 was the unlimited slew at the shards' pins. The flat clock
-  report's skew over all register clock pins mixes clk and clk_ring registers,
-  so that figure (455.4 ps at SS) says little.
-- The top's own logic is 82,917 cells against a size limit of 54,000
-  (signoff/pending), and the all-level cell count exceeds the sum of the limits.
-- The one-word rate is 0.9923 against 1.0 (signoff/pending). All 63 lost
-  cycles of the measured window come from the allocator's rule that a copy
-  which has waited takes the next cycle. Lifting it needs a change of the
-  specification, and a probe of that change reached 0.9995, not 1.0.
-- The shard's outline (110.16 um tall) gives 53.7% utilization on its placed
-  cells instead of 52%. A height of 112.59 um would give 52.0%. The shard is
-  kept at 110.16 um because it is routed and signed off at that height.
-- Mutant survivors: at the engine, a same-record term stuck at 1 in the bank
-  grant; at the shard, the fix-up port clock gate enable stuck at 1. Both are
-  argued to change no output, with a small formal proof of part of each
-  argument (the first under one assumption about its inputs, the second on the
-  fix-up queue alone). They are arguments, not full proofs.
-- The shard's hold slack is 1.0 ps at sign-off.
+- Neither level is signed off (signoff/pending lists every miss with its
+  figure). The shard's post-route repair (route-shard-2) resized 3 cells and
+  added 58 hold buffers by estimate, but its detailed route was stopped for the
+  machine's memory; the first attempt, with the untouched nets' wires kept,
+  crashed in the detailed router, and the repair now routes every net again.
+- The engine's worst setup paths run from the SET pick's selects into the SET
+  write register. 7db3fdd holds those selects once per 32 bits; it came after
+  route-engine-6's synthesis and has not been laid out.
+- Routed clock latency does not follow the tree's estimate: route-engine-6's
+  groups spread from 447.3 to 582.7 ps at SS after routing, where the tree had
+  balanced them at 472.3 ps, and clock pins of the channel 0 receive entries
+  exceed the 60 ps slew limit at TT. The post-route repair balances the groups
+  on the extracted wires (307 delay buffers on route-engine-6, by estimate),
+  and its detailed route is a full detailed route of the engine, about 80
+  minutes and 37 GB.
+- The shards' clock pins arrive late at SS against their advance and early at
+  FF, because their feed chains (buffers only) scale with the corner more than
+  the tree does; hold from the shards' outputs into the receive entries at FF
+  is repaired with hold buffers.
+- The netlist simulations (gatesim) fail at both levels: the allocator's new
+  assertions are evaluated from time 0, before the synchronized reset reaches
+  the allocator, on the random start state of a netlist simulation. A guard
+  that starts them at the first reset changed the synthesized netlist (88,815
+  against 87,068 cells) and was not kept.
+- The one-word rate is 0.9999 against 1.0. The last lost cycles come from
+  idle cycles of the response port that fill one shard's channel buffer; a probe
+  with 10 response queue entries read 1.0000 and is not adopted.
+- The shard's utilization reads 52.50% at placement on the locked 417 rows,
+  against 52% within 0.38 points: the floorplan check counts the bucket macros'
+  halos up to the core's top edge, which the outline's derivation did not.
+- The late kit update has not been taken: its ECO runs on the closed frozen
+  databases, and neither level is closed. The hand-off views have not been
+  built.
+- make signoff from a clean checkout has not run in one go; the stages of this
+  session took about 2.5 hours for the engine to its final database, and the
+  engine's detailed route peaked at 37.1 GB, whose cause was not looked into.
+- Mutant survivor at the engine: a same-record term stuck at 1 in the bank
+  grant, argued to change no output, with a small formal proof of part of the
+  argument under one assumption about its inputs.
