@@ -236,3 +236,40 @@ passes (below), where the allocator is a netlist. A guard that starts the
 assertions at the first reset was tried: it changed the engine's synthesized
 netlist (88,815 against 87,068 cells, the assertions' logic no longer
 removed) and was not kept.
+
+signoff-engine-5 (``signoff run signoff/kvc_engine.toml -j 8 --record``) on
+route-engine-6 with route-shard-2's views and GDS. Lock, size (87,068 cells
+against 176,000), placement, structure, design, bench (15 of 15), grid,
+crossings, equivalence, coverage, parasitics, corners, macros, LVS, power,
+exceptions, constraints, SDC, IR drop (1.43% and 1.53%), netlist simulation (22
+of 22), RTL comparison, mutants and routing pass. Open::
+
+    OPEN  electrical   slew/func/SS: 188 pins over; worst u_shard3/disp_data[376] 0.4259 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.10825 ns, g_channel[1].u_receive.taken_select[3]$_SDFF_PN0_/QN to u_scheduler.first_word[167]$_DFF_P_/D; 563 of 55458 endpoints miss
+                       hold/func/FF: -0.017014 ns, u_shard0/chan_data[190] to g_channel[0].u_receive.entry[713]$_DFF_P_/D; 237 of 55492 endpoints miss
+    OPEN  clocks       slew/func/TT: 149.52 ps (at most 60), u_ring.counter_node[40]$_DFF_P_/CLK; 264 of 26158 pins over
+
+The tie cell's 3.27 ns and the ring outputs' 0.485 ns of route-engine-5 are
+gone. The remaining slew misses are the nets into the shards' dispatch pins,
+which run along the band to all four shards. The clock pin slew grew from 47 to
+264 pins, on leaves of the ring counters and of the channel 0 receive entries.
+
+Own checks on the same databases, run from the same checkout with the commands
+of checks.mk: flat timing fails in func mode (setup -108.3 ps at SS, hold +6.5
+ps at SS and -28.2 ps at FF) and passes in shift mode (hold 0.0 ps at FF); the
+flat clock reports pass; scan shift passes at both levels; the level check
+passes (210,142 standard cells against 336,000, 24 SRAMs); the four-state
+check passes.
+
+Post-route repair estimate, eco-engine-5
+-----------------------------------------
+
+The repair's first stage on route-engine-6 (six threads, beside the final
+stage): the 89 groups stood at 447.3 to 582.7 ps at SS and took 307 delay
+buffers in 86 groups; 28 clock nets with pins over 55 ps at TT got a buffer
+each; repair_design put 622 buffers on 685 nets; setup repair resized 1,343
+cells and reached +20.0 ps by estimate; hold repair took 1,590 endpoints to
++2.0 ps with 2,187 buffers. 8,349 nets changed, the incremental global route
+ended with congestion left (GRT-0115), and every signal net lost its wires for
+the detailed route, which was not run. These are the resizer's estimates,
+without extracted wires on the changed nets.

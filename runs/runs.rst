@@ -631,3 +631,12 @@ parasitics. Area is standard-cell area.
      - 27,973
      - 
      - engine_route4.rst (FAIL: slack, gatesim, record)
+   * - eco-engine-5
+     - kvc_engine, route-engine-6 5_route, route_eco.tcl of c00b4ab
+     - repair and incremental global route (8,349 nets), not detail-routed
+     - +20.0 (estimate)
+     - 
+     - +2.0 (estimate)
+     - 
+     - 
+     - engine_route4.rst
