@@ -249,6 +249,12 @@ of 22), RTL comparison, mutants and routing pass. Open::
                        hold/func/FF: -0.017014 ns, u_shard0/chan_data[190] to g_channel[0].u_receive.entry[713]$_DFF_P_/D; 237 of 55492 endpoints miss
     OPEN  clocks       slew/func/TT: 149.52 ps (at most 60), u_ring.counter_node[40]$_DFF_P_/CLK; 264 of 26158 pins over
 
+DRC passes (3 of 3), and so do the routing and the netlist simulation. The
+verdict is SIGNOFF FAIL kvc_engine, 24 passed, failed: levels (the shard's own
+run, signoff-shard-4, says FAIL); open: slack, clocks, electrical and goals
+(one-word rate 0.9999). The run recorded the engine's figures in
+runs/signoff.csv.
+
 The tie cell's 3.27 ns and the ring outputs' 0.485 ns of route-engine-5 are
 gone. The remaining slew misses are the nets into the shards' dispatch pins,
 which run along the band to all four shards. The clock pin slew grew from 47 to

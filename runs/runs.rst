@@ -640,3 +640,12 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - engine_route4.rst
+   * - signoff-engine-5
+     - kvc_engine, route-engine-6 with route-shard-2, checkout of f7c8d50 with 127f69b RTL
+     - whole signoff run with --record
+     - -108.3
+     - -13,760 (563 endpoints)
+     - -17.0
+     - 98,250
+     - 
+     - engine_route4.rst (FAIL: levels; open: slack, clocks, electrical, goals; 226.0 mW, IR 1.43% and 1.53%)

@@ -18,7 +18,10 @@ simulation, whose new allocator assertions fire in the random state before the
 first reset (signoff-shard-4). The engine (route-engine-6, RTL of 127f69b)
 reads -108.3 ps of setup at SS and -17.0 ps of hold after extraction, without
 its post-route repair, whose detailed route did not fit the session. Its
-sign-off is signoff-engine-5 (runs/engine_route4.rst). The late kit update is
+sign-off (signoff-engine-5) fails on the shard's failed run (levels) and is
+open on slack, clock pin slew, slew at the shards' dispatch pins and the
+one-word rate; DRC, LVS, IR drop (1.53%), routing, equivalence, the netlist
+simulation and the mutants pass (runs/engine_route4.rst). The late kit update is
 built by script and checked, its ECO stages, sign-off configurations and the
 hand-off target are written, and none of them has run on a closed database.
 
@@ -47,6 +50,13 @@ hand-off target are written, and none of them has run on a closed database.
 | Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold | kit-cost-1 on route-engine-5 |
 | Banned instances | none at either level | 0 in the shard and the engine | scripts/count_banned.py on route-shard-1 and route-engine-5 |
 | SLVT share | at most 25% a level | engine 0.9% | route-engine-6 |
+| Engine IR drop | 2% a rail | 1.43% and 1.53% | signoff-engine-5 on route-engine-6 |
+| Engine power (TT, workload) | none stated | 226.0 mW | signoff-engine-5 on route-engine-6 |
+| Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-5 on route-engine-6 |
+| Engine slew | 0.32 ns at SS on every pin | 188 pins over, worst 0.426 ns at a shard's dispatch pin (open) | signoff-engine-5 on route-engine-6 |
+| Engine clock pin slew | 60 ps at TT | 149.5 ps, 264 of 26,158 pins over (open) | signoff-engine-5 on route-engine-6 |
+| Flat timing | 0 | func setup -108.3 ps at SS, hold -28.2 ps at FF (open); shift passes | scripts/flat_timing.tcl on route-engine-6 and route-shard-2 |
+| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks on route-engine-6 and route-shard-2 |
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 |
 
