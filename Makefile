@@ -77,8 +77,8 @@ build/%/5_3_eco.odb: build/%/5_3_eco_grt.odb flow/detail_route.tcl
 # FINISH
 # The final stage writes the database, DEF, netlist and SPEF. The GDS merges
 # the DEF with the kit's cell layouts. The bucket macros have no layout and
-# stay empty cells. The rule also serves the ECO's build folders (NAME_eco),
-# whose GDS keeps the design's own name.
+# stay empty cells. The GDS rule also serves the ECO's build folders
+# (NAME_eco), whose GDS keeps the design's own name.
 build/%/6_final.odb: build/%/5_route.odb flow/finish.tcl
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/6_final.log flow/finish.tcl
 
@@ -102,12 +102,12 @@ build/kvc_engine/6_final.gds: build/kvc_shard/6_final.gds
 # the run records (scripts/layout_picture.py).
 PICTURE_LEFS = $(subst $(eval) ,$(comma),$(KIT_LEFS))
 comma = ,
-build/kvc_shard/layout.png: build/kvc_shard/6_final.odb scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd input=build/kvc_shard/6_final.def -rd lefs=$(PICTURE_LEFS) -rd out=$@ > build/kvc_shard/logs/layout_picture.log 2>&1
+PICTURE_LEFS_kvc_engine = ,build/kvc_shard/views/kvc_shard.lef
+build/%/layout.png: build/%/6_final.odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd input=build/$*/6_final.def \
+	  -rd lefs=$(PICTURE_LEFS)$(PICTURE_LEFS_$*) -rd out=$@ > build/$*/logs/layout_picture.log 2>&1
 
-build/kvc_engine/layout.png: build/kvc_engine/6_final.odb $(SHARD_VIEWS) scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd input=build/kvc_engine/6_final.def \
-	  -rd lefs=$(PICTURE_LEFS),build/kvc_shard/views/kvc_shard.lef -rd out=$@ > build/kvc_engine/logs/layout_picture.log 2>&1
+build/kvc_engine/layout.png: $(SHARD_VIEWS)
 
 # SHARD VIEWS
 # Written from the routed database only, one corner a session.
@@ -261,7 +261,7 @@ count-banned: build/kvc_engine_eco/6_final.odb build/kvc_shard_eco/6_final.odb s
 # Macros and shards in their frozen places at both ECO levels.
 check-frozen-macros: build/kvc_shard/6_final.odb build/kvc_shard_eco/6_final.odb build/kvc_engine/6_final.odb build/kvc_engine_eco/6_final.odb scripts/check_frozen_macros.tcl
 	for level in $(ECO_LEVELS); do \
-	  FROZEN=build/$$level/6_final.odb ECO=build/$${level}_eco/6_final.odb openroad -no_init -no_splash -exit scripts/check_frozen_macros.tcl || exit 1; \
+	  FROZEN=build/$$level/6_final.odb ECO=build/$${level}_eco/6_final.odb $(CHECK_OPENROAD) scripts/check_frozen_macros.tcl || exit 1; \
 	done
 
 # HAND-OFF
