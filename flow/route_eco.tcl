@@ -64,7 +64,7 @@ global_connect
 
 # ROUTING
 # Every net whose pins changed, or whose cells moved or changed size, loses its
-# wires and is routed again.
+# wires and gets new guides from the incremental global route.
 set dirty [changed_nets $before $places]
 utl::info FLW 60 "[llength $dirty] nets to route again"
 foreach net $dirty {
