@@ -214,7 +214,7 @@ stage, for its estimates (below).
 Sign-off and own checks
 -----------------------
 
-Both sign-off runs ran from a checkout of f7c8d50 with the RTL of 127f69b (so
+Both sign-off runs ran from a checkout of 65c8120 with the RTL of 127f69b (so
 that the RTL equals the layouts' synthesis), with the build folders of
 route-shard-2 (a copy taken before its repair) and route-engine-6.
 

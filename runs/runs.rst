@@ -623,7 +623,7 @@ parasitics. Area is standard-cell area.
      - 117,035
      - engine_route4.rst
    * - signoff-shard-4
-     - kvc_shard, route-shard-2, checkout of f7c8d50 with 127f69b RTL
+     - kvc_shard, route-shard-2, checkout of 65c8120 with 127f69b RTL
      - whole signoff run
      - -9.1
      - -16.1
@@ -641,7 +641,7 @@ parasitics. Area is standard-cell area.
      - 
      - engine_route4.rst
    * - signoff-engine-5
-     - kvc_engine, route-engine-6 with route-shard-2, checkout of f7c8d50 with 127f69b RTL
+     - kvc_engine, route-engine-6 with route-shard-2, checkout of 65c8120 with 127f69b RTL
      - whole signoff run with --record
      - -108.3
      - -13,760 (563 endpoints)
@@ -649,3 +649,30 @@ parasitics. Area is standard-cell area.
      - 98,250
      - 
      - engine_route4.rst (FAIL: levels; open: slack, clocks, electrical, goals; 226.0 mW, IR 1.43% and 1.53%)
+   * - eco-shard-1
+     - kvc_shard, route-shard-2 5_route, route_eco.tcl of f7c8d50
+     - detailed route of the repair, crashed (checkConnectivity break, segmentation fault)
+     - +15.2 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - engine_route4.rst
+   * - eco-shard-2
+     - kvc_shard, route-shard-2 5_route, route_eco.tcl of c00b4ab (every wire removed)
+     - detailed route of the repair, stopped by hand at 14 violations (memory)
+     - +15.2 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - engine_route4.rst
+   * - ci-8
+     - both, c00b4ab and 5989d0f, fresh clones with an empty HOME
+     - .ci/run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed both times

@@ -35,30 +35,30 @@ hand-off target are written, and none of them has run on a closed database.
 | SET-only rate (characteristic) | stated, no bound | 0.6406 | bench-7, 25690c0, run set_only |
 | Hot key, one request a cycle | 1.0 | 1.0 | bench-7, 25690c0, run buckets |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-7, 25690c0 |
-| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-4 on route-shard-2 |
+| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
 | Coverage, engine | 90% of lines and branches | 100% of 1,575 lines and 580 branches | bench-7, 25690c0 |
-| Shard cells | about 20,000 | 20,811 synthesized, 27,975 routed (fill, decap and tap cells apart) | route-shard-2, 8cbb3e5 |
+| Shard cells | about 20,000 | 20,811 synthesized, 27,975 routed (fill, decap and tap cells apart) | route-shard-2 (shard settings of 8cbb3e5, flow of fc158da) |
 | Top's own cells | 88,000 planned (limit 176,000) | 87,068 synthesized | route-engine-6, 127f69b RTL |
-| Shard setup WNS at SS, sign-off | 0 | -9.1 ps, 2 endpoints (open; its post-route repair was stopped in detailed route) | signoff-shard-4 on route-shard-2 |
-| Shard hold WNS, sign-off | 0 | +5.6 ps (shift mode, FF) | signoff-shard-4 on route-shard-2 |
-| Shard IR drop | 1% a rail | 0.51% | signoff-shard-4 on route-shard-2 |
-| Shard power (TT, workload) | none stated | 18.0 mW | signoff-shard-4 on route-shard-2 |
-| Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2, scripts/check_floorplan.tcl |
+| Shard setup WNS at SS, sign-off | 0 | -9.1 ps, 2 endpoints (open; its post-route repair was stopped in detailed route) | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
+| Shard hold WNS, sign-off | 0 | +5.6 ps (shift mode, FF) | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
+| Shard IR drop | 1% a rail | 0.51% | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
+| Shard power (TT, workload) | none stated | 18.0 mW | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
+| Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -108.3 ps, TNS -13,792.6 ps, hold -17.0 ps (open; no post-route repair) | route-engine-6, 127f69b RTL, f7c8d50 flow |
-| Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 |
-| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 |
-| Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold | kit-cost-1 on route-engine-5 |
-| Banned instances | none at either level | 0 in the shard and the engine | scripts/count_banned.py on route-shard-1 and route-engine-5 |
-| SLVT share | at most 25% a level | engine 0.9% | route-engine-6 |
-| Engine IR drop | 2% a rail | 1.43% and 1.53% | signoff-engine-5 on route-engine-6 |
-| Engine power (TT, workload) | none stated | 226.0 mW | signoff-engine-5 on route-engine-6 |
-| Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-5 on route-engine-6 |
-| Engine slew | 0.32 ns at SS on every pin | 188 pins over, worst 0.426 ns at a shard's dispatch pin (open) | signoff-engine-5 on route-engine-6 |
-| Engine clock pin slew | 60 ps at TT | 149.5 ps, 264 of 26,158 pins over (open) | signoff-engine-5 on route-engine-6 |
-| Flat timing | 0 | func setup -108.3 ps at SS, hold -28.2 ps at FF (open); shift passes | scripts/flat_timing.tcl on route-engine-6 and route-shard-2 |
-| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks on route-engine-6 and route-shard-2 |
-| Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 |
-| Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 |
+| Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
+| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 (RTL 127f69b, flow f7c8d50) |
+| Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL) |
+| Banned instances | none at either level | 0 in the shard and the engine | scripts/count_banned.py of 11acc93 on route-shard-1 and route-engine-5 |
+| SLVT share | at most 25% a level | engine 0.9% | route-engine-6 (RTL 127f69b, flow f7c8d50) |
+| Engine IR drop | 2% a rail | 1.43% and 1.53% | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
+| Engine power (TT, workload) | none stated | 226.0 mW | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
+| Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
+| Engine slew | 0.32 ns at SS on every pin | 188 pins over, worst 0.426 ns at a shard's dispatch pin (open) | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
+| Engine clock pin slew | 60 ps at TT | 149.5 ps, 264 of 26,158 pins over (open) | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
+| Flat timing | 0 | func setup -108.3 ps at SS, hold -28.2 ps at FF (open); shift passes | scripts/flat_timing.tcl of 65c8120 on route-engine-6 and route-shard-2 |
+| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2 |
+| Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 (shard settings of 8cbb3e5, flow of fc158da) |
+| Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
 Sign-off figures of the engine are in runs/engine_route4.rst (signoff-engine-5)
 and runs/signoff.csv. The bench figures (bench-7) come from `signoff run
