@@ -274,8 +274,22 @@ module kvc_allocator
     end
   end
 
+  // CHECKS
+  // The assertions judge the state only once a reset has acted. A netlist
+  // simulation may start every register at random, and the synchronized reset
+  // can then read high for its first cycles, before any state is defined.
+  // The flag is for simulation alone: synthesis defines SYNTHESIS and ignores
+  // the assertions.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!set_fire || set_room);
       assert (!(copy_grant && copy_drop));
       assert (!(set_fire && copy_grant) || copy_pointer == set_alloc_pointer + 12'(set_size));
@@ -287,6 +301,7 @@ module kvc_allocator
       assert (below_drop == ($countones(free_mask) < int'(effective_drop)));
     end
   end
+`endif
 
   // SET OFFERS
   // Each offer is the room of the cycle after, found from the head as it will
@@ -529,11 +544,13 @@ module kvc_allocator
     end
   end
 
+`ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((freed_valid & fix_free_valid) == '0);
     end
   end
+`endif
 
   kvc_log_live u_live (
     .clk            (clk),
