@@ -592,8 +592,8 @@ previous cycle uses, for one compactor read and one pad or copy write a cycle
 (section Copy writes). With both banks idle, both can go in one cycle. The busy
 banks come from registers, so these grants settle early in the cycle.
 
-The response queue has 6 entries and is followed by a skid register and the
-response register, 8 places in all. Each grant holds a place until its response
+The response queue has 8 entries and is followed by a skid register and the
+response register, 10 places in all. Each grant holds a place until its response
 is taken, and the room for the next cycle's grants is registered. When there is
 room for one response only, read and SET grants take turns, and a turn with
 nothing of its kind waiting passes to the other kind. ``resp_ready`` reaches
@@ -837,9 +837,11 @@ idle cycles in the window, because the bank scheduler's one read pick found
 only GETs barred from the bank that the SET granted in the cycle before writes.
 Each idle cycle leaves one more request in flight, until one shard's 6-entry
 channel buffer and queue are full, its dispatch credits reach 0 and
-``req_ready`` falls. A probe with 10 response queue entries read 1.0000 in both
-window placements, and a SET allowed to take the read turn when the GETs are
-barred read 0.9998. Neither is adopted, so the one-word rate is still open.
+``req_ready`` falls. A SET allowed to take the read turn when the GETs are
+barred read 0.9998. With 10 response places (8 queue entries) in place of 8,
+the idle cycles no longer reach the shard's credits, and the workload run reads
+1.0000 in both window placements. The two entries add 320 value bits each, with
+their summaries, to the response stage.
 
 .. list-table::
    :header-rows: 1
@@ -851,7 +853,7 @@ barred read 0.9998. Neither is adopted, so the one-word rate is still open.
      - Bench run
    * - ``one_word_rate``
      - at least 1.0 per cycle
-     - 0.9999 (open)
+     - 1.0
      - workload
    * - ``two_word_rate``
      - at least 0.5 per cycle

@@ -47,7 +47,7 @@ module kvc_response
   output logic [1:0]             get_uncorrectable_words
 );
 
-  localparam int DEPTH = 6;              // queue entries behind the skid and output registers
+  localparam int DEPTH = 8;              // queue entries behind the skid and output registers
   localparam int CAPACITY = DEPTH + 2;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
