@@ -50,6 +50,13 @@ set place_routability 0
 # nearest row in the band, beyond the legalizer's default reach of 27 um.
 set legalize_displacement {150 150}
 
+# WIRE MODEL
+# Extracted capacitance per routed um over route-engine-6's 33,709 signal nets
+# longer than 5 um, against the platform's layer RC: 12% more in all, most of
+# it coupling between the dense routes. The estimates take that scale, so that
+# repair before the detailed route sees the delays that extraction finds.
+set wire_cap_scale {M2 1.12 M3 1.06 M4 1.20 M5 1.11 M6 1.13 M7 1.13 signal 1.12}
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -95,6 +102,7 @@ set congestion_iterations 30
 set route_critical_nets 0
 set route_keep_congested 1
 set clock_default_rule 1
+set route_clock_balance 1
 
 # POST-ROUTE REPAIR
 # The final stage starts from the repaired database. The kit update's wire

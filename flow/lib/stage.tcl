@@ -75,7 +75,38 @@ proc open_stage {odb {corners {SS FF}}} {
   read_db $odb
   read_flow_constraints $sdc_func
   source $layer_rc
+  scale_wire_capacitance $layer_rc
   set_dont_use_cells
+}
+
+# A block may scale the wire capacitance of its estimates by layer
+# (wire_cap_scale), where its extracted wires carry more coupling than the
+# platform's layer RC assumes. The signal wire model takes the scale of all
+# layers together (signal).
+proc scale_wire_capacitance {file} {
+  global wire_cap_scale
+  if {![info exists wire_cap_scale]} {
+    return
+  }
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set scaled 0
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) (.*)-capacitance (\S+)(.*)$} $line -> layer head capacitance tail]
+        && [dict exists $wire_cap_scale $layer]} {
+      set_layer_rc -layer $layer {*}$head -capacitance [expr {$capacitance * [dict get $wire_cap_scale $layer]}] {*}$tail
+      incr scaled
+    } elseif {[regexp {^set_wire_rc -signal (.*)-capacitance (\S+)(.*)$} $line -> head capacitance tail]
+        && [dict exists $wire_cap_scale signal]} {
+      set_wire_rc -signal {*}$head -capacitance [expr {$capacitance * [dict get $wire_cap_scale signal]}] {*}$tail
+      incr scaled
+    }
+  }
+  if {$scaled != [dict size $wire_cap_scale]} {
+    utl::error FLW 12 "wire_cap_scale names [dict size $wire_cap_scale] layers, $scaled found in $file"
+  }
+  utl::info FLW 13 "wire capacitance scaled: $wire_cap_scale"
 }
 
 # A net named like an instance has its SPEF nodes read as that instance's
