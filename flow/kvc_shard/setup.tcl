@@ -51,6 +51,9 @@ set setup_margin 10.0
 # alone, where it signed off at +1.0 ps with a margin of 10 ps. A margin of
 # 20 ps asked for 7,194 endpoints and ran out of buffers (RSZ-0060).
 set hold_margin 15.0
+# Routed wires come out longer than the estimates: route-shard-2's repaired
+# database had 5 pins up to 0.3246 ns against the 0.32 ns slew limit.
+set repair_design_options {-slew_margin 10 -cap_margin 10}
 set route_adjustment 0.25
 set congestion_iterations 100
 
@@ -59,8 +62,10 @@ set congestion_iterations 100
 # hold margin came out of its detailed route at -9.1 ps of setup (route-shard-2),
 # where route-shard-1 with 10 ps read +27.5.
 set route_eco 1
+# Every wire is routed again after the repair, which moved hold by 7.2 ps or more
+# on route-shard-2 (from +5 by estimate to -2.2 ps at FF in shift mode).
 set eco_setup_margin 10.0
-set eco_hold_margin 5.0
+set eco_hold_margin 10.0
 set eco_clock_slew_ps 55.0
 set eco_clock_buffer BUFx4f_ASAP7_75t_L
 set shard_clock_advance 0.0   ;# no block inside the shard
