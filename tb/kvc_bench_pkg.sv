@@ -23,7 +23,7 @@ package kvc_bench_pkg;
     localparam int  WINDOW_CYCLES = 8192;
     localparam int  STORE_WORDS = SEGMENTS * SEGMENT_WORDS;
     localparam int  P_SEGMENTS = 14;          // full segments of live records under a forced cleaning
-    localparam int  RESPONSE_PLACES = 8;      // response queue, skid and response register
+    localparam int  RESPONSE_PLACES = 10;     // response queue, skid and response register
 
     // MODEL AND RANDOM SOURCE
 
