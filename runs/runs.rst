@@ -676,3 +676,93 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - passed both times
+   * - bench-8
+     - both, working tree of bac613b (response queue of 8 entries)
+     - signoff --only design,bench and --only coverage,mutants at the engine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 runs, one-word 1.0, coverage 3 of 3, mutants 29 of 30 and 20 of 20 (survivor 28)
+   * - eco-shard-3
+     - kvc_shard, route-shard-2 5_route, route_eco.tcl of c00b4ab, margins setup 10, hold 5
+     - repair, detailed route (0 violations), final
+     - +26.8
+     - 0
+     - -2.2 (shift, signoff-shard-5)
+     - 28,062
+     - 
+     - engine_route5.rst
+   * - signoff-shard-5
+     - kvc_shard, eco-shard-3, working tree of bac613b
+     - whole signoff run with --record
+     - +26.8
+     - 0
+     - -2.2
+     - 
+     - 
+     - engine_route5.rst (FAIL: electrical 5 pins up to 0.3246 ns, record; open: slack hold)
+   * - eco-shard-4
+     - kvc_shard, route-shard-2 5_route, hold margin 10, repair_design 10% (5543b8e)
+     - repair, detailed route (0 violations), final
+     - +15.0
+     - 0
+     - +0.3
+     - 28,222
+     - 4,371.7
+     - engine_route5.rst
+   * - signoff-shard-6
+     - kvc_shard, eco-shard-4, working tree of 5543b8e
+     - whole signoff run with --record
+     - +15.0
+     - 0
+     - +0.3
+     - 28,222
+     - 4,371.7
+     - engine_route5.rst (FAIL on the pending row of its passed slack; record written)
+   * - signoff-shard-7
+     - kvc_shard, eco-shard-4, working tree of 5543b8e
+     - whole signoff run
+     - +15.0
+     - 0
+     - +0.3
+     - 28,222
+     - 4,371.7
+     - SIGNOFF PASS kvc_shard, 29 passed; 17.8 mW, IR 0.51%, mutants 28 of 30 and 20 of 20
+   * - eco-kit-shard-1
+     - kvc_shard_eco, from signoff-shard-7's database, kit update of 11acc93, make eco-kvc_shard of 5543b8e
+     - kit-update repair, detailed route (0 violations), final, views, GDS
+     - +17.0
+     - 0
+     - +4.0
+     - 28,291
+     - 
+     - engine_route5.rst
+   * - signoff-shard-eco-1
+     - kvc_shard_eco, eco-kit-shard-1, working tree of fc2b71e
+     - whole signoff run
+     - +17.0
+     - 0
+     - +4.0
+     - 28,291
+     - 
+     - engine_route5.rst (FAIL: record, no row yet)
+   * - signoff-shard-eco-2
+     - kvc_shard_eco, eco-kit-shard-1, working tree of fc2b71e
+     - whole signoff run with --record
+     - +17.0
+     - 0
+     - +4.0
+     - 28,291
+     - 
+     - SIGNOFF PASS kvc_shard_eco, 29 passed; 18.0 mW, IR 0.53%
+   * - grt-engine-7a
+     - kvc_engine, route-engine-7's tree stage, RTL of bac613b, flow of 7d782b4 (wire_cap_scale, route_clock_balance)
+     - global route, clock balance (86 groups padded to 686.0 ps at SS), setup repair; stopped in hold repair
+     - -67.7 (after repair)
+     - 
+     - -153.6 (before hold repair, FF)
+     - 
+     - 
+     - engine_route5.rst

@@ -11,38 +11,35 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 
 ![The routed engine, run route-engine-6: the four shards along the north edge, the band under them and the value store with its corridor, drawn with the signal routing](runs/kvc_engine_route4.png)
 
-The design is not signed off, and no release has been named. Both levels are
-routed to GDS on their locked outlines. The shard (route-shard-2, 417 rows)
-fails its sign-off on setup (-9.1 ps at SS, two endpoints) and on the netlist
-simulation, whose new allocator assertions fire in the random state before the
-first reset (signoff-shard-4). The engine (route-engine-6, RTL of 127f69b)
-reads -108.3 ps of setup at SS and -17.0 ps of hold after extraction, without
-its post-route repair, whose detailed route did not fit the session. Its
-sign-off (signoff-engine-5) fails on the shard's failed run (levels) and is
-open on slack, clock pin slew, slew at the shards' dispatch pins and the
-one-word rate; DRC, LVS, IR drop (1.53%), routing, equivalence, the netlist
-simulation and the mutants pass (runs/engine_route4.rst). The late kit update is
-built by script and checked, its ECO stages, sign-off configurations and the
-hand-off target are written, and none of them has run on a closed database.
+The design is not signed off, and no release has been named. The shard is
+signed off: route-shard-2 (417 rows) with its post-route repair gives SIGNOFF
+PASS kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and
++0.3 ps of hold. The engine is not: its last complete sign-off
+(signoff-engine-5, route-engine-6, RTL of 127f69b) read -108.3 ps of setup at
+SS and -17.0 ps of hold, and route-engine-7 (RTL of bac613b, the engine's wire
+estimates scaled to its extracted capacitance) is being routed
+(runs/engine_route5.rst). The late kit update is built by script and checked;
+its ECO has run on the signed-off shard (eco-kit-shard-1) and not on the
+engine. No clean `make signoff` has run in one go.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| GET hit latency | at most 14 cycles | 14 | bench-7, 25690c0 |
-| One-word rate, compactor running | 1.0 request a cycle | 0.9999 (open) | bench-7, 25690c0, run workload |
-| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | bench-7, 25690c0, run two_word |
-| SET-only rate (characteristic) | stated, no bound | 0.6406 | bench-7, 25690c0, run set_only |
-| Hot key, one request a cycle | 1.0 | 1.0 | bench-7, 25690c0, run buckets |
-| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-7, 25690c0 |
-| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
-| Coverage, engine | 90% of lines and branches | 100% of 1,575 lines and 580 branches | bench-7, 25690c0 |
-| Shard cells | about 20,000 | 20,811 synthesized, 27,975 routed (fill, decap and tap cells apart) | route-shard-2 (shard settings of 8cbb3e5, flow of fc158da) |
-| Top's own cells | 88,000 planned (limit 176,000) | 87,068 synthesized | route-engine-6, 127f69b RTL |
-| Shard setup WNS at SS, sign-off | 0 | -9.1 ps, 2 endpoints (open; its post-route repair was stopped in detailed route) | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
-| Shard hold WNS, sign-off | 0 | +5.6 ps (shift mode, FF) | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
-| Shard IR drop | 1% a rail | 0.51% | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
-| Shard power (TT, workload) | none stated | 18.0 mW | signoff-shard-4 on route-shard-2 (run from 65c8120 with the RTL of 127f69b) |
+| GET hit latency | at most 14 cycles | 14 | signoff-shard-7, RTL of bac613b |
+| One-word rate, compactor running | 1.0 request a cycle | 1.0 | signoff-shard-7, RTL of bac613b, run workload |
+| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-7, RTL of bac613b, run two_word |
+| SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-7, RTL of bac613b, run set_only |
+| Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-7, RTL of bac613b, run buckets |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-8, RTL of bac613b |
+| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivor 18 caught since fc2b71e in a run on a copy of that tree) | signoff-shard-7, RTL of bac613b |
+| Coverage, engine | 90% of lines and branches | 100% of lines and branches | bench-8, RTL of bac613b |
+| Shard cells | about 20,000 | 20,811 synthesized, 28,222 routed (fill, decap and tap cells apart) | route-shard-2 with eco-shard-4 |
+| Top's own cells | 88,000 planned (limit 176,000) | 89,858 synthesized | route-engine-7, RTL of bac613b |
+| Shard setup WNS at SS, sign-off | 0 | +15.0 ps | signoff-shard-7 on route-shard-2 with eco-shard-4 |
+| Shard hold WNS, sign-off | 0 | +0.3 ps (FF, both modes) | signoff-shard-7 on route-shard-2 with eco-shard-4 |
+| Shard IR drop | 1% a rail | 0.51% | signoff-shard-7 |
+| Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-7 |
 | Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -108.3 ps, TNS -13,792.6 ps, hold -17.0 ps (open; no post-route repair) | route-engine-6, 127f69b RTL, f7c8d50 flow |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
