@@ -227,9 +227,59 @@ hold +4.0 ps under the updated wires, 18.0 mW, IR drop 0.53%, clock pin slew
 54.2 ps, frozen outline, pins, ports and logic, mutants 29 of 30 and 20 of 20.
 The macros stay in their frozen places (scripts/check_frozen_macros.tcl) and
 no banned cell is left (scripts/count_banned.py, 28,293 instances).
+signoff-shard-eco-2, the same with ``--record``::
+
+    SIGNOFF PASS kvc_shard_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. figure:: kvc_shard_route2.png
 
    The signed-off shard (route-shard-2 with eco-shard-4), drawn with its signal
    routing: the two bucket macros against the north edge and the logic around
    and below them.
+
+Engine: route-engine-7
+----------------------
+
+Synthesis of bac613b gave 89,858 cells (27,167 flops). Floorplan, placement
+(+9.3 ps, 95,704 cells) and the tree ran through make with eight threads, with
+route-shard-2's views from before its repair. The tree stage balanced 86 groups
+at 537.0 ps (472.3 on route-engine-6) with 568 and 52 delay buffers, and its
+hold repair took 3,579 endpoints with 4,211 buffers (1,243 before); it ended at
+-13.1 ps of setup and +8.3 ps of hold. Which group set the later target was not
+looked into.
+
+The global route ran three times:
+
+- The first stopped in the clock balance: insert_buffer with the routes'
+  parasitics divided by zero in the placer's grid, which the session had not
+  set up. A trial on the shard's tree stage then showed that a detailed
+  placement ahead of the incremental route sets it up (7d782b4).
+- The second (grt-engine-7a) balanced the groups on the routes' wires, with the
+  scaled capacitance. They stood at 524.5 to 686.0 ps at SS, and 394 delay
+  buffers padded 86 groups up to the latest. Setup repair went from -182.5 to
+  -67.7 ps (two clock-gate enables of the compactor's copy buffer left), and
+  hold repair then found 7,290 endpoints, worst -153.6 ps at FF into the
+  channel 0 receive entries. The channel 0 groups are late mostly by wire,
+  which scales less with the corner than the delay buffers that padded the
+  others, so a balance at SS opens the skew at FF. The stage was stopped and
+  the balance is off (``route_clock_balance 0``).
+- The third ran with the scaled capacitance alone. Setup repair went from
+  -231.2 to -49.0 ps (210 endpoints, the same clock-gate enables worst), and
+  hold repair started on 6,816 endpoints, worst -106.4 ps at FF into the
+  channel 0 receive entries.
+
+Flat timing with the signed-off shard
+-------------------------------------
+
+``make flat-timing`` on route-engine-6's final netlist and SPEF with the
+signed-off shard's::
+
+    FAIL  kvc_engine func SS setup worst slack   -108.3 ps
+    ok    kvc_engine func SS hold  worst slack      6.5 ps
+    FAIL  kvc_engine func FF hold  worst slack    -22.7 ps
+    ok    kvc_engine shift FF hold  worst slack      0.0 ps
+
+The ten worst hold paths at FF end at the engine's channel 0 receive entries,
+behind the shards' outputs (-28.2 ps with the shard before its repair). The
+shard's own paths are not among them, so the +0.3 ps of the shard alone was
+not seen to drop in flat timing, although only the ten worst paths were listed.

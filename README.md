@@ -45,15 +45,16 @@ engine. No clean `make signoff` has run in one go.
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL) |
-| Banned instances | none at either level | 0 in the shard and the engine | scripts/count_banned.py of 11acc93 on route-shard-1 and route-engine-5 |
+| Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 |
+| Banned instances | none at either level | 0 in the shard after its ECO (28,293 instances), 0 in the engine before any ECO | scripts/count_banned.py on eco-kit-shard-1, and of 11acc93 on route-engine-5 |
 | SLVT share | at most 25% a level | engine 0.9% | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine IR drop | 2% a rail | 1.43% and 1.53% | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
 | Engine power (TT, workload) | none stated | 226.0 mW | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
 | Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
 | Engine slew | 0.32 ns at SS on every pin | 188 pins over, worst 0.426 ns at a shard's dispatch pin (open) | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
 | Engine clock pin slew | 60 ps at TT | 149.5 ps, 264 of 26,158 pins over (open) | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
-| Flat timing | 0 | func setup -108.3 ps at SS, hold -28.2 ps at FF (open); shift passes | scripts/flat_timing.tcl of 65c8120 on route-engine-6 and route-shard-2 |
-| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2 |
+| Flat timing | 0 | func setup -108.3 ps at SS, hold -22.7 ps at FF, the engine's channel 0 receive entries (open); shift passes | scripts/flat_timing.tcl of 1364487 on route-engine-6 and the signed-off shard |
+| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's three pass again on the signed-off shard (5543b8e) |
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 (shard settings of 8cbb3e5, flow of fc158da) |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
@@ -121,42 +122,42 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Open items
 
-- Neither level is signed off (signoff/pending lists every miss with its
-  figure). The shard's post-route repair (route-shard-2) resized 3 cells and
-  added 58 hold buffers by estimate, but its detailed route was stopped for the
-  machine's memory; the first attempt, with the untouched nets' wires kept,
-  crashed in the detailed router, and the repair now routes every net again.
-- The engine's worst setup paths run from the SET pick's selects into the SET
-  write register. 7db3fdd holds those selects once per 32 bits; it came after
-  route-engine-6's synthesis and has not been laid out.
-- Routed clock latency does not follow the tree's estimate: route-engine-6's
-  groups spread from 447.3 to 582.7 ps at SS after routing, where the tree had
-  balanced them at 472.3 ps, and clock pins of the channel 0 receive entries
-  exceed the 60 ps slew limit at TT. The post-route repair balances the groups
-  on the extracted wires (307 delay buffers on route-engine-6, by estimate),
-  and its detailed route is a full detailed route of the engine, about 80
-  minutes and 37 GB.
-- The shards' clock pins arrive late at SS against their advance and early at
-  FF, because their feed chains (buffers only) scale with the corner more than
-  the tree does; hold from the shards' outputs into the receive entries at FF
-  is repaired with hold buffers.
-- The netlist simulations (gatesim) fail at both levels: the allocator's new
-  assertions are evaluated from time 0, before the synchronized reset reaches
-  the allocator, on the random start state of a netlist simulation. A guard
-  that starts them at the first reset changed the synthesized netlist (88,815
-  against 87,068 cells) and was not kept.
-- The one-word rate is 0.9999 against 1.0. The last lost cycles come from
-  idle cycles of the response port that fill one shard's channel buffer; a probe
-  with 10 response queue entries read 1.0000 and is not adopted.
+- The engine is not signed off (signoff/pending lists every miss with its
+  figure). Its last complete run, route-engine-6, reads -108.3 ps of setup and
+  -17.0 ps of hold after extraction. route-engine-7 (RTL of bac613b) was started
+  with the engine's wire estimates scaled to route-engine-6's extracted
+  capacitance, and its global-route stage was still in hold repair when this
+  was written (runs/engine_route5.rst).
+- Routed clock latency does not follow the tree's estimate. On route-engine-6
+  the channel 0 receive entries' subtrees came out about 60 ps later than the
+  other groups, because those 3,024 flops spread over 195 um while their
+  subtrees have the shape of the others', and their long branch nets are
+  mostly wire. A balance with delay buffers at SS then opens the skew at FF
+  (route-engine-7's first global route: 7,290 hold endpoints at FF), so the
+  subtrees themselves must change (placement of the entries, or branch nets
+  split). Not tried yet.
+- Hold at FF from the shards' outputs into the channel 0 receive entries
+  (-22.7 ps in flat timing with the signed-off shard) follows from the same
+  late subtrees.
+- The shard signs off with +0.3 ps of hold: its post-route repair routes every
+  net again, which moved hold by 7 ps and more against the repair's estimate
+  (the detailed route of changed nets alone crashed). Flat timing did not show
+  the shard's own paths among the ten worst.
+- The late kit update has run on the shard only (SIGNOFF PASS kvc_shard_eco).
+  The engine's ECO, count-banned and check-frozen-macros at both levels, and
+  the hand-off views wait for a closed engine.
 - The shard's utilization reads 52.50% at placement on the locked 417 rows,
   against 52% within 0.38 points: the floorplan check counts the bucket macros'
   halos up to the core's top edge, which the outline's derivation did not.
-- The late kit update has not been taken: its ECO runs on the closed frozen
-  databases, and neither level is closed. The hand-off views have not been
-  built.
-- make signoff from a clean checkout has not run in one go; the stages of this
-  session took about 2.5 hours for the engine to its final database, and the
-  engine's detailed route peaked at 37.1 GB, whose cause was not looked into.
-- Mutant survivor at the engine: a same-record term stuck at 1 in the bank
+- The detailed router's memory (37 GB at the engine, about 13 GB at the shard)
+  is for a third the V1 arrays between the M1 and M2 rails, 5.0 million cuts
+  at the via rule's pitch. A cut pitch on that connection would lower it; it
+  changes the grid and has not been tried. The thread count does not change
+  the memory.
+- make signoff from a clean checkout has not run in one go.
+- The bench's RESPONSE_PLACES must follow the response stage by hand; a
+  mismatch left a test without effect once (fc2b71e).
+- Mutant survivors: at the engine, a same-record term stuck at 1 in the bank
   grant, argued to change no output, with a small formal proof of part of the
-  argument under one assumption about its inputs.
+  argument under one assumption about its inputs; at the shard, the fix-up
+  port's clock-gate enable stuck at 1, which changes no port.
