@@ -149,8 +149,10 @@ access, guides, track assignment) to the peak of 37.1 GB.
   not varied.
 - A cut pitch on the rails' connection (``add_pdn_connect -layers {M1 M2}
   -cut_pitch 0.54``) would take about 15 times fewer cuts, for an estimated
-  peak of about 25 GB. It changes the grid, so it waits for a floorplan run
-  with IR drop, DRC and LVS checked, and it cannot enter the ECO.
+  peak of about 25 GB. On the shard's floorplan (a trial build of the stage
+  into a folder of its own) pdngen applied it: 49,595 V1 cuts in the same
+  1,060 arrays, against 735,940. It changes the grid, so it waits for a routed
+  run with IR drop, DRC and LVS checked, and it cannot enter the ECO.
 
 Shard: post-route repair of route-shard-2
 -----------------------------------------
