@@ -16,11 +16,12 @@ signed off: route-shard-2 (417 rows) with its post-route repair gives SIGNOFF
 PASS kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and
 +0.3 ps of hold. The engine is not: its last complete sign-off
 (signoff-engine-5, route-engine-6, RTL of 127f69b) read -108.3 ps of setup at
-SS and -17.0 ps of hold, and route-engine-7 (RTL of bac613b, the engine's wire
-estimates scaled to its extracted capacitance) is being routed
-(runs/engine_route5.rst). The late kit update is built by script and checked;
-its ECO has run on the signed-off shard (eco-kit-shard-1) and not on the
-engine. No clean `make signoff` has run in one go.
+SS and -17.0 ps of hold. route-engine-7 (RTL of bac613b, the engine's wire
+estimates scaled to its extracted capacitance) had not left its global route's
+hold repair at the last commit (runs/engine_route5.rst). The late kit update is
+built by script and checked. Its ECO has run on the signed-off shard and signs
+off there (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has not run on
+the engine. No clean `make signoff` has run in one go.
 
 ## Targets and results
 
