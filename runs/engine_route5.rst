@@ -268,7 +268,13 @@ The global route ran three times:
 - The third ran with the scaled capacitance alone. Setup repair went from
   -231.2 to -49.0 ps (210 endpoints, the same clock-gate enables worst), and
   hold repair started on 6,816 endpoints, worst -106.4 ps at FF into the
-  channel 0 receive entries.
+  channel 0 receive entries. It had not ended after 100 minutes on one thread
+  and was stopped, so route-engine-7 has no routed database.
+
+The hold endpoints come from the same cause as the routed drift: with the
+scaled capacitance, the channel 0 receive entries' wire-dominated subtrees are
+later still against the shards' outputs at FF. The next engine run needs those
+subtrees changed at the tree or in placement before its global route.
 
 Flat timing with the signed-off shard
 -------------------------------------

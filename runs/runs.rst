@@ -766,3 +766,12 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - engine_route5.rst
+   * - route-engine-7
+     - kvc_engine, RTL of bac613b, flow of 5543b8e (wire_cap_scale, no balance at global route), route-shard-2's views
+     - global route: setup repair, then hold repair of 6,816 endpoints stopped after 100 minutes
+     - -49.0 (after setup repair)
+     - 
+     - -106.4 (before hold repair, FF)
+     - 
+     - 
+     - engine_route5.rst

@@ -17,8 +17,8 @@ PASS kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and
 +0.3 ps of hold. The engine is not: its last complete sign-off
 (signoff-engine-5, route-engine-6, RTL of 127f69b) read -108.3 ps of setup at
 SS and -17.0 ps of hold. route-engine-7 (RTL of bac613b, the engine's wire
-estimates scaled to its extracted capacitance) had not left its global route's
-hold repair at the last commit (runs/engine_route5.rst). The late kit update is
+estimates scaled to its extracted capacitance) was stopped in its global
+route's hold repair of 6,816 endpoints after 100 minutes (runs/engine_route5.rst). The late kit update is
 built by script and checked. Its ECO has run on the signed-off shard and signs
 off there (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has not run on
 the engine. No clean `make signoff` has run in one go.
@@ -127,8 +127,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   figure). Its last complete run, route-engine-6, reads -108.3 ps of setup and
   -17.0 ps of hold after extraction. route-engine-7 (RTL of bac613b) was started
   with the engine's wire estimates scaled to route-engine-6's extracted
-  capacitance, and its global-route stage was still in hold repair when this
-  was written (runs/engine_route5.rst).
+  capacitance, and was stopped in its global-route stage's hold repair of 6,816
+  endpoints at FF, the channel 0 receive entries (runs/engine_route5.rst).
 - Routed clock latency does not follow the tree's estimate. On route-engine-6
   the channel 0 receive entries' subtrees came out about 60 ps later than the
   other groups, because those 3,024 flops spread over 195 um while their
