@@ -247,8 +247,11 @@ Synthesis of bac613b gave 89,858 cells (27,167 flops). Floorplan, placement
 route-shard-2's views from before its repair. The tree stage balanced 86 groups
 at 537.0 ps (472.3 on route-engine-6) with 568 and 52 delay buffers, and its
 hold repair took 3,579 endpoints with 4,211 buffers (1,243 before); it ended at
--13.1 ps of setup and +8.3 ps of hold. Which group set the later target was not
-looked into.
+-13.1 ps of setup and +8.3 ps of hold. The project's clock report on that
+database (SS, placement estimate) puts the means of the clk groups between
+481.8 ps (the bank 1 forward gate) and 557.2 ps (the ungated flops), most of
+them from 522 to 550 ps, so the whole tree came out later rather than one
+group; why was not looked into.
 
 The global route ran three times:
 
