@@ -1,6 +1,4 @@
 source flow/lib/stage.tcl
-source flow/lib/clock.tcl
-source flow/lib/route_eco.tcl
 set ::clock_tree_built 1
 open_stage $out/4_cts.odb
 set_propagated_clock [all_clocks]
@@ -38,31 +36,10 @@ if {[file exists $out/reports/5_1_congestion.rpt] && [file size $out/reports/5_1
 }
 estimate_parasitics -global_routing
 
-# CLOCK BALANCE
-# The routes' wires already show most of the drift that the detailed route
-# brings to the clock groups (route-engine-6: the channel 0 receive entries 68
-# ps behind the other groups at global route and 87 ps after extraction), so a
-# block that sets route_clock_balance balances its groups again ahead of the
-# repair, and its port budgets follow the new mean arrival. With the routes'
-# parasitics, insert_buffer legalizes each buffer on the placer's grid, which
-# this session has not set up (a division by zero in pointOffMacro), so a
-# detailed placement of the legal cells comes first, ahead of the incremental
-# route (inside it, the parasitics update stopped with GRT-0183).
-set balance [expr {[info exists route_clock_balance] && $route_clock_balance}]
-if {$balance} {
-  detailed_placement
-}
-global_route -start_incremental {*}[route_options]
-if {$balance} {
-  balance_routed_clocks [[ord::get_db_block] findNet clk] $clock_delay_buffer $clock_delay_step \
-    $shard_clock_advance $macro_clock_advance
-  read_flow_constraints $sdc_func
-  estimate_parasitics -global_routing
-}
-
 # REPAIR
 # Wire estimates from the routes replace those from placement, so the design
 # is repaired once more. Moved and new cells get their routes incrementally.
+global_route -start_incremental {*}[route_options]
 repair_design {*}$repair_design_options
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

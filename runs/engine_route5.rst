@@ -267,7 +267,7 @@ The global route ran three times:
   channel 0 receive entries. The channel 0 groups are late mostly by wire,
   which scales less with the corner than the delay buffers that padded the
   others, so a balance at SS opens the skew at FF. The stage was stopped and
-  the balance is off (``route_clock_balance 0``).
+  the balance was taken out of the flow again (it stands in 7d782b4).
 - The third ran with the scaled capacitance alone. Setup repair went from
   -231.2 to -49.0 ps (210 endpoints, the same clock-gate enables worst), and
   hold repair started on 6,816 endpoints, worst -106.4 ps at FF into the

@@ -102,7 +102,6 @@ set congestion_iterations 30
 set route_critical_nets 0
 set route_keep_congested 1
 set clock_default_rule 1
-set route_clock_balance 0
 
 # POST-ROUTE REPAIR
 # The final stage starts from the repaired database. The kit update's wire
