@@ -44,7 +44,7 @@ read_flow_constraints $sdc_func
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
