@@ -186,7 +186,12 @@ with 0 violations (about 35 minutes each, 12.9 GB peak).
      - +0.3
      - none over
 
-The figures are signoff's (signoff-shard-5 and signoff-shard-6). Routing every
+The figures are signoff's (signoff-shard-5 and signoff-shard-6). After
+eco-shard-4's detailed route, the make call for its final stage started the
+repair and its detailed route a second time, although no input had changed
+(``make -o`` on a stage file does not stop make from rebuilding that file's
+own prerequisites). That run was stopped, and the final stage ran by hand on
+the first detailed route's database. Routing every
 net again moved hold by 7 ps and more against the repair's estimate, so the
 10 ps of hold margin left only +0.3 ps, and no margin for flat timing. The
 shard's hold margin that flat timing asks for (item 5) is therefore not kept.
@@ -294,3 +299,11 @@ The ten worst hold paths at FF end at the engine's channel 0 receive entries,
 behind the shards' outputs (-28.2 ps with the shard before its repair). The
 shard's own paths are not among them, so the +0.3 ps of the shard alone was
 not seen to drop in flat timing, although only the ten worst paths were listed.
+
+Engine level check
+------------------
+
+``signoff run signoff/kvc_engine.toml --only levels`` (checkout of 3fff68e)
+with the signed-off shard's run in build/signoff/kvc_shard now passes the
+level item, so its pending row is gone. The engine's other checks were not run
+again in this pass; its open items are still those of signoff-engine-5.

@@ -676,7 +676,7 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - passed both times
-   * - bench-8
+   * - bench-9
      - both, working tree of bac613b (response queue of 8 entries)
      - signoff --only design,bench and --only coverage,mutants at the engine
      - 
@@ -775,3 +775,93 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - engine_route5.rst
+   * - grt-engine-7-crash
+     - kvc_engine, route-engine-7's tree stage, flow of e6d59ee
+     - global route, then a crash in the clock balance (insert_buffer, division by zero in pointOffMacro)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route5.rst; decided the detailed placement ahead of the balance (7d782b4)
+   * - balance-trial-1
+     - kvc_shard, route-shard-2's tree stage, scratch script
+     - global route, clock balance, hold repair, incremental route
+     - -50.4 (no setup repair)
+     - 
+     - 
+     - 
+     - 
+     - engine_route5.rst; the balance ran after a detailed placement (23 groups, 46 delay buffers); inside the incremental route GRT-0183
+   * - clock-probe-1
+     - kvc_engine, route-engine-6's 4_cts, 5_1_grt and 6_final, read at SS and TT
+     - clock latency by group and net, estimate against extraction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route5.rst; channel 0 subtrees +60 ps, leaves on M2 and M3
+   * - cap-fit-1
+     - kvc_engine, route-engine-6's 6_final DEF and SPEF
+     - extracted capacitance against routed length per layer, 33,709 nets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route5.rst; 12% above the layer RC, wire_cap_scale (e6d59ee)
+   * - drt-memory-1
+     - kvc_engine, route-engine-6's 5_1_grt, first routing iteration only
+     - router memory by variant (grid, V1 arrays, threads), each stopped at 11.5 GB
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route5.rst; V1 arrays about 13 GB of the 37 GB peak, threads no effect
+   * - pdn-trial-1
+     - kvc_shard floorplan stage into a scratch folder, rails' M1-M2 cut pitch 0.54 um
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route5.rst; 735,940 V1 cuts down to 49,595
+   * - flat-timing-9
+     - route-engine-6 with the signed-off shard, scripts of 1364487
+     - make flat-timing
+     - -108.3
+     - 
+     - -22.7 (FF)
+     - 
+     - 
+     - engine_route5.rst (FAIL func; shift passes)
+   * - checks-shard-9
+     - kvc_shard, signed-off database, 5543b8e
+     - scan shift, level check, four-state check
+     - 
+     - 
+     - 
+     - 28,222
+     - 
+     - all pass
+   * - levels-9
+     - kvc_engine, checkout of 3fff68e, route-engine-6's build with the signed-off shard
+     - signoff run --only levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - levels passes; its pending row removed
+   * - ci-9
+     - both, fc2b71e and f76fdd4, fresh clones with an empty HOME
+     - .ci/run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed both times

@@ -27,27 +27,27 @@ the engine. No clean `make signoff` has run in one go.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| GET hit latency | at most 14 cycles | 14 | signoff-shard-7, RTL of bac613b |
-| One-word rate, compactor running | 1.0 request a cycle | 1.0 | signoff-shard-7, RTL of bac613b, run workload |
-| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-7, RTL of bac613b, run two_word |
-| SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-7, RTL of bac613b, run set_only |
-| Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-7, RTL of bac613b, run buckets |
-| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-8, RTL of bac613b |
-| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivor 18 caught since fc2b71e in a run on a copy of that tree) | signoff-shard-7, RTL of bac613b |
-| Coverage, engine | 90% of lines and branches | 100% of lines and branches | bench-8, RTL of bac613b |
-| Shard cells | about 20,000 | 20,811 synthesized, 28,222 routed (fill, decap and tap cells apart) | route-shard-2 with eco-shard-4 |
+| GET hit latency | at most 14 cycles | 14 | signoff-shard-7 (5543b8e), RTL of bac613b |
+| One-word rate, compactor running | 1.0 request a cycle | 1.0 | signoff-shard-7 (5543b8e), RTL of bac613b, run workload |
+| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-7 (5543b8e), RTL of bac613b, run two_word |
+| SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-7 (5543b8e), RTL of bac613b, run set_only |
+| Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-7 (5543b8e), RTL of bac613b, run buckets |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-9, RTL of bac613b |
+| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivor 18 caught since fc2b71e in a run on a copy of that tree) | signoff-shard-7 (5543b8e), RTL of bac613b |
+| Coverage, engine | 90% of lines and branches | 100% of lines and branches | bench-9, RTL of bac613b |
+| Shard cells | about 20,000 | 20,811 synthesized, 28,222 routed (fill, decap and tap cells apart) | route-shard-2 with eco-shard-4 (5543b8e) |
 | Top's own cells | 88,000 planned (limit 176,000) | 89,858 synthesized | route-engine-7, RTL of bac613b |
-| Shard setup WNS at SS, sign-off | 0 | +15.0 ps | signoff-shard-7 on route-shard-2 with eco-shard-4 |
-| Shard hold WNS, sign-off | 0 | +0.3 ps (FF, both modes) | signoff-shard-7 on route-shard-2 with eco-shard-4 |
-| Shard IR drop | 1% a rail | 0.51% | signoff-shard-7 |
-| Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-7 |
+| Shard setup WNS at SS, sign-off | 0 | +15.0 ps | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e) |
+| Shard hold WNS, sign-off | 0 | +0.3 ps (FF, both modes) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e) |
+| Shard IR drop | 1% a rail | 0.51% | signoff-shard-7 (5543b8e) |
+| Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-7 (5543b8e) |
 | Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -108.3 ps, TNS -13,792.6 ps, hold -17.0 ps (open; no post-route repair) | route-engine-6, 127f69b RTL, f7c8d50 flow |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL) |
-| Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 |
-| Banned instances | none at either level | 0 in the shard after its ECO (28,293 instances), 0 in the engine before any ECO | scripts/count_banned.py on eco-kit-shard-1, and of 11acc93 on route-engine-5 |
+| Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e) |
+| Banned instances | none at either level | 0 in the shard after its ECO (28,293 instances), 0 in the engine before any ECO | scripts/count_banned.py of fc2b71e on eco-kit-shard-1, and of 11acc93 on route-engine-5 |
 | SLVT share | at most 25% a level | engine 0.9% | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine IR drop | 2% a rail | 1.43% and 1.53% | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
 | Engine power (TT, workload) | none stated | 226.0 mW | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
@@ -59,11 +59,13 @@ the engine. No clean `make signoff` has run in one go.
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 (shard settings of 8cbb3e5, flow of fc158da) |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
-Sign-off figures of the engine are in runs/engine_route4.rst (signoff-engine-5)
-and runs/signoff.csv. The bench figures (bench-7) come from `signoff run
-signoff/kvc_engine.toml --only lock,design,bench,coverage` and `--only mutants`
-on the working tree of 25690c0. No run has yet built both levels from a clean
-checkout in one go.
+Sign-off figures of the engine are in runs/engine_route4.rst (signoff-engine-5),
+those of the shard and its ECO in runs/engine_route5.rst, and all of them in
+runs/signoff.csv. The engine's mutant and coverage figures (bench-9) come from
+`signoff run signoff/kvc_engine.toml --only design,bench` and `--only
+coverage,mutants` on the working tree of bac613b; the other bench figures from
+the shard's sign-off run, which runs the same testbench. No run has yet built
+both levels from a clean checkout in one go.
 
 ## Using the repository
 
