@@ -303,7 +303,7 @@ not seen to drop in flat timing, although only the ten worst paths were listed.
 Engine level check
 ------------------
 
-``signoff run signoff/kvc_engine.toml --only levels`` (checkout of 3fff68e)
+``signoff run signoff/kvc_engine.toml --only levels`` (working tree of f76fdd4)
 with the signed-off shard's run in build/signoff/kvc_shard now passes the
 level item, so its pending row is gone. The engine's other checks were not run
 again in this pass; its open items are still those of signoff-engine-5.

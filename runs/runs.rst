@@ -848,7 +848,7 @@ parasitics. Area is standard-cell area.
      - 
      - all pass
    * - levels-9
-     - kvc_engine, checkout of 3fff68e, route-engine-6's build with the signed-off shard
+     - kvc_engine, working tree of f76fdd4, route-engine-6's build with the signed-off shard
      - signoff run --only levels
      - 
      - 
