@@ -10,9 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # DETAILED ROUTE
 detailed_route -output_drc $out/reports/${route_to}_drc.rpt -droute_end_iter 64 -verbose 1
 
+# A route with violations left is saved apart, so that the few nets can be
+# routed again without the whole detailed route.
 set violations [drt::detailed_route_num_drvs]
 if {$violations} {
-  utl::error FLW 41 "$violations routing violations left, see $out/reports/${route_to}_drc.rpt"
+  save_stage ${route_to}_violations
+  utl::error FLW 41 "$violations routing violations left, see $out/reports/${route_to}_drc.rpt and $out/${route_to}_violations.odb"
 }
 if {[check_antennas -report_file $out/reports/${route_to}_antennas.txt]} {
   utl::error FLW 42 "antenna violations after detailed route"

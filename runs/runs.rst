@@ -865,3 +865,48 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - passed both times
+   * - cts-engine-14
+     - kvc_engine, route-engine-7's placement, flow of 86bb43f with the gates over 160 um split (not kept)
+     - clock tree
+     - -21.6
+     - 
+     - 9.8 (after 3,636 hold buffers)
+     - 
+     - 
+     - engine_route6.rst
+   * - clock-probe-2
+     - kvc_engine, cts-engine-14's database
+     - global route without repair, group latency at SS against the tree's estimate
+     - -214.7
+     - 
+     - -132.3 (FF)
+     - 
+     - 
+     - engine_route6.rst; channel 0 east halves and channel 1 +64 to +107 ps
+   * - cts-engine-15
+     - kvc_engine, RTL of bac613b, signed-off shard's views, gates over 160 um split (not kept)
+     - placement (+4.9 ps, 96,816 cells), clock tree
+     - -26.9
+     - 
+     - 4,009 endpoints, 5,755 hold buffers
+     - 
+     - 
+     - engine_route6.rst
+   * - route-engine-8
+     - kvc_engine, RTL of bac613b, signed-off shard's views, receive fences (not kept)
+     - placement (-0.1 ps, 98,751 cells), clock tree (cts-engine-16: +9.5 ps, hold +9.7 ps, 3,338 hold buffers, 104,535 cells); global route stopped after pin access
+     - +9.5 (tree)
+     - 0
+     - 9.7 (after repair)
+     - 104,535
+     - 117,921
+     - engine_route6.rst
+   * - clock-probe-3
+     - kvc_engine, cts-engine-16's database
+     - global route without repair, group latency at SS against the tree's estimate
+     - -317.9
+     - 
+     - -175.9 (FF)
+     - 
+     - 
+     - engine_route6.rst; channel 0 +13 to +19 ps, channels 1 to 3 up to +91 ps

@@ -1,0 +1,117 @@
+Fourth closure pass: the receive entries' clock at global route
+===============================================================
+
+The runs of this record start from the RTL of bac613b (the same synthesized
+netlist as route-engine-7), the signed-off shard's views (route-shard-2 with
+eco-shard-4) and the flow of 86bb43f. They look for the cause of the clock
+groups that come out late at global route, which on route-engine-7 left the
+global route's hold repair with 6,816 endpoints.
+
+Split clock gates (cts-engine-14, clock-probe-2)
+------------------------------------------------
+
+The first trial split every clock gate whose registers spread over more than
+160 um into gates of their own over equal shares of them, cut along the long
+axis (the six channel 0 entry gates, 184 to 188 um, and the ingress spare
+gate, 188 um in y). It ran on route-engine-7's placement in a folder of its
+own. The tree stage ended at -21.6 ps of setup and +9.8 ps of hold with 3,636
+hold buffers (route-engine-7: -13.1, +8.3, 4,211).
+
+A probe then routed that tree stage globally without repair and read every
+clock group's mean latency at SS on the tree's own estimate (the clock wires
+at M5) and on the routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Registers' spread in x (um)
+     - Global route against the tree (ps)
+   * - channel 0 entries, west halves
+     - 53 to 55
+     - +19 to +33
+   * - channel 0 entries, east halves
+     - 130 to 133
+     - +64 to +107
+   * - channel 1 entries
+     - 118 to 119
+     - +74 to +93
+   * - channel 2 entries
+     - 85 to 89
+     - +25 to +46
+   * - channel 3 entries
+     - 101 to 103
+     - +42 to +52
+   * - store gates (forward, capture, word, correct)
+     - 23 to 152
+     - +14 to +31
+   * - the other gates and ungated nets
+     - 10 to 133
+     - +20 to +56
+
+Setup read -214.7 ps and hold -132.3 ps (FF) before any repair. The late
+groups are not the widest. They are the halves of channel 0 and the entries
+of channel 1 that share the band between shard 1 and the corridor (x from
+about 137 to 256 um), where the placer had drawn both channels toward the
+response stage, and their clock branches take detours there. The west halves of
+channel 0, under their own shard, stay with the rest. The split was taken out
+again, and the entries were fenced instead.
+
+Before the probe had ended, the split also ran in the tree stage of a new
+placement with the signed-off shard's views (cts-engine-15): 93 groups balanced
+at 556.9 ps with 714 and 44 delay buffers, hold repair of 4,009 endpoints with
+5,755 buffers, and -26.9 ps of setup at the end of the stage.
+
+Receive fences (route-engine-8)
+-------------------------------
+
+Each channel's receive registers (3,150 cells, 1,147 um2) were placed in an
+exclusive region of the shard's width under its shard, in the top rows of the
+band, at half density (100.22 by 22.95 um). The global placer placed the four
+regions apart from the rest, and the placement ended at -0.1 ps (98,751
+cells, +4.9 ps unfenced in cts-engine-15's placement).
+
+The tree stage (cts-engine-16, eight threads; a first start was stopped in its
+setup repair and run again unchanged) balanced 87 groups at 500.8 ps,
+56 ps earlier than on the unfenced placement (cts-engine-15, 556.9 ps), with
+352 delay buffers against 758. Setup repair took 1,004 endpoints from -203.8
+ps (the compactor copy buffer's clock gate enable) to +10.1 ps, and hold repair
+2,050 endpoints with 3,338 buffers, for +9.5 ps and +9.7 ps at the end of the
+stage (104,535 cells, SLVT 2.2%). The same probe on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Global route against the tree (ps)
+   * - channel 0 entries (fence under shard 0)
+     - +13.5 to +19.3
+   * - channel 1 entries (fence under shard 1)
+     - +12.7 to +91.0
+   * - channel 2 entries (fence under shard 2)
+     - +30.2 to +72.6
+   * - channel 3 entries (fence under shard 3)
+     - +44.3 to +66.7
+   * - store gates
+     - +7.8 to +37.4
+   * - the other gates and ungated nets
+     - +11.8 to +51.4
+
+The groups spread from 508.5 to 678.5 ps at global route (535.3 to 675.9
+without the fences), and setup and hold before repair read -317.9 ps and
+-175.9 ps, worse than without them. Channel 0 came right once its entries sat
+under their own shard, but the fences under shards 1 to 3 moved the late
+groups there rather than removing them. The drift follows the place in the
+band more than the spread of a group: the groups under shards 1 to 3 and near
+the corridor are late, those at the west end are not. The congestion of those
+places and the clock routes through them were not read. The global route with
+repair was stopped after its pin access, and the fences were not kept in the
+flow.
+
+The shards' feed chains reached 259.4 to 333.6 ps against their target of
+202.0 ps on the fenced tree (258.7 to 327.1 at route-engine-7's 537 ps). A
+root delay of the registers' tree would meet that target at SS, but it was
+tried before (cts-engine-13) and left out for the reason given there: the
+feeds are buffers only and speed up more at FF than the wire-heavy tree, so a
+later tree leaves the shards' outputs earlier still against the receive
+entries at FF. It was not used here either.
