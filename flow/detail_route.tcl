@@ -7,6 +7,30 @@ open_stage $out/$route_from.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# NETS WITH VIOLATIONS
+# From a database saved with violations, the signal nets that its report names
+# lose their wires and are routed again, and the other wires stay.
+if {[string match *_violations $route_from]} {
+  set report $out/reports/[string range $route_from 0 end-[string length _violations]]_drc.rpt
+  set channel [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  close $channel
+  set rerouted 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net eq "NULL"} {
+      utl::error FLW 46 "$report names [string range $name 4 end], which the database does not hold"
+    }
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  if {!$rerouted} {
+    utl::error FLW 47 "no signal net with a wire found in $report"
+  }
+  utl::info FLW 48 "$rerouted nets of $report routed again"
+}
+
 # DETAILED ROUTE
 detailed_route -output_drc $out/reports/${route_to}_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -108,6 +108,33 @@ places and the clock routes through them were not read. The global route with
 repair was stopped after its pin access, and the fences were not kept in the
 flow.
 
+Clock routes at global route
+----------------------------
+
+The global routes of both probes were read back from their databases: the
+guides of every clock net, by layer, against the half perimeter of its pins.
+
+- In clock-probe-3 (fenced) the subtrees below the entry gates are alike in
+  all four channels (21 to 25 nets a gate, guides 1.47 to 1.64 times the half
+  perimeter, four fifths on M2 to M4). The difference lies above the gates.
+  The nets of the upper tree that feed the gates of channels 1 to 3 detour
+  (``clknet_leaf_3_clk`` 171 um of guides against 58 um, ``net29659`` 219
+  against 148, ``clknet_leaf_6_clk`` 146 against 107), while those on the way
+  to channel 0 stay near their half perimeter (1.06 to 1.26). These nets are
+  routed on M4 to M7 as the clock layers ask.
+- In clock-probe-2 (unfenced) the upper nets stay within 1.1 to 1.2 of their
+  half perimeter, and the subtrees of the late groups carry the detour: 1.8 to
+  2.05 times the half perimeter, and about 4.7 um of guide a register in the
+  east halves of channel 0 against 2.9 to 3.1 in channels 2 and 3.
+
+In both cases the late groups are those whose clock nets the router sends
+round congestion in the band, which the tree's estimate cannot see. The next
+attempt should route the clock nets ahead of the signal nets, or keep the
+band's congestion down where the tree runs, rather than change the groups.
+
+Shard clock feeds
+-----------------
+
 The shards' feed chains reached 259.4 to 333.6 ps against their target of
 202.0 ps on the fenced tree (258.7 to 327.1 at route-engine-7's 537 ps). A
 root delay of the registers' tree would meet that target at SS, but it was

@@ -16,9 +16,10 @@ signed off: route-shard-2 (417 rows) with its post-route repair gives SIGNOFF
 PASS kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and
 +0.3 ps of hold. The engine is not: its last complete sign-off
 (signoff-engine-5, route-engine-6, RTL of 127f69b) read -108.3 ps of setup at
-SS and -17.0 ps of hold. route-engine-7 (RTL of bac613b, the engine's wire
-estimates scaled to its extracted capacitance) was stopped in its global
-route's hold repair of 6,816 endpoints after 100 minutes (runs/engine_route5.rst). The late kit update is
+SS and -17.0 ps of hold. The runs since then (route-engine-7, route-engine-8)
+stopped at global route, where clock groups in parts of the band come out up
+to 107 ps later than the tree's estimate and leave thousands of hold endpoints
+(runs/engine_route5.rst, runs/engine_route6.rst). The late kit update is
 built by script and checked. Its ECO has run on the signed-off shard and signs
 off there (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has not run on
 the engine. No clean `make signoff` has run in one go.
@@ -127,21 +128,25 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 - The engine is not signed off (signoff/pending lists every miss with its
   figure). Its last complete run, route-engine-6, reads -108.3 ps of setup and
-  -17.0 ps of hold after extraction. route-engine-7 (RTL of bac613b) was started
-  with the engine's wire estimates scaled to route-engine-6's extracted
-  capacitance, and was stopped in its global-route stage's hold repair of 6,816
-  endpoints at FF, the channel 0 receive entries (runs/engine_route5.rst).
-- Routed clock latency does not follow the tree's estimate. On route-engine-6
-  the channel 0 receive entries' subtrees came out about 60 ps later than the
-  other groups, because those 3,024 flops spread over 195 um while their
-  subtrees have the shape of the others', and their long branch nets are
-  mostly wire. A balance with delay buffers at SS then opens the skew at FF
-  (route-engine-7's first global route: 7,290 hold endpoints at FF), so the
-  subtrees themselves must change (placement of the entries, or branch nets
-  split). Not tried yet.
-- Hold at FF from the shards' outputs into the channel 0 receive entries
-  (-22.7 ps in flat timing with the signed-off shard) follows from the same
-  late subtrees.
+  -17.0 ps of hold after extraction, before its post-route repair.
+- Routed clock latency does not follow the tree's estimate. At global route
+  most groups come out 8 to 51 ps later than the tree's estimate, and some
+  groups 65 to 107 ps later: on route-engine-7's placement the channel 0 and
+  1 receive entries between shard 1 and the corridor, and with the entries
+  fenced under their shards (route-engine-8) channels 1 to 3. Their clock
+  nets detour round congestion in the band (the subtrees in the first case,
+  the upper nets that feed the gates in the second, up to three times their
+  half perimeter), which the estimate cannot see. Clock gates split into
+  compact halves and fences for the entries did not help, and a balance with
+  delay buffers at SS opens the skew at FF (route-engine-7's first global
+  route). Routing the clock nets ahead of the signal nets has not been tried
+  (runs/engine_route6.rst).
+- Hold at FF from the shards' outputs into the receive entries (-22.7 ps in
+  flat timing on route-engine-6 with the signed-off shard) follows from the
+  same late groups. On route-engine-8 the shards' clock feeds reached their
+  pins 57 to 131 ps after the target that the shard's own insertion delay
+  sets. A root delay of the top's tree to meet it is left out, because it
+  worsens that hold at FF.
 - The shard signs off with +0.3 ps of hold: its post-route repair routes every
   net again, which moved hold by 7 ps and more against the repair's estimate
   (the detailed route of changed nets alone crashed). Flat timing did not show
