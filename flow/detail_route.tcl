@@ -28,6 +28,24 @@ if {[string match *_violations $route_from]} {
   if {!$rerouted} {
     utl::error FLW 47 "no signal net with a wire found in $report"
   }
+
+  # A pin that the router then finds no access point for (DRT-1231), on a net
+  # that was not touched, is named in RELEASE_PINS, and its net is routed
+  # again as well.
+  if {[info exists ::env(RELEASE_PINS)]} {
+    foreach pin [split [string trim $::env(RELEASE_PINS)]] {
+      if {$pin eq ""} continue
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 49 "RELEASE_PINS names $pin, which has no net in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
   utl::info FLW 48 "$rerouted nets of $report routed again"
 }
 

@@ -142,3 +142,37 @@ tried before (cts-engine-13) and left out for the reason given there: the
 feeds are buffers only and speed up more at FF than the wire-heavy tree, so a
 later tree leaves the shards' outputs earlier still against the receive
 entries at FF. It was not used here either.
+
+Post-route repair of route-engine-6 routed (eco-engine-6)
+---------------------------------------------------------
+
+route-engine-6 (RTL of 127f69b) is the best routed engine. Its post-route
+repair had reached +20.0 ps of setup and +2.0 ps of hold on its estimate and
+an incremental global route of 8,349 nets in an earlier pass (eco-engine-5),
+but was never routed in detail. Its detailed route ran here from that
+database (``ROUTE_FROM=5_3_eco_grt ROUTE_TO=5_3_eco``, 14 threads)::
+
+    [INFO DRT-0199]   Number of violations = 67541.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 14790.    (iteration 1)
+    [INFO DRT-0199]   Number of violations = 4.        (from iteration 39 to 63)
+    [ERROR FLW-0041] 4 routing violations left, see build/kvc_engine/reports/5_3_eco_drc.rpt
+
+It took 93 minutes with a peak of 39.4 GB. The four violations are two nets
+of the repair, each a dispatch data net that also feeds a shard pin
+(``net29306`` to ``u_shard1/disp_data[501]``), routed on M6 for 30 um inside
+shard 1's outline at y = 270.4 um and shorted there to the shard's M6
+obstruction and VSS. The stage stopped without saving its database, so it
+now saves such a database apart (``5_3_eco_violations.odb``) and can route the
+nets of its report again from it, and the route was run a second time to get
+that database (the same four violations, 99 minutes).
+
+Routing the two nets again from it stopped each time in the first iteration
+with DRT-1231 (a pin without access point) on a net that had not been
+touched, as the closure notes of the sign-off tool describe for ECOs: first
+at ``u_log.u_allocator.u_live.free_one[0]`` (SE), then at ``live_bytes[151]``
+(SE). With the nets of every SE pin released as well (970 nets) it stopped at
+``g_channel[1].u_receive.entry[1350]`` (D). Each attempt takes about 12
+minutes to reach the routing. The nets of the pins named so far are released
+by ``RELEASE_PINS``, and a further round with all three was running at the
+end of this pass. route-engine-6 therefore still has no repaired routed
+database, and signoff-engine-5 stays its best sign-off.

@@ -910,3 +910,12 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - engine_route6.rst; channel 0 +13 to +19 ps, channels 1 to 3 up to +91 ps
+   * - eco-engine-6
+     - kvc_engine, eco-engine-5's global route of route-engine-6 (RTL 127f69b), detail_route.tcl of 672ada9 and later
+     - detailed route: 4 violations left twice (two repair nets on M6 inside shard 1's outline); rerouting them stopped on DRT-1231 at three untouched pins in turn
+     - +20.0 (estimate)
+     - 
+     - +2.0 (estimate)
+     - 
+     - 
+     - engine_route6.rst
