@@ -168,8 +168,7 @@ that database (the same four violations, 99 minutes).
 
 Routing the two nets again from it stopped each time in the first iteration
 with DRT-1231 (a pin without access point) on a net that had not been
-touched, as the closure notes of the sign-off tool describe for ECOs: first
-at ``u_log.u_allocator.u_live.free_one[0]`` (SE), then at ``live_bytes[151]``
+touched: first at ``u_log.u_allocator.u_live.free_one[0]`` (SE), then at ``live_bytes[151]``
 (SE). With the nets of every SE pin released as well (970 nets) it stopped at
 ``g_channel[1].u_receive.entry[1350]`` (D). Each attempt takes about 12
 minutes to reach the routing. The nets of the pins named so far are released

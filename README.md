@@ -19,7 +19,10 @@ PASS kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and
 SS and -17.0 ps of hold. The runs since then (route-engine-7, route-engine-8)
 stopped at global route, where clock groups in parts of the band come out up
 to 107 ps later than the tree's estimate and leave thousands of hold endpoints
-(runs/engine_route5.rst, runs/engine_route6.rst). The late kit update is
+(runs/engine_route5.rst, runs/engine_route6.rst). route-engine-6's post-route
+repair was routed in detail to four violations (two nets on M6 inside a
+shard's outline), and routing those again stopped on pins without an access
+point, so it has no repaired routed database either. The late kit update is
 built by script and checked. Its ECO has run on the signed-off shard and signs
 off there (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has not run on
 the engine. No clean `make signoff` has run in one go.
@@ -128,7 +131,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 - The engine is not signed off (signoff/pending lists every miss with its
   figure). Its last complete run, route-engine-6, reads -108.3 ps of setup and
-  -17.0 ps of hold after extraction, before its post-route repair.
+  -17.0 ps of hold after extraction, before its post-route repair. The
+  repair's detailed route (eco-engine-6) leaves two nets on M6 inside shard
+  1's outline, shorted to the shard's obstruction, and routing them again from
+  the saved database stops on DRT-1231 at a new untouched pin each time.
 - Routed clock latency does not follow the tree's estimate. At global route
   most groups come out 8 to 51 ps later than the tree's estimate, and some
   groups 65 to 107 ps later: on route-engine-7's placement the channel 0 and
