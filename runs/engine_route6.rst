@@ -172,6 +172,9 @@ touched: first at ``u_log.u_allocator.u_live.free_one[0]`` (SE), then at ``live_
 (SE). With the nets of every SE pin released as well (970 nets) it stopped at
 ``g_channel[1].u_receive.entry[1350]`` (D). Each attempt takes about 12
 minutes to reach the routing. The nets of the pins named so far are released
-by ``RELEASE_PINS``, and a further round with all three was running at the
-end of this pass. route-engine-6 therefore still has no repaired routed
-database, and signoff-engine-5 stays its best sign-off.
+by ``RELEASE_PINS``. A fourth round with those three stopped at
+``u_store.captured[553]`` (SE), and the continuation was left there, since
+each round found one more pin. route-engine-6 therefore still has no repaired
+routed database, and signoff-engine-5 stays its best sign-off. A full detailed
+route of the repair with those two nets kept off the shard (a routing
+blockage on M6 over the shards' outlines, say) was not tried.
