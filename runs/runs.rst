@@ -919,3 +919,21 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - engine_route6.rst
+   * - clock-probe-4
+     - kvc_engine, cts-engine-16's database
+     - global route of the 1,846 clock nets alone, group latency at SS against the tree's estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route6.rst; -68.9 to +28.2 ps, entries earlier than estimated
+   * - ci-10
+     - both, 97a4a3f, a fresh clone with an empty HOME
+     - .ci/run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed
