@@ -134,7 +134,7 @@ alone (``set_nets_to_route``, no signal nets). The groups then came out -68.9
 to +28.2 ps against the estimate (mean -7.1), and the entries earlier than
 estimated: channel 0 -10.9 to -13.9 ps, channel 1 -21.4 to -24.3, channel 2
 -26.2 to -28.4, channel 3 -41.2 to -47.7. With the signal nets (clock-probe-3)
-the same groups read +13.5 to +91.0, so the signal routes add 25 to 137 ps
+the same entries read +12.7 to +91.0, so the signal routes add 25 to 114 ps
 to them. The spread of about 97 ps that remains without congestion comes from
 the estimate's single layer (M5) against the layers that the routes take. The next
 attempt should route the clock nets ahead of the signal nets, or keep the

@@ -146,7 +146,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   compact halves and fences for the entries did not help, and a balance with
   delay buffers at SS opens the skew at FF (route-engine-7's first global
   route). Routed alone, the same clock nets come out -69 to +28 ps against
-  the estimate, so the signal routes add up to 137 ps to the late groups.
+  the estimate, so the signal routes add up to 114 ps to the late groups.
   Routing the clock nets ahead of the signal nets has not been tried
   (runs/engine_route6.rst).
 - Hold at FF from the shards' outputs into the receive entries (-22.7 ps in
