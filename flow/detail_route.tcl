@@ -9,41 +9,44 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # NETS WITH VIOLATIONS
 # From a database saved with violations, the signal nets that its report names
-# lose their wires and are routed again, and the other wires stay.
+# lose their wires and are routed again, and the other wires stay. A pin that
+# the router then finds no access point for (DRT-1231), on a net that was not
+# touched, is named in RELEASE_PINS, and its net is routed again as well.
+proc release_wire {net} {
+  if {[$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
 if {[string match *_violations $route_from]} {
-  set report $out/reports/[string range $route_from 0 end-[string length _violations]]_drc.rpt
+  set db_block [ord::get_db_block]
+  set report $out/reports/[regsub {_violations$} $route_from {}]_drc.rpt
   set channel [open $report]
   set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
   close $channel
   set rerouted 0
   foreach name $names {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    set net [$db_block findNet [string range $name 4 end]]
     if {$net eq "NULL"} {
       utl::error FLW 46 "$report names [string range $name 4 end], which the database does not hold"
     }
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    if {[$net getSigType] eq "SIGNAL"} {
+      incr rerouted [release_wire $net]
+    }
   }
   if {!$rerouted} {
     utl::error FLW 47 "no signal net with a wire found in $report"
   }
-
-  # A pin that the router then finds no access point for (DRT-1231), on a net
-  # that was not touched, is named in RELEASE_PINS, and its net is routed
-  # again as well.
   if {[info exists ::env(RELEASE_PINS)]} {
     foreach pin [split [string trim $::env(RELEASE_PINS)]] {
       if {$pin eq ""} continue
-      set iterm [[ord::get_db_block] findITerm $pin]
+      set iterm [$db_block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         utl::error FLW 49 "RELEASE_PINS names $pin, which has no net in the database"
       }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
+      incr rerouted [release_wire [$iterm getNet]]
     }
   }
   utl::info FLW 48 "$rerouted nets of $report routed again"

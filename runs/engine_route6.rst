@@ -5,7 +5,9 @@ The runs of this record start from the RTL of bac613b (the same synthesized
 netlist as route-engine-7), the signed-off shard's views (route-shard-2 with
 eco-shard-4) and the flow of 86bb43f. They look for the cause of the clock
 groups that come out late at global route, which on route-engine-7 left the
-global route's hold repair with 6,816 endpoints.
+global route's hold repair with 6,816 endpoints. The trial code (split gates,
+fences) and the probes are not in the repository; the record gives what they
+did and what they read.
 
 Split clock gates (cts-engine-14, clock-probe-2)
 ------------------------------------------------
