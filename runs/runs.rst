@@ -929,11 +929,11 @@ parasitics. Area is standard-cell area.
      - 
      - engine_route6.rst; -68.9 to +28.2 ps, entries earlier than estimated
    * - ci-10
-     - both, 97a4a3f, a fresh clone with an empty HOME
+     - both, 97a4a3f and fd1e428, fresh clones with an empty HOME
      - .ci/run
      - 
      - 
      - 
      - 
      - 
-     - passed
+     - passed both times
