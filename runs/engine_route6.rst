@@ -130,17 +130,55 @@ guides of every clock net, by layer, against the half perimeter of its pins.
   east halves of channel 0 against 2.9 to 3.1 in channels 2 and 3.
 
 In both cases the late groups are those whose clock nets the router sends
-round congestion in the band, which the tree's estimate cannot see. A third
-probe (clock-probe-4) routed the 1,846 nets of cts-engine-16's clock network
-alone (``set_nets_to_route``, no signal nets). The groups then came out -68.9
-to +28.2 ps against the estimate (mean -7.1), and the entries earlier than
-estimated: channel 0 -10.9 to -13.9 ps, channel 1 -21.4 to -24.3, channel 2
--26.2 to -28.4, channel 3 -41.2 to -47.7. With the signal nets (clock-probe-3)
-the same entries read +12.7 to +91.0, so the signal routes add 25 to 114 ps
-to them. The spread of about 97 ps that remains without congestion comes from
-the estimate's single layer (M5) against the layers that the routes take. The next
-attempt should route the clock nets ahead of the signal nets, or keep the
-band's congestion down where the tree runs, rather than change the groups.
+round congestion in the band, which the tree's estimate cannot see.
+
+A third probe (clock-probe-4) meant to route the 1,846 nets of cts-engine-16's
+clock network alone, and read -68.9 to +28.2 ps against the estimate. Its
+figures are wrong. ``set_nets_to_route`` looks the names up with
+``get_nets``, which found none of the 977 nets whose names hold escaped
+brackets (STA-0361), so most leaf nets had no route at all. The probe was run
+again (clock-probe-5) with each net added as a database object
+(``grt::add_net_to_route``), and every clock net then had guides::
+
+    CLOCK NETS WITHOUT GUIDES 0 of 1846
+
+.. list-table:: Receive entry groups at SS against the tree's estimate (ps)
+   :header-rows: 1
+
+   * - Channel
+     - Clock nets alone (clock-probe-5)
+     - Full global route (clock-probe-3)
+     - Added by the signal routes
+   * - 0
+     - +11.3 to +14.6
+     - +13.5 to +19.3
+     - +1.2 to +8.0
+   * - 1
+     - +18.2 to +21.7
+     - +12.7 to +91.0
+     - -6.4 to +69.4
+   * - 2
+     - +23.9 to +25.9
+     - +30.2 to +72.6
+     - +5.5 to +47.8
+   * - 3
+     - +26.6 to +28.8
+     - +44.3 to +66.7
+     - +15.9 to +38.8
+
+Over all 96 groups the clock nets alone came out +2.3 to +38.1 ps against the
+estimate (median +20.9), so the estimate is low by about 20 ps nearly
+everywhere, and the spread it adds is about 36 ps. The full route adds -6.4 to
++69.4 ps more (median +12.7), most of it in channels 1 to 3. The congestion of
+the signal routes is therefore the larger part of the drift, as the guides
+showed. Routing the clock nets first was tried in a probe (clock-probe-6): after the
+clock-only route, the signal nets were to be marked for an incremental route
+(``global_route -start_incremental``) by disconnecting and connecting one pin
+each, but the router holds only the nets of the first route, and the first mark
+crashed it (signal 11 in ``GlobalRouter::addDirtyNet``). A clock-first route
+needs another way in, for example a capacity reduction along the clock
+guides, and was not pursued. The next attempt should keep the band's
+congestion down where the tree runs, rather than change the groups.
 
 Shard clock feeds
 -----------------

@@ -927,7 +927,7 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
-     - engine_route6.rst; -68.9 to +28.2 ps, entries earlier than estimated
+     - engine_route6.rst; wrong: 977 of the 1,846 nets not found by name (STA-0361) and left unrouted, so its -68.9 to +28.2 ps do not stand; see clock-probe-5
    * - ci-10
      - both, 97a4a3f and fd1e428, fresh clones with an empty HOME
      - .ci/run
@@ -937,3 +937,21 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - passed both times
+   * - clock-probe-5
+     - kvc_engine, cts-engine-16's database
+     - global route of all 1,846 clock nets alone (added as database objects), group latency at SS against the tree's estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route6.rst; +2.3 to +38.1 ps (median +20.9); the full route adds -6.4 to +69.4 ps, most in channels 1 to 3
+   * - clock-probe-6
+     - kvc_engine, cts-engine-16's database
+     - clock nets routed alone, then the signal nets marked for an incremental route; crashed at the first mark
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route6.rst; signal 11 in GlobalRouter::addDirtyNet
