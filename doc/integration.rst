@@ -275,5 +275,17 @@ Open items
 
 The design is not signed off yet. The README's targets table gives the
 measured figures, and signoff/pending lists every open item with its figure.
-The ECO and the hand-off have not run yet, so none of the hand-off files has
-been built.
+
+``make handoff`` has built every file of the table above once (eco-kit-engine-1),
+but the engine's files do not describe a usable block yet:
+
+- They come from the late kit update's ECO on route-engine-6, the best routed
+  engine, whose RTL (127f69b) is older than the repository's. make rebuilds the
+  engine from the RTL of the repository instead.
+- The ECO's detailed route left 114 violations, shorts on M6 where 19 of the
+  dispatch nets pass through shards 1 and 2 just north of their south edges.
+  The GDS therefore fails DRC and LVS, and the timing views carry the broken
+  nets' parasitics (setup -3.2 ns at SS on those nets).
+
+The shard's files come from its signed-off ECO database (SIGNOFF PASS
+kvc_shard_eco) and can be used as they are.

@@ -5,7 +5,9 @@ One row a run. Timing is at SS in func mode with ideal clocks, scan flops, clock
 gates, 5% derates, 10% on the SRAMs and 30 ps setup uncertainty, read from
 ``build/NAME/reports/STAGE.txt``. Hold is before any hold repair. From the clock
 tree on, clocks are propagated, and 6_final and the sign-off runs read extracted
-parasitics. Area is standard-cell area.
+parasitics. Area is standard-cell area. Overflow is the global route's, and DRC
+violations are the detailed router's count at its end. Both columns were added
+late, and are filled only for the routed runs whose records give them.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +18,16 @@ parasitics. Area is standard-cell area.
      - WNS (ps)
      - TNS (ps)
      - Hold WNS (ps)
+     - Overflow
+     - DRC violations
      - Cells
      - Area (um2)
      - Record
    * - synth-shard-1
      - kvc_shard, a93fe76 (depth 8)
      - synthesis
+     - 
+     - 
      - 
      - 
      - 
@@ -34,6 +40,8 @@ parasitics. Area is standard-cell area.
      - +1.4
      - 0
      - -11.6
+     - 
+     - 
      - 21,746
      - 54.0% utilization (floorplan check)
      - this table
@@ -43,6 +51,8 @@ parasitics. Area is standard-cell area.
      - +4.3
      - 0
      - -11.5
+     - 
+     - 
      - 21,856
      - 54.1% utilization (floorplan check)
      - this table
@@ -54,6 +64,8 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine_place.rst
    * - place-engine-2
      - kvc_engine, working tree of 03:48 between cd13e33 and 9f778e5, shards as abstracts
@@ -61,6 +73,8 @@ parasitics. Area is standard-cell area.
      - -206.0 (global placement -411.2)
      - -149,523
      - +1.5
+     - 
+     - 
      - 101,384
      - 
      - engine_place.rst
@@ -69,6 +83,8 @@ parasitics. Area is standard-cell area.
      - detailed placement
      - -350.2
      - -494,000
+     - 
+     - 
      - 
      - 99,581
      - 53.7% utilization
@@ -79,6 +95,8 @@ parasitics. Area is standard-cell area.
      - -424.7 (global placement -640.8)
      - -372,725
      - -18.0
+     - 
+     - 
      - 102,479
      - 
      - engine_place.rst
@@ -88,6 +106,8 @@ parasitics. Area is standard-cell area.
      - +1.1 (global placement -224.8)
      - 0
      - -10.4
+     - 
+     - 
      - 93,330
      - 49.5% utilization (floorplan check)
      - engine_place.rst
@@ -97,6 +117,8 @@ parasitics. Area is standard-cell area.
      - -6.9
      - -10.2
      - -18.2
+     - 
+     - 
      - 93,351
      - 
      - engine_clock.rst
@@ -106,6 +128,8 @@ parasitics. Area is standard-cell area.
      - +27.5
      - 0
      - +3.1
+     - 
+     - 
      - 26,965
      - 67% utilization (flow report)
      - shard_route.rst
@@ -115,12 +139,16 @@ parasitics. Area is standard-cell area.
      - +27.5
      - 0
      - +1.0 (shift, FF)
+     - 
+     - 
      - 19,367 (size check)
      - 4,273
      - shard_route.rst
    * - cts-engine-1, -2
      - kvc_engine, place-engine-6
      - clock tree, stopped
+     - 
+     - 
      - 
      - 
      - 
@@ -133,6 +161,8 @@ parasitics. Area is standard-cell area.
      - -112.4
      - -466
      - +7.8
+     - 
+     - 
      - 109,608
      - 80% utilization (flow report)
      - engine_clock.rst
@@ -142,6 +172,8 @@ parasitics. Area is standard-cell area.
      - -38.5
      - -41.3
      - -19.2
+     - 
+     - 
      - 93,322
      - 79% (flow report)
      - engine_route.rst
@@ -151,12 +183,16 @@ parasitics. Area is standard-cell area.
      - -61.2 (-40.9 before hold repair)
      - -232.6
      - -13.9
+     - 
+     - 
      - 114,871
      - 80% (flow report)
      - engine_route.rst
    * - route-engine-2
      - kvc_engine, cts-engine-6, flow of f0c237c
      - global route, stopped after 77 minutes in maze rerouting
+     - 
+     - 
      - 
      - 
      - 
@@ -169,6 +205,8 @@ parasitics. Area is standard-cell area.
      - -0.1
      - -0.1
      - -19.2
+     - 
+     - 
      - 90,802
      - 31.7% of the free core (floorplan check)
      - engine_route.rst
@@ -178,6 +216,8 @@ parasitics. Area is standard-cell area.
      - -81.0 (-80.9 before hold repair)
      - -157.7
      - +5.0
+     - 
+     - 
      - 104,549
      - 71% (flow report)
      - engine_route.rst
@@ -187,6 +227,8 @@ parasitics. Area is standard-cell area.
      - -41.8
      - -170.1
      - +0.7
+     - 
+     - 
      - 105,733
      - 71% (flow report)
      - engine_route.rst
@@ -196,6 +238,8 @@ parasitics. Area is standard-cell area.
      - -88.6
      - -10,794.5
      - -19.7
+     - 
+     - 
      - 105,733
      - 71% (flow report)
      - engine_route.rst
@@ -207,6 +251,8 @@ parasitics. Area is standard-cell area.
      - -19.7
      - 
      - 
+     - 
+     - 
      - engine_route.rst
    * - signoff-shard-2
      - kvc_shard, route-shard-1, at f98afdb
@@ -214,6 +260,8 @@ parasitics. Area is standard-cell area.
      - +27.5
      - 0
      - +1.0
+     - 
+     - 
      - 26,965
      - 
      - shard_route.rst (figures as signoff-shard-1)
@@ -223,12 +271,16 @@ parasitics. Area is standard-cell area.
      - +1.8 (placement -2.1)
      - 0
      - +9.6
+     - 
+     - 
      - 106,308
      - 71% (flow report)
      - engine_route.rst
    * - ir-grid-1
      - kvc_engine, copies of route-engine-3's routed database with the grid rebuilt, signoff-engine-1's solver script and powers
      - static IR drop only, seven grids
+     - 
+     - 
      - 
      - 
      - 
@@ -243,6 +295,8 @@ parasitics. Area is standard-cell area.
      - -19.7 before
      - 
      - 
+     - 
+     - 
      - engine_route2.rst
    * - eco-engine-1
      - kvc_engine, copy of route-engine-3's routed database, flow of 73f452f, four threads (trial)
@@ -252,6 +306,8 @@ parasitics. Area is standard-cell area.
      - -19.7 before
      - 
      - 
+     - 
+     - 
      - engine_route2.rst
    * - place-engine-10
      - kvc_engine, e96a565 RTL, flow of b527397 (grid and rows against IR drop)
@@ -259,6 +315,8 @@ parasitics. Area is standard-cell area.
      - +4.8 (global placement -5.6)
      - 0
      - -19.0
+     - 
+     - 
      - 92,539
      - 70% (flow report)
      - engine_route2.rst
@@ -268,6 +326,8 @@ parasitics. Area is standard-cell area.
      - -3.3
      - -3.3
      - +8.7
+     - 
+     - 
      - 108,272
      - 71% (flow report)
      - engine_route2.rst
@@ -277,6 +337,8 @@ parasitics. Area is standard-cell area.
      - -20.1
      - -434.4
      - -10.4
+     - 
+     - 
      - 111,249
      - 72% (flow report)
      - engine_route2.rst
@@ -286,6 +348,8 @@ parasitics. Area is standard-cell area.
      - -121.3
      - -21,017.2
      - -44.3
+     - 
+     - 
      - 111,249
      - 72% (flow report)
      - engine_route2.rst
@@ -297,6 +361,8 @@ parasitics. Area is standard-cell area.
      - -44.3
      - 
      - 
+     - 
+     - 
      - engine_route2.rst
    * - checks-engine-4
      - kvc_engine, route-engine-4 with route-shard-1, scripts of f3737dc
@@ -304,12 +370,16 @@ parasitics. Area is standard-cell area.
      - -273.1 (flat, func, SS)
      - 
      - -55.1 (flat, func, FF)
+     - 
+     - 
      - 219,109 (all levels)
      - 
      - engine_route2.rst
    * - place-engine-11a
      - kvc_engine, e96a565 RTL, flow of fb01f37 (before the slew limit)
      - stopped by hand in detailed placement, when the shards' pins were found to have no slew limit
+     - 
+     - 
      - 
      - 
      - 
@@ -324,6 +394,8 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine_route3.rst (error sd 16.9 ps, 14.4 with R x 1.3, 13.6 from the global route)
    * - place-engine-11
      - kvc_engine, e96a565 RTL, flow of 7421ca2 (rows, via arrays, balance passes, slew limit on every pin)
@@ -331,6 +403,8 @@ parasitics. Area is standard-cell area.
      - +2.4
      - 0
      - -19.1
+     - 
+     - 
      - 93,419
      - 70% (flow report)
      - engine_route3.rst
@@ -340,6 +414,8 @@ parasitics. Area is standard-cell area.
      - +10.0
      - 0
      - +9.4
+     - 
+     - 
      - 107,444
      - 71% (flow report)
      - engine_route3.rst
@@ -349,6 +425,8 @@ parasitics. Area is standard-cell area.
      - -5.2
      - -10.4
      - -6.1
+     - 
+     - 
      - 109,287
      - 72% (flow report)
      - engine_route3.rst
@@ -358,12 +436,16 @@ parasitics. Area is standard-cell area.
      - -95.8
      - -13,345.5
      - -29.1
+     - 
+     - 
      - 109,287
      - 72% (flow report)
      - engine_route3.rst
    * - make-signoff-1a
      - both, make signoff at a4cca04 with make -o
      - stopped by hand at once: make does not pass -o to the inner make, which started the shard's synthesis (same netlist); KEEP added at 64062d9
+     - 
+     - 
      - 
      - 
      - 
@@ -378,6 +460,8 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine_route3.rst
    * - signoff-engine-3
      - kvc_engine, route-engine-5, in make signoff at 64062d9
@@ -387,10 +471,14 @@ parasitics. Area is standard-cell area.
      - -29.1
      - 
      - 
+     - 
+     - 
      - engine_route3.rst
    * - eco-engine-2
      - kvc_engine, route-engine-5, flow/route_eco.tcl of 7aa7319
      - post-route repair trial: clock balance, slew, setup and hold repair (resizer's estimates +10.1 ps and +10.0 ps); incremental global route stopped by hand after at least 84 minutes, no database
+     - 
+     - 
      - 
      - 
      - 
@@ -405,6 +493,8 @@ parasitics. Area is standard-cell area.
      - -29.1
      - 
      - 
+     - 
+     - 
      - engine_route3.rst
    * - tie-engine-1
      - kvc_engine, e96a565 RTL, floorplan of c5c6673 (one tie cell a load)
@@ -412,6 +502,8 @@ parasitics. Area is standard-cell area.
      - +10.1
      - 0
      - +7.3
+     - 
+     - 
      - 107,305
      - 71% (flow report)
      - engine_route3.rst
@@ -421,6 +513,8 @@ parasitics. Area is standard-cell area.
      - -95.8 (flat, func, SS)
      - 
      - -39.5 (flat, func, FF)
+     - 
+     - 
      - 217,147 (all levels)
      - 
      - engine_route3.rst
@@ -430,12 +524,16 @@ parasitics. Area is standard-cell area.
      - -110.1
      - -280
      - +7.1
+     - 
+     - 
      - 110,284
      - 
      - engine_clock.rst
    * - route-engine-1
      - kvc_engine, cts-engine-3
      - global route, stopped after 80 minutes in its first call with no result
+     - 
+     - 
      - 
      - 
      - 
@@ -450,6 +548,8 @@ parasitics. Area is standard-cell area.
      - -19.3
      - 
      - 
+     - 
+     - 
      - engine_clock.rst
    * - cts-engine-5
      - kvc_engine, place-engine-7
@@ -457,12 +557,16 @@ parasitics. Area is standard-cell area.
      - -41.1 (-8.8 before hold repair)
      - -151
      - -38.7
+     - 
+     - 
      - 114,002
      - 80% utilization (flow report)
      - engine_clock.rst
    * - bench-1
      - both, 20cf264
      - RTL bench
+     - 
+     - 
      - 
      - 
      - 
@@ -477,10 +581,14 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - bench_workload.rst (11 of 11 runs)
    * - bench-3
      - both, 0097731 RTL, bench of the commit that adds this row
      - RTL bench, coverage, mutants
+     - 
+     - 
      - 
      - 
      - 
@@ -495,10 +603,14 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine mutants 29 of 30, shard 29 of 30, 20 of 20 each
    * - bench-5
      - engine, e96a565
      - RTL bench, coverage, mutants
+     - 
+     - 
      - 
      - 
      - 
@@ -511,12 +623,16 @@ parasitics. Area is standard-cell area.
      - -125.7 (installed rules -95.8)
      - -29,693.1
      - -36.9 (-29.1)
+     - 
+     - 
      - 109,287
      - 
      - engine_route4.rst
    * - hold-census-1
      - kvc_engine, route-engine-5 databases
      - count of hold buffers by the pin they drive
+     - 
+     - 
      - 
      - 
      - 
@@ -531,10 +647,14 @@ parasitics. Area is standard-cell area.
      - -29.1
      - 
      - 
+     - 
+     - 
      - engine_route4.rst
    * - eco-engine-3b
      - kvc_engine, as eco-engine-4 without route options
      - stopped by hand in the incremental global route
+     - 
+     - 
      - 
      - 
      - 
@@ -549,11 +669,15 @@ parasitics. Area is standard-cell area.
      - 0.0 (estimate)
      - 
      - 
+     - 
+     - 
      - engine_route4.rst
    * - cts-engine-11
      - kvc_engine, route-engine-5 3_place, clock gates split
      - clock tree up to the repair, stopped
      - -336.8 (clock gate enable, before repair)
+     - 
+     - 
      - 
      - 
      - 
@@ -567,6 +691,8 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine_route4.rst
    * - cts-engine-13
      - kvc_engine, route-engine-5 3_place, fc158da clock stage with a root delay
@@ -576,6 +702,8 @@ parasitics. Area is standard-cell area.
      - -127.0
      - 
      - 
+     - 
+     - 
      - engine_route4.rst
    * - route-shard-2
      - kvc_shard, 8cbb3e5 (417 rows, hold margin 15)
@@ -583,12 +711,16 @@ parasitics. Area is standard-cell area.
      - -9.1
      - -16.1
      - +8.9
+     - 
+     - 
      - 27,975
      - 
      - engine_route4.rst
    * - bench-6
      - engine, 7908c36 (first-bank select copies)
      - RTL bench, coverage, mutants
+     - 
+     - 
      - 
      - 
      - 
@@ -603,10 +735,14 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - 15 of 15 runs, one-word 0.9999, coverage 100% of 1,575 lines and 580 branches, mutants 29 of 30 and 20 of 20 (mutant 94 caught)
    * - bench-8
      - engine, 7db3fdd RTL with the bench of 127f69b
      - RTL bench, coverage, mutants
+     - 
+     - 
      - 
      - 
      - 
@@ -619,6 +755,8 @@ parasitics. Area is standard-cell area.
      - -108.3
      - -13,792.6
      - -17.0
+     - 0
+     - 0
      - 98,250
      - 117,035
      - engine_route4.rst
@@ -628,6 +766,8 @@ parasitics. Area is standard-cell area.
      - -9.1
      - -16.1
      - +5.6
+     - 
+     - 
      - 27,973
      - 
      - engine_route4.rst (FAIL: slack, gatesim, record)
@@ -639,6 +779,8 @@ parasitics. Area is standard-cell area.
      - +2.0 (estimate)
      - 
      - 
+     - 
+     - 
      - engine_route4.rst
    * - signoff-engine-5
      - kvc_engine, route-engine-6 with route-shard-2, checkout of 65c8120 with 127f69b RTL
@@ -646,6 +788,8 @@ parasitics. Area is standard-cell area.
      - -108.3
      - -13,760 (563 endpoints)
      - -17.0
+     - 
+     - 
      - 98,250
      - 
      - engine_route4.rst (FAIL: levels; open: slack, clocks, electrical, goals; 226.0 mW, IR 1.43% and 1.53%)
@@ -653,6 +797,8 @@ parasitics. Area is standard-cell area.
      - kvc_shard, route-shard-2 5_route, route_eco.tcl of f7c8d50
      - detailed route of the repair, crashed (checkConnectivity break, segmentation fault)
      - +15.2 (estimate)
+     - 
+     - 
      - 
      - 
      - 
@@ -666,10 +812,14 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine_route4.rst
    * - ci-8
      - both, c00b4ab and 5989d0f, fresh clones with an empty HOME
      - .ci/run
+     - 
+     - 
      - 
      - 
      - 
@@ -684,6 +834,8 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - 15 of 15 runs, one-word 1.0, coverage 3 of 3, mutants 29 of 30 and 20 of 20 (survivor 28)
    * - eco-shard-3
      - kvc_shard, route-shard-2 5_route, route_eco.tcl of c00b4ab, margins setup 10, hold 5
@@ -691,6 +843,8 @@ parasitics. Area is standard-cell area.
      - +26.8
      - 0
      - -2.2 (shift, signoff-shard-5)
+     - 
+     - 0
      - 28,062
      - 
      - engine_route5.rst
@@ -702,6 +856,8 @@ parasitics. Area is standard-cell area.
      - -2.2
      - 
      - 
+     - 
+     - 
      - engine_route5.rst (FAIL: electrical 5 pins up to 0.3246 ns, record; open: slack hold)
    * - eco-shard-4
      - kvc_shard, route-shard-2 5_route, hold margin 10, repair_design 10% (5543b8e)
@@ -709,6 +865,8 @@ parasitics. Area is standard-cell area.
      - +15.0
      - 0
      - +0.3
+     - 
+     - 0
      - 28,222
      - 4,371.7
      - engine_route5.rst
@@ -718,6 +876,8 @@ parasitics. Area is standard-cell area.
      - +15.0
      - 0
      - +0.3
+     - 
+     - 
      - 28,222
      - 4,371.7
      - engine_route5.rst (FAIL on the pending row of its passed slack; record written)
@@ -727,6 +887,8 @@ parasitics. Area is standard-cell area.
      - +15.0
      - 0
      - +0.3
+     - 
+     - 
      - 28,222
      - 4,371.7
      - SIGNOFF PASS kvc_shard, 29 passed; 17.8 mW, IR 0.51%, mutants 28 of 30 and 20 of 20
@@ -736,6 +898,8 @@ parasitics. Area is standard-cell area.
      - +17.0
      - 0
      - +4.0
+     - 
+     - 0
      - 28,291
      - 
      - engine_route5.rst
@@ -745,6 +909,8 @@ parasitics. Area is standard-cell area.
      - +17.0
      - 0
      - +4.0
+     - 
+     - 
      - 28,291
      - 
      - engine_route5.rst (FAIL: record, no row yet)
@@ -754,6 +920,8 @@ parasitics. Area is standard-cell area.
      - +17.0
      - 0
      - +4.0
+     - 
+     - 
      - 28,291
      - 
      - SIGNOFF PASS kvc_shard_eco, 29 passed; 18.0 mW, IR 0.53%
@@ -765,6 +933,8 @@ parasitics. Area is standard-cell area.
      - -153.6 (before hold repair, FF)
      - 
      - 
+     - 
+     - 
      - engine_route5.rst
    * - route-engine-7
      - kvc_engine, RTL of bac613b, flow of 5543b8e (wire_cap_scale, no balance at global route), route-shard-2's views
@@ -774,10 +944,14 @@ parasitics. Area is standard-cell area.
      - -106.4 (before hold repair, FF)
      - 
      - 
+     - 
+     - 
      - engine_route5.rst
    * - grt-engine-7-crash
      - kvc_engine, route-engine-7's tree stage, flow of e6d59ee
      - global route, then a crash in the clock balance (insert_buffer, division by zero in pointOffMacro)
+     - 
+     - 
      - 
      - 
      - 
@@ -792,10 +966,14 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine_route5.rst; the balance ran after a detailed placement (23 groups, 46 delay buffers); inside the incremental route GRT-0183
    * - clock-probe-1
      - kvc_engine, route-engine-6's 4_cts, 5_1_grt and 6_final, read at SS and TT
      - clock latency by group and net, estimate against extraction
+     - 
+     - 
      - 
      - 
      - 
@@ -810,10 +988,14 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine_route5.rst; 12% above the layer RC, wire_cap_scale (e6d59ee)
    * - drt-memory-1
      - kvc_engine, route-engine-6's 5_1_grt, first routing iteration only
      - router memory by variant (grid, V1 arrays, threads), each stopped at 11.5 GB
+     - 
+     - 
      - 
      - 
      - 
@@ -828,6 +1010,8 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine_route5.rst; 735,940 V1 cuts down to 49,595
    * - flat-timing-9
      - route-engine-6 with the signed-off shard, scripts of 1364487
@@ -837,10 +1021,14 @@ parasitics. Area is standard-cell area.
      - -22.7 (FF)
      - 
      - 
+     - 
+     - 
      - engine_route5.rst (FAIL func; shift passes)
    * - checks-shard-9
      - kvc_shard, signed-off database, 5543b8e
      - scan shift, level check, four-state check
+     - 
+     - 
      - 
      - 
      - 
@@ -855,10 +1043,14 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - levels passes; its pending row removed
    * - ci-9
      - both, fc2b71e and f76fdd4, fresh clones with an empty HOME
      - .ci/run
+     - 
+     - 
      - 
      - 
      - 
@@ -873,6 +1065,8 @@ parasitics. Area is standard-cell area.
      - 9.8 (after 3,636 hold buffers)
      - 
      - 
+     - 
+     - 
      - engine_route6.rst
    * - clock-probe-2
      - kvc_engine, cts-engine-14's database
@@ -880,6 +1074,8 @@ parasitics. Area is standard-cell area.
      - -214.7
      - 
      - -132.3 (FF)
+     - 
+     - 
      - 
      - 
      - engine_route6.rst; channel 0 east halves and channel 1 +64 to +107 ps
@@ -891,6 +1087,8 @@ parasitics. Area is standard-cell area.
      - 4,009 endpoints, 5,755 hold buffers
      - 
      - 
+     - 
+     - 
      - engine_route6.rst
    * - route-engine-8
      - kvc_engine, RTL of bac613b, signed-off shard's views, receive fences (not kept)
@@ -898,6 +1096,8 @@ parasitics. Area is standard-cell area.
      - +9.5 (tree)
      - 0
      - 9.7 (after repair)
+     - 
+     - 
      - 104,535
      - 117,921
      - engine_route6.rst
@@ -909,6 +1109,8 @@ parasitics. Area is standard-cell area.
      - -175.9 (FF)
      - 
      - 
+     - 
+     - 
      - engine_route6.rst; channel 0 +13 to +19 ps, channels 1 to 3 up to +91 ps
    * - eco-engine-6
      - kvc_engine, eco-engine-5's global route of route-engine-6 (RTL 127f69b), detail_route.tcl of 672ada9 and later
@@ -916,12 +1118,16 @@ parasitics. Area is standard-cell area.
      - +20.0 (estimate)
      - 
      - +2.0 (estimate)
+     - congestion left (GRT-0115)
+     - 4
      - 
      - 
      - engine_route6.rst
    * - clock-probe-4
      - kvc_engine, cts-engine-16's database
      - global route of the 1,846 clock nets alone, group latency at SS against the tree's estimate
+     - 
+     - 
      - 
      - 
      - 
@@ -936,10 +1142,14 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - passed both times
    * - clock-probe-5
      - kvc_engine, cts-engine-16's database
      - global route of all 1,846 clock nets alone (added as database objects), group latency at SS against the tree's estimate
+     - 
+     - 
      - 
      - 
      - 
@@ -954,4 +1164,17 @@ parasitics. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - 
      - engine_route6.rst; signal 11 in GlobalRouter::addDirtyNet
+   * - eco-kit-engine-1
+     - kvc_engine_eco, from route-engine-6 (RTL 127f69b) with the shard ECO's views, stages of make eco-kvc_engine run by hand (e4321c4), detailed route on 14 threads
+     - repair (+14.0 ps setup, +2.0 ps hold on estimate), detailed route ended with 114 violations (shorts inside shards 1 and 2), final, views and GDS from that database
+     - -3,229.5 (final stage, on the shorted nets)
+     - -486,876
+     - -88.7
+     - congestion left (GRT-0115)
+     - 114
+     - 101,440
+     - 117,320
+     - engine_eco.rst

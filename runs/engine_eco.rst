@@ -1,0 +1,93 @@
+Late kit update on the engine (eco-kit-engine-1)
+================================================
+
+Closure has not signed the engine off, and the pending slack and clock rows
+hold three attempts each. The kit update's ECO therefore ran on the best routed
+engine database, route-engine-6 (RTL of 127f69b, flow of f7c8d50, routed with
+route-shard-2's views), with the shard ECO's views (eco-kit-shard-1). The ECO's
+stages ran as ``make eco-kvc_engine`` runs them, with the same environment,
+but by hand, since make would rebuild the frozen database from the RTL of
+HEAD. The detailed route ran on 14 threads, where make uses 8. Its sign-off
+ran from a checkout of HEAD with the RTL of 127f69b and the bench's response
+places set back to 8, the sizes of that RTL.
+
+Repair stage (7_eco_grt)
+------------------------
+
+The kit update's extraction read the routed database at -140.2 ps of setup
+and -16.5 ps of hold, against -108.3 ps and -17.0 ps with the kit's own rules
+(signoff-engine-5), so the update costs 31.9 ps of setup here::
+
+    [INFO FLW-0063] routed, extracted: worst setup slack -140.2 ps, worst hold slack -16.5 ps
+    [INFO FLW-0033] 0 banned instances swapped
+    [INFO FLW-0068] routed clock balance: 89 groups from 456.7 to 598.9 ps at SS, 330 delay buffers in 86 groups
+    [INFO FLW-0066] 47 clock nets with pins over 55.0 ps at TT, 47 buffers added
+    [INFO RSZ-0038] Inserted 1021 buffers in 1012 nets.
+    [INFO RSZ-0051] Resized 2322 instances: 580 up, 1 up match, 0 down, 1741 VT
+    [INFO RSZ-0032] Inserted 345 hold buffers.
+    [INFO FLW-0060] 9899 nets to route again
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Banned instances found and swapped
+     - 0 (route-engine-6 holds none)
+   * - Cells added
+     - 1,760 (330 delay, 47 clock, 1,021 slew, 3 load split, 14 clones, 345 hold)
+   * - Cells resized
+     - 2,377 (55 by the slew repair, 2,322 by the setup repair, 1,741 of them a Vt swap)
+   * - Cells moved by the legalization
+     - 5,020, at most 83.4 um
+   * - Nets routed again
+     - every signal net: 9,899 changed, 94,415 more whose wires were removed
+
+Setup repair took 1,070 endpoints from -160.2 ps (after the balance and the
+slew repair) to +14.0 ps on the resizer's estimate, and hold repair 940
+endpoints to +2.0 ps. The stage took 78 minutes and 8.0 GB.
+
+Detailed route (7_eco)
+----------------------
+
+The detailed route did not converge::
+
+    [INFO DRT-0199]   Number of violations = 73942.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 1059.     (iteration 3)
+    [INFO DRT-0199]   Number of violations = 146.      (iteration 31)
+    [ERROR FLW-0041] 114 routing violations left, see build/kvc_engine_eco/reports/7_eco_drc.rpt and build/kvc_engine_eco/7_eco_violations.odb
+
+It took 130 minutes with a peak of 40.6 GB. Every one of the 114 violations
+lies inside a shard's outline, 7 to 29 um north of its south edge (y = 270.4 to
+292.5 um): 94 in shard 1 and 20 in shard 2, 105 of them shorts on M6 against
+the shard's obstruction and its supply, the others on M2 to M5 and V6. They
+belong to 19 signal nets, dispatch data nets (``disp_data[206]``, ``[197]``,
+``[359]``, ...), the repair's buffer nets on them, and one result channel net.
+The route of route-engine-6's own post-route repair (eco-engine-6) had left
+the same kind of short, 4 of them on two nets at y = 270.4 um in shard 1.
+
+The cause is the row of horizontal tracks under the shards. The dispatch data
+register drives 504 nets, each to the same pin of all four shards (2,016
+pins along the shards' south edges), and each shard's 523 result outputs and
+52 fix-up inputs use the same edge. East to west these nets have M4 and M6
+only, since M1 to M6 are closed over the shards and M7 runs north to south. The
+repair's slew buffers sit on those same nets, next to the pins, and so the
+router takes M6 through the shard's obstruction where the band's tracks run
+out. A copy of the dispatch register for each shard would not remove the
+wires, since the data would then run from the corridor to four registers
+along the same band. The routing of the dispatch bus was not changed here.
+
+The stage saved the database with the violations apart
+(``7_eco_violations.odb``), as it is written to. A continuation that routes the
+report's nets again stopped each time in earlier rounds on pins without an
+access point (eco-engine-6), so none was run. The final stage, the views, the
+GDS and the sign-off below ran from that database (``FINISH_FROM=7_eco_violations``)
+to try the rest of the ECO's chain, so every figure below rests on a layout with
+114 routing violations.
+
+.. figure:: kvc_engine_eco.png
+
+   The engine after eco-kit-engine-1, drawn with its signal routing from the
+   final stage's DEF (``scripts/layout_picture.py``). The short wires inside
+   the lower parts of shards 1 and 2 are the violating M6 routes.

@@ -19,13 +19,14 @@ PASS kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and
 SS and -17.0 ps of hold. The runs since then (route-engine-7, route-engine-8)
 stopped at global route, where clock groups in parts of the band come out up
 to 107 ps later than the tree's estimate and leave thousands of hold endpoints
-(runs/engine_route5.rst, runs/engine_route6.rst). route-engine-6's post-route
-repair was routed in detail to four violations (two nets on M6 inside a
-shard's outline), and routing those again stopped on pins without an access
-point, so it has no repaired routed database either. The late kit update is
-built by script and checked. Its ECO has run on the signed-off shard and signs
-off there (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has not run on
-the engine. No clean `make signoff` has run in one go.
+(runs/engine_route5.rst, runs/engine_route6.rst). The late kit update is built
+by script and checked. Its ECO signs off on the shard (SIGNOFF PASS
+kvc_shard_eco, signoff-shard-eco-2). On the engine it ran from route-engine-6
+(eco-kit-engine-1, runs/engine_eco.rst): repair reached +14.0 ps of setup on
+its estimate, but the detailed route left 114 violations where dispatch nets
+run through two shards, so the engine's ECO database, its sign-off
+(signoff-engine-eco-1) and the hand-off files built from it are not usable. No
+clean `make signoff` has run in one go.
 
 ## Targets and results
 
@@ -51,7 +52,7 @@ the engine. No clean `make signoff` has run in one go.
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL) |
 | Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e) |
-| Banned instances | none at either level | 0 in the shard after its ECO (28,293 instances), 0 in the engine before any ECO | scripts/count_banned.py of fc2b71e on eco-kit-shard-1, and of 11acc93 on route-engine-5 |
+| Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 in the shard after its ECO | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1 |
 | SLVT share | at most 25% a level | engine 0.9% | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine IR drop | 2% a rail | 1.43% and 1.53% | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
 | Engine power (TT, workload) | none stated | 226.0 mW | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
@@ -135,6 +136,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   repair's detailed route (eco-engine-6) leaves two nets on M6 inside shard
   1's outline, shorted to the shard's obstruction, and routing them again from
   the saved database stops on DRT-1231 at a new untouched pin each time.
+- The kit update's ECO on route-engine-6 (eco-kit-engine-1) ends its detailed
+  route with 114 violations, all inside shards 1 and 2 on 19 dispatch nets and
+  the repair's buffers on them. East to west the band has only M4 and M6 for
+  the 504 dispatch nets, each of which reaches all four shards, and for the
+  shards' result and fix-up buses at the same edge. The repair's slew buffers
+  add to that. Its sign-off, its hand-off files and its layout therefore do
+  not describe a usable engine (runs/engine_eco.rst).
 - Routed clock latency does not follow the tree's estimate. At global route
   most groups come out 8 to 51 ps later than the tree's estimate, and some
   groups 65 to 107 ps later: on route-engine-7's placement the channel 0 and
@@ -145,9 +153,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   half perimeter), which the estimate cannot see. Clock gates split into
   compact halves and fences for the entries did not help, and a balance with
   delay buffers at SS opens the skew at FF (route-engine-7's first global
-  route). Routed alone, the same clock nets come out -69 to +28 ps against
-  the estimate, so the signal routes add up to 114 ps to the late groups.
-  Routing the clock nets ahead of the signal nets has not been tried
+  route). Routed alone, the same clock nets come out +2 to +38 ps against the
+  estimate (clock-probe-5), so the signal routes add up to 69 ps to the late
+  groups. A clock-first global route crashed the router in the only way tried
   (runs/engine_route6.rst).
 - Hold at FF from the shards' outputs into the receive entries (-22.7 ps in
   flat timing on route-engine-6 with the signed-off shard) follows from the
@@ -159,9 +167,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   net again, which moved hold by 7 ps and more against the repair's estimate
   (the detailed route of changed nets alone crashed). Flat timing did not show
   the shard's own paths among the ten worst.
-- The late kit update has run on the shard only (SIGNOFF PASS kvc_shard_eco).
-  The engine's ECO, count-banned and check-frozen-macros at both levels, and
-  the hand-off views wait for a closed engine.
+- The late kit update signs off on the shard (SIGNOFF PASS kvc_shard_eco). On
+  the engine its database has routing violations (above). count-banned (0
+  banned among 214,628 instances, the shard counted four times) and
+  check-frozen-macros pass at both levels on those databases.
 - The shard's utilization reads 52.50% at placement on the locked 417 rows,
   against 52% within 0.38 points: the floorplan check counts the bucket macros'
   halos up to the core's top edge, which the outline's derivation did not.
