@@ -67,16 +67,60 @@ belong to 19 signal nets, dispatch data nets (``disp_data[206]``, ``[197]``,
 The route of route-engine-6's own post-route repair (eco-engine-6) had left
 the same kind of short, 4 of them on two nets at y = 270.4 um in shard 1.
 
-The cause is the row of horizontal tracks under the shards. The dispatch data
-register drives 504 nets, each to the same pin of all four shards (2,016
-pins along the shards' south edges), and each shard's 523 result outputs and
-52 fix-up inputs use the same edge. East to west these nets have M4 and M6
-only, since M1 to M6 are closed over the shards and M7 runs north to south. The
-repair's slew buffers sit on those same nets, next to the pins, and so the
-router takes M6 through the shard's obstruction where the band's tracks run
-out. A copy of the dispatch register for each shard would not remove the
-wires, since the data would then run from the corridor to four registers
-along the same band. The routing of the dispatch bus was not changed here.
+The cause lies in the horizontal tracks under the shards. The dispatch data
+register drives 504 nets, each to the same pin of all four shards (2,016 pins
+along the shards' south edges), and each shard's 523 result outputs and 52
+fix-up inputs use the same edge. East to west these nets have M2, M4 and M6
+only, since M1 to M6 are closed over the shards and M7 runs north to south. A
+probe read route-engine-6's global route (``5_1_grt.odb``) and summed the
+horizontal guides in the 20 um of band under the shards (y = 243.52 to
+263.52 um), by the shard pin that each net reaches (a net that reaches no shard
+pin counts as clock where it drives a clock pin). The probe's script is not in
+the repository.
+
+.. list-table:: Horizontal guide length under the shards, route-engine-6 (um)
+   :header-rows: 1
+
+   * - Nets
+     - M2
+     - M4
+     - M6
+   * - dispatch data
+     - 21,950
+     - 52,185
+     - 43,107
+   * - result channels
+     - 8,368
+     - 9,895
+     - 1,451
+   * - fix-up
+     - 4,351
+     - 4,363
+     - 3,922
+   * - clock
+     - 5,963
+     - 1,178
+     - 136
+   * - all others
+     - 36,486
+     - 23,960
+     - 12,383
+   * - tracks in the strip, 440 um wide
+     - 244,400 (pitch 36 nm)
+     - 183,300 (48 nm)
+     - 137,500 (64 nm)
+
+The dispatch nets hold 57% of the M4 guides and 71% of the M6 guides there,
+and about 117,000 um of their roughly 166,000 um of east-west length (504 nets
+over about 330 um) runs in this strip, next to their pins, rather than lower in
+the band. The strip is about half full on M4 and M6 in all, so the shortage is
+local, where the bus meets the pins of shards 1 and 2 in the middle of the
+row. The repair's slew buffers sit on those same nets, next to the pins, and
+the router then takes M6 through the shard's obstruction. A copy of the
+dispatch register for each shard would not remove these wires, since the data
+would still run from the corridor to four registers along the band. Keeping
+the bus's east-west run lower in the band (a capacity reduction of the global
+route on M4 and M6 in the strip) was not tried.
 
 The stage saved the database with the violations apart
 (``7_eco_violations.odb``), as it is written to. A continuation that routes the

@@ -138,10 +138,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   the saved database stops on DRT-1231 at a new untouched pin each time.
 - The kit update's ECO on route-engine-6 (eco-kit-engine-1) ends its detailed
   route with 114 violations, all inside shards 1 and 2 on 19 dispatch nets and
-  the repair's buffers on them. East to west the band has only M4 and M6 for
-  the 504 dispatch nets, each of which reaches all four shards, and for the
-  shards' result and fix-up buses at the same edge. The repair's slew buffers
-  add to that. Its sign-off, its hand-off files and its layout therefore do
+  the repair's buffers on them. The 504 dispatch nets, each of which reaches
+  all four shards, hold 57% of the M4 and 71% of the M6 guides in the 20 um
+  of band under the shards (route-engine-6), where east-west wires have only
+  M2, M4 and M6. The repair's slew buffers add to that. Its sign-off, its hand-off files and its layout therefore do
   not describe a usable engine (runs/engine_eco.rst).
 - Routed clock latency does not follow the tree's estimate. At global route
   most groups come out 8 to 51 ps later than the tree's estimate, and some
