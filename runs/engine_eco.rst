@@ -130,6 +130,52 @@ GDS and the sign-off below ran from that database (``FINISH_FROM=7_eco_violation
 to try the rest of the ECO's chain, so every figure below rests on a layout with
 114 routing violations.
 
+Sign-off (signoff-engine-eco-1)
+-------------------------------
+
+``signoff run signoff/kvc_engine_eco.toml -j 8 --record`` ran on that
+database, from the checkout described above. The checks that do not read the
+routed wires pass: size, bench (15 of 15), structure, equivalence of the ECO
+netlist with route-engine-6's synthesized netlist, design, coverage,
+placement, frozen (outline, pins, pin order, ports and logic against
+route-engine-6), mutants, grid, RTL comparison, netlist simulation (22 of 22),
+crossings, power, parasitics, corners, DRC (3 of 3), constraints, SDC and
+macros. The routing violations show in the rest::
+
+    FAIL  lvs          6 of 7 items passed, 1672 s
+            fail shorts: 1 shorts: VDD to VSS to disp_data[190] to disp_data[197]
+    FAIL  electrical   1 of 13 items passed, 2999 s
+            fail slew/func/SS: 1858 pins over; worst _108152_/D 7.286 ns (at most 0.32), _111801_/D 7.239 ns (at most 0.32)
+            fail capacitance/func/SS: 83 pins over; worst wire29011/Y 189.1 fF (at most 92.16), load_slew29608/Y 156.6 fF (at most 92.16)
+    FAIL  slack        27 of 36 items passed, 3005 s
+            fail setup/func/SS: -3.2295 ns (at least 0), u_scheduler.set_granted[0]$_SDFF_PN0_/QN to u_scheduler.second_word[254]$_DFF_P_/D; 1732 of 55458 endpoints miss, by 485.7 ns in all
+            fail hold/func/FF: -0.088281 ns (at least 0), u_response.capture_key[100]$_DFF_P_/QN to u_store.read_issued[1]$_SDFF_PN0_/SI; 627 of 55492 endpoints miss, by 15.98 ns in all
+
+    FAIL  clocks       11 of 16 items passed, 5717 s
+            fail port_skew/func/SS/clk: 0.12378 ns (at most 0.04715), resp_valid$_SDFFE_PN0P_/CLK at 0.6771, mean 0.5533; 9 of 1308 port registers over
+            fail slew/func/TT: 248.01 ps (at most 60), g_channel[0].u_receive.entry[2020]$_DFF_P_/CLK; 279 of 26158 pins over
+
+The worst setup paths pass through the nets routed inside the shards, which
+read up to 189 fF and reach their loads with slews of up to 7.3 ns, so that one
+gate of the worst path takes 3.2 ns. Hold misses by 86 to 89 ps at every
+corner in both modes, on scan inputs. The repair had
+read +2.0 ps of hold on its estimate, and the cause of so even a miss across
+the corners was not looked into, since the layout is not a usable one. A miss
+that does not depend on the corner points at the clock rather than the data,
+and that should be the first thing read once the engine's ECO routes cleanly.
+The port skew at the response port's registers (124 ps against 47) is new
+against signoff-engine-5, and the ECO's delay and clock buffers on the way to
+those registers were not read either.
+
+Scripts of the project on the same databases (run from e4321c4):
+
+- ``scripts/count_banned.py``: 0 banned instances among 214,628, with the
+  shard's netlist counted four times.
+- ``scripts/check_frozen_macros.tcl``: the 2 bucket macros of the shard and the
+  16 value macros and 4 shards of the engine in their frozen places.
+- ``make handoff`` (with the ECO databases taken as up to date): every file of
+  the hand-off table written under build/handoff/.
+
 .. figure:: kvc_engine_eco.png
 
    The engine after eco-kit-engine-1, drawn with its signal routing from the
