@@ -1178,3 +1178,14 @@ late, and are filled only for the routed runs whose records give them.
      - 101,440
      - 117,320
      - engine_eco.rst
+   * - signoff-engine-eco-1
+     - kvc_engine_eco, eco-kit-engine-1 with eco-kit-shard-1, checkout of e4321c4 with the RTL of 127f69b
+     - whole signoff run with --record
+     - -3,229.5
+     - -485,700 (1,732 endpoints)
+     - -88.7 (every corner)
+     - 
+     - 
+     - 
+     - 
+     - engine_eco.rst (FAIL: lvs, electrical, slack, clocks; equivalence, frozen, bench, netlist simulation and DRC pass)
