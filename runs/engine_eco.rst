@@ -155,6 +155,17 @@ macros. The routing violations show in the rest::
             fail port_skew/func/SS/clk: 0.12378 ns (at most 0.04715), resp_valid$_SDFFE_PN0P_/CLK at 0.6771, mean 0.5533; 9 of 1308 port registers over
             fail slew/func/TT: 248.01 ps (at most 60), g_channel[0].u_receive.entry[2020]$_DFF_P_/CLK; 279 of 26158 pins over
 
+    FAIL  routing      4 of 11 items passed, 7116 s
+            fail rules/Short/M6: 165 in .../routing/violations.txt: VDD and disp_data[206] at 153.226 292.560 um, ...
+            fail shorts: 24 shorts: VDD to net29676 on M6 at 129.500 270.864 um, VSS to disp_data[206] on M6 at 130.064 292.112 um, ...
+    SIGNOFF FAIL kvc_engine_eco (not signed off): 22 passed; failed: routing, lvs, slack, clocks, electrical, levels, goals; not applicable: lock, antenna, rebuilt, faults, record
+
+Two of the failures come from the checkout and not from the ECO: levels, since
+the shard's passed run (signoff-shard-eco-2) was made with HEAD's RTL, and
+goals, since the RTL of 127f69b reads a one-word rate of 0.9999. Power reads
+230.4 mW (226.0 on signoff-engine-5), and static IR drop passes. The run took
+about two hours, and wrote the ECO level's 18 figures to runs/signoff.csv.
+
 The worst setup paths pass through the nets routed inside the shards, which
 read up to 189 fF and reach their loads with slews of up to 7.3 ns, so that one
 gate of the worst path takes 3.2 ns. Hold misses by 86 to 89 ps at every

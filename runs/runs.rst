@@ -1188,4 +1188,4 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - 
-     - engine_eco.rst (FAIL: lvs, electrical, slack, clocks; equivalence, frozen, bench, netlist simulation and DRC pass)
+     - engine_eco.rst (SIGNOFF FAIL, 22 passed; failed: routing, lvs, slack, clocks, electrical, and levels and goals from the old RTL; 230.4 mW)

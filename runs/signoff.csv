@@ -17,6 +17,24 @@ kvc_engine,setup_slack_ns,-0.108254
 kvc_engine,synth_cells,87068
 kvc_engine,timed_endpoints,111782
 kvc_engine,wire_length_um,1.74553e+06
+kvc_engine_eco,bench_get_hit_latency,14
+kvc_engine_eco,bench_hot_key_rate,1
+kvc_engine_eco,bench_one_word_rate,0.9999
+kvc_engine_eco,bench_set_only_rate,0.6406
+kvc_engine_eco,bench_two_word_rate,0.5
+kvc_engine_eco,cell_area_um2,17551.6
+kvc_engine_eco,core_area_um2,163824
+kvc_engine_eco,die_area_um2,167349
+kvc_engine_eco,excepted_endpoints,2802
+kvc_engine_eco,exceptions,16
+kvc_engine_eco,hold_slack_ns,-0.088689
+kvc_engine_eco,max_delays_ns,0.943
+kvc_engine_eco,period_ns,0.943
+kvc_engine_eco,power_mw,230.35
+kvc_engine_eco,setup_slack_ns,-3.22951
+kvc_engine_eco,synth_cells,87068
+kvc_engine_eco,timed_endpoints,111782
+kvc_engine_eco,wire_length_um,1.9182e+06
 kvc_shard,bench_get_hit_latency,14
 kvc_shard,bench_hot_key_rate,1
 kvc_shard,bench_one_word_rate,1
