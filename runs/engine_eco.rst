@@ -8,7 +8,7 @@ route-shard-2's views), with the shard ECO's views (eco-kit-shard-1). The ECO's
 stages ran as ``make eco-kvc_engine`` runs them, with the same environment,
 but by hand, since make would rebuild the frozen database from the RTL of
 HEAD. The detailed route ran on 14 threads, where make uses 8. Its sign-off
-ran from a checkout of HEAD with the RTL of 127f69b and the bench's response
+ran from a checkout of e4321c4 with the RTL of 127f69b and the bench's response
 places set back to 8, the sizes of that RTL.
 
 Repair stage (7_eco_grt)
@@ -159,6 +159,19 @@ macros. The routing violations show in the rest::
             fail rules/Short/M6: 165 in .../routing/violations.txt: VDD and disp_data[206] at 153.226 292.560 um, ...
             fail shorts: 24 shorts: VDD to net29676 on M6 at 129.500 270.864 um, VSS to disp_data[206] on M6 at 130.064 292.112 um, ...
     SIGNOFF FAIL kvc_engine_eco (not signed off): 22 passed; failed: routing, lvs, slack, clocks, electrical, levels, goals; not applicable: lock, antenna, rebuilt, faults, record
+
+.. list-table:: Worst slack at SS (setup) and FF (hold), ps
+   :header-rows: 1
+
+   * - Database
+     - Kit's rules
+     - Kit update's rules
+   * - route-engine-6, before the ECO
+     - -108.3, -17.0 (signoff-engine-5)
+     - -140.2, -16.5 (the ECO's first extraction)
+   * - eco-kit-engine-1, after the ECO
+     - not measured
+     - -3,229.5, -88.7 (signoff-engine-eco-1, on a layout with violations)
 
 Two of the failures come from the checkout and not from the ECO: levels, since
 the shard's passed run (signoff-shard-eco-2) was made with HEAD's RTL, and
