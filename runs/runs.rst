@@ -1189,3 +1189,14 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - engine_eco.rst (SIGNOFF FAIL, 22 passed; failed: routing, lvs, slack, clocks, electrical, and levels and goals from the old RTL; 230.4 mW)
+   * - ci-11
+     - both, 77026ed and 7103716, fresh clones with an empty HOME
+     - .ci/run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed both times
