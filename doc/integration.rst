@@ -284,8 +284,9 @@ but the engine's files do not describe a usable block yet:
   engine from the RTL of the repository instead.
 - The ECO's detailed route left 114 violations, shorts on M6 where 19 of the
   dispatch nets pass through shards 1 and 2 just north of their south edges.
-  The GDS therefore fails DRC and LVS, and the timing views carry the broken
-  nets' parasitics (setup -3.2 ns at SS on those nets).
+  The layout therefore fails the sign-off's routing and LVS checks (its GDS
+  passes DRC), and the timing views carry the broken nets' parasitics (setup
+  -3.2 ns at SS on those nets).
 
 The shard's files come from its signed-off ECO database (SIGNOFF PASS
 kvc_shard_eco) and can be used as they are.

@@ -50,9 +50,9 @@ clean `make signoff` has run in one go.
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -108.3 ps, TNS -13,792.6 ps, hold -17.0 ps (open; no post-route repair) | route-engine-6, 127f69b RTL, f7c8d50 flow |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 (RTL 127f69b, flow f7c8d50) |
-| Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL) |
+| Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4 |
 | Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e) |
-| Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b) |
+| Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
 | Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 in the shard after its ECO | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1 |
 | SLVT share | at most 25% a level | engine 0.9% | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine IR drop | 2% a rail | 1.43% and 1.53% | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
@@ -142,8 +142,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   the repair's buffers on them. The 504 dispatch nets, each of which reaches
   all four shards, hold 57% of the M4 and 71% of the M6 guides in the 20 um
   of band under the shards (route-engine-6), where east-west wires have only
-  M2, M4 and M6. The repair's slew buffers add to that. Its sign-off, its hand-off files and its layout therefore do
-  not describe a usable engine (runs/engine_eco.rst).
+  M2, M4 and M6. The repair's slew buffers add to that. Its sign-off, its
+  hand-off files and its layout therefore do not describe a usable engine
+  (runs/engine_eco.rst).
 - Routed clock latency does not follow the tree's estimate. At global route
   most groups come out 8 to 51 ps later than the tree's estimate, and some
   groups 65 to 107 ps later: on route-engine-7's placement the channel 0 and
