@@ -825,7 +825,7 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - 
-     - passed both times
+     - passed each time
    * - bench-9
      - both, working tree of bac613b (response queue of 8 entries)
      - signoff --only design,bench and --only coverage,mutants at the engine
@@ -1056,7 +1056,7 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - 
-     - passed both times
+     - passed each time
    * - cts-engine-14
      - kvc_engine, route-engine-7's placement, flow of 86bb43f with the gates over 160 um split (not kept)
      - clock tree
@@ -1144,7 +1144,7 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - 
-     - passed both times
+     - passed each time
    * - clock-probe-5
      - kvc_engine, cts-engine-16's database
      - global route of all 1,846 clock nets alone (added as database objects), group latency at SS against the tree's estimate
@@ -1190,7 +1190,7 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - engine_eco.rst (SIGNOFF FAIL, 22 passed; failed: routing, lvs, slack, clocks, electrical, and levels and goals from the old RTL; 230.4 mW)
    * - ci-11
-     - both, 77026ed and 7103716, fresh clones with an empty HOME
+     - both, 77026ed, 7103716 and d080994, fresh clones with an empty HOME
      - .ci/run
      - 
      - 
@@ -1199,4 +1199,4 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - 
-     - passed both times
+     - passed each time
