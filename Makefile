@@ -53,7 +53,7 @@ build/%/4_cts.odb: build/%/3_place.odb flow/%/clock.tcl flow/lib/clock.tcl flow/
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/4_cts.log flow/$*/clock.tcl
 
 # ROUTING
-build/%/5_1_grt.odb: build/%/4_cts.odb flow/global_route.tcl
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/global_route.tcl flow/route_apart.tcl
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_1_grt.log flow/global_route.tcl
 
 build/%/5_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl

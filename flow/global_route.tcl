@@ -7,47 +7,118 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-# CLOCK NET RULES
-# Under congestion the router takes the tree's double-spacing rule off one net
-# at a time and repeats all its iterations after each, which never ended on the
-# engine. A block that sets clock_default_rule routes its clock nets at default
-# width and spacing from the start.
-if {[info exists clock_default_rule] && $clock_default_rule} {
-  set released 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr released
+release_clock_rules
+
+# CLOCK ROUTES FIRST
+# Routed together with the other nets, the engine's clock nets took detours
+# round the band's congestion and came out +3.4 to +110.1 ps against the tree's
+# estimate, and routed alone +2.1 to +37.6 ps (clock-probe-7 and 8). A block
+# that sets route_clock_first routes its clock nets alone, takes their tracks
+# out of the capacity and routes the other nets round them
+# (flow/route_apart.tcl). Each of the two routes runs in a session of its own,
+# since the router keeps every net that it was given for the rest of a session,
+# and a router that holds only some of the nets stops on the first cell that
+# the repair changes on a net that it does not hold (signal 11 in
+# GlobalRouter::addDirtyNet). This session therefore routes nothing. It reads
+# the two routes' parasitics, repairs with placement estimates for the nets
+# that the repair changes, and routes apart once more after the repair.
+set clock_first [expr {[info exists route_clock_first] && $route_clock_first}]
+proc route_apart {name} {
+  global out thread_count
+  save_stage $name
+  foreach nets {clock other} {
+    exec env ROUTE_DB=$out/$name.odb ROUTE_NETS=$nets openroad -no_init -no_splash -threads $thread_count \
+      -exit -log $out/logs/${name}_$nets.log flow/route_apart.tcl >@ stdout 2>@ stderr
+  }
+
+  # The clock nets are those that the clock route's guides name.
+  set clock_nets [dict create]
+  set channel [open $out/${name}_clock.guide]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] == 1 && $line ni {( )}} {
+      dict set clock_nets $line 1
     }
   }
-  utl::info FLW 44 "$released clock nets routed at default width and spacing"
+  close $channel
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    merge_spef $out/${name}_other_$corner.spef $out/${name}_clock_$corner.spef $clock_nets $out/${name}_$corner.spef
+    read_spef -corner $corner $out/${name}_$corner.spef
+  }
 }
 
 # GLOBAL ROUTE
 # A block that sets route_keep_congested keeps its route even with overflow, so
 # that the congestion report and the database can be read, and the stage then
 # stops.
-file delete $out/reports/5_1_congestion.rpt
-pin_access
-global_route {*}[route_options] -congestion_report_file $out/reports/5_1_congestion.rpt
-if {[file exists $out/reports/5_1_congestion.rpt] && [file size $out/reports/5_1_congestion.rpt]} {
-  save_stage 5_1_grt_congested
-  utl::error FLW 45 "global route overflow, see $out/reports/5_1_congestion.rpt and $out/5_1_grt_congested.odb"
+if {$clock_first} {
+  route_apart 5_1_grt_apart
+} else {
+  file delete $out/reports/5_1_congestion.rpt
+  pin_access
+  global_route {*}[route_options] -congestion_report_file $out/reports/5_1_congestion.rpt
+  if {[file exists $out/reports/5_1_congestion.rpt] && [file size $out/reports/5_1_congestion.rpt]} {
+    save_stage 5_1_grt_congested
+    utl::error FLW 45 "global route overflow, see $out/reports/5_1_congestion.rpt and $out/5_1_grt_congested.odb"
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental {*}[route_options]
 }
-estimate_parasitics -global_routing
 
 # REPAIR
 # Wire estimates from the routes replace those from placement, so the design
 # is repaired once more. Moved and new cells get their routes incrementally.
-global_route -start_incremental {*}[route_options]
-repair_design {*}$repair_design_options
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-detailed_placement
-check_placement -verbose
-global_route -end_incremental {*}[route_options] -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
-global_connect
-estimate_parasitics -global_routing
+# With the clock nets routed apart, the nets that the repair changes are timed
+# on placement estimates until the next route: on grt-engine-9a a single
+# repair reached +8.0 ps of setup on them and the route after it -155.9 ps. A
+# block can therefore repair and route apart more than once
+# (route_repair_passes).
+proc report_slack {label} {
+  utl::info FLW 87 "$label: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+report_slack "after the global route"
+set passes [expr {$clock_first && [info exists route_repair_passes] ? $route_repair_passes : 1}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  repair_design {*}$repair_design_options
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  detailed_placement
+  check_placement -verbose
+  if {$clock_first} {
+    route_apart 5_1_grt_repaired_$pass
+    report_slack "after repair $pass and its route"
+  }
+}
+if {!$clock_first} {
+  global_route -end_incremental {*}[route_options] -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
+  global_connect
+  estimate_parasitics -global_routing
+}
+
+# GUIDES
+# The detailed route takes both routes' guides. read_guides replaces every
+# net's guides, so they are read together.
+if {$clock_first} {
+  set last 5_1_grt_repaired_$passes
+  set channel [open $out/5_1_grt.guide w]
+  foreach file [list $out/${last}_other.guide $out/${last}_clock.guide] {
+    set source [open $file]
+    fcopy $source $channel
+    close $source
+  }
+  close $channel
+  read_guides $out/5_1_grt.guide
+  set unguided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && ![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    utl::error FLW 84 "$unguided nets without guides after the clock and other guides were joined"
+  }
+}
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and the library no diode, so
@@ -57,7 +128,8 @@ if {[check_antennas -report_file $out/reports/5_1_antennas.txt]} {
 }
 
 # FILL
-# Ahead of the detailed route (place_fill in flow/lib/stage.tcl).
+# Ahead of the detailed route (place_fill in flow/lib/stage.tcl). The fill
+# takes no part in the global route.
 place_fill
 check_placement -verbose
 global_connect

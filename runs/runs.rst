@@ -1189,6 +1189,105 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - engine_eco.rst (SIGNOFF FAIL, 22 passed; failed: routing, lvs, slack, clocks, electrical, and levels and goals from the old RTL; 230.4 mW)
+   * - probe-band-1
+     - kvc_engine, route-engine-6's global route (5_1_grt)
+     - guides per gcell and layer against the nominal tracks, band rows averaged in x
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route7.rst; M2, M4 and M6 at 0.47 to 0.65 of the tracks under the shards, M5 and M7 at most 0.38
+   * - probe-eco-guides-1
+     - kvc_engine_eco, eco-kit-engine-1's 7_eco_grt and 6_final
+     - guides inside the shards' outlines; the hold miss's clock path
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route7.rst; 262 M2 and 151 M3 guides inside shard 1 (route-engine-6: edge gcells only); hold -88.7 ps from one clock net routed through the value store
+   * - region-adjust-1
+     - kvc_shard, route-shard-2's tree stage
+     - global route with a region capacity adjustment over the bucket macros
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route7.rst; GRT-0113, zero capacity wrapped to 65,535 (tool)
+   * - route-engine-9
+     - kvc_engine, RTL of bac613b, flow of dcb9a70, signed-off shard's views, build/kvc_engine_r9
+     - placement (+4.9 ps, 96,816 cells), clock tree (cts-engine-17: 86 groups at 507.9 ps, 103 hold buffers)
+     - -14.1 (tree)
+     - -14.1
+     - -91.2 (tree, before its hold repair), +2.6 after
+     - 
+     - 
+     - 102,233
+     - 117,496
+     - engine_route7.rst
+   * - clock-probe-7
+     - kvc_engine, cts-engine-17
+     - global route of every net without repair, group latency at SS against the tree's estimate
+     - -291.0
+     - 
+     - -98.2 (FF)
+     - 
+     - 
+     - 
+     - 
+     - engine_route7.rst; +3.4 to +110.1 ps (median +27.0), channel 0 entries +94 to +110
+   * - clock-probe-8
+     - kvc_engine, cts-engine-17
+     - the 1,949 clock nets routed alone, then every net with their tracks reserved in the same session
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route7.rst; alone +2.1 to +37.6 ps (median +23.0); the second route took the clock nets again, +7.6 to +134.5
+   * - clock-probe-9
+     - kvc_engine, cts-engine-17, clock-probe-8's clock guides
+     - the other 103,267 nets routed alone in a session of their own round 32,134 reserved gcells
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - engine_route7.rst; 449 s
+   * - grt-shard-apart-1
+     - kvc_shard, route-shard-2's tree stage, flow of this record with route_clock_first and route_repair_passes 2 set in a scratch copy
+     - global-route stage with the clock nets routed first
+     - -18.2 (after two repairs)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - engine_route7.rst; a trial of the stage only, the shard does not use it
+   * - grt-engine-9a
+     - kvc_engine, route-engine-9's tree stage, flow with route_clock_first and one repair
+     - global-route stage, 42 minutes
+     - -155.9 (-250.9 before repair)
+     - -8,875
+     - -14.2 (FF, before repair), -3.5 after
+     - 0
+     - 
+     - 104,355
+     - 117,845
+     - engine_route7.rst; repair +8.0 ps on its estimate, 1,161 hold buffers
    * - ci-11
      - both, 77026ed, 7103716 and d080994, fresh clones with an empty HOME
      - .ci/run

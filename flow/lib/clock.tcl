@@ -100,6 +100,31 @@ proc group_flops {net} {
   return $flops
 }
 
+# Every net of a clock's network, from its port through buffers, inverters
+# and clock gates down to the sinks.
+proc clock_network {root_net} {
+  set nets {}
+  set seen [dict create]
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Mean late arrival at the flops' clock pins, in ps.
 proc mean_latency {flops} {
   set sum 0.0

@@ -225,6 +225,80 @@ proc split_tie_cells {} {
   }
 }
 
+# Under congestion the router takes the tree's double-spacing rule off one net
+# at a time and repeats all its iterations after each, which never ended on the
+# engine. A block that sets clock_default_rule routes its clock nets at default
+# width and spacing from the start.
+proc release_clock_rules {} {
+  global clock_default_rule
+  if {![info exists clock_default_rule] || !$clock_default_rule} {
+    return
+  }
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  utl::info FLW 44 "$released clock nets routed at default width and spacing"
+}
+
+# Writes base with the parasitics of the named nets (a dict by name) taken
+# from extra. Both files come from estimate_parasitics, which writes the same
+# header and no name map.
+proc merge_spef {base extra names merged} {
+  set blocks [dict create]
+  set source [open $extra]
+  set name ""
+  while {[gets $source line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set name [lindex [split $line] 1]
+      if {![dict exists $names $name]} {
+        set name ""
+      }
+    }
+    if {$name ne ""} {
+      dict append blocks $name $line\n
+    }
+    if {$line eq "*END"} {
+      set name ""
+    }
+  }
+  close $source
+  if {[dict size $blocks] != [dict size $names]} {
+    utl::error FLW 80 "[dict size $blocks] of [dict size $names] nets found in $extra"
+  }
+
+  set source [open $base]
+  set target [open $merged w]
+  set skip 0
+  while {[gets $source line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set name [lindex [split $line] 1]
+      set skip [dict exists $blocks $name]
+      if {$skip} {
+        puts -nonewline $target [dict get $blocks $name]
+        set written($name) 1
+      }
+    }
+    if {!$skip} {
+      puts $target $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $source
+
+  # A net that has no route in base may have no parasitics there at all.
+  foreach name [dict keys $blocks] {
+    if {![info exists written($name)]} {
+      puts -nonewline $target [dict get $blocks $name]
+    }
+  }
+  close $target
+}
+
 # Extracts the routed wires into a SPEF file and reads it for each corner.
 # One extraction serves every corner.
 proc extract_for_corners {spef corners} {
