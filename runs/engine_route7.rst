@@ -8,7 +8,7 @@ They look once more at the clock groups that come out late at global route,
 this time at the band's congestion itself, and at the two faults of the
 engine's kit-update ECO that signoff-engine-eco-1 left undiagnosed. The
 probes' scripts are not in the repository. The clock-first route that
-followed from them is (``route_clock_first``, flow/route_apart.tcl).
+followed from them is in the flow (``route_clock_first``, flow/route_apart.tcl).
 
 Where the band is full (probe-band-1)
 -------------------------------------
@@ -160,8 +160,8 @@ shard does not use it).
 The engine's global-route stage with the clock routed first (grt-engine-9a)
 ---------------------------------------------------------------------------
 
-The stage ran on cts-engine-17 with one repair (flow of this record's commit
-before ``route_repair_passes``, 8 threads, 42 minutes)::
+The stage ran on cts-engine-17 with one repair (the flow of 2a196d2 without
+``route_repair_passes``, 8 threads, 42 minutes)::
 
     [INFO FLW-0081] 1987 clock nets routed alone, groups +2.1 to +38.0 ps against the tree's estimate (ps at SS)
     [INFO FLW-0082] 33159 gcells reserved for 1987 clock nets, 103229 other nets to route
@@ -197,15 +197,117 @@ so the repair did not see their routed wires. The worst path is the same one
 before and after the repair, from a channel 0 value select into the
 scheduler's second word, with 159 ps of clock skew against it::
 
-    619.1  619.1   clock network delay (propagated)
-    ...  g_channel[0].u_receive.value_select[32]$_DFF_P_/CLK
-    460.4 1403.4   clock network delay (propagated)
-    ...  u_scheduler.second_word[102]$_DFF_P_/CLK
-    -155.9   slack (VIOLATED)
+                      619.1  619.1   clock network delay (propagated)
+                73.8    0.0  619.1 ^ g_channel[0].u_receive.value_select[32]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+                            1524.2   data arrival time
+                      943.0  943.0   clock clk (rise edge)
+                      460.4 1403.4   clock network delay (propagated)
+                            1387.3 ^ u_scheduler.second_word[102]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            -155.9   slack (VIOLATED)
 
-That skew is mostly in the tree itself. On the tree stage's own estimate the
-two flops are clocked at 593.5 and 514.7 ps, and the 27,132 clocked pins of
-the top spread from 472.9 to 592.4 ps between their 1st and 99th percentiles,
-where the groups' means stand within a few ps of the 507.9 ps target. The
-balance aligns each group's mean, and a group as wide as the channel 0
-entries (187 um) keeps a wide spread inside it.
+Half of that skew is in the tree itself. On the tree stage's own estimate
+the two flops are clocked at 593.5 and 514.7 ps (78.8 ps apart), and the
+27,132 clock pins of the top with more than 300 ps of latency spread from
+472.9 to 592.4 ps between their 1st and 99th percentiles. The balance brings
+the early groups' means up to 507.9 ps, but each group keeps the spread
+inside it, and some groups stand above the target (below).
+
+Read by group on the same estimate (92 groups), the spread between a group's
+earliest and latest flop has a median of 11.6 ps, and the widest are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group net
+     - Flops
+     - Extent (um)
+     - Latency (ps)
+   * - ``net28706``
+     - 312
+     - 138 by 132
+     - 433.0 to 548.5
+   * - ``clknet_3_6_0_clk_regs``
+     - 329
+     - 67 by 61
+     - 517.2 to 567.8
+   * - ``clknet_2_2_0_clk_regs``
+     - 662
+     - 90 by 225
+     - 542.8 to 589.0
+   * - ``net28910``
+     - 472
+     - 119 by 187
+     - 481.4 to 523.4
+   * - channel 0 entry 3
+     - 505
+     - 187 by 35
+     - 506.7 to 546.9
+   * - ``clknet_3_7_0_clk_regs``
+     - 239
+     - 144 by 48
+     - 573.7 to 612.1
+
+Several groups of the registers' tree stand wholly above the balance's target
+(507.9 ps). Why they do, and which groups the worst path's two flops belong
+to, was not read.
+
+Two repairs (grt-engine-9b)
+---------------------------
+
+The stage ran again from cts-engine-17 with two repairs, each followed by its
+routes (flow of 2a196d2, ``route_repair_passes 2``, 8 threads, 60 minutes).
+The first pass repeats grt-engine-9a exactly::
+
+    [INFO FLW-0087] after repair 1 and its route: worst setup slack -155.9 ps, hold -3.5 ps
+    [INFO RSZ-0038] Inserted 437 buffers in 506 nets.
+    [INFO RSZ-0051] Resized 406 instances: 69 up, 0 up match, 0 down, 337 VT
+    [INFO RSZ-0032] Inserted 54 hold buffers.
+    [INFO FLW-0081] 1987 clock nets routed alone, groups +2.1 to +38.3 ps against the tree's estimate (ps at SS)
+    [INFO FLW-0087] after repair 2 and its route: worst setup slack -204.5 ps, hold 1.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup on the repair's estimate (ps)
+     - Setup after the routes (ps)
+     - Hold after the routes (ps)
+   * - repair 1
+     - +8.0
+     - -155.9
+     - -3.5
+   * - repair 2
+     - -6.0
+     - -204.5
+     - +1.2
+
+The second repair took the 241 failing endpoints to -6.0 ps on its estimate
+(the compactor's copy-buffer gate enable), and the routes after it read
+-204.5 ps (TNS -6,913.6 ps, 104,879 cells, SLVT 1.9%). The worst path is again
+a channel 0 value select into the scheduler's second word, now through
+stages that the repair made::
+
+     22   41.2   87.7   78.0  825.9 ^ place27034/Y (BUFx6f_ASAP7_75t_L)
+      1    0.6   22.6  173.6  999.6 ^ _094182_/Y (OR2x2_ASAP7_75t_R)
+      1   12.2   75.4  274.5 1563.5 v _094206_/Y (OR4x2_ASAP7_75t_SL)
+
+The wires from the repair's buffers to their far loads add over 100 ps where
+the placement estimate saw a few. Repair and route apart therefore do not
+converge: the repair never sees the routed length of a net that it changes.
+The clock groups themselves stay where the clock route put them in each pass.
+
+What follows from this record
+-----------------------------
+
+- Routing the clock nets first removes the groups' drift and most of the
+  hold repair, on the repository's RTL.
+- The stage's repair must time the nets that it changes on routes. The next
+  step is to route every net once in the stage's own session as well, so that
+  the router holds them all and the repair can route its changes
+  incrementally, while the timing reads the two routes' parasitics (not yet
+  tried).
+- The worst setup paths cross the band from channel 0's receive entries to
+  the scheduler with up to 159 ps of clock skew, half of it left by the tree
+  inside its groups. Neither has been addressed.
+- No run of this record reached the detailed route. The kit update's ECO
+  stage still routes incrementally with every net together.

@@ -1288,6 +1288,17 @@ late, and are filled only for the routed runs whose records give them.
      - 104,355
      - 117,845
      - engine_route7.rst; repair +8.0 ps on its estimate, 1,161 hold buffers
+   * - grt-engine-9b
+     - kvc_engine, route-engine-9's tree stage, flow of 2a196d2 (route_clock_first, route_repair_passes 2)
+     - global-route stage, 60 minutes
+     - -204.5 (-155.9 after the first repair)
+     - -6,914
+     - +1.2 (FF, after repair)
+     - 0
+     - 
+     - 104,879
+     - 117,983
+     - engine_route7.rst; the second repair read -6.0 ps on its estimate, its routes -204.5
    * - ci-11
      - both, 77026ed, 7103716 and d080994, fresh clones with an empty HOME
      - .ci/run

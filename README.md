@@ -11,20 +11,25 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 
 ![The routed engine, run route-engine-6: the four shards along the north edge, the band under them and the value store with its corridor, drawn with the signal routing](runs/kvc_engine_route4.png)
 
-The design is not signed off, and no release has been named. The shard is
-signed off: route-shard-2 (417 rows) with its post-route repair gives SIGNOFF
-PASS kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and
-+0.3 ps of hold. The engine is not: its last complete sign-off
-(signoff-engine-5, route-engine-6, RTL of 127f69b) read -108.3 ps of setup at
-SS and -17.0 ps of hold. The runs since then (route-engine-7, route-engine-8)
-stopped at global route, where clock groups in parts of the band come out up
-to 107 ps later than the tree's estimate and leave thousands of hold endpoints
-(runs/engine_route5.rst, runs/engine_route6.rst). The late kit update is built
-by script and checked. Its ECO signs off on the shard (SIGNOFF PASS
-kvc_shard_eco, signoff-shard-eco-2). On the engine it ran from route-engine-6
-(eco-kit-engine-1, runs/engine_eco.rst): repair reached +14.0 ps of setup on
-its estimate, but the detailed route left 114 violations where dispatch nets
-run through two shards, so the engine's ECO database, its sign-off
+The design is not signed off, and no release has been named. The shard is signed
+off: route-shard-2 (417 rows) with its post-route repair gives SIGNOFF PASS
+kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and +0.3 ps
+of hold. The engine is not: its last complete sign-off (signoff-engine-5,
+route-engine-6, RTL of 127f69b) read -108.3 ps of setup at SS and -17.0 ps of
+hold. The runs since then (route-engine-7, route-engine-8) stopped at global
+route, where clock groups in parts of the band come out up to 107 ps later than
+the tree's estimate and leave thousands of hold endpoints
+(runs/engine_route5.rst, runs/engine_route6.rst). The flow now routes the
+engine's clock nets alone ahead of the others, which keeps the groups within
++2.1 to +38.0 ps of the estimate and the hold repair small, but its global-route
+stage on the repository's RTL still ends with negative setup (-155.9 ps after
+one repair, -204.5 ps after two, grt-engine-9a and 9b, runs/engine_route7.rst),
+and it has not been routed in detail. The late kit update is built by script and
+checked. Its ECO signs off on the shard (SIGNOFF PASS kvc_shard_eco,
+signoff-shard-eco-2). On the engine it ran from route-engine-6
+(eco-kit-engine-1, runs/engine_eco.rst): repair reached +14.0 ps of setup on its
+estimate, but the detailed route left 114 violations where dispatch nets run
+through two shards, so the engine's ECO database, its sign-off
 (signoff-engine-eco-1) and the hand-off files built from it are not usable. No
 clean `make signoff` has run in one go.
 
@@ -49,6 +54,7 @@ clean `make signoff` has run in one go.
 | Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -108.3 ps, TNS -13,792.6 ps, hold -17.0 ps (open; no post-route repair) | route-engine-6, 127f69b RTL, f7c8d50 flow |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
+| Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -14.1 ps, hold +2.6 ps; global route with the clock nets first -204.5 ps, hold +1.2 ps after two repairs (open) | route-engine-9 and grt-engine-9b (RTL bac613b, flow 2a196d2) |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4 |
 | Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e) |
@@ -139,26 +145,30 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   the saved database stops on DRT-1231 at a new untouched pin each time.
 - The kit update's ECO on route-engine-6 (eco-kit-engine-1) ends its detailed
   route with 114 violations, all inside shards 1 and 2 on 19 dispatch nets and
-  the repair's buffers on them. The 504 dispatch nets, each of which reaches
-  all four shards, hold 57% of the M4 and 71% of the M6 guides in the 20 um
-  of band under the shards (route-engine-6), where east-west wires have only
-  M2, M4 and M6. The repair's slew buffers add to that. Its sign-off, its
-  hand-off files and its layout therefore do not describe a usable engine
-  (runs/engine_eco.rst).
-- Routed clock latency does not follow the tree's estimate. At global route
-  most groups come out 8 to 51 ps later than the tree's estimate, and some
-  groups 65 to 107 ps later: on route-engine-7's placement the channel 0 and
-  1 receive entries between shard 1 and the corridor, and with the entries
-  fenced under their shards (route-engine-8) channels 1 to 3. Their clock
-  nets detour round congestion in the band (the subtrees in the first case,
-  the upper nets that feed the gates in the second, up to three times their
-  half perimeter), which the estimate cannot see. Clock gates split into
-  compact halves and fences for the entries did not help, and a balance with
-  delay buffers at SS opens the skew at FF (route-engine-7's first global
-  route). Routed alone, the same clock nets come out +2 to +38 ps against the
-  estimate (clock-probe-5), so the signal routes add up to 69 ps to the late
-  groups. A clock-first global route crashed the router in the only way tried
-  (runs/engine_route6.rst).
+  the repair's buffers on them. Its incremental global route ended with
+  congestion and had already put guides through the shards' obstructions
+  (262 on M2 inside shard 1), which the detailed route followed. The 504
+  dispatch nets, each of which reaches all four shards, hold 57% of the M4 and
+  71% of the M6 guides in the 20 um of band under the shards (route-engine-6),
+  where east-west wires have only M2, M4 and M6. Its hold miss of -88.7 ps is
+  one clock net that the same route took through the value store. Its
+  sign-off, its hand-off files and its layout therefore do not describe a
+  usable engine (runs/engine_eco.rst, runs/engine_route7.rst).
+- Routed clock latency does not follow the tree's estimate when the clock nets
+  are routed together with the others: on the repository's RTL the groups came
+  out +3.4 to +110.1 ps against it (clock-probe-7), because the clock nets, kept
+  to M4 to M7, detour round the band's full M4 and M6 under the shards
+  (runs/engine_route6.rst, runs/engine_route7.rst). The flow now routes them
+  alone first and the other nets round them in a second session
+  (route_clock_first): +2.1 to +38.0 ps, and hold before repair -14.2 ps instead
+  of -98.2 ps. Within the groups the tree itself leaves a wide spread (flop
+  latencies 472.9 to 592.4 ps between the 1st and 99th percentiles on its own
+  estimate), and the worst setup path has 159 ps of clock skew, half of it on
+  the tree's own estimate. The stage's
+  repair times the nets that it changes on placement estimates until the next
+  route, so setup moves at each route (+8.0 ps on the first repair's estimate,
+  -155.9 ps after its route, -204.5 ps after a second repair and route). Whether
+  the detailed router keeps the clock nets on their guides is not known.
 - Hold at FF from the shards' outputs into the receive entries (-22.7 ps in
   flat timing on route-engine-6 with the signed-off shard) follows from the
   same late groups. On route-engine-8 the shards' clock feeds reached their
