@@ -304,8 +304,13 @@ What follows from this record
 - The stage's repair must time the nets that it changes on routes. The next
   step is to route every net once in the stage's own session as well, so that
   the router holds them all and the repair can route its changes
-  incrementally, while the timing reads the two routes' parasitics (not yet
-  tried).
+  incrementally, while the timing reads the two routes' parasitics. A trial
+  of that (grt-engine-9c, scratch copy of the flow, one repair) was stopped
+  after its clock route: the database that the stage saved for the two routes
+  now held the stage's own guides for every net, ``write_guides`` writes
+  every guide in the database, and the clock route's guide file therefore
+  named all nets (480,792 gcells reserved, against 33,159). The two routes
+  must clear the guides that they inherit before that trial can run again.
 - The worst setup paths cross the band from channel 0's receive entries to
   the scheduler with up to 159 ps of clock skew, half of it left by the tree
   inside its groups. Neither has been addressed.

@@ -1310,3 +1310,25 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - passed each time
+   * - grt-engine-9c
+     - kvc_engine, route-engine-9's tree stage, scratch copy of the flow of b458cb4 with every net also routed in the stage's session, one repair
+     - stopped after the clock route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route7.rst; the clock route's guide file named every net (480,792 gcells reserved), since the saved database held the stage's own guides
+   * - ci-12
+     - both, 2a196d2 and b458cb4, fresh clones with an empty HOME
+     - .ci/run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed each time
