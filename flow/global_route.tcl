@@ -71,8 +71,9 @@ if {$clock_first} {
 # With the clock nets routed apart, the nets that the repair changes are timed
 # on placement estimates until the next route: on grt-engine-9a a single
 # repair reached +8.0 ps of setup on them and the route after it -155.9 ps. A
-# block can therefore repair and route apart more than once
-# (route_repair_passes).
+# block can repair and route apart more than once (route_repair_passes), but
+# on the engine a second pass read -6.0 ps on its estimate and -204.5 ps after
+# its routes (grt-engine-9b), so the engine repairs once.
 proc report_slack {label} {
   utl::info FLW 87 "$label: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }

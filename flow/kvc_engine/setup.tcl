@@ -103,7 +103,6 @@ set route_critical_nets 0
 set route_keep_congested 1
 # Clock nets are routed alone ahead of the rest (flow/global_route.tcl).
 set route_clock_first 1
-set route_repair_passes 2
 set clock_default_rule 1
 
 # POST-ROUTE REPAIR
