@@ -1322,7 +1322,7 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - engine_route7.rst; the clock route's guide file named every net (480,792 gcells reserved), since the saved database held the stage's own guides
    * - ci-12
-     - both, 2a196d2 and b458cb4, fresh clones with an empty HOME
+     - both, 2a196d2, b458cb4 and 2242756, fresh clones with an empty HOME
      - .ci/run
      - 
      - 
