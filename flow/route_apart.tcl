@@ -12,6 +12,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 release_clock_rules
 
+# write_guides writes every guide in the database, so guides of an earlier
+# route would join this route's (grt-engine-9c: the clock route's guide file
+# named every net).
+foreach net [$block getNets] {
+  $net clearGuides
+}
+
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach port [get_property $clock sources] {

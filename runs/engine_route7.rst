@@ -310,7 +310,9 @@ What follows from this record
   now held the stage's own guides for every net, ``write_guides`` writes
   every guide in the database, and the clock route's guide file therefore
   named all nets (480,792 gcells reserved, against 33,159). The two routes
-  must clear the guides that they inherit before that trial can run again.
+  now clear the guides that they inherit: on route-shard-2's global-route
+  database the clock route's guide file names the 1,348 clock nets, and
+  27,914 nets without the clearing. The trial itself has not run again.
 - The worst setup paths cross the band from channel 0's receive entries to
   the scheduler with up to 159 ps of clock skew, half of it left by the tree
   inside its groups. Neither has been addressed.
