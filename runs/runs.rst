@@ -1321,8 +1321,19 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - engine_route7.rst; the clock route's guide file named every net (480,792 gcells reserved), since the saved database held the stage's own guides
+   * - guide-clear-1
+     - kvc_shard, route-shard-2's 5_1_grt (a database with guides), flow/route_apart.tcl of e3e43d4 and of 2242756
+     - clock route alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route7.rst; the guide file names 1,348 clock nets with the clearing, 27,914 nets without
    * - ci-12
-     - both, 2a196d2, b458cb4 and 2242756, fresh clones with an empty HOME
+     - both, 2a196d2, b458cb4, 2242756 and e3e43d4, fresh clones with an empty HOME
      - .ci/run
      - 
      - 
