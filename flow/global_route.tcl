@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/lib/clock.tcl
 set ::clock_tree_built 1
 open_stage $out/4_cts.odb
 set_propagated_clock [all_clocks]
@@ -31,15 +32,10 @@ proc route_apart {name} {
       -exit -log $out/logs/${name}_$nets.log flow/route_apart.tcl >@ stdout 2>@ stderr
   }
 
-  # The clock nets are those that the clock route's guides name.
   set clock_nets [dict create]
-  set channel [open $out/${name}_clock.guide]
-  while {[gets $channel line] >= 0} {
-    if {[llength $line] == 1 && $line ni {( )}} {
-      dict set clock_nets $line 1
-    }
+  foreach net [clock_network_nets] {
+    dict set clock_nets [$net getName] 1
   }
-  close $channel
   estimate_parasitics -placement
   foreach corner {SS FF} {
     merge_spef $out/${name}_other_$corner.spef $out/${name}_clock_$corner.spef $clock_nets $out/${name}_$corner.spef

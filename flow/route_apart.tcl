@@ -19,12 +19,10 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 
-set clock_nets {}
-foreach clock [all_clocks] {
-  foreach port [get_property $clock sources] {
-    lappend clock_nets {*}[clock_network [$block findNet [get_full_name $port]]]
-  }
+if {$nets_to_route ni {clock other}} {
+  utl::error FLW 88 "ROUTE_NETS is $nets_to_route, where clock or other is expected"
 }
+set clock_nets [clock_network_nets]
 
 # CLOCK NETS
 if {$nets_to_route eq "clock"} {

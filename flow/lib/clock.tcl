@@ -125,6 +125,17 @@ proc clock_network {root_net} {
   return $nets
 }
 
+# The nets of every clock's network in the constraints.
+proc clock_network_nets {} {
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      lappend nets {*}[clock_network [[ord::get_db_block] findNet [get_full_name $port]]]
+    }
+  }
+  return $nets
+}
+
 # Mean late arrival at the flops' clock pins, in ps.
 proc mean_latency {flops} {
   set sum 0.0
