@@ -1332,8 +1332,19 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - engine_route7.rst; the guide file names 1,348 clock nets with the clearing, 27,914 nets without
+   * - grt-shard-apart-2
+     - kvc_shard, route-shard-2's tree stage, flow of 3365895 in a scratch copy with route_clock_first set
+     - global-route stage with the clock nets first, one repair
+     - -27.8
+     - 
+     - +11.9 (after repair)
+     - 0
+     - 
+     - 
+     - 
+     - engine_route7.rst; the same figures as before the review's change; ROUTE_NETS=bogus stops on FLW-88
    * - ci-12
-     - both, 2a196d2, b458cb4, 2242756 and e3e43d4, fresh clones with an empty HOME
+     - both, 2a196d2, b458cb4, 2242756, e3e43d4 and 3365895, fresh clones with an empty HOME
      - .ci/run
      - 
      - 
