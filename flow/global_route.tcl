@@ -20,9 +20,11 @@ release_clock_rules
 # since the router keeps every net that it was given for the rest of a session,
 # and a router that holds only some of the nets stops on the first cell that
 # the repair changes on a net that it does not hold (signal 11 in
-# GlobalRouter::addDirtyNet). This session therefore routes nothing. It reads
-# the two routes' parasitics, repairs with placement estimates for the nets
-# that the repair changes, and routes apart once more after the repair.
+# GlobalRouter::addDirtyNet, also from the pin access of a flop next to a new
+# buffer, grt-engine-10a). This session therefore routes every net together
+# as well, so that the nets that the repair changes get routes incrementally,
+# and times the nets that the repair leaves alone on the two routes'
+# parasitics.
 set clock_first [expr {[info exists route_clock_first] && $route_clock_first}]
 proc route_apart {name} {
   global out thread_count
@@ -36,7 +38,6 @@ proc route_apart {name} {
   foreach net [clock_network_nets] {
     dict set clock_nets [$net getName] 1
   }
-  estimate_parasitics -placement
   foreach corner {SS FF} {
     merge_spef $out/${name}_other_$corner.spef $out/${name}_clock_$corner.spef $clock_nets $out/${name}_$corner.spef
     read_spef -corner $corner $out/${name}_$corner.spef
@@ -47,29 +48,32 @@ proc route_apart {name} {
 # A block that sets route_keep_congested keeps its route even with overflow, so
 # that the congestion report and the database can be read, and the stage then
 # stops.
+file delete $out/reports/5_1_congestion.rpt
+pin_access
+global_route {*}[route_options] -congestion_report_file $out/reports/5_1_congestion.rpt
+if {[file exists $out/reports/5_1_congestion.rpt] && [file size $out/reports/5_1_congestion.rpt]} {
+  save_stage 5_1_grt_congested
+  utl::error FLW 45 "global route overflow, see $out/reports/5_1_congestion.rpt and $out/5_1_grt_congested.odb"
+}
+estimate_parasitics -global_routing
 if {$clock_first} {
   route_apart 5_1_grt_apart
-} else {
-  file delete $out/reports/5_1_congestion.rpt
-  pin_access
-  global_route {*}[route_options] -congestion_report_file $out/reports/5_1_congestion.rpt
-  if {[file exists $out/reports/5_1_congestion.rpt] && [file size $out/reports/5_1_congestion.rpt]} {
-    save_stage 5_1_grt_congested
-    utl::error FLW 45 "global route overflow, see $out/reports/5_1_congestion.rpt and $out/5_1_grt_congested.odb"
-  }
-  estimate_parasitics -global_routing
-  global_route -start_incremental {*}[route_options]
 }
+global_route -start_incremental {*}[route_options]
 
 # REPAIR
 # Wire estimates from the routes replace those from placement, so the design
 # is repaired once more. Moved and new cells get their routes incrementally.
-# With the clock nets routed apart, the nets that the repair changes are timed
-# on placement estimates until the next route: on grt-engine-9a a single
-# repair reached +8.0 ps of setup on them and the route after it -155.9 ps. A
-# block can repair and route apart more than once (route_repair_passes), but
-# on the engine a second pass read -6.0 ps on its estimate and -204.5 ps after
-# its routes (grt-engine-9b), so the engine repairs once.
+# With the clock nets routed apart, the stage routes apart again after each
+# repair and reads the two routes' parasitics. A repair that timed the nets
+# that it changed on placement estimates reached +8.0 ps and read -155.9 ps
+# after the routes (grt-engine-9a). Timed on this session's incremental
+# routes, the same repair reached -4.8 ps and read -89.4 ps after the routes
+# (grt-engine-9c). The loss between the two was not traced net by net. The
+# worst paths then had 60 to 90 ps of clock skew against them, which the tree
+# stage now reduces. This session's own route cannot keep the clock tracks
+# free instead: with them reserved here too, each incremental update of the
+# repair ran the router's overflow check (grt-engine-10b, stopped).
 proc report_slack {label} {
   utl::info FLW 87 "$label: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
@@ -81,15 +85,18 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   detailed_placement
   check_placement -verbose
-  if {$clock_first} {
-    route_apart 5_1_grt_repaired_$pass
-    report_slack "after repair $pass and its route"
-  }
-}
-if {!$clock_first} {
   global_route -end_incremental {*}[route_options] -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
   global_connect
-  estimate_parasitics -global_routing
+  if {$clock_first} {
+    report_slack "after repair $pass, the changed nets routed with every net"
+    route_apart 5_1_grt_repaired_$pass
+    report_slack "after repair $pass, routed apart"
+    if {$pass < $passes} {
+      global_route -start_incremental {*}[route_options]
+    }
+  } else {
+    estimate_parasitics -global_routing
+  }
 }
 
 # GUIDES

@@ -31,8 +31,14 @@ swap_banned_cells
 set before [net_signatures]
 set places [instance_places]
 
-# The global router follows every edit from here on.
+# The global router follows every edit from here on. It routes every net
+# together first, so a block that sets eco_keep_guides keeps the routed
+# database's own guides for the nets that the repair leaves alone.
 remove_fillers
+set keep_guides [expr {[info exists eco_keep_guides] && $eco_keep_guides}]
+if {$keep_guides} {
+  write_guides $out/${eco_to}_kept.guide
+}
 global_route -start_incremental {*}[route_options]
 
 # CLOCK BALANCE
@@ -74,6 +80,35 @@ foreach net $dirty {
   }
 }
 global_route -end_incremental {*}[route_options] -congestion_report_file $out/reports/${eco_to}_congestion.rpt
+
+# GUIDES
+# Only the nets that the repair changed take the new route's guides. The
+# incremental route of every net together had put 262 M2 guides of unchanged
+# dispatch nets inside shard 1's obstruction and taken an unchanged clock net
+# about 200 um through the value store (eco-kit-engine-1), and the clock nets
+# keep the guides of their own route from the global-route stage.
+if {$keep_guides} {
+  write_guides $out/${eco_to}_new.guide
+  set kept [read_guide_file $out/${eco_to}_kept.guide]
+  set new [read_guide_file $out/${eco_to}_new.guide]
+  set changed [dict create]
+  foreach net $dirty {
+    dict set changed [$net getName] 1
+  }
+  set guides [dict create]
+  set renewed 0
+  dict for {name lines} $new {
+    if {[dict exists $changed $name] || ![dict exists $kept $name]} {
+      dict set guides $name $lines
+      incr renewed
+    } else {
+      dict set guides $name [dict get $kept $name]
+    }
+  }
+  write_guide_file $out/${eco_to}.guide $guides
+  read_guides $out/${eco_to}.guide
+  utl::info FLW 85 "guides of $renewed nets from the incremental route, [expr {[dict size $guides] - $renewed}] kept"
+}
 
 # The detailed router stopped with a broken net (checkConnectivity, then a
 # crash) when the untouched nets kept their wires (route-shard-2's repair), so

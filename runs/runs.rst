@@ -1354,3 +1354,91 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - passed each time
+   * - tree-probe-1
+     - kvc_engine, route-engine-9's placement, tree stage of 9ff5f25 with latency read after each step (stopped after the port registers)
+     - tree stage, probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route8.rst; flop latency p99 535.1 ps after the balance, 576.0 after the store macros were hung
+   * - tree-engine-1
+     - kvc_engine, route-engine-9's placement, tree stage with the macros and shard feeds ahead of the balance and the root delay (build/kvc_engine_r10)
+     - clock tree
+     - -9.3
+     - -14.8
+     - +9.7 (after repair)
+     - 
+     - 
+     - 103,253
+     - 117,572
+     - engine_route8.rst; flop latency p1 to p99 593.6 to 648.7 ps, shard pins -0.2 to +6.6 ps of their target, 3,907 hold buffers
+   * - grt-engine-9c
+     - kvc_engine, route-engine-9's tree stage, global-route stage that also routes every net in its own session and repairs incrementally
+     - global-route stage, 80 minutes
+     - -89.4 (-250.9 before repair, -4.8 on the stage's own route)
+     - -1,899.4
+     - -14.2 (FF, before repair), -7.7 after
+     - 0
+     - 
+     - 104,916
+     - 117,993
+     - engine_route8.rst; 60 to 90 ps of clock skew on the 40 worst paths
+   * - grt-engine-9d
+     - kvc_engine, route-engine-9's tree stage, other nets routed in the stage's session, clock-net cells dont-touch
+     - stopped in repair_design
+     - -250.9 (before repair)
+     - 
+     - -14.2 (before repair)
+     - 
+     - 
+     - 
+     - 
+     - engine_route8.rst; RSZ-3006 at a dont-touch flop's D pin
+   * - grt-engine-10a
+     - kvc_engine, tree-engine-1, other nets routed in the stage's session
+     - crashed in repair_design
+     - -251.6 (before repair)
+     - 
+     - -19.3 (before repair)
+     - 
+     - 
+     - 
+     - 
+     - engine_route8.rst; signal 11 in addDirtyNet from the pin-access update
+   * - grt-engine-9e
+     - kvc_engine, route-engine-9's tree stage, clock tracks reserved and every net routed in the stage's session
+     - stopped in repair_design after 12 minutes
+     - -279.5 (before repair)
+     - 
+     - -15.7 (before repair)
+     - 0
+     - 
+     - 
+     - 
+     - engine_route8.rst; the router's overflow check at every incremental update
+   * - grt-engine-10b
+     - kvc_engine, tree-engine-1, as grt-engine-9e
+     - stopped in repair_design after 12 minutes
+     - -207.5 (before repair)
+     - 
+     - -19.3 (before repair)
+     - 0
+     - 
+     - 
+     - 
+     - engine_route8.rst
+   * - teco-shard-1
+     - kvc_shard, route-shard-2's 5_route, post-route repair stage with eco_keep_guides in a scratch copy
+     - post-route repair to its incremental global route
+     - -9.1 (extracted, before repair)
+     - 
+     - +8.9
+     - 
+     - 
+     - 
+     - 
+     - engine_route8.rst; 486 nets with new guides, 27,677 kept; detailed route not run

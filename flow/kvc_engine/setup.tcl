@@ -117,3 +117,6 @@ set eco_hold_margin 2.0
 # 55 ps there.
 set eco_clock_slew_ps 55.0
 set eco_clock_buffer BUFx4f_ASAP7_75t_L
+# The nets that the repair leaves alone keep the routed database's guides
+# (flow/route_eco.tcl), so that the clock nets keep those of their own route.
+set eco_keep_guides 1

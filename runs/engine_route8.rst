@@ -1,0 +1,222 @@
+Sixth closure pass: the tree's own skew and a repair timed on routes
+======================================================================
+
+The runs of this record start from route-engine-9's placement and tree stage
+(RTL of bac613b, the signed-off shard's views, ``build/kvc_engine_r9``). They
+take up the two causes that grt-engine-9a and 9b left: the spread of flop
+latency that the tree stage itself leaves, and a global-route repair that
+timed the nets it changed on placement estimates. Trial flows ran from
+scratch copies of the flow in build folders of their own. The probes' scripts
+are not in the repository.
+
+Where the tree's spread comes from (tree-probe-1)
+-------------------------------------------------
+
+The tree stage of route-engine-9 was run again with the flop latency at SS
+read on the stage's own estimate after each step (26,956 flops on ``clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - 1st percentile (ps)
+     - median (ps)
+     - 99th percentile (ps)
+   * - balance of the groups
+     - 478.3
+     - 499.0
+     - 535.1
+   * - scan stitching
+     - 478.3
+     - 499.0
+     - 535.1
+   * - store macros hung on the tree
+     - 478.3
+     - 499.8
+     - 576.0
+   * - shard feeds on the root net
+     - 497.5
+     - 519.1
+     - 595.3
+   * - port registers aligned
+     - 483.3
+     - 517.6
+     - 592.4
+
+The sixteen store macros' clock buffers were hung on the register tree after
+its balance, on trunk nets picked by arrival (``clknet_1_0_1_clk_regs``,
+``clknet_1_1_0_clk_regs`` and others) and in one case on a leaf net. Their
+load put up to 41 ps on the groups below those trunks, where no balance pass
+saw it. The shards' feeds load the clock port's net and move every flop by
+about 20 ps, which changes nothing between the groups.
+
+The shards' pins cannot reach their target either. Their feeds are chains of
+``BUFx12f`` every 80 um from the clock pin, and the first repeater's input
+already sees 46 ps, because the port's net carries the tree's root and the
+four feeds. u_shard0, about 430 um from the pin, arrives at 334.2 ps, 128 ps
+after its target of 206.0 ps (the flops' mean less the shard's own insertion
+delay of 298 ps), and u_shard2 at 259.2 ps.
+
+The tree stage in a new order (tree-engine-1)
+---------------------------------------------
+
+A trial of the tree stage (a scratch copy of the flow) hangs the store macros
+before the balance, on trunk nets only (nets that drive no flop, so that every group keeps its flops), builds
+the shards' feeds at the same point, and balances after both. The macros'
+advance is then made with delay buffers ahead of their pin buffers, which
+leaves the trunks' load as the balance saw it. Where the latest shard's feed
+is later than its target, every other load of the clock port's net is
+delayed by a chain of buffers next to the port (``delay_tree_root``), so that
+the top's flops come later instead, and the earlier shards get delay buffers
+at their pins. The reference mean counts the flops on ``clk`` only
+(``clock_reference_port``).
+
+Built from route-engine-9's placement (``build/kvc_engine_r10``, 8 threads):
+
+::
+
+    [INFO FLW-0020] clock balance pass 0: 89 groups, target 531.4 ps, 377 delay buffers added, 0 removed
+    [INFO FLW-0025] tree root pass 0: latest fed pin 106.3 ps behind its target, 6 delay buffers to add
+    [INFO FLW-0025] tree root pass 1: latest fed pin -29.6 ps behind its target, -2 delay buffers to add
+    [INFO FLW-0023] u_shard0 clock pass 1 at 337.4 ps, target 330.8 ps, 0 delay buffers to add
+    [INFO FLW-0023] u_shard2 clock pass 1 at 333.2 ps, target 330.8 ps, 0 delay buffers to add
+
+(The root pass's message has since been given an id of its own, FLW-0089,
+since FLW-0025 is the scan hold's.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - route-engine-9
+     - tree-engine-1
+   * - flop latency, 1st to 99th percentile (ps)
+     - 472.9 to 592.4
+     - 593.6 to 648.7
+   * - group means (ps)
+     - 
+     - 601.0 to 640.6 (89 groups)
+   * - shard pins against their target (ps)
+     - +53.2 to +128.2 (259.2 to 334.2 against 206.0)
+     - -0.2 to +6.6 after the feed passes (330.6 to 337.4 against 330.8), 331.5 to 338.7 at the stage's end
+   * - setup, hold at the stage's end (ps)
+     - -14.1, +2.6
+     - -9.3, +9.7
+   * - hold buffers of the stage
+     - 103, and 122 at SI pins
+     - 3,907
+   * - cells, area (um2)
+     - 102,233, 117,496
+     - 103,253, 117,572
+
+The six root buffers moved the tree by 22.6 ps each, not by the 18 ps of a
+delay buffer at a group, so the tree stands 29.6 ps later than the shards
+need and all four shards took delay buffers. That costs insertion delay and
+nothing between the levels. The latency spread between the 1st and 99th
+percentile is less than half of route-engine-9's. The groups' means still
+span 39.6 ps at the end of the stage: the store's 312-flop groups in the
+macro pin channels come out earliest (601.0 to 614.0 ps), and the widest
+group there spreads 115.5 ps inside itself, as in route-engine-9. Why was not
+read.
+
+The hold repair took 3,907 buffers, against 103 that ended in RSZ-0064 and
+122 at scan inputs in route-engine-9. 614 of them feed D pins of the four
+channels' receive entries, which the shards' outputs reach (none in
+route-engine-9), and 131 the ring node's D pins. The shards' outputs were
+launched 53 to 128 ps late before, which was hold margin at the receive
+entries and setup lost there. The README recorded that a root delay had been
+left out for this hold. The trial takes it, since the balance needs the shards
+at their target, and counts the cost.
+
+A repair timed on routes (grt-engine-9c)
+----------------------------------------
+
+grt-engine-9a repaired on the two routes' parasitics, but timed the nets that
+the repair changed on placement estimates, because the stage's own session
+routed nothing. grt-engine-9c (route-engine-9's tree stage, ``build/kvc_engine_r9c``)
+also routes every net together in the stage's session, reads the merged
+parasitics of the clock and other routes over it, and repairs with the
+router's incremental mode, so that a changed net is timed on its new route.
+The two routes then run again as before. The stage took 80 minutes:
+
+::
+
+    [INFO FLW-0087] after the global route: worst setup slack -250.9 ps, hold -14.2 ps
+    [INFO FLW-0087] after repair 1, the changed nets routed with every net: worst setup slack -4.8 ps, hold 10.0 ps
+    [INFO FLW-0081] 1987 clock nets routed alone, groups +2.1 to +38.1 ps against the tree's estimate (ps at SS)
+    [INFO FLW-0087] after repair 1, routed apart: worst setup slack -89.4 ps, hold -7.7 ps
+
+Against grt-engine-9a (-155.9 ps, TNS -8,875 ps) the stage ends at -89.4 ps
+and -1,899.4 ps. The 97 endpoints below zero, read with their launch and
+capture clock arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch, capture
+     - Endpoints
+   * - channel 0 receive entries, scheduler
+     - 44
+   * - scheduler, value store write registers
+     - 23
+   * - channel 3 receive entries, scheduler
+     - 17
+   * - scheduler, scheduler
+     - 9
+   * - other
+     - 4
+
+Every one of the 40 worst launches 60 to 90 ps later than it captures (for
+example ``g_channel[0].u_receive.value_select[19]`` into
+``u_scheduler.second_word[59]``, -89.4 ps with 82.5 ps of skew, and
+``u_scheduler.value_granted[4]`` into ``u_scheduler.first_word[199]``, 80.9
+ps). The loss from -4.8 to -89.4 ps between the stage's own route and the
+second pair of routes was not traced net by net.
+
+Two ways to keep the routes that the repair sees (grt-engine-9d, 10a, 10b)
+--------------------------------------------------------------------------
+
+The stage's session would see the final routes if it routed the other nets
+round the clock routes itself and kept them through the repair. Three trials
+failed:
+
+- grt-engine-9d: the session routes the other nets only, and the cells on
+  clock nets are set dont-touch, so that the repair changes no clock net. The
+  repair stopped at its first buffer: ``[ERROR RSZ-3006] Failed to insert
+  buffer before loads for net _032001_``, after ``Load pin
+  'u_scheduler.set_first_bank$_DFF_P_/D' is dont_touch``.
+- grt-engine-10a (tree-engine-1's tree, the same flow without dont-touch):
+  signal 11 in ``grt::GlobalRouter::addDirtyNet``, called from
+  ``odb::dbITerm::setAccessPoint`` in the pin-access update of
+  ``updateDirtyRoutes`` during repair_design. Pin access is computed again for
+  cells next to a new buffer, flops among them, and that dirties their clock
+  nets, which the router does not hold.
+- grt-engine-9e and 10b: the session reserves the clock tracks and routes
+  every net, the clock nets too, so that their tracks count twice. Before
+  repair the route read -279.5 and -207.5 ps. repair_design then showed no
+  progress line in 12 minutes: each buffer's incremental update ran
+  ``FastRouteCore::getOverflow2D`` and ``check2DEdgesUsage`` (read from the
+  process). Both were stopped.
+
+The flow keeps grt-engine-9c's stage.
+
+The post-route repair keeps the routed guides (teco-shard-1)
+------------------------------------------------------------
+
+flow/route_eco.tcl starts the router's incremental mode, which routes every
+net together first, and the detailed route then follows the new guides of
+every net. On eco-kit-engine-1 that put unchanged dispatch nets through shard
+1 and an unchanged clock net through the value store. A block that sets
+``eco_keep_guides`` (the engine) now writes the routed database's guides
+before the edits, and after the incremental route gives only the changed nets
+the new guides. On route-shard-2's routed database with the setting in a
+scratch copy, the stage ran to its end (detailed route not run):
+
+::
+
+    [INFO FLW-0060] 486 nets to route again
+    [INFO FLW-0085] guides of 486 nets from the incremental route, 27677 kept
+    [INFO FLW-0061] wires of 27073 more nets removed, the guides kept
+
+The engine has not run it. The shard's own setting is left unset, since its
+signed-off databases were built without it.

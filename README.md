@@ -22,9 +22,10 @@ the tree's estimate and leave thousands of hold endpoints
 (runs/engine_route5.rst, runs/engine_route6.rst). The flow now routes the
 engine's clock nets alone ahead of the others, which keeps the groups within
 +2.1 to +38.0 ps of the estimate and the hold repair small, but its global-route
-stage on the repository's RTL still ends with negative setup (-155.9 ps after
-one repair, -204.5 ps after two, grt-engine-9a and 9b, runs/engine_route7.rst),
-and it has not been routed in detail. The late kit update is built by script and
+stage on the repository's RTL still ends with negative setup (-89.4 ps with the
+repair timed on the stage's own incremental routes, grt-engine-9c,
+runs/engine_route8.rst, against -155.9 ps when it was timed on placement
+estimates), and it has not been routed in detail. The late kit update is built by script and
 checked. Its ECO signs off on the shard (SIGNOFF PASS kvc_shard_eco,
 signoff-shard-eco-2). On the engine it ran from route-engine-6
 (eco-kit-engine-1, runs/engine_eco.rst): repair reached +14.0 ps of setup on its
@@ -54,7 +55,7 @@ clean `make signoff` has run in one go.
 | Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -108.3 ps, TNS -13,792.6 ps, hold -17.0 ps (open; no post-route repair) | route-engine-6, 127f69b RTL, f7c8d50 flow |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
-| Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -14.1 ps, hold +2.6 ps; global route with the clock nets first -155.9 ps, hold -3.5 ps after one repair (the flow's setting), -204.5 ps and +1.2 ps after two (open) | route-engine-9, grt-engine-9a and grt-engine-9b (RTL bac613b, flow 2a196d2) |
+| Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -14.1 ps, hold +2.6 ps; global route with the clock nets first and the repair timed on routes -89.4 ps, hold -7.7 ps (open) | route-engine-9 (flow dcb9a70), grt-engine-9c (RTL bac613b) |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4 |
 | Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e) |
@@ -153,7 +154,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   where east-west wires have only M2, M4 and M6. Its hold miss of -88.7 ps is
   one clock net that the same route took through the value store. Its
   sign-off, its hand-off files and its layout therefore do not describe a
-  usable engine (runs/engine_eco.rst, runs/engine_route7.rst).
+  usable engine (runs/engine_eco.rst, runs/engine_route7.rst). The engine's
+  post-route repair and kit-update ECO now keep the routed database's guides
+  for every net that the repair leaves alone (eco_keep_guides); this has run
+  on the shard's routed database to the end of its global route only
+  (teco-shard-1, runs/engine_route8.rst), not on the engine.
 - Routed clock latency does not follow the tree's estimate when the clock nets
   are routed together with the others: on the repository's RTL the groups came
   out +3.4 to +110.1 ps against it (clock-probe-7), because the clock nets, kept
@@ -165,10 +170,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   latencies 472.9 to 592.4 ps between the 1st and 99th percentiles on its own
   estimate), and the worst setup path has 159 ps of clock skew, half of it on
   the tree's own estimate. The stage's
-  repair times the nets that it changes on placement estimates until the next
-  route, so setup moves at each route (+8.0 ps on the first repair's estimate,
-  -155.9 ps after its route, -204.5 ps after a second repair and route). Whether
-  the detailed router keeps the clock nets on their guides is not known.
+  repair now times the nets that it changes on the stage's own route of every
+  net together and reaches -4.8 ps there, but the clock and other routes that
+  follow it read -89.4 ps (grt-engine-9c); the loss between the two has not
+  been traced net by net. Whether the detailed router keeps the clock nets on
+  their guides is not known.
 - Hold at FF from the shards' outputs into the receive entries (-22.7 ps in
   flat timing on route-engine-6 with the signed-off shard) follows from the
   same late groups. On route-engine-8 the shards' clock feeds reached their
