@@ -60,8 +60,8 @@ delay of 298 ps), and u_shard2 at 259.2 ps.
 The tree stage in a new order (tree-engine-1)
 ---------------------------------------------
 
-A trial of the tree stage (a scratch copy of the flow) hangs the store macros
-before the balance, on trunk nets only (nets that drive no flop, so that every group keeps its flops), builds
+The tree stage now hangs the store macros before the balance, on trunk nets
+only (nets that drive no flop, so that every group keeps its flops), builds
 the shards' feeds at the same point, and balances after both. The macros'
 advance is then made with delay buffers ahead of their pin buffers, which
 leaves the trunks' load as the balance saw it. Where the latest shard's feed
@@ -125,8 +125,8 @@ channels' receive entries, which the shards' outputs reach (none in
 route-engine-9), and 131 the ring node's D pins. The shards' outputs were
 launched 53 to 128 ps late before, which was hold margin at the receive
 entries and setup lost there. The README recorded that a root delay had been
-left out for this hold. The trial takes it, since the balance needs the shards
-at their target, and counts the cost.
+left out for this hold. It is taken now, since the balance needs the shards
+at their target, and the cost is counted here and at global route below.
 
 A repair timed on routes (grt-engine-9c)
 ----------------------------------------
@@ -199,6 +199,95 @@ failed:
   process). Both were stopped.
 
 The flow keeps grt-engine-9c's stage.
+
+The reordered tree at global route (grt-engine-10c)
+---------------------------------------------------
+
+grt-engine-9c's stage on tree-engine-1's tree (``build/kvc_engine_r10``), the
+flow as committed:
+
+::
+
+    [INFO FLW-0081] 2115 clock nets routed alone, groups +11.7 to +41.4 ps against the tree's estimate (ps at SS)
+    [INFO FLW-0087] after the global route: worst setup slack -251.6 ps, hold -19.3 ps
+    [INFO RSZ-0046] Found 6054 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 38 hold buffers.
+    [INFO FLW-0087] after repair 1, the changed nets routed with every net: worst setup slack -23.3 ps, hold 6.5 ps
+    [INFO FLW-0087] after repair 1, routed apart: worst setup slack -72.4 ps, hold -10.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage
+     - grt-engine-9c (route-engine-9's tree)
+     - grt-engine-10c (tree-engine-1)
+   * - setup WNS, TNS at the end (ps)
+     - -89.4, -1,899.4
+     - -72.4, -1,401.6
+   * - endpoints below zero
+     - 97
+     - 57
+   * - clock skew on the worst paths (ps)
+     - 60 to 90 against
+     - -3 to +24
+   * - setup on the stage's own route after repair (ps)
+     - -4.8
+     - -23.3 (at a clock gate's enable in the compactor's copy buffer)
+   * - hold at the end (ps)
+     - -7.7
+     - -10.9
+   * - hold endpoints within the 10 ps margin before repair
+     - 1,124 (1,134 buffers)
+     - 6,054 (38 buffers, RSZ-0064)
+   * - routed groups' means (ps at SS)
+     - 
+     - 617.0 to 674.5
+   * - cells, area (um2)
+     - 104,916, 117,993
+     - 108,084, 118,234
+   * - run time, peak memory
+     - 80 minutes
+     - 126 minutes, 7.9 GB
+
+The worst paths now carry little skew: channel 0's ``value_select[18]`` into
+``u_scheduler.second_word[39]`` (-72.4 ps, 16.1 ps of skew) and channel 1's
+``taken_key_select[0]`` into ``u_scheduler.continuation_header`` (-49.0 ps,
+2.2 ps). Of the 57 endpoints, 27 run from channel 0's receive entries and 16
+from channel 1's into the scheduler. The worst path, from the stage's report
+on the merged parasitics:
+
+::
+
+    675.6  675.6   clock network delay (propagated)
+    3   19.6  217.2  138.9  814.6 ^ g_channel[0].u_receive.value_select[18]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+    27   37.8  113.0   89.8  904.4 ^ place27036/Y (BUFx5_ASAP7_75t_L)
+    1    0.8   47.7   85.3  989.6 v _094540_/Y (OAI22x1_ASAP7_75t_R)
+    1   16.8  164.7  110.9 1100.6 v _094544_/Y (OR4x1_ASAP7_75t_L)
+    1   10.9   59.4   93.7 1194.3 v place22027/Y (BUFx2_ASAP7_75t_L)
+    1    2.7   26.4   67.2 1261.5 v _094549_/Y (AO21x2_ASAP7_75t_R)
+    1   36.4  118.1   44.3 1305.7 v place21490/Y (BUFx3_ASAP7_75t_L)
+    1   10.4  127.6  244.2 1549.9 v _094561_/Y (OR3x1_ASAP7_75t_R)
+    566.9 1509.9   clock network delay (propagated)
+     28.1 1508.0   clock reconvergence pessimism
+    -72.4   slack (VIOLATED)
+
+The late arrivals at the two clock pins differ by 16.1 ps, and the 5% derates
+on the part of the tree that the two flops do not share take 64.5 ps more
+(675.6 ps late at the launch against 566.9 plus 28.1 ps early at the capture).
+The data path runs through weak OR cells (an OR3x1 of 244.2 ps into the
+capture flop). The stage's own route had read -23.3 ps at worst; which nets
+the second pair of routes lengthened was not read.
+
+The routed groups spread 57.5 ps in their means, against 39.6 ps on the
+tree's estimate: the long receive-entry groups (505 flops, 187 um wide) came
+out about 40 ps later than estimated, and the store's groups 12 to 21 ps. The
+hold repair at global route spent about 45 of the stage's 126 minutes, and a
+sample of its stack found it in the router's incremental update
+(``check2DEdgesUsage`` under ``RepairHold::makeHoldDelay``). It stopped at
++6.5 ps on the stage's own route with 38 buffers. Its worst endpoint before
+repair was a channel 0 receive entry behind shard 0's outputs
+(``g_channel[0].u_receive.entry[626]``, -19.3 ps); the others were not read.
 
 The post-route repair keeps the routed guides (teco-shard-1)
 ------------------------------------------------------------

@@ -1442,3 +1442,14 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - engine_route8.rst; 486 nets with new guides, 27,677 kept; detailed route not run
+   * - grt-engine-10c
+     - kvc_engine, tree-engine-1, global-route stage of grt-engine-9c (the flow as committed)
+     - global-route stage, 126 minutes
+     - -72.4 (-251.6 before repair, -23.3 on the stage's own route)
+     - -1,401.6
+     - -19.3 (FF, before repair), -10.9 after
+     - 0
+     - 
+     - 108,084
+     - 118,234
+     - engine_route8.rst; worst paths with -3 to +24 ps of clock skew, 6,054 hold endpoints within margin, 38 hold buffers

@@ -28,8 +28,17 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter $clock_leaf_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# BALANCE
+# MACRO AND SHARD CLOCKS
+# The store macros hang on the ungated tree's trunk nets and the shards on
+# feeds of their own from the root, ahead of the balance, so that the balance
+# sees their load. Hung after it, the macros' buffers put 41 ps on the latest
+# groups below their trunks (tree-probe-1).
+set clock_reference_port clk
 utl::info FLW 22 "[remove_delay_buffers delaybuf_*] delay buffers of the tree builder removed"
+hang_macro_clocks $store_clocks [$block findNet clk] $clock_root_buffer $macro_clock_advance 1
+feed_from_root $shard_clocks [$block findNet clk] $clock_root_buffer
+
+# BALANCE
 balance_clock_groups [$block findNet clk] $clock_delay_buffer $clock_delay_step $clock_gate_padding \
   $clock_balance_passes $legalize_displacement
 
@@ -44,12 +53,16 @@ if {[llength $core_flops] + [llength $ring_flops] != [llength $all_flops]} {
 stitch_scan_chains $core_flops $core_scan_chains scan_in scan_out BUFx2_ASAP7_75t_L $sync_first_stages $out/reports/scan_chains.txt
 stitch_scan_chains $ring_flops $ring_scan_chains scan_in scan_out BUFx2_ASAP7_75t_L $sync_first_stages $out/reports/scan_chains.txt
 
-# MACRO CLOCKS
-# The store macros are clocked ahead of the registers for their 50 ps of hold.
+# ADVANCES
 # A shard's registers sit the shard's own insertion delay behind its pin, so
-# the pin is clocked that much ahead of the top's registers, from the root.
-hang_macro_clocks $store_clocks [$block findNet clk] $clock_root_buffer $macro_clock_advance
-hang_on_root $shard_clocks [$block findNet clk] $clock_root_buffer $clock_delay_buffer $shard_clock_advance $clock_delay_step
+# the pin is clocked that much ahead of the top's registers. The farthest
+# shard's feed is slower than that (333.5 ps at u_shard0 against its target of
+# 206.0 in route-engine-9), so the top's tree is delayed at its root until the
+# latest shard meets its target, and the others get delay buffers. The store
+# macros are clocked ahead of the registers for their 50 ps of hold.
+delay_tree_root [$block findNet clk] $shard_clocks $clock_delay_buffer $shard_clock_advance $clock_delay_step
+advance_clock_pins $shard_clocks $clock_delay_buffer $shard_clock_advance $clock_delay_step
+advance_clock_pins $store_clocks $clock_delay_buffer $macro_clock_advance $clock_delay_step
 
 # PORT REGISTERS
 # The request and response budgets count from the mean arrival at the flops,

@@ -258,8 +258,13 @@ proc scan_flops {} {
   }]
 }
 
-# The arrival that a pin clocked advance_ps ahead of the flops' mean needs.
+# The arrival that a pin clocked advance_ps ahead of the flops' mean needs. A
+# block with a second clock names the port whose flops count
+# (clock_reference_port), since the other clock's flops would pull the mean.
 proc clock_target {advance_ps} {
+  if {[info exists ::clock_reference_port]} {
+    return [expr {[mean_latency [scan_flops_of_clock $::clock_reference_port]] - $advance_ps}]
+  }
   return [expr {[mean_latency [scan_flops]] - $advance_ps}]
 }
 
@@ -284,8 +289,9 @@ proc pin_clock_buffer {pin buffer_master} {
 # Hangs each macro clock pin on the ungated tree through a buffer at the pin.
 # The buffer's input goes to the tree net whose arrival is nearest the flops'
 # mean less the advance. A second pass moves it by the error that the first one
-# leaves.
-proc hang_macro_clocks {pins root_net buffer_master advance_ps} {
+# leaves. With trunks_only, nets that drive flops are left out, since a group
+# net that also drove a macro would no longer count as a group in the balance.
+proc hang_macro_clocks {pins root_net buffer_master advance_ps {trunks_only 0}} {
   set block [ord::get_db_block]
   set target [clock_target $advance_ps]
 
@@ -296,14 +302,17 @@ proc hang_macro_clocks {pins root_net buffer_master advance_ps} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     set driver [driver_of $net]
-    if {$driver ne "NULL"} {
-      lappend candidates [list $net [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]]
-    }
+    set flop_loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       if {[is_clock_buffer [$iterm getInst]]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        incr flop_loads
       }
+    }
+    if {$driver ne "NULL" && !($trunks_only && $flop_loads)} {
+      lappend candidates [list $net [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]]
     }
   }
 
@@ -368,25 +377,25 @@ proc clock_gate_above {iterm} {
   return ungated
 }
 
-# Hangs each pin on the root net through a chain of its own: repeaters from
-# the root driver that carry the long wire, delay buffers next to the pin as
-# the advance requires, and a buffer at the pin. Used for the shards' clock
-# pins, whose targets lie far above the tree's root and far below its leaves
-# near them. Each pass adds delay buffers for what is still early.
-proc hang_on_root {pins root_net buffer_master delay_master advance_ps step_ps} {
-  set block [ord::get_db_block]
-  set target [clock_target $advance_ps]
-  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# The root net's driver, or four rows inside its port, in dbu.
+proc root_location {root_net} {
   set root_driver [driver_of $root_net]
   if {$root_driver ne "NULL"} {
-    lassign [[$root_driver getInst] getLocation] root_x root_y
-  } else {
-    set pin_box [[lindex [[lindex [$root_net getBTerms] 0] getBPins] 0] getBBox]
-    set root_x [$pin_box xMin]
-    set root_y [expr {[$pin_box yMax] + 4 * $site_height}]
+    return [[$root_driver getInst] getLocation]
   }
+  set site_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set pin_box [[lindex [[lindex [$root_net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [$pin_box xMin] [expr {[$pin_box yMax] + 4 * $site_height}]]
+}
 
-  set chains {}
+# Feeds each pin from the root net through a chain of its own: repeaters from
+# the root that carry the long wire and a buffer at the pin. Used for the
+# shards' clock pins, whose targets lie far above the tree's root and far below
+# its leaves near them. Returns the pins.
+proc feed_from_root {pins root_net buffer_master} {
+  set block [ord::get_db_block]
+  lassign [root_location $root_net] root_x root_y
+
   foreach pin $pins {
     lassign [$pin getAvgXY] found pin_x pin_y
     set buffer [pin_clock_buffer $pin $buffer_master]
@@ -408,21 +417,78 @@ proc hang_on_root {pins root_net buffer_master delay_master advance_ps step_ps} 
       set source $chain_net
     }
     [$buffer findITerm A] connect $chain_net
-    lappend chains [list $pin $chain_net $pin_x $pin_y]
   }
+  return $pins
+}
 
-  for {set pass 0} {$pass < 3} {incr pass} {
+# The latest arrival among the pins, in ps.
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# Delays every load of the root net except the pins' own feeds by a chain of
+# buffers next to the root, until the latest pin is clocked no later than its
+# advance ahead of the flops' mean. A pin fed from the root cannot be clocked
+# earlier than its wire allows, so the rest of the tree comes later instead.
+# A buffer here moved the tree by 22.6 ps in tree-engine-1, not by the step of
+# a delay buffer at a group (18 ps), so that tree stands 29.6 ps later than
+# its shards need, and they take delay buffers for it.
+proc delay_tree_root {root_net pins buffer_master advance_ps step_ps} {
+  set feeds {}
+  foreach pin $pins {
+    set net [$pin getNet]
+    while {$net ne $root_net} {
+      set driver [driver_of $net]
+      dict set feeds [[$driver getInst] getName] 1
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || [dict exists $feeds [[$iterm getInst] getName]]} continue
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set location [lmap value [root_location $root_net] {ord::dbu_to_microns $value}]
+  set added 0
+  for {set pass 0} {$pass < 2} {incr pass} {
     estimate_parasitics -placement
-    foreach chain $chains {
-      lassign $chain pin chain_net pin_x pin_y
+    set late [expr {[latest_arrival $pins] - [clock_target $advance_ps]}]
+    set count [expr {int(round($late / $step_ps))}]
+    utl::info FLW 89 "tree root pass $pass: latest fed pin [format %.1f $late] ps behind its target, $count delay buffers to add"
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins $loads -buffer_cell $buffer_master -location $location \
+        -buffer_name clock_delay_[incr ::clock_delay_count] -net_name clock_delay_net_$::clock_delay_count
+      incr added
+    }
+  }
+  return $added
+}
+
+# Delays each pin's clock, at the buffer that drives the pin, until it is
+# clocked advance_ps ahead of the flops' mean. Each pass adds delay buffers for
+# what is still early.
+proc advance_clock_pins {pins delay_master advance_ps step_ps {passes 3}} {
+  set block [ord::get_db_block]
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    set target [clock_target $advance_ps]
+    foreach pin $pins {
       set name [[$pin getInst] getName]
       set arrival [get_property [get_pins $name/[[$pin getMTerm] getName]] arrival_max_rise]
       set count [expr {int(round(($target - $arrival) / $step_ps))}]
       utl::info FLW 23 "$name clock pass $pass at [format %.1f $arrival] ps, target [format %.1f $target] ps, $count delay buffers to add"
+      set buffer [[driver_of [$pin getNet]] getInst]
+      lassign [$buffer getLocation] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 2 * $site_height}]]]
       for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -net [$chain_net getName] -buffer_cell $delay_master \
-          -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {$pin_y - 6 * $site_height}]]] \
-          -buffer_name clock_delay_[incr ::clock_delay_count]
+        insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell $delay_master -location $location \
+          -buffer_name clock_delay_[incr ::clock_delay_count] -net_name clock_delay_net_$::clock_delay_count
       }
     }
   }

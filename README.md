@@ -21,12 +21,14 @@ route, where clock groups in parts of the band come out up to 107 ps later than
 the tree's estimate and leave thousands of hold endpoints
 (runs/engine_route5.rst, runs/engine_route6.rst). The flow now routes the
 engine's clock nets alone ahead of the others, which keeps the groups within
-+2.1 to +38.0 ps of the estimate and the hold repair small, but its global-route
-stage on the repository's RTL still ends with negative setup (-89.4 ps with the
-repair timed on the stage's own incremental routes, grt-engine-9c,
-runs/engine_route8.rst, against -155.9 ps when it was timed on placement
-estimates), and it has not been routed in detail. The late kit update is built by script and
-checked. Its ECO signs off on the shard (SIGNOFF PASS kvc_shard_eco,
++2.1 to +41.4 ps of the estimate. The tree stage now balances the groups with
+the store macros and the shards' feeds already in place and delays the top's
+tree at its root so that the shards' pins meet their target, and the
+global-route stage times its repair on routes. On the repository's RTL that
+stage still ends with negative setup (-72.4 ps, hold -10.9 ps, grt-engine-10c,
+runs/engine_route8.rst, against -155.9 ps in grt-engine-9a), on paths that now
+carry little clock skew, and it has not been routed in detail. The late kit
+update is built by script and checked. Its ECO signs off on the shard (SIGNOFF PASS kvc_shard_eco,
 signoff-shard-eco-2). On the engine it ran from route-engine-6
 (eco-kit-engine-1, runs/engine_eco.rst): repair reached +14.0 ps of setup on its
 estimate, but the detailed route left 114 violations where dispatch nets run
@@ -55,7 +57,7 @@ clean `make signoff` has run in one go.
 | Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -108.3 ps, TNS -13,792.6 ps, hold -17.0 ps (open; no post-route repair) | route-engine-6, 127f69b RTL, f7c8d50 flow |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
-| Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -14.1 ps, hold +2.6 ps; global route with the clock nets first and the repair timed on routes -89.4 ps, hold -7.7 ps (open) | route-engine-9 (flow dcb9a70), grt-engine-9c (RTL bac613b) |
+| Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement) |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4 |
 | Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e) |
@@ -163,24 +165,32 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   are routed together with the others: on the repository's RTL the groups came
   out +3.4 to +110.1 ps against it (clock-probe-7), because the clock nets, kept
   to M4 to M7, detour round the band's full M4 and M6 under the shards
-  (runs/engine_route6.rst, runs/engine_route7.rst). The flow now routes them
-  alone first and the other nets round them in a second session
-  (route_clock_first): +2.1 to +38.0 ps, and hold before repair -14.2 ps instead
-  of -98.2 ps. Within the groups the tree itself leaves a wide spread (flop
-  latencies 472.9 to 592.4 ps between the 1st and 99th percentiles on its own
-  estimate), and the worst setup path has 159 ps of clock skew, half of it on
-  the tree's own estimate. The stage's
-  repair now times the nets that it changes on the stage's own route of every
-  net together and reaches -4.8 ps there, but the clock and other routes that
-  follow it read -89.4 ps (grt-engine-9c); the loss between the two has not
-  been traced net by net. Whether the detailed router keeps the clock nets on
-  their guides is not known.
-- Hold at FF from the shards' outputs into the receive entries (-22.7 ps in
-  flat timing on route-engine-6 with the signed-off shard) follows from the
-  same late groups. On route-engine-8 the shards' clock feeds reached their
-  pins 57 to 131 ps after the target that the shard's own insertion delay
-  sets. A root delay of the top's tree to meet it is left out, because it
-  worsens that hold at FF.
+  (runs/engine_route6.rst, runs/engine_route7.rst). The flow routes them alone
+  first and the other nets round them in a second session
+  (route_clock_first): +11.7 to +41.4 ps on tree-engine-1's tree. The long
+  receive-entry groups come out about 40 ps later than estimated and the
+  store's groups 12 to 21 ps, so the routed groups' means spread 57.5 ps
+  against 39.6 ps on the estimate. Whether the detailed router keeps the clock
+  nets on their guides is not known.
+- The global-route stage's repair reaches -23.3 ps on the stage's own route of
+  every net together, and the clock and other routes after it read -72.4 ps
+  (grt-engine-10c); the loss between the two has not been traced net by net.
+  The worst paths run from the receive entries' selects into the scheduler's
+  words. The stage takes 126 minutes, about 45 of them in a hold repair that
+  updates the route at each buffer and stops at 38 buffers (RSZ-0064).
+- Hold buffers: with the shards clocked at their target, the shards' outputs
+  no longer reach the receive entries 53 to 128 ps late, and the tree stage's
+  hold repair took 3,907 buffers (614 at the receive entries' D pins) where
+  route-engine-9's took 225, and 6,054 endpoints stood within the 10 ps
+  margin at global route. Hold at FF from the shards' outputs into the receive
+  entries read -22.7 ps in flat timing on route-engine-6 with the signed-off
+  shard.
+- The tree stage's root delay overshoots: its six buffers moved the tree by
+  22.6 ps each against the 18 ps step that it assumes, so the tree stands
+  29.6 ps later than the shards need and every shard took delay buffers.
+  Within the groups the tree leaves a median spread of 10.8 ps, up to 115.5 ps
+  in one store group, and the store's groups end the stage at 601.0 to 614.0 ps
+  against a flop median of 629.3 ps; why was not read.
 - The shard signs off with +0.3 ps of hold: its post-route repair routes every
   net again, which moved hold by 7 ps and more against the repair's estimate
   (the detailed route of changed nets alone crashed). Flat timing did not show
