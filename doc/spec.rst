@@ -924,6 +924,21 @@ are not under these budgets.
 Every wide register group (queue entries and pipeline data registers of 64 bits
 or more) has its own ``kvc_clock_gate``, which takes ``scan_en`` as test enable.
 
+The engine's registers hang on one tree from ``clk``. It is balanced group by
+group, a group being the flops below one clock gate or below the highest
+ungated net that drives flops only, with delay buffers at each group's root.
+The sixteen store macros hang on trunk nets of that tree, each through a buffer
+at its pin, and are clocked 50 ps ahead of the registers' mean arrival for
+their hold. Each shard's clock pin has a chain of its own from the port, with a
+repeater about every 80 um, and must be clocked the shard's own insertion delay
+(298 ps at SS) ahead of the registers' mean. The chain to the farthest shard
+arrives at about 300 ps at SS, so the registers' tree is delayed at its root
+until that shard meets its target, and the nearer shards take delay buffers at
+their pins. The registers' insertion delay is then about 630 ps at SS. The
+root delay is common to every pair of registers, so the derates on it cancel
+between them, but on the unshared part of the tree they still cost the worst
+path of grt-engine-10c 64.5 ps of setup.
+
 Clock crossings
 ~~~~~~~~~~~~~~~
 

@@ -309,3 +309,17 @@ scratch copy, the stage ran to its end (detailed route not run):
 
 The engine has not run it. The shard's own setting is left unset, since its
 signed-off databases were built without it.
+
+Not run, and what follows
+-------------------------
+
+No detailed route of this pass had ended when the record was written. A
+detailed route of grt-engine-10c's database (14 threads, from a scratch copy of
+the committed flow) was started as a probe of whether the detailed router keeps
+the clock nets on their own guides, although the stage's timing is not near
+met; its first iteration read 78,801 violations (route-engine-6: 59,652). The
+tree stage's hold cost at global route (6,054 endpoints within the margin, a
+45-minute hold repair that updates the route at every buffer) and the 49 ps
+between the stage's own route and the final pair of routes are the next
+causes to take up, together with the weak OR cells and the fanout of the
+receive entries' selects on the worst paths.
