@@ -310,16 +310,63 @@ scratch copy, the stage ran to its end (detailed route not run):
 The engine has not run it. The shard's own setting is left unset, since its
 signed-off databases were built without it.
 
-Not run, and what follows
--------------------------
+The detailed route and the extraction (route-engine-10)
+-------------------------------------------------------
 
-No detailed route of this pass had ended when the record was written. A
-detailed route of grt-engine-10c's database (14 threads, from a scratch copy of
-the committed flow) was started as a probe of whether the detailed router keeps
-the clock nets on their own guides, although the stage's timing is not near
-met; its first iteration read 78,801 violations (route-engine-6: 59,652). The
-tree stage's hold cost at global route (6,054 endpoints within the margin, a
-45-minute hold repair that updates the route at every buffer) and the 49 ps
-between the stage's own route and the final pair of routes are the next
-causes to take up, together with the weak OR cells and the fanout of the
+grt-engine-10c's database was routed in detail from a scratch copy of the
+committed flow, as a probe of whether the detailed router keeps the clock nets
+on their own guides, although the stage's timing is not near met. It ran at 14
+threads (the flow's default is 8), so make's own run would not repeat it
+exactly. The final stage then extracted it (``FINISH_FROM=5_route``, no
+post-route repair).
+
+::
+
+    violations by iteration: 78801 18627 14102 725 27 9 9 0
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 1:30:52
+    Maximum resident set size (kbytes): 40415092
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine, repository's RTL
+     - global route (grt-engine-10c)
+     - extracted after detailed route (route-engine-10)
+   * - setup WNS, TNS (ps)
+     - -72.4, -1,401.6
+     - -107.2, -7,174.1
+   * - hold WNS (ps)
+     - -10.9
+     - -13.6 (u_shard0 into ``g_channel[0].u_receive.entry[2109]``)
+   * - group means (ps at SS)
+     - 617.0 to 674.5
+     - 535.7 to 627.6
+   * - shard pins (ps at SS), target
+     - 
+     - 290.9 to 319.2, target 297.9
+
+The route ended with no violation. Against the clock route's estimate, every
+group comes out 40.4 to 81.3 ps earlier after extraction (median 59.2 ps),
+and the difference is not uniform, so the groups' means spread 91.9 ps where
+the clock route had 57.5 ps. The estimate takes the layer RC with the
+capacitance scale measured on route-engine-6's signal nets; whether that scale
+accounts for the difference was not checked. The store's groups and the long
+receive-entry groups moved most (``net28703`` -81.3 ps,
+``g_channel[3].u_receive.g_entry[0].entry_clk`` -74.6 ps). Whether the clock
+wires follow their guides was not compared wire by wire. The worst setup
+path, channel 1's ``taken_key_select[0]`` into
+``u_scheduler.continuation_header[5]`` (-107.2 ps), launches at 616.9 ps late
+and captures at 506.3 ps early with 26.5 ps of reconvergence credit, and its
+data path has fifteen stages through the continuation header's logic. No
+post-route repair ran; its routed clock balance is the step that reads the
+extracted groups.
+
+What follows
+------------
+
+The clock wire model of the tree and global-route stages against extraction,
+the tree stage's hold cost at global route (6,054 endpoints within the
+margin, a 45-minute hold repair that updates the route at every buffer), and
+the 49 ps between the stage's own route and the final pair of routes are the
+next causes to take up, together with the weak OR cells and the fanout of the
 receive entries' selects on the worst paths.

@@ -1453,3 +1453,14 @@ late, and are filled only for the routed runs whose records give them.
      - 108,084
      - 118,234
      - engine_route8.rst; worst paths with -3 to +24 ps of clock skew, 6,054 hold endpoints within margin, 38 hold buffers
+   * - route-engine-10
+     - kvc_engine, grt-engine-10c's database, detailed route at 14 threads and the final stage from 5_route (no post-route repair), flow of 69146ac in a scratch copy
+     - final database, extracted
+     - -107.2 (-72.4 at global route)
+     - -7,174.1
+     - -13.6
+     - 0
+     - 0
+     - 108,084
+     - 118,234
+     - engine_route8.rst; 91 minutes and 40.4 GB for the detailed route; clock groups 40.4 to 81.3 ps earlier than the clock route's estimate

@@ -27,7 +27,8 @@ tree at its root so that the shards' pins meet their target, and the
 global-route stage times its repair on routes. On the repository's RTL that
 stage still ends with negative setup (-72.4 ps, hold -10.9 ps, grt-engine-10c,
 runs/engine_route8.rst, against -155.9 ps in grt-engine-9a), on paths that now
-carry little clock skew, and it has not been routed in detail. The late kit
+carry little clock skew. Routed in detail and extracted without a post-route
+repair (route-engine-10) it reads -107.2 ps of setup and -13.6 ps of hold. The late kit
 update is built by script and checked. Its ECO signs off on the shard (SIGNOFF PASS kvc_shard_eco,
 signoff-shard-eco-2). On the engine it ran from route-engine-6
 (eco-kit-engine-1, runs/engine_eco.rst): repair reached +14.0 ps of setup on its
@@ -170,8 +171,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   (route_clock_first): +11.7 to +41.4 ps on tree-engine-1's tree. The long
   receive-entry groups come out about 40 ps later than estimated and the
   store's groups 12 to 21 ps, so the routed groups' means spread 57.5 ps
-  against 39.6 ps on the estimate. Whether the detailed router keeps the clock
-  nets on their guides is not known.
+  against 39.6 ps on the estimate. Routed in detail and extracted
+  (route-engine-10, no post-route repair), every group comes out 40.4 to 81.3
+  ps earlier than that estimate, unevenly, so the groups' means spread 91.9 ps
+  (535.7 to 627.6 ps), and setup reads -107.2 ps (TNS -7,174.1 ps) and hold
+  -13.6 ps; the detailed route ended with no violation.
 - The global-route stage's repair reaches -23.3 ps on the stage's own route of
   every net together, and the clock and other routes after it read -72.4 ps
   (grt-engine-10c); the loss between the two has not been traced net by net.
