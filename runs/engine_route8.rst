@@ -345,6 +345,11 @@ post-route repair).
      - 
      - 290.9 to 319.2, target 297.9
 
+.. figure:: kvc_engine_route5.png
+
+   route-engine-10's routed DEF, drawn by scripts/layout_picture.py (the
+   Makefile's layout picture rule, pointed at build/kvc_engine_r10).
+
 The route ended with no violation. Against the clock route's estimate, every
 group comes out 40.4 to 81.3 ps earlier after extraction (median 59.2 ps),
 and the difference is not uniform, so the groups' means spread 91.9 ps where
