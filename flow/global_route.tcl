@@ -64,7 +64,7 @@ global_route -start_incremental {*}[route_options]
 # REPAIR
 # Wire estimates from the routes replace those from placement, so the design
 # is repaired once more. Moved and new cells get their routes incrementally.
-# With the clock nets routed apart, the stage routes apart again after each
+# With the clock nets routed apart, the stage routes apart again after the
 # repair and reads the two routes' parasitics. A repair that timed the nets
 # that it changed on placement estimates reached +8.0 ps and read -155.9 ps
 # after the routes (grt-engine-9a). Timed on this session's incremental
@@ -78,32 +78,26 @@ proc report_slack {label} {
   utl::info FLW 87 "$label: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 report_slack "after the global route"
-set passes [expr {$clock_first && [info exists route_repair_passes] ? $route_repair_passes : 1}]
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  repair_design {*}$repair_design_options
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental {*}[route_options] -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
-  global_connect
-  if {$clock_first} {
-    report_slack "after repair $pass, the changed nets routed with every net"
-    route_apart 5_1_grt_repaired_$pass
-    report_slack "after repair $pass, routed apart"
-    if {$pass < $passes} {
-      global_route -start_incremental {*}[route_options]
-    }
-  } else {
-    estimate_parasitics -global_routing
-  }
+repair_design {*}$repair_design_options
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental {*}[route_options] -congestion_report_file $out/reports/5_1_congestion_repaired.rpt
+global_connect
+if {$clock_first} {
+  report_slack "after the repair, the changed nets routed with every net"
+  route_apart 5_1_grt_repaired
+  report_slack "after the repair, routed apart"
+} else {
+  estimate_parasitics -global_routing
 }
 
 # GUIDES
 # The detailed route takes both routes' guides. read_guides replaces every
 # net's guides, so they are read together.
 if {$clock_first} {
-  set last 5_1_grt_repaired_$passes
+  set last 5_1_grt_repaired
   set channel [open $out/5_1_grt.guide w]
   foreach file [list $out/${last}_other.guide $out/${last}_clock.guide] {
     set source [open $file]

@@ -33,7 +33,6 @@ set_propagated_clock [all_clocks]
 # feeds of their own from the root, ahead of the balance, so that the balance
 # sees their load. Hung after it, the macros' buffers put 41 ps on the latest
 # groups below their trunks (tree-probe-1).
-set clock_reference_port clk
 utl::info FLW 22 "[remove_delay_buffers delaybuf_*] delay buffers of the tree builder removed"
 hang_macro_clocks $store_clocks [$block findNet clk] $clock_root_buffer $macro_clock_advance 1
 feed_from_root $shard_clocks [$block findNet clk] $clock_root_buffer
@@ -61,8 +60,8 @@ stitch_scan_chains $ring_flops $ring_scan_chains scan_in scan_out BUFx2_ASAP7_75
 # latest shard meets its target, and the others get delay buffers. The store
 # macros are clocked ahead of the registers for their 50 ps of hold.
 delay_tree_root [$block findNet clk] $shard_clocks $clock_delay_buffer $shard_clock_advance $clock_delay_step
-advance_clock_pins $shard_clocks $clock_delay_buffer $shard_clock_advance $clock_delay_step
-advance_clock_pins $store_clocks $clock_delay_buffer $macro_clock_advance $clock_delay_step
+advance_clock_pins $shard_clocks [$block findNet clk] $clock_delay_buffer $shard_clock_advance $clock_delay_step
+advance_clock_pins $store_clocks [$block findNet clk] $clock_delay_buffer $macro_clock_advance $clock_delay_step
 
 # PORT REGISTERS
 # The request and response budgets count from the mean arrival at the flops,

@@ -258,14 +258,11 @@ proc scan_flops {} {
   }]
 }
 
-# The arrival that a pin clocked advance_ps ahead of the flops' mean needs. A
-# block with a second clock names the port whose flops count
-# (clock_reference_port), since the other clock's flops would pull the mean.
-proc clock_target {advance_ps} {
-  if {[info exists ::clock_reference_port]} {
-    return [expr {[mean_latency [scan_flops_of_clock $::clock_reference_port]] - $advance_ps}]
-  }
-  return [expr {[mean_latency [scan_flops]] - $advance_ps}]
+# The arrival that a pin clocked advance_ps ahead of the mean of the flops on
+# the root net's clock port needs. Flops of another clock would pull the mean.
+proc clock_target {root_net advance_ps} {
+  set port [[lindex [$root_net getBTerms] 0] getName]
+  return [expr {[mean_latency [scan_flops_of_clock $port]] - $advance_ps}]
 }
 
 # A buffer of its own at a macro clock pin, since the pin loads 25 fF. Its
@@ -293,7 +290,7 @@ proc pin_clock_buffer {pin buffer_master} {
 # net that also drove a macro would no longer count as a group in the balance.
 proc hang_macro_clocks {pins root_net buffer_master advance_ps {trunks_only 0}} {
   set block [ord::get_db_block]
-  set target [clock_target $advance_ps]
+  set target [clock_target $root_net $advance_ps]
 
   # UNGATED TREE NETS
   set candidates {}
@@ -391,7 +388,7 @@ proc root_location {root_net} {
 # Feeds each pin from the root net through a chain of its own: repeaters from
 # the root that carry the long wire and a buffer at the pin. Used for the
 # shards' clock pins, whose targets lie far above the tree's root and far below
-# its leaves near them. Returns the pins.
+# its leaves near them.
 proc feed_from_root {pins root_net buffer_master} {
   set block [ord::get_db_block]
   lassign [root_location $root_net] root_x root_y
@@ -418,7 +415,6 @@ proc feed_from_root {pins root_net buffer_master} {
     }
     [$buffer findITerm A] connect $chain_net
   }
-  return $pins
 }
 
 # The latest arrival among the pins, in ps.
@@ -454,30 +450,27 @@ proc delay_tree_root {root_net pins buffer_master advance_ps step_ps} {
     lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   set location [lmap value [root_location $root_net] {ord::dbu_to_microns $value}]
-  set added 0
   for {set pass 0} {$pass < 2} {incr pass} {
     estimate_parasitics -placement
-    set late [expr {[latest_arrival $pins] - [clock_target $advance_ps]}]
+    set late [expr {[latest_arrival $pins] - [clock_target $root_net $advance_ps]}]
     set count [expr {int(round($late / $step_ps))}]
     utl::info FLW 89 "tree root pass $pass: latest fed pin [format %.1f $late] ps behind its target, $count delay buffers to add"
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -load_pins $loads -buffer_cell $buffer_master -location $location \
         -buffer_name clock_delay_[incr ::clock_delay_count] -net_name clock_delay_net_$::clock_delay_count
-      incr added
     }
   }
-  return $added
 }
 
 # Delays each pin's clock, at the buffer that drives the pin, until it is
 # clocked advance_ps ahead of the flops' mean. Each pass adds delay buffers for
 # what is still early.
-proc advance_clock_pins {pins delay_master advance_ps step_ps {passes 3}} {
+proc advance_clock_pins {pins root_net delay_master advance_ps step_ps {passes 3}} {
   set block [ord::get_db_block]
   set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
   for {set pass 0} {$pass < $passes} {incr pass} {
     estimate_parasitics -placement
-    set target [clock_target $advance_ps]
+    set target [clock_target $root_net $advance_ps]
     foreach pin $pins {
       set name [[$pin getInst] getName]
       set arrival [get_property [get_pins $name/[[$pin getMTerm] getName]] arrival_max_rise]

@@ -190,3 +190,37 @@ proc balance_routed_clocks {root_net buffer_master step_ps shard_advance_ps macr
   return $added
 }
 set eco_clock_delay_count 0
+
+# A guide file of write_guides by net: the net's name, then its boxes between
+# parentheses.
+proc read_guide_file {file} {
+  set blocks [dict create]
+  set channel [open $file]
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {$line eq "("} continue
+    if {$line eq ")"} {
+      set name ""
+    } elseif {$name eq ""} {
+      set name $line
+      dict set blocks $name {}
+    } else {
+      dict lappend blocks $name $line
+    }
+  }
+  close $channel
+  return $blocks
+}
+
+proc write_guide_file {file blocks} {
+  set channel [open $file w]
+  dict for {name lines} $blocks {
+    puts $channel $name
+    puts $channel "("
+    foreach line $lines {
+      puts $channel $line
+    }
+    puts $channel ")"
+  }
+  close $channel
+}

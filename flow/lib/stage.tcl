@@ -299,40 +299,6 @@ proc merge_spef {base extra names merged} {
   close $target
 }
 
-# A guide file of write_guides by net: the net's name, then its boxes between
-# parentheses.
-proc read_guide_file {file} {
-  set blocks [dict create]
-  set channel [open $file]
-  set name ""
-  while {[gets $channel line] >= 0} {
-    if {$line eq "("} continue
-    if {$line eq ")"} {
-      set name ""
-    } elseif {$name eq ""} {
-      set name $line
-      dict set blocks $name {}
-    } else {
-      dict lappend blocks $name $line
-    }
-  }
-  close $channel
-  return $blocks
-}
-
-proc write_guide_file {file blocks} {
-  set channel [open $file w]
-  dict for {name lines} $blocks {
-    puts $channel $name
-    puts $channel "("
-    foreach line $lines {
-      puts $channel $line
-    }
-    puts $channel ")"
-  }
-  close $channel
-}
-
 # Extracts the routed wires into a SPEF file and reads it for each corner.
 # One extraction serves every corner.
 proc extract_for_corners {spef corners} {
