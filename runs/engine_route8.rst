@@ -69,7 +69,8 @@ is later than its target, every other load of the clock port's net is
 delayed by a chain of buffers next to the port (``delay_tree_root``), so that
 the top's flops come later instead, and the earlier shards get delay buffers
 at their pins. The reference mean counts the flops on ``clk`` only
-(``clock_reference_port``).
+(``clock_target`` on the root net's port since 8256124; the
+run itself named the port in a global, with the same flops).
 
 Built from route-engine-9's placement (``build/kvc_engine_r10``, 8 threads):
 
@@ -365,6 +366,18 @@ and captures at 506.3 ps early with 26.5 ps of reconvergence credit, and its
 data path has fifteen stages through the continuation header's logic. No
 post-route repair ran; its routed clock balance is the step that reads the
 extracted groups.
+
+The review's change (tree-review-1)
+-----------------------------------
+
+The review of this pass's diff (8256124) made ``clock_target`` read the root
+net's clock port instead of a global, dropped two unused return values and the
+global-route stage's unused repair-pass loop, and moved the guide-file
+procedures beside their only user. The engine's tree stage was run again from
+route-engine-9's placement at 8 threads (``build/kvc_engine_v``) and stopped
+after the macro advance: its first 79 log lines of the balance, the root delay
+and the shard and macro passes equal tree-engine-1's. The global-route and
+post-route stages were not run again after the change.
 
 What follows
 ------------

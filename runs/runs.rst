@@ -1464,3 +1464,14 @@ late, and are filled only for the routed runs whose records give them.
      - 108,084
      - 118,234
      - engine_route8.rst; 91 minutes and 40.4 GB for the detailed route; clock groups 40.4 to 81.3 ps earlier than the clock route's estimate
+   * - tree-review-1
+     - kvc_engine, route-engine-9's placement, tree stage of 8256124
+     - clock tree, stopped after the macro advance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route8.rst; FLW-0020, 0021, 0023 and 0089 lines equal tree-engine-1's
