@@ -41,6 +41,24 @@ if {$keep_guides} {
 }
 global_route -start_incremental {*}[route_options]
 
+# Where the block sets eco_estimate_new_nets, a placement estimate goes in and
+# the extraction is read over it again, so that the nets that the repair adds
+# or changes are timed on that estimate and every other net keeps its
+# extraction. Without an estimate the repair gives its new nets no wire
+# (EST-0027), and on the engine it left BUFx2 repeaters driving up to 89 fF
+# (eco-engine-7). Ahead of the incremental route a placement estimate stops it
+# (EST-0104), and the global route's estimate had a net that its route did not
+# reach (RSZ-0074). With an estimate in place, insert_buffer legalizes each new
+# buffer, which crashed in the detailed placer (SIGFPE in pointOffMacro) until
+# check_placement had set up its grid.
+if {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets} {
+  check_placement
+  estimate_parasitics -placement
+  foreach corner {SS TT FF} {
+    read_spef -corner $corner $out/${eco_to}_input.spef
+  }
+}
+
 # CLOCK BALANCE
 # Groups that routing left early get delay buffers up to the latest one, and
 # the macros' clock pins keep their advance (balance_routed_clocks).
@@ -50,7 +68,8 @@ balance_routed_clocks [$block findNet clk] $clock_delay_buffer $clock_delay_step
 # CLOCK PINS
 # A leaf net that reaches a far register gives that register's clock pin a slow
 # edge. A buffer near the far pins takes them off the net.
-fix_clock_pin_slew TT $eco_clock_slew_ps $eco_clock_buffer
+set cluster_um [expr {[info exists eco_clock_cluster_um] ? $eco_clock_cluster_um : 0}]
+fix_clock_pin_slew TT $eco_clock_slew_ps $eco_clock_buffer $cluster_um
 
 # REPAIR
 # The margins are those that the late kit update takes away, since its ECO

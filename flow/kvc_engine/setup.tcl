@@ -117,6 +117,10 @@ set eco_hold_margin 2.0
 # 55 ps there.
 set eco_clock_slew_ps 55.0
 set eco_clock_buffer BUFx4f_ASAP7_75t_L
+set eco_clock_cluster_um 15.0   ;# far clock pins that one buffer takes
 # The nets that the repair leaves alone keep the routed database's guides
 # (flow/route_eco.tcl), so that the clock nets keep those of their own route.
 set eco_keep_guides 1
+# The repair's new and changed nets are timed on placement estimates, the others
+# on their extraction (flow/route_eco.tcl).
+set eco_estimate_new_nets 1

@@ -101,7 +101,7 @@ proc changed_nets {signatures places} {
 # their leaf net by a buffer at their centroid. A pin within the limit at the
 # slowest corner is within it at every corner, so only the others are read at
 # the corner that the limit names.
-proc fix_clock_pin_slew {corner limit_ps buffer_master} {
+proc fix_clock_pin_slew {corner limit_ps buffer_master {cluster_um 0}} {
   set far [dict create]
   foreach pin [all_registers -clock_pins] {
     if {[sta::time_sta_ui [get_property $pin slew_max]] <= $limit_ps} continue
@@ -115,25 +115,58 @@ proc fix_clock_pin_slew {corner limit_ps buffer_master} {
   }
   set added 0
   dict for {net_name pins} $far {
-    set xs 0.0
-    set ys 0.0
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] found x y
-      set xs [expr {$xs + $x}]
-      set ys [expr {$ys + $y}]
+    foreach cluster [pin_clusters $pins $cluster_um] {
+      set xs 0.0
+      set ys 0.0
+      foreach pin $cluster {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+      }
+      set count [llength $cluster]
+      set x [ord::dbu_to_microns [expr {round($xs / $count)}]]
+      set y [ord::dbu_to_microns [expr {round($ys / $count)}]]
+      incr ::eco_clock_count
+      insert_buffer -buffer_cell $buffer_master -load_pins $cluster -location [list $x $y] \
+        -buffer_name eco_clock_$::eco_clock_count -net_name eco_clock_net_$::eco_clock_count
+      incr added
+      utl::info FLW 65 "clock net $net_name: buffer eco_clock_$::eco_clock_count at ($x, $y) for $count pins over $limit_ps ps at $corner"
     }
-    set count [llength $pins]
-    set x [ord::dbu_to_microns [expr {round($xs / $count)}]]
-    set y [ord::dbu_to_microns [expr {round($ys / $count)}]]
-    incr ::eco_clock_count
-    insert_buffer -buffer_cell $buffer_master -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_$::eco_clock_count -net_name eco_clock_net_$::eco_clock_count
-    incr added
-    utl::info FLW 65 "clock net $net_name: buffer eco_clock_$::eco_clock_count at ($x, $y) for $count pins over $limit_ps ps at $corner"
   }
   utl::info FLW 66 "[dict size $far] clock nets with pins over $limit_ps ps at $corner, $added buffers added"
   return $added
+}
+
+# Far pins of one net, in groups that lie within cluster_um of their first pin
+# in x and in y. A single buffer at the centre of a long leaf net's far pins
+# drove 55 fF and gave a pin 29 um from it 472 ps of slew (eco-engine-7).
+# A cluster_um of 0 keeps every far pin of a net in one group.
+proc pin_clusters {pins cluster_um} {
+  if {$cluster_um <= 0} {
+    return [list $pins]
+  }
+  set limit [ord::microns_to_dbu $cluster_um]
+  set seeds {}
+  set clusters {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set index 0
+    set placed 0
+    foreach seed $seeds {
+      lassign $seed seed_x seed_y
+      if {abs($x - $seed_x) <= $limit && abs($y - $seed_y) <= $limit} {
+        lset clusters $index [concat [lindex $clusters $index] [list $pin]]
+        set placed 1
+        break
+      }
+      incr index
+    }
+    if {!$placed} {
+      lappend seeds [list $x $y]
+      lappend clusters [list $pin]
+    }
+  }
+  return $clusters
 }
 set eco_clock_count 0
 
