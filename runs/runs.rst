@@ -1475,3 +1475,69 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - engine_route8.rst; FLW-0020, 0021, 0023 and 0089 lines equal tree-engine-1's
+   * - eco-engine-7
+     - kvc_engine, route-engine-10's 5_route, post-route repair stage of 3a78fdd, its detailed route and the final stage, 8 threads, in a scratch copy
+     - final database, extracted
+     - -386.6 (-107.2 before)
+     - -66,345.1
+     - -166.9 (SS)
+     - 
+     - 0
+     - 108,936
+     - 118,318
+     - engine_route9.rst; 411 repeaters timed on no wire (EST-0027) on 558 of 733 failing endpoints; one clock-pin buffer gave a pin 471.9 ps of slew
+   * - mix-probe-1
+     - kvc_shard, the signed-off shard's final database, parasitics probe
+     - probe repair only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route9.rst; extraction kept on untouched nets and estimates on the repair's new nets, with the global route's estimate read first
+   * - clock-cap-1
+     - kvc_engine, route-engine-10's clock route estimate against its extraction
+     - comparison of 2,115 clock nets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route9.rst; extracted clock wire capacitance 0.880 of the estimate, trunk nets 0.818, short delay-buffer nets 0.708
+   * - drt-memory-2
+     - kvc_shard, the signed-off shard's 5_1_grt, detailed route with MALLOC_ARENA_MAX=2, 6 threads
+     - stopped after pin access
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - engine_route9.rst; pin access 16:43 against 2:05, memory unchanged
+   * - signoff-engine-6
+     - kvc_engine, route-engine-10 with route-shard-2 and eco-shard-4, checkout of 3a78fdd
+     - whole signoff run, then design, placement, parasitics, slack and routing again with --record
+     - -107.2
+     - -7,146 (269 endpoints)
+     - -13.6 (FF), -13.2 (SS)
+     - 
+     - 
+     - 
+     - 
+     - engine_route9.rst (FAIL: record, before the new record; open: slack, clocks, electrical; 228.0 mW, IR 1.43% and 1.52%)
+   * - flat-timing-10
+     - route-engine-10 with the signed-off shard, scripts of 3a78fdd
+     - the flat-timing recipe's five sessions
+     - -107.2
+     - 
+     - -23.0 (FF)
+     - 
+     - 
+     - 
+     - 
+     - engine_route9.rst (FAIL func; shift hold -5.7 ps at FF; the clock sessions pass)

@@ -14,26 +14,22 @@ SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
 The design is not signed off, and no release has been named. The shard is signed
 off: route-shard-2 (417 rows) with its post-route repair gives SIGNOFF PASS
 kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and +0.3 ps
-of hold. The engine is not: its last complete sign-off (signoff-engine-5,
-route-engine-6, RTL of 127f69b) read -108.3 ps of setup at SS and -17.0 ps of
-hold. The runs since then (route-engine-7, route-engine-8) stopped at global
-route, where clock groups in parts of the band come out up to 107 ps later than
-the tree's estimate and leave thousands of hold endpoints
-(runs/engine_route5.rst, runs/engine_route6.rst). The flow now routes the
-engine's clock nets alone ahead of the others, which keeps the groups within
-+2.1 to +41.4 ps of the estimate. The tree stage now balances the groups with
-the store macros and the shards' feeds already in place and delays the top's
-tree at its root so that the shards' pins meet their target, and the
-global-route stage times its repair on routes. On the repository's RTL that
-stage still ends with negative setup (-72.4 ps, hold -10.9 ps, grt-engine-10c,
-runs/engine_route8.rst, against -155.9 ps in grt-engine-9a), on paths that now
-carry little clock skew. Routed in detail and extracted without a post-route
-repair (route-engine-10) it reads -107.2 ps of setup and -13.6 ps of hold. The late kit
-update is built by script and checked. Its ECO signs off on the shard (SIGNOFF PASS kvc_shard_eco,
-signoff-shard-eco-2). On the engine it ran from route-engine-6
-(eco-kit-engine-1, runs/engine_eco.rst): repair reached +14.0 ps of setup on its
-estimate, but the detailed route left 114 violations where dispatch nets run
-through two shards, so the engine's ECO database, its sign-off
+of hold. The engine is not. Its best routed database is route-engine-10 (the
+repository's RTL, no post-route repair), whose sign-off (signoff-engine-6)
+reads -107.2 ps of setup at SS and -13.6 ps of hold at FF, with DRC, LVS, IR
+drop, equivalence, the bench and the mutants passing. The flow routes the
+engine's clock nets alone ahead of the others, balances the tree with the store
+macros and the shards' feeds in place, and times the global-route repair on
+routes (runs/engine_route7.rst, runs/engine_route8.rst). The post-route repair
+as it stood made route-engine-10 worse (-386.6 ps, eco-engine-7), because its
+repair timed the repeaters it added on no wire. The round now times new nets
+on a placement estimate and clusters its clock-pin buffers
+(runs/engine_route9.rst); that round had not finished its detailed route when
+this was written. The late kit update is built by script and checked. Its ECO
+signs off on the shard (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2). On
+the engine it ran only from route-engine-6 (eco-kit-engine-1,
+runs/engine_eco.rst), whose detailed route left 114 violations where dispatch
+nets run through two shards, so the engine's ECO database, its sign-off
 (signoff-engine-eco-1) and the hand-off files built from it are not usable. No
 clean `make signoff` has run in one go.
 
@@ -56,27 +52,27 @@ clean `make signoff` has run in one go.
 | Shard IR drop | 1% a rail | 0.51% | signoff-shard-7 (5543b8e) |
 | Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-7 (5543b8e) |
 | Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
-| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -108.3 ps, TNS -13,792.6 ps, hold -17.0 ps (open; no post-route repair) | route-engine-6, 127f69b RTL, f7c8d50 flow |
+| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -107.2 ps (269 endpoints, TNS -7,146 ps), hold -13.6 ps at FF and -13.2 ps at SS (open; no post-route repair) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac, detailed route at 14 threads), sign-off from 3a78fdd |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement, flow of 69146ac) |
-| Engine routed and extracted, repository's RTL | 0 at sign-off | -107.2 ps, TNS -7,174.1 ps, hold -13.6 ps in the flow's own extraction, 0 routing violations (open; no post-route repair, no sign-off run) | route-engine-10 (RTL bac613b, flow of 69146ac, detailed route at 14 threads) |
-| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-6 (RTL 127f69b, flow f7c8d50) |
+| Engine after the post-route repair of 3a78fdd | 0 at sign-off | -386.6 ps, TNS -66,345.1 ps, hold -166.9 ps in the flow's own extraction (the repair's repeaters timed on no wire) | eco-engine-7 on route-engine-10 |
+| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac) |
 | Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4 |
 | Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e) |
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
 | Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 in the shard after its ECO | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1 |
-| SLVT share | at most 25% a level | engine 0.9% | route-engine-6 (RTL 127f69b, flow f7c8d50) |
-| Engine IR drop | 2% a rail | 1.43% and 1.53% | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
-| Engine power (TT, workload) | none stated | 226.0 mW | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
-| Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
-| Engine slew | 0.32 ns at SS on every pin | 188 pins over, worst 0.426 ns at a shard's dispatch pin (open) | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
-| Engine clock pin slew | 60 ps at TT | 149.5 ps, 264 of 26,158 pins over (open) | signoff-engine-5 on route-engine-6 (run from 65c8120 with the RTL of 127f69b) |
-| Flat timing | 0 | func setup -108.3 ps at SS, hold -22.7 ps at FF, the engine's channel 0 receive entries (open); shift passes | scripts/flat_timing.tcl of 1364487 on route-engine-6 and the signed-off shard |
+| SLVT share | at most 25% a level | engine 1.2% | route-engine-10 (RTL bac613b) |
+| Engine IR drop | 2% a rail | 1.43% and 1.52% | signoff-engine-6 on route-engine-10 |
+| Engine power (TT, workload) | none stated | 228.0 mW | signoff-engine-6 on route-engine-10 |
+| Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-6 on route-engine-10 |
+| Engine slew | 0.32 ns at SS on every pin | 264 pins over, worst 0.902 ns on the dispatch nets into u_shard1 (open) | signoff-engine-6 on route-engine-10 |
+| Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 150.8 ps, 534 of 27,167 pins over; port skew 64.0 ps at SS, 153 of 1,308 registers over (open) | signoff-engine-6 on route-engine-10 |
+| Flat timing | 0 | func setup -107.2 ps at SS, hold -13.2 ps at SS and -23.0 ps at FF (channel 0 receive entries behind u_shard0), shift hold -5.7 ps at FF (open) | scripts/flat_timing.tcl of 3a78fdd on route-engine-10 and the signed-off shard |
 | Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's three pass again on the signed-off shard (5543b8e) |
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 (shard settings of 8cbb3e5, flow of fc158da) |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
-Sign-off figures of the engine are in runs/engine_route4.rst (signoff-engine-5),
+Sign-off figures of the engine are in runs/engine_route9.rst (signoff-engine-6),
 those of the shard and its ECO in runs/engine_route5.rst, and all of them in
 runs/signoff.csv. The engine's mutant and coverage figures (bench-9) come from
 `signoff run signoff/kvc_engine.toml --only design,bench` and `--only
@@ -143,11 +139,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 ## Open items
 
 - The engine is not signed off (signoff/pending lists every miss with its
-  figure). Its last complete run, route-engine-6, reads -108.3 ps of setup and
-  -17.0 ps of hold after extraction, before its post-route repair. The
-  repair's detailed route (eco-engine-6) leaves two nets on M6 inside shard
-  1's outline, shorted to the shard's obstruction, and routing them again from
-  the saved database stops on DRT-1231 at a new untouched pin each time.
+  figure). Its best routed database, route-engine-10, reads -107.2 ps of setup
+  and -13.6 ps of hold at sign-off (signoff-engine-6), before any post-route
+  repair. The worst paths run from the receive entries' selects through
+  fifteen stages into the scheduler's words.
+- The post-route repair of 3a78fdd took route-engine-10 to -386.6 ps
+  (eco-engine-7): its repair_design added 411 repeaters that it timed on no
+  wire (EST-0027), BUFx2 cells that then drove up to 89 fF, and one clock-pin
+  buffer for the far pins of a long leaf net gave a pin 471.9 ps of slew. The
+  round now reads a placement estimate with the extraction over it, so that
+  only the nets it changes are estimated, and gives each cluster of far clock
+  pins its own buffer (runs/engine_route9.rst). That round (eco-engine-8) had
+  reached its detailed route when this was written.
 - The kit update's ECO on route-engine-6 (eco-kit-engine-1) ends its detailed
   route with 114 violations, all inside shards 1 and 2 on 19 dispatch nets and
   the repair's buffers on them. Its incremental global route ended with
@@ -176,7 +179,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   (route-engine-10, no post-route repair), every group comes out 40.4 to 81.3
   ps earlier than that estimate, unevenly, so the groups' means spread 91.9 ps
   (535.7 to 627.6 ps), and setup reads -107.2 ps (TNS -7,174.1 ps) and hold
-  -13.6 ps; the detailed route ended with no violation.
+  -13.6 ps; the detailed route ended with no violation. The clock nets'
+  extracted wire capacitance is 0.88 of the clock route's estimate (0.82 on
+  the trunk nets, 0.71 on the delay buffers' short nets, clock-cap-1), which
+  carries the capacitance scale fitted on signal nets; the estimate has not
+  been changed.
 - The global-route stage's repair reaches -23.3 ps on the stage's own route of
   every net together, and the clock and other routes after it read -72.4 ps
   (grt-engine-10c); the loss between the two has not been traced net by net.
@@ -188,7 +195,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   hold repair took 3,907 buffers (614 at the receive entries' D pins) where
   route-engine-9's took 225, and 6,054 endpoints stood within the 10 ps
   margin at global route. Hold at FF from the shards' outputs into the receive
-  entries read -22.7 ps in flat timing on route-engine-6 with the signed-off
+  entries read -23.0 ps in flat timing on route-engine-10 with the signed-off
   shard.
 - The tree stage's root delay overshoots: its six buffers moved the tree by
   22.6 ps each against the 18 ps step that it assumes, so the tree stands
