@@ -81,10 +81,11 @@ shard's own SPEF and a probe repair (``repair_design -max_wire_length 20``,
   while its new nets took their incremental routes' estimate (``net3305``:
   2.75 fF). The incremental route then ended normally.
 
-The repair stage now takes the second order where the block sets
-``eco_estimate_new_nets`` (the engine), so that the nets the repair adds or
-changes are timed on their incremental routes and all others on their
-extraction.
+On the engine the second order failed (below), so the repair stage, where the
+block sets ``eco_estimate_new_nets`` (the engine), starts the incremental
+route, runs ``check_placement``, reads a placement estimate and then the
+extraction over it. The nets the repair adds or changes are then timed on the
+placement estimate and all others on their extraction.
 
 The clock-pin buffers now go one to each cluster of far pins that lie within
 ``eco_clock_cluster_um`` (15 um for the engine) of the cluster's first pin, in
