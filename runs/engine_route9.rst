@@ -186,8 +186,43 @@ on a net that its route did not reach (RSZ-0074)::
     Maximum resident set size (kbytes): 9590232
 
 No EST-0027 appeared, and the repair met its 20 ps setup margin and its 2 ps
-hold margin on its own timing. The detailed route runs at 14 threads, as
-route-engine-10's did.
+hold margin on its own timing. The detailed route ran at 14 threads, as
+route-engine-10's did, beside a CI trial on three cores, and the final stage
+extracted the result::
+
+    violations by iteration: 80452 16969 13226 695 71 4 4 6 0
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 1:48:40
+    Maximum resident set size (kbytes): 40859540
+    worst slack max -335.6
+    worst slack min -88.4
+    tns max -23977.9
+    standard cells 109023, SLVT 2040 (1.9%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine, repository's RTL
+     - route-engine-10
+     - eco-engine-7
+     - eco-engine-8
+   * - setup WNS, TNS (ps)
+     - -107.2, -7,174.1
+     - -386.6, -66,345.1
+     - -335.6, -23,977.9
+   * - hold WNS (ps)
+     - -13.6
+     - -166.9
+     - -88.4 (``g_channel[0].u_receive.entry[2485]``)
+
+The round is still far worse than its input. The worst path, channel 0's
+``value_select[53]`` into ``u_scheduler.second_word[201]``, passes the round's
+repeater ``wire38565`` (BUFx12f), whose stage takes 253.5 ps behind a BUFx2
+driving 46.7 fF, and an OR3x1 after it takes 215.9 ps. So the new nets still
+come out much longer than the repair's placement estimate, by their routes or
+by the legalizer's moves; which of the two was not read. The post-route round
+therefore stays out of the engine's flow: its final stage starts from the
+detailed route again (``route_eco 0``), as route-engine-10's did, and the kit
+update's ECO keeps the round with these settings.
 
 Sign-off of route-engine-10 (signoff-engine-6)
 ----------------------------------------------
@@ -224,4 +259,6 @@ FF (``u_response.compare_stage[12]``), which passed on route-engine-6.
 What follows
 ------------
 
-Filled in as the runs below end.
+The routes and places of the repair's new nets against its estimate
+(eco-engine-8), the clock estimate's scale, and the receive entries' select
+logic on the worst paths.

@@ -1541,3 +1541,14 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - engine_route9.rst (FAIL func; shift hold -5.7 ps at FF; the clock sessions pass)
+   * - eco-engine-8
+     - kvc_engine, route-engine-10's 5_route, post-route repair stage of 1ae60fd at 8 threads, detailed route at 14 threads and the final stage, in a scratch copy
+     - final database, extracted
+     - -335.6 (+20.1 on the repair's own timing)
+     - -23,977.9
+     - -88.4
+     - 
+     - 0
+     - 109,023
+     - 118,415
+     - engine_route9.rst; the new nets still longer than their placement estimate; 1:48 h and 40.9 GB for the detailed route

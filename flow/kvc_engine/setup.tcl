@@ -110,7 +110,10 @@ set clock_default_rule 1
 # capacitance took 29.9 ps of setup and 7.8 ps of hold from route-engine-5
 # (kit-cost-1). The repair asks for the plan's 20 ps of setup and leaves hold
 # to the kit update's own repair, so that it touches few nets.
-set route_eco 1
+# The final stage starts from the detailed route, without the post-route
+# repair, since that repair took route-engine-10 from -107.2 ps to -335.6 ps
+# (eco-engine-8). The settings below still serve the kit update's ECO.
+set route_eco 0
 set eco_setup_margin 20.0
 set eco_hold_margin 2.0
 # signoff holds clock pins to 60 ps of slew at TT; the repair takes those over

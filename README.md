@@ -24,8 +24,8 @@ routes (runs/engine_route7.rst, runs/engine_route8.rst). The post-route repair
 as it stood made route-engine-10 worse (-386.6 ps, eco-engine-7), because its
 repair timed the repeaters it added on no wire. The round now times new nets
 on a placement estimate and clusters its clock-pin buffers
-(runs/engine_route9.rst); that round had not finished its detailed route when
-this was written. The late kit update is built by script and checked. Its ECO
+(runs/engine_route9.rst), which still reads -335.6 ps after routing
+(eco-engine-8). The late kit update is built by script and checked. Its ECO
 signs off on the shard (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2). On
 the engine it ran only from route-engine-6 (eco-kit-engine-1,
 runs/engine_eco.rst), whose detailed route left 114 violations where dispatch
@@ -149,8 +149,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   buffer for the far pins of a long leaf net gave a pin 471.9 ps of slew. The
   round now reads a placement estimate with the extraction over it, so that
   only the nets it changes are estimated, and gives each cluster of far clock
-  pins its own buffer (runs/engine_route9.rst). That round (eco-engine-8) had
-  reached its detailed route when this was written.
+  pins its own buffer (runs/engine_route9.rst). That round (eco-engine-8)
+  still reads -335.6 ps of setup and -88.4 ps of hold after routing, since its
+  new nets come out much longer than its estimate, so the engine's final
+  stage now starts from its detailed route without that round (route_eco 0
+  in flow/kvc_engine/setup.tcl), as route-engine-10 did.
 - The kit update's ECO on route-engine-6 (eco-kit-engine-1) ends its detailed
   route with 114 violations, all inside shards 1 and 2 on 19 dispatch nets and
   the repair's buffers on them. Its incremental global route ended with
