@@ -98,7 +98,7 @@ proc changed_nets {signatures places} {
 }
 
 # Register clock pins whose slew at the corner exceeds the limit are taken off
-# their leaf net by a buffer at their centroid. A pin within the limit at the
+# their leaf net, one buffer at the centroid of each cluster (pin_clusters). A pin within the limit at the
 # slowest corner is within it at every corner, so only the others are read at
 # the corner that the limit names.
 proc fix_clock_pin_slew {corner limit_ps buffer_master {cluster_um 0}} {

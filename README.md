@@ -61,12 +61,12 @@ clean `make signoff` has run in one go.
 | Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e) |
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
 | Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 in the shard after its ECO | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1 |
-| SLVT share | at most 25% a level | engine 1.2% | route-engine-10 (RTL bac613b) |
-| Engine IR drop | 2% a rail | 1.43% and 1.52% | signoff-engine-6 on route-engine-10 |
-| Engine power (TT, workload) | none stated | 228.0 mW | signoff-engine-6 on route-engine-10 |
-| Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-6 on route-engine-10 |
-| Engine slew | 0.32 ns at SS on every pin | 264 pins over, worst 0.902 ns on the dispatch nets into u_shard1 (open) | signoff-engine-6 on route-engine-10 |
-| Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 150.8 ps, 534 of 27,167 pins over; port skew 64.0 ps at SS, 153 of 1,308 registers over (open) | signoff-engine-6 on route-engine-10 |
+| SLVT share | at most 25% a level | engine 1.2% | route-engine-10 (RTL bac613b, flow of 69146ac) |
+| Engine IR drop | 2% a rail | 1.43% and 1.52% | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
+| Engine power (TT, workload) | none stated | 228.0 mW | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
+| Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
+| Engine slew | 0.32 ns at SS on every pin | 264 pins over, worst 0.902 ns on the dispatch nets into u_shard1 (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
+| Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 150.8 ps, 534 of 27,167 pins over; port skew 64.0 ps at SS, 153 of 1,308 registers over (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Flat timing | 0 | func setup -107.2 ps at SS, hold -13.2 ps at SS and -23.0 ps at FF (channel 0 receive entries behind u_shard0), shift hold -5.7 ps at FF (open) | scripts/flat_timing.tcl of 3a78fdd on route-engine-10 and the signed-off shard |
 | Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's three pass again on the signed-off shard (5543b8e) |
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 (shard settings of 8cbb3e5, flow of fc158da) |
