@@ -318,9 +318,10 @@ the compactor, meet on one key, bucket, slot, segment or bank.
      - The hold register takes every counter and live-byte count from one
        core cycle. An event of that cycle is in this snapshot or the next.
    * - Error injection against a SET
-     - Exactly one SET record write is altered. If no SET is in flight when
-       the acknowledged frame leaves ``ring_out``, it is the next SET
-       accepted. With SETs in flight it is one of them or a later one.
+     - Exactly one SET record write is altered. If no SET is in flight
+       (accepted and not yet answered) when the arming frame enters
+       ``ring_in``, it is the next SET accepted. With SETs in flight it is one
+       of them or a later one.
    * - Threshold write against a cleaning
      - The core takes the new value within a few core cycles. Which decision
        of a running cleaning first sees it is free.
@@ -344,20 +345,20 @@ the pin changes. Minimum lengths are in the specification, section Reset.
      - ``rst_n`` asserted, and until the core is ready
      - ``rst_ring_n`` asserted
    * - ``req_ready``
-     - Low from the third ``clk`` edge after the pin falls until all shards
-       have cleared their buckets. It rises at most 300 ``clk`` cycles after
-       the pin rises.
+     - Low by the fourth ``clk`` edge after the pin falls at the latest, until
+       all shards have cleared their buckets. It rises at most 300 ``clk``
+       cycles after the pin rises.
      - Not affected
    * - ``req_valid``
      - A request taken after the pin falls may be dropped with no response.
      - Not affected
    * - ``resp_valid``
-     - Low from the third ``clk`` edge after the pin falls. Responses not
-       yet taken are lost.
+     - Low by the fourth ``clk`` edge after the pin falls at the latest.
+       Responses not yet taken are lost.
      - Not affected
    * - ``ring_in_ready``
      - Not affected
-     - Low from the third ``clk_ring`` edge after the pin falls at the latest,
+     - Low by the fourth ``clk_ring`` edge after the pin falls at the latest,
        and in every ring cycle in which the ring logic is in reset. It rises
        2 ring cycles after the synchronized ring reset releases, which is no
        later than the fifth edge after the pin rises.
@@ -365,8 +366,8 @@ the pin changes. Minimum lengths are in the specification, section Reset.
      - Not affected, frames keep flowing
      - Low while the ring logic is in reset. Frames in the ring are lost.
    * - Ring ``ack``
-     - Snapshot writes and arming writes get no ack and have no effect. Other
-       accesses are acknowledged as usual.
+     - Snapshot writes of 1 and arming writes get no ack and have no effect.
+       Other accesses are acknowledged as usual.
      - No frame moves
 
 What each reset clears inside the engine is given in the specification, section
@@ -377,7 +378,8 @@ sees this through a synchronizer, so an access that needs the core gets no ack
 if it enters ``ring_in`` more than 4 ring cycles after ``rst_n`` falls and
 leaves ``ring_out`` before ``req_ready`` first rises after the reset. It is
 acknowledged if it enters more than 4 ring cycles after ``req_ready`` rises. In
-the two 4-cycle windows the ack is free.
+the two 4-cycle windows the ack is free. After a ring reset alone, the ring sees
+the core ready from the first frame that it takes.
 
 Register ring
 -------------
@@ -410,6 +412,11 @@ A frame enters at a ``clk_ring`` edge at which ``ring_in_valid`` and
 leaves with ``ring_out_valid`` high for one cycle. There is no ready on the
 output. Frames leave in the order they entered, each 3 ring cycles after entry.
 ``ring_in_ready`` is low only during a ring reset.
+
+The control node acts at the edge at which a frame enters, node 1 one ring cycle
+later and node 2 two. ``ring_out_valid`` is high in the next cycle, so a
+controller samples the frame at the third ``clk_ring`` edge after the one that
+took it.
 
 The addressed node performs the access and sets ``ack``. The ack bit of an
 entering frame is ignored, so a frame leaves with ack 1 only if a node took the

@@ -6,7 +6,11 @@ The chip carries two engines, one for each 400 GbE port. An engine takes GET and
 SET requests from the protocol engine, finds each key in one of four shard
 partitions, keeps the records in a log-structured value store at the top and
 returns one response per request. It is built on ASAP7 with a core clock of
-1.06 GHz and holds about 98,000 placed cells and 24 SRAMs.
+1.06 GHz and holds 24 SRAMs. Synthesis gives 173,102 cells (four shards of
+20,811 and 89,858 in the top, runs route-shard-2 and route-engine-7), and the
+level check counted 210,142 placed cells (route-engine-6 with route-shard-2).
+The requirements estimated about 98,000 cells, of which 18,000 in the top's own
+logic.
 
 .. list-table::
    :header-rows: 1
@@ -616,9 +620,10 @@ GET latency
 
 GET latency is counted in ``clk`` cycles from the edge at which the request is
 taken to the first edge at which ``resp_valid`` is seen high. It must be at most
-14 for a GET hit with nothing else in flight. Cycle *n* below is the cycle after
-the *n*-th edge that follows the one at which the request is taken, with the
-register that holds the request in that cycle.
+14 for a GET hit with nothing else in flight. Cycle *n* below follows the
+(*n* - 1)-th edge after the one at which the request is taken, so the ingress
+buffer, loaded at the handshake, holds the request in cycle 1. Each row gives
+the register that holds the request in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -775,8 +780,12 @@ Bucket port load
 
 At one request a cycle each shard sees 0.25 requests a cycle on average. With
 the write-backs, CHECKs and MOVEs of the 3 to 1 mix its macro port is about 60%
-busy, and the 8-entry queue absorbs bursts. A hot key costs no extra port
-cycles, because of the forwarding rule above.
+busy. A burst to one shard (15 to 20 of 32 consecutive requests) can still
+take all 8 of its dispatch credits while its 6 result credits are on their way
+round their 6-cycle loop, and ``req_ready`` then falls for a cycle or two. In
+sustained traffic this happens in about one window of 8,192 cycles in a
+hundred (section Measured rates). A hot key costs no extra port cycles,
+because of the forwarding rule above.
 
 SET-only streams
 ~~~~~~~~~~~~~~~~
@@ -842,6 +851,14 @@ barred read 0.9998. With 10 response places (8 queue entries) in place of 8,
 the idle cycles no longer reach the shard's credits, and the workload run reads
 1.0000 in both window placements. The two entries add 320 value bits each, with
 their summaries, to the response stage.
+
+The workload run measures one window. Over 16 consecutive windows after the
+same warm-up, for seeds 1 to 64 (rate-probe-2), 10 of the 1,024 windows took
+8,190 or 8,191 requests, so 15 cycles were lost in 8.4 million (0.99999 a
+cycle). Each loss follows a burst to one shard that held all of its dispatch
+credits, so the engine sustains one request a cycle, and a single window can
+read 0.9998. With one window a run, 1 of 2,048 seeds lost a cycle
+(rate-probe-1).
 
 .. list-table::
    :header-rows: 1

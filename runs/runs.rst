@@ -1552,3 +1552,25 @@ late, and are filled only for the routed runs whose records give them.
      - 109,023
      - 118,415
      - engine_route9.rst; the new nets still longer than their placement estimate; 1:48 h and 40.9 GB for the detailed route
+   * - rate-probe-1
+     - kvc_engine bench, RTL and bench of 4120c49, Verilator outside sign-off
+     - workload, one window, seeds 1 to 2,048
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_workload.rst; seed 277 took 8,191 of 8,192
+   * - rate-probe-2
+     - kvc_engine bench of 4120c49 with tests/cases/workload_windows.diff
+     - workload, 16 consecutive windows, seeds 1 to 128
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_workload.rst; 10 of 1,024 windows short for seeds 1 to 64 (15 cycles), 9 for 65 to 128 (15 cycles)

@@ -7,7 +7,11 @@ partitions, keeps the records in a log-structured value store of sixteen SRAMs
 with SEC-DED, cleans that log with a compactor that runs alongside the traffic,
 and answers on a 384-bit response bus. A register ring on its own 100 MHz clock
 sets thresholds and reads counters. The target is ASAP7 at 1.06 GHz (0.943 ns at
-SS, 0.63 V, 100 C), about 98,000 cells and 24 SRAMs.
+SS, 0.63 V, 100 C). As built, the engine synthesizes to 173,102 cells (four
+shards of 20,811 and the top's 89,858, route-shard-2 and route-engine-7) with
+24 SRAMs, and the level check counted 210,142 placed cells on route-engine-6
+with route-shard-2. The requirements estimated about 98,000 cells, of which
+18,000 in the top's own logic.
 
 ![The routed engine, run route-engine-6: the four shards along the north edge, the band under them and the value store with its corridor, drawn with the signal routing](runs/kvc_engine_route4.png)
 
@@ -38,7 +42,7 @@ clean `make signoff` has run in one go.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | GET hit latency | at most 14 cycles | 14 | signoff-shard-7 (5543b8e), RTL of bac613b |
-| One-word rate, compactor running | 1.0 request a cycle | 1.0 | signoff-shard-7 (5543b8e), RTL of bac613b, run workload |
+| One-word rate, compactor running | 1.0 request a cycle | 1.0 in the bench's window; a burst to one shard can hold req_ready low for a cycle or two, in 10 of 1,024 consecutive windows of 8,192 cycles (0.99999 a cycle) | signoff-shard-7 (5543b8e), RTL of bac613b, run workload; rate-probe-2 (RTL of 4120c49) |
 | Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-7 (5543b8e), RTL of bac613b, run two_word |
 | SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-7 (5543b8e), RTL of bac613b, run set_only |
 | Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-7 (5543b8e), RTL of bac613b, run buckets |
