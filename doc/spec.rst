@@ -782,7 +782,7 @@ At one request a cycle each shard sees 0.25 requests a cycle on average. With
 the write-backs, CHECKs and MOVEs of the 3 to 1 mix its macro port is about 60%
 busy. A burst to one shard (15 to 20 of 32 consecutive requests) can still
 take all 8 of its dispatch credits while its 6 result credits are on their way
-round their 6-cycle loop, and ``req_ready`` then falls for a cycle or two. In
+round their 6-cycle loop, and ``req_ready`` then falls for one to three cycles. In
 sustained traffic this happens in about one window of 8,192 cycles in a
 hundred (section Measured rates). A hot key costs no extra port cycles,
 because of the forwarding rule above.

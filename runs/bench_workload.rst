@@ -101,6 +101,6 @@ read from its RTL and not probed.
 
 The requirement of one request a cycle sustained is met (0.99999 a cycle), and
 the specification and README now say that a burst to one shard can hold
-``req_ready`` low for a cycle or two. A deeper queue or more result credits
+``req_ready`` low for one to three cycles. A deeper queue or more result credits
 were not tried. Seeds 65 to 128 were not diagnosed, and the two-word workload
 was not run over consecutive windows.

@@ -42,7 +42,7 @@ clean `make signoff` has run in one go.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | GET hit latency | at most 14 cycles | 14 | signoff-shard-7 (5543b8e), RTL of bac613b |
-| One-word rate, compactor running | 1.0 request a cycle | 1.0 in the bench's window; a burst to one shard can hold req_ready low for a cycle or two, in 10 of 1,024 consecutive windows of 8,192 cycles (0.99999 a cycle) | signoff-shard-7 (5543b8e), RTL of bac613b, run workload; rate-probe-2 (RTL of 4120c49) |
+| One-word rate, compactor running | 1.0 request a cycle | 1.0 in the bench's window; a burst to one shard can hold req_ready low for one to three cycles, in 10 of 1,024 consecutive windows of 8,192 cycles (0.99999 a cycle) | signoff-shard-7 (5543b8e), RTL of bac613b, run workload; rate-probe-2 (RTL of 4120c49) |
 | Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-7 (5543b8e), RTL of bac613b, run two_word |
 | SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-7 (5543b8e), RTL of bac613b, run set_only |
 | Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-7 (5543b8e), RTL of bac613b, run buckets |
