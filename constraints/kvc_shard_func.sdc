@@ -30,8 +30,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 #   outputs  two BUFx4 stages and the wire 105 ps, late-derated to 110 ps, plus the
 #            receiving register's setup of 36 ps and the skew, 176 ps, so 200 ps
 # At FF the top's register and one repeater give at least 47 ps, early-derated to
-# 45 ps, less the skew, 15 ps. The receiving register holds for 2 ps, and the
-# shortest wire and repeater give 19 ps, so the skew leaves 13 ps, rounded to 15 ps.
+# 45 ps, less the skew, so inputs arrive no earlier than 15 ps. On the output side
+# the shortest wire and repeater give 19 ps, and the receiving register holds for
+# 2 ps behind a clock up to 30 ps late, so an output must hold until 13 ps after
+# the reference edge. That is a minimum output delay of -13 ps, rounded to -15 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -41,4 +43,4 @@ set_input_delay {*}$outside -min 15 $inputs
 
 set outputs [get_ports {init_done disp_credit fix_credit chan_valid chan_data[*] scan_out[*]}]
 set_output_delay {*}$outside -max 200 $outputs
-set_output_delay {*}$outside -min 15 $outputs
+set_output_delay {*}$outside -min -15 $outputs

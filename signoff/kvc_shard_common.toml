@@ -21,7 +21,7 @@ sdc = ["constraints/kvc_shard_shift.sdc"]
 [[timing.port]]
 name = "*"
 input_ns = [0.015, 0.2]
-output_ns = [0.015, 0.2]
+output_ns = [-0.015, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
