@@ -37,9 +37,15 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n disp_valid disp_data[*] fix_valid fix_data[*] chan_credit scan_en scan_in[*]}]
+set inputs [get_ports {rst_n disp_valid disp_data[*] fix_valid fix_data[*] chan_credit scan_en}]
 set_input_delay {*}$outside -max 200 $inputs
 set_input_delay {*}$outside -min 15 $inputs
+
+# The chain inputs keep the minimum of shift mode, -15 ps, because the flow
+# repairs hold on this SDC alone.
+set chain_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 200 $chain_inputs
+set_input_delay {*}$outside -min -15 $chain_inputs
 
 set outputs [get_ports {init_done disp_credit fix_credit chan_valid chan_data[*] scan_out[*]}]
 set_output_delay {*}$outside -max 200 $outputs
