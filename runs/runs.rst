@@ -1574,3 +1574,47 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - bench_workload.rst; 10 of 1,024 windows short for seeds 1 to 64 (15 cycles), 9 for 65 to 128 (15 cycles)
+   * - route-shard-3
+     - kvc_shard, 32af119 (output minimum -15 ps), clean build folder, make at six threads
+     - detailed route, then the post-route repair's detailed route (not finished when recorded)
+     - -51.8 (routed, extracted, before the repair)
+     - 
+     - +7.7 (before the repair)
+     - 
+     - 0 (first detailed route, 2:14 h)
+     - 28,033
+     - 7,231
+     - shard_budget.rst; global route -29.3 ps, TNS -5,443.5 ps
+   * - slack-shard-budget-1
+     - kvc_shard, route-shard-3's detailed route through the final stage without the repair, checkout of 32af119
+     - signoff --only slack
+     - -51.8
+     - 
+     - -9.4 (FF, shift)
+     - 
+     - 
+     - 
+     - 
+     - shard_budget.rst; scan_in[3] into chain 3's first flop; func hold +9.3 ps, outputs pass
+   * - slack-shard-budget-2
+     - the same database, checkout of 4120c49 (earlier budget)
+     - signoff --only slack
+     - -51.8
+     - 
+     - +5.6 (FF, shift)
+     - 
+     - 
+     - 
+     - 
+     - shard_budget.rst
+   * - route-shard-4
+     - kvc_shard, 8e197bf (chain inputs -15 ps in func mode too), route-shard-3's synthesis, build folder of its own
+     - started; not finished when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - shard_budget.rst

@@ -15,13 +15,22 @@ with route-shard-2. The requirements estimated about 98,000 cells, of which
 
 ![The routed engine, run route-engine-6: the four shards along the north edge, the band under them and the value store with its corridor, drawn with the signal routing](runs/kvc_engine_route4.png)
 
-The design is not signed off, and no release has been named. The shard is signed
-off: route-shard-2 (417 rows) with its post-route repair gives SIGNOFF PASS
-kvc_shard (signoff-shard-7, RTL of bac613b), with +15.0 ps of setup and +0.3 ps
-of hold. The engine is not. Its best routed database is route-engine-10 (the
-repository's RTL, no post-route repair), whose sign-off (signoff-engine-6)
-reads -107.2 ps of setup at SS and -13.6 ps of hold at FF, with DRC, LVS, IR
-drop, equivalence, the bench and the mutants passing. The flow routes the
+The design is not signed off, and no release has been named. The shard signed
+off on route-shard-2 (417 rows) with its post-route repair, SIGNOFF PASS
+kvc_shard (signoff-shard-7, RTL of bac613b, +15.0 ps of setup, +0.3 ps of
+hold), under a minimum output delay of +15 ps that let an output change before
+the edge. The budget is now -15 ps (runs/shard_budget.rst), and no shard laid
+out under it has signed off yet. route-shard-3, laid out again from an empty
+build folder, holds its outputs by +34.4 ps at FF on the corrected budget but
+misses shift hold at a chain input by 9.4 ps and setup by 51.8 ps before its
+post-route repair. The flow now repairs the chain inputs for the shift budget
+too, and route-shard-4 with that change had not finished when this was
+written. The engine is not signed off. Its best routed database is
+route-engine-10 (the repository's RTL, no post-route repair, laid out and
+signed off with route-shard-2's views, and lost with the old machine's build
+folder), whose sign-off (signoff-engine-6) reads -107.2 ps of setup at SS and
+-13.6 ps of hold at FF, with DRC, LVS, IR drop, equivalence, the bench and the
+mutants passing. The flow routes the
 engine's clock nets alone ahead of the others, balances the tree with the store
 macros and the shards' feeds in place, and times the global-route repair on
 routes (runs/engine_route7.rst, runs/engine_route8.rst). The post-route repair
@@ -30,7 +39,8 @@ repair timed the repeaters it added on no wire. The round now times new nets
 on a placement estimate and clusters its clock-pin buffers
 (runs/engine_route9.rst), which still reads -335.6 ps after routing
 (eco-engine-8). The late kit update is built by script and checked. Its ECO
-signs off on the shard (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2). On
+signed off on the shard from route-shard-2, under the earlier output budget
+(SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2). On
 the engine it ran only from route-engine-6 (eco-kit-engine-1,
 runs/engine_eco.rst), whose detailed route left 114 violations where dispatch
 nets run through two shards, so the engine's ECO database, its sign-off
@@ -51,8 +61,8 @@ clean `make signoff` has run in one go.
 | Coverage, engine | 90% of lines and branches | 100% of lines and branches | bench-9, RTL of bac613b |
 | Shard cells | about 20,000 | 20,811 synthesized, 28,222 routed (fill, decap and tap cells apart) | route-shard-2 with eco-shard-4 (5543b8e) |
 | Top's own cells | 88,000 planned (limit 176,000) | 89,858 synthesized | route-engine-7, RTL of bac613b |
-| Shard setup WNS at SS, sign-off | 0 | +15.0 ps | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e) |
-| Shard hold WNS, sign-off | 0 | +0.3 ps (FF, both modes) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e) |
+| Shard setup WNS at SS, sign-off | 0 | +15.0 ps on the earlier output budget; -51.8 ps on route-shard-3 before its post-route repair (open) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e); slack-shard-budget-1 (32af119) |
+| Shard hold WNS, sign-off | 0 | +0.3 ps (FF, both modes) on the earlier output budget; on the corrected budget -9.4 ps at FF in shift mode at scan_in[3], func +9.3 ps, outputs +34.4 ps, on route-shard-3 before its post-route repair (open) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e); slack-shard-budget-1 (32af119) |
 | Shard IR drop | 1% a rail | 0.51% | signoff-shard-7 (5543b8e) |
 | Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-7 (5543b8e) |
 | Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
@@ -62,7 +72,7 @@ clean `make signoff` has run in one go.
 | Engine after the post-route repair of 3a78fdd | 0 at sign-off | -386.6 ps, TNS -66,345.1 ps, hold -166.9 ps in the flow's own extraction (the repair's repeaters timed on no wire) | eco-engine-7 on route-engine-10 |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac) |
 | Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4 |
-| Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e) |
+| Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco on the earlier output budget; not run under the corrected one | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e), from route-shard-2 |
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
 | Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 in the shard after its ECO | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1 |
 | SLVT share | at most 25% a level | engine 1.2% | route-engine-10 (RTL bac613b, flow of 69146ac) |
@@ -71,8 +81,8 @@ clean `make signoff` has run in one go.
 | Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine slew | 0.32 ns at SS on every pin | 264 pins over, worst 0.902 ns on the dispatch nets into u_shard1 (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 150.8 ps, 534 of 27,167 pins over; port skew 64.0 ps at SS, 153 of 1,308 registers over (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
-| Flat timing | 0 | func setup -107.2 ps at SS, hold -13.2 ps at SS and -23.0 ps at FF (channel 0 receive entries behind u_shard0), shift hold -5.7 ps at FF (open) | scripts/flat_timing.tcl of 3a78fdd on route-engine-10 and the signed-off shard |
-| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's three pass again on the signed-off shard (5543b8e) |
+| Flat timing | 0 | func setup -107.2 ps at SS, hold -13.2 ps at SS and -23.0 ps at FF (channel 0 receive entries behind u_shard0), shift hold -5.7 ps at FF (open) | scripts/flat_timing.tcl of 3a78fdd on route-engine-10 and route-shard-2 with eco-shard-4 (earlier output budget) |
+| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's three pass again on route-shard-2 with eco-shard-4 (5543b8e) |
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 (shard settings of 8cbb3e5, flow of fc158da) |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
@@ -210,12 +220,27 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   Within the groups the tree leaves a median spread of 10.8 ps, up to 115.5 ps
   in one store group, and the store's groups end the stage at 601.0 to 614.0 ps
   against a flop median of 629.3 ps; why was not read.
-- The shard signs off with +0.3 ps of hold: its post-route repair routes every
-  net again, which moved hold by 7 ps and more against the repair's estimate
-  (the detailed route of changed nets alone crashed). Flat timing did not show
-  the shard's own paths among the ten worst.
-- The late kit update signs off on the shard (SIGNOFF PASS kvc_shard_eco). On
-  the engine its database has routing violations (above). count-banned (0
+- The shard's outputs had a minimum delay of +15 ps, 28 ps more lenient than
+  the band registers allow. With -15 ps the outputs of route-shard-3 hold by
+  +34.4 ps at FF, so that budget was not what limited the shard's hold. The
+  chain inputs missed shift hold by 9.4 ps, because the flow repairs on the
+  func SDC, which now carries their shift minimum (runs/shard_budget.rst). A
+  shard under the corrected budget has not signed off, and its views, the
+  engine's sign-off, flat timing and the shard's kit-update ECO have not been
+  run on one. The engine's figures below still come from route-engine-10 with
+  route-shard-2's views.
+- route-shard-3 reads -51.8 ps of setup before its post-route repair, where
+  route-shard-2 read -9.1 ps. It is the first shard run with the tree stage's
+  slew margins and the shared flow's later changes, and its global route
+  ended at TNS -5,443.5 ps against -223.4 ps. Its post-route detailed route
+  took much longer to converge than route-shard-2's.
+- route-shard-2 signed off with +0.3 ps of hold: its post-route repair routes
+  every net again, which moved hold by 7 ps and more against the repair's
+  estimate (the detailed route of changed nets alone crashed). Flat timing did
+  not show the shard's own paths among the ten worst.
+- The late kit update signed off on the shard from route-shard-2 under the
+  earlier output budget (SIGNOFF PASS kvc_shard_eco). On the engine its
+  database has routing violations (above). count-banned (0
   banned among 214,628 instances, the shard counted four times) and
   check-frozen-macros pass at both levels on those databases.
 - The shard's utilization reads 52.50% at placement on the locked 417 rows,
@@ -226,7 +251,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   at the via rule's pitch. A cut pitch on that connection would lower it; it
   changes the grid and has not been tried. The thread count does not change
   the memory.
-- make signoff from a clean checkout has not run in one go.
+- make signoff from a clean checkout has not run in one go. On this machine
+  the shard's first detailed route took 2:14 h at six threads and its
+  post-route detailed route over 2 h, against about 35 minutes for each of
+  route-shard-2's post-route detailed routes (runs/engine_route5.rst).
 - The bench's RESPONSE_PLACES must follow the response stage by hand; a
   mismatch left a test without effect once (fc2b71e).
 - Mutant survivors: at the engine, a same-record term stuck at 1 in the bank
