@@ -1618,3 +1618,14 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - shard_budget.rst
+   * - signoff-shard-8
+     - kvc_shard, route-shard-3 with its post-route repair, checkout of 8e3eee8
+     - signoff --only slack,clocks,electrical
+     - -2.5 (2 endpoints)
+     - -4.2
+     - -10.1 (FF, chain inputs, both modes)
+     - 
+     - 0 (post-route detailed route, 2:41 h)
+     - 
+     - 
+     - shard_budget.rst; clocks and electrical pass

@@ -75,7 +75,21 @@ the first passes, 114 at the twelfth), where route-shard-3's first detailed
 route took 2:14 h to reach 0. It was laid out with the chain inputs at +15 ps
 in func mode, so it cannot close shift hold, and a run with 8e197bf
 (route-shard-4, from the same synthesis in a build folder of its own) was
-started beside it. Neither had reached sign-off when this record was written.
+started beside it. The repaired route reached 0 violations after 2:41 h.
+
+``signoff run signoff/kvc_shard.toml --only slack,clocks,electrical`` on it,
+from the checkout of 8e3eee8 (signoff-shard-8)::
+
+    fail setup/func/SS: -0.002536 ns (at least 0), stage_forward$_DFF_P_/QN to channel_result[497]$_SDFF_PP0_/D; 2 of 13494 endpoints miss, by 0.004159 ns in all
+    fail hold/func/FF: -0.010137 ns (at least 0), scan_in[4] to u_request_queue.port_data[298]$_DFF_P_/SI; 6 of 13494 endpoints miss, by 0.04407 ns in all
+    fail hold/shift/FF: -0.010137 ns (at least 0), scan_in[4] to u_request_queue.port_data[298]$_DFF_P_/SI; 6 of 13492 endpoints miss, by 0.04407 ns in all
+    PASS  clocks       10 of 10 items passed, 627 s
+    PASS  electrical   13 of 13 items passed, 221 s
+
+The repair took setup from -51.8 to -2.5 ps (2 endpoints, both from
+``stage_forward``). Every hold miss is a chain input's first flop, now in func
+mode as well, since that checkout's func SDC gives the chain inputs -15 ps.
+route-shard-4 had reached its global route when this record was written.
 
 Not run
 -------

@@ -21,11 +21,12 @@ kvc_shard (signoff-shard-7, RTL of bac613b, +15.0 ps of setup, +0.3 ps of
 hold), under a minimum output delay of +15 ps that let an output change before
 the edge. The budget is now -15 ps (runs/shard_budget.rst), and no shard laid
 out under it has signed off yet. route-shard-3, laid out again from an empty
-build folder, holds its outputs by +34.4 ps at FF on the corrected budget but
-misses shift hold at a chain input by 9.4 ps and setup by 51.8 ps before its
-post-route repair. The flow now repairs the chain inputs for the shift budget
-too, and route-shard-4 with that change had not finished when this was
-written. The engine is not signed off. Its best routed database is
+build folder, holds its outputs by +34.4 ps at FF on the corrected budget.
+After its post-route repair it misses setup by 2.5 ps and hold by 10.1 ps at
+the chain inputs' first flops (signoff-shard-8), because its flow repaired
+hold on a func SDC in which the chain inputs had +15 ps. The func SDC now
+gives them the shift budget, and route-shard-4 with that change had not
+finished when this was written. The engine is not signed off. Its best routed database is
 route-engine-10 (the repository's RTL, no post-route repair, laid out and
 signed off with route-shard-2's views, and lost with the old machine's build
 folder), whose sign-off (signoff-engine-6) reads -107.2 ps of setup at SS and
@@ -61,8 +62,8 @@ clean `make signoff` has run in one go.
 | Coverage, engine | 90% of lines and branches | 100% of lines and branches | bench-9, RTL of bac613b |
 | Shard cells | about 20,000 | 20,811 synthesized, 28,222 routed (fill, decap and tap cells apart) | route-shard-2 with eco-shard-4 (5543b8e) |
 | Top's own cells | 88,000 planned (limit 176,000) | 89,858 synthesized | route-engine-7, RTL of bac613b |
-| Shard setup WNS at SS, sign-off | 0 | +15.0 ps on the earlier output budget; -51.8 ps on route-shard-3 before its post-route repair (open) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e); slack-shard-budget-1 (32af119) |
-| Shard hold WNS, sign-off | 0 | +0.3 ps (FF, both modes) on the earlier output budget; on the corrected budget -9.4 ps at FF in shift mode at scan_in[3], func +9.3 ps, outputs +34.4 ps, on route-shard-3 before its post-route repair (open) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e); slack-shard-budget-1 (32af119) |
+| Shard setup WNS at SS, sign-off | 0 | +15.0 ps on the earlier output budget; -2.5 ps on route-shard-3 with its post-route repair, 2 endpoints (open) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e); signoff-shard-8 (8e3eee8, slack, clocks and electrical) |
+| Shard hold WNS, sign-off | 0 | +0.3 ps (FF, both modes) on the earlier output budget; on the corrected budget -10.1 ps at FF at the chain inputs' first flops, outputs +34.4 ps before the repair, on route-shard-3 (open) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e); signoff-shard-8 (8e3eee8); slack-shard-budget-1 (32af119) |
 | Shard IR drop | 1% a rail | 0.51% | signoff-shard-7 (5543b8e) |
 | Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-7 (5543b8e) |
 | Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
@@ -223,14 +224,15 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 - The shard's outputs had a minimum delay of +15 ps, 28 ps more lenient than
   the band registers allow. With -15 ps the outputs of route-shard-3 hold by
   +34.4 ps at FF, so that budget was not what limited the shard's hold. The
-  chain inputs missed shift hold by 9.4 ps, because the flow repairs on the
-  func SDC, which now carries their shift minimum (runs/shard_budget.rst). A
+  chain inputs missed shift hold by 9.4 ps before the post-route repair and
+  10.1 ps after it, because the flow repairs on the func SDC, which now
+  carries their shift minimum (runs/shard_budget.rst). A
   shard under the corrected budget has not signed off, and its views, the
   engine's sign-off, flat timing and the shard's kit-update ECO have not been
   run on one. The engine's figures below still come from route-engine-10 with
   route-shard-2's views.
-- route-shard-3 reads -51.8 ps of setup before its post-route repair, where
-  route-shard-2 read -9.1 ps. It is the first shard run with the tree stage's
+- route-shard-3 reads -51.8 ps of setup before its post-route repair and
+  -2.5 ps after it, where route-shard-2 read -9.1 ps and +15.0 ps. It is the first shard run with the tree stage's
   slew margins and the shared flow's later changes, and its global route
   ended at TNS -5,443.5 ps against -223.4 ps. Its post-route detailed route
   took much longer to converge than route-shard-2's.
