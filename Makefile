@@ -59,7 +59,6 @@ build/%/5_1_grt.odb: build/%/4_cts.odb flow/global_route.tcl flow/route_apart.tc
 # The router's result follows its thread count, so the engine's detailed routes
 # keep the 14 threads of route-engine-10. Nothing else fits beside their 40 GB.
 ROUTE_THREADS_kvc_engine = 14
-ROUTE_THREADS_kvc_engine_eco = 14
 
 build/%/5_route.odb: build/%/5_1_grt.odb flow/detail_route.tcl
 	BLOCK=$* $(ROUTE_THREADS_$*:%=FLOW_THREADS=%) $(OPENROAD) -log build/$*/logs/5_2_route.log flow/detail_route.tcl
@@ -232,7 +231,7 @@ $(ECO_LEVELS:%=build/%_eco/7_eco_grt.odb): build/%_eco/7_eco_grt.odb: build/%/6_
 build/kvc_engine_eco/7_eco_grt.odb: $(SHARD_ECO_VIEWS)
 
 $(ECO_LEVELS:%=build/%_eco/7_eco.odb): build/%_eco/7_eco.odb: build/%_eco/7_eco_grt.odb flow/detail_route.tcl
-	$(ECO_ENV) ROUTE_FROM=7_eco_grt ROUTE_TO=7_eco $(ROUTE_THREADS_$*_eco:%=FLOW_THREADS=%) $(OPENROAD) -log build/$*_eco/logs/7_eco.log flow/detail_route.tcl
+	$(ECO_ENV) ROUTE_FROM=7_eco_grt ROUTE_TO=7_eco $(ROUTE_THREADS_$*:%=FLOW_THREADS=%) $(OPENROAD) -log build/$*_eco/logs/7_eco.log flow/detail_route.tcl
 
 $(ECO_LEVELS:%=build/%_eco/6_final.odb): build/%_eco/6_final.odb: build/%_eco/7_eco.odb flow/finish.tcl
 	$(ECO_ENV) FINISH_FROM=7_eco $(OPENROAD) -log build/$*_eco/logs/6_final.log flow/finish.tcl
