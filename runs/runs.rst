@@ -1576,7 +1576,7 @@ late, and are filled only for the routed runs whose records give them.
      - bench_workload.rst; 10 of 1,024 windows short for seeds 1 to 64 (15 cycles), 9 for 65 to 128 (15 cycles)
    * - route-shard-3
      - kvc_shard, 32af119 (output minimum -15 ps), clean build folder, make at six threads
-     - detailed route, then the post-route repair's detailed route (not finished when recorded)
+     - final database, GDS and views after the post-route repair (its detailed route 2:41 h, 0 violations)
      - -51.8 (routed, extracted, before the repair)
      - 
      - +7.7 (before the repair)
@@ -1609,7 +1609,7 @@ late, and are filled only for the routed runs whose records give them.
      - shard_budget.rst
    * - route-shard-4
      - kvc_shard, 8e197bf (chain inputs -15 ps in func mode too), route-shard-3's synthesis, build folder of its own
-     - started; not finished when recorded
+     - first detailed route, cut off by the session's end
      - 
      - 
      - 

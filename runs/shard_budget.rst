@@ -89,7 +89,20 @@ from the checkout of 8e3eee8 (signoff-shard-8)::
 The repair took setup from -51.8 to -2.5 ps (2 endpoints, both from
 ``stage_forward``). Every hold miss is a chain input's first flop, now in func
 mode as well, since that checkout's func SDC gives the chain inputs -15 ps.
-route-shard-4 had reached its global route when this record was written.
+route-shard-4 was in its first detailed route at the session's end, which
+cut it off.
+
+.. figure:: kvc_shard_route3.png
+
+   route-shard-3 after its post-route repair, drawn with its signal routing:
+   the two bucket macros against the north edge and the logic around and
+   below them.
+
+A ``make`` of the layout picture after 8e197bf took the func SDC as changed
+and rebuilt ``build/kvc_shard`` from the floorplan to the global route before
+it was stopped, so that folder's stages up to ``5_1_grt`` are of 8e197bf and
+its later stages and final files are route-shard-3's. The picture was drawn
+from route-shard-3's final DEF by the rule's own command.
 
 Not run
 -------
