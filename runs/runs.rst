@@ -1608,16 +1608,16 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - shard_budget.rst
    * - route-shard-4
-     - kvc_shard, 8e197bf (chain inputs -15 ps in func mode too), route-shard-3's synthesis, build folder of its own
-     - first detailed route, cut off by the session's end
+     - kvc_shard, 8e197bf (chain inputs -15 ps in func mode too), route-shard-3's synthesis, make at six threads, through the repair stage in a build folder of its own and from there in build/kvc_shard
+     - final database, GDS and views after the post-route repair (its detailed route 2:26 h, 0 violations)
+     - +38.5 (routed, extracted, before the repair)
      - 
+     - +8.9 (before the repair)
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - shard_budget.rst
+     - 0 (first detailed route, 1:54 h)
+     - 28,183
+     - 4,368.3
+     - shard_budget.rst; global route +11.3 ps
    * - signoff-shard-8
      - kvc_shard, route-shard-3 with its post-route repair, checkout of 8e3eee8
      - signoff --only slack,clocks,electrical
@@ -1629,3 +1629,36 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - shard_budget.rst; clocks and electrical pass
+   * - slack-shard-budget-3
+     - kvc_shard, route-shard-4's detailed route through the final stage without the repair, checkout of 8e197bf
+     - signoff --only slack, then --only clocks,electrical
+     - +38.5
+     - 
+     - +8.9 (FF)
+     - 
+     - 
+     - 
+     - 
+     - shard_budget.rst; clocks fail on one clock pin at 60.51 ps against 60 at TT, electrical passes
+   * - signoff-shard-9
+     - kvc_shard, route-shard-4 with its post-route repair, working tree of b46801e
+     - whole signoff run with --record
+     - +34.2
+     - 
+     - +1.7 (FF, a scan hop)
+     - 
+     - 
+     - 28,183
+     - 4,368.3
+     - shard_budget.rst (FAIL: slack, only the pending row kvc_shard:slack with nothing under it)
+   * - signoff-shard-10
+     - kvc_shard, the same database, the pending row removed
+     - whole signoff run with --record
+     - +34.2
+     - 
+     - +1.7 (FF, a scan hop)
+     - 
+     - 
+     - 28,183
+     - 4,368.3
+     - shard_budget.rst (SIGNOFF PASS kvc_shard; IR 0.50%, 17.8 mW, mutants 29 of 30)

@@ -89,28 +89,145 @@ from the checkout of 8e3eee8 (signoff-shard-8)::
 The repair took setup from -51.8 to -2.5 ps (2 endpoints, both from
 ``stage_forward``). Every hold miss is a chain input's first flop, now in func
 mode as well, since that checkout's func SDC gives the chain inputs -15 ps.
-route-shard-4 was in its first detailed route at the session's end, which
-cut it off.
-
-.. figure:: kvc_shard_route3.png
-
-   route-shard-3 after its post-route repair, drawn with its signal routing:
-   the two bucket macros against the north edge and the logic around and
-   below them.
+The session that ran it ended while route-shard-4 was in its post-route
+detailed route.
 
 A ``make`` of the layout picture after 8e197bf took the func SDC as changed
 and rebuilt ``build/kvc_shard`` from the floorplan to the global route before
-it was stopped, so that folder's stages up to ``5_1_grt`` are of 8e197bf and
-its later stages and final files are route-shard-3's. The picture was drawn
-from route-shard-3's final DEF by the rule's own command.
+it was stopped. Those rebuilt stages are byte for byte route-shard-4's up to
+the clock tree (``cmp``), which shows that the flow repeats at six threads.
+
+route-shard-4
+-------------
+
+route-shard-4 is 8e197bf from route-shard-3's synthesis, made at six threads
+in a build folder of its own. Its first detailed route took 1:54 h to 0
+violations, and its post-route repair stage ran before the session that
+started it ended. The next session moved its stages into ``build/kvc_shard``
+and ran the repair's detailed route, the final stage, the GDS and the views
+there through make, with nothing changed.
+
+Its stages read far better than route-shard-3's, from the same synthesis,
+although only the chain inputs' minimum delay in the func SDC differs. The
+tree stage added 3,429 hold buffers against 3,414, and from there the two runs
+part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - route-shard-3
+     - route-shard-4
+   * - global route, after its repair
+     - -29.3
+     - +11.3
+   * - routed and extracted, setup (repair stage's own timing)
+     - -51.8
+     - +38.5
+   * - routed and extracted, hold
+     - +7.7
+     - +8.9
+
+We did not trace which of the tree stage's changes moved setup by 90 ps.
+
+Before the post-route repair, the final stage on its detailed route in a
+scratch folder and ``signoff run signoff/kvc_shard.toml --only slack``, then
+``--only clocks,electrical``, from the checkout of 8e197bf
+(slack-shard-budget-3)::
+
+    PASS  slack        36 of 36 items passed, 198 s
+    figures: period_ns=0.943 setup_slack_ns=0.038531 hold_slack_ns=0.008932
+    FAIL  clocks       8 of 10 items passed, 607 s
+            fail slew/func/TT: 60.51 ps (at most 60), u_request_queue.entry[3560]$_DFF_P_/CLK; 1 of 6598 pins over
+    PASS  electrical   13 of 13 items passed, 203 s
+
+So the shard's hold check passes on the corrected budget before the repair,
+the chain inputs included. One clock pin is 0.5 ps over its slew limit, which
+the repair's clock-pin step takes, so the repaired database stays the final
+stage's input (route_eco 1).
+
+The repair read +38.5 ps and +8.9 ps, balanced 23 groups (285.2 to 328.3 ps at
+SS) with 30 delay buffers in 22 groups, put a BUFx4f on the one far clock pin,
+repaired one slew and added 143 hold buffers at the 131 endpoints within its
+10 ps margin. Its detailed route of every net took 2:26 h to 0 violations
+(8,202, 1,178, 719, 55, 7, 1 and 0 at the end of its passes, the fifth pass
+15 minutes on a single thread).
+
+Sign-off
+--------
+
+``signoff run signoff/kvc_shard.toml -j 6 --record`` on the final database
+(signoff-shard-9) passed every check but one, which failed only because the
+``kvc_shard:slack`` row in signoff/pending had nothing left under it::
+
+    FAIL  slack        36 of 37 items passed, 229 s
+            fail pending/*: nothing fails under the pending row kvc_shard:slack: remove the row
+    PASS  clocks       10 of 10 items passed, 822 s
+    PASS  mutants      2 of 2 items passed, 1182 s
+    figures: ... setup_slack_ns=0.034203 hold_slack_ns=0.001668 ...
+
+With the row removed, the same run again (signoff-shard-10) gave::
+
+    PASS  slack        36 of 36 items passed, 193 s
+    PASS  clocks       10 of 10 items passed, 1028 s
+    PASS  drc          3 of 3 items passed, 1212 s
+    figures: ... setup_slack_ns=0.034203 hold_slack_ns=0.001668 ...
+    SIGNOFF PASS kvc_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-shard-7 (route-shard-2, earlier budget)
+     - signoff-shard-8 (route-shard-3)
+     - signoff-shard-10 (route-shard-4)
+   * - setup at SS (ps)
+     - +15.0
+     - -2.5
+     - +34.2
+   * - hold (ps)
+     - +0.3
+     - -10.1
+     - +1.7
+   * - clock pin slew at TT (ps)
+     - pass
+     - pass
+     - 53.3 against 60
+   * - port skew at SS (ps)
+     - pass
+     - pass
+     - 31.1 against 47.15
+   * - IR drop, VDD
+     - 0.51%
+     - not run
+     - 0.50%
+   * - mutants caught
+     - 28 of 30
+     - not run
+     - 29 of 30
+
+The worst hold path is a scan hop inside the shard, from
+``u_request_queue.entry[1541]`` into ``u_fixup_queue.entry[90]/SI`` at FF,
+whose capturing group took six delay buffers in the repair's clock balance.
+The repair reported no endpoint that it could not take to its 10 ps margin
+(no RSZ-0064), and after the detailed route of every net the worst reads
++1.7 ps, as route-shard-2's moved by 7 ps and more. Flat timing has read hold
+inside a shard 4 to 6 ps worse than the shard alone, so this path may miss
+there.
+
+.. figure:: kvc_shard_route4.png
+
+   route-shard-4 after its post-route repair, drawn with its signal routing:
+   the two bucket macros against the north edge and the logic around and
+   below them.
 
 Not run
 -------
 
-- The sign-off of a shard laid out with 8e197bf, and therefore new views for
-  the top, the engine's sign-off and flat timing on them. The engine's
-  databases were lost with the old machine's build folder, and its flow to
-  detailed route takes longer than this session had left.
-- The kit update's ECO on a shard under the corrected budget. Its sign-off
-  (signoff-shard-eco-2) stands on route-shard-2 and the earlier budget.
+- The engine on route-shard-4's views, its sign-off and flat timing. The
+  engine's flow was started on those views (route-engine-11) and reached the
+  clock tree stage before this session ended; the engine's figures elsewhere
+  still come from route-engine-10 with route-shard-2's views.
+- The kit update's ECO on route-shard-4. Its sign-off (signoff-shard-eco-2)
+  stands on route-shard-2 and the earlier budget.
 - route-shard-2 itself under the corrected budget, since its database was lost.

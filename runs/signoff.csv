@@ -40,18 +40,18 @@ kvc_shard,bench_hot_key_rate,1
 kvc_shard,bench_one_word_rate,1
 kvc_shard,bench_set_only_rate,0.6406
 kvc_shard,bench_two_word_rate,0.5
-kvc_shard,cell_area_um2,4371.67
+kvc_shard,cell_area_um2,4368.26
 kvc_shard,core_area_um2,10829.2
 kvc_shard,die_area_um2,11284.2
 kvc_shard,excepted_endpoints,0
 kvc_shard,exceptions,2
-kvc_shard,hold_slack_ns,0.000345
+kvc_shard,hold_slack_ns,0.001668
 kvc_shard,period_ns,0.943
-kvc_shard,power_mw,17.8408
-kvc_shard,setup_slack_ns,0.014957
+kvc_shard,power_mw,17.8002
+kvc_shard,setup_slack_ns,0.034203
 kvc_shard,synth_cells,20811
 kvc_shard,timed_endpoints,28052
-kvc_shard,wire_length_um,230048
+kvc_shard,wire_length_um,229790
 kvc_shard_eco,bench_get_hit_latency,14
 kvc_shard_eco,bench_hot_key_rate,1
 kvc_shard_eco,bench_one_word_rate,1

@@ -15,34 +15,29 @@ with route-shard-2. The requirements estimated about 98,000 cells, of which
 
 ![The routed engine, run route-engine-6: the four shards along the north edge, the band under them and the value store with its corridor, drawn with the signal routing](runs/kvc_engine_route4.png)
 
-The design is not signed off, and no release has been named. The shard signed
-off on route-shard-2 (417 rows) with its post-route repair, SIGNOFF PASS
-kvc_shard (signoff-shard-7, RTL of bac613b, +15.0 ps of setup, +0.3 ps of
-hold), under a minimum output delay of +15 ps that let an output change before
-the edge. The budget is now -15 ps (runs/shard_budget.rst), and no shard laid
-out under it has signed off yet. route-shard-3, laid out again from an empty
-build folder, holds its outputs by +34.4 ps at FF on the corrected budget.
-After its post-route repair it misses setup by 2.5 ps and hold by 10.1 ps at
-the chain inputs' first flops (signoff-shard-8), because its flow repaired
-hold on a func SDC in which the chain inputs had +15 ps. The func SDC now
-gives them the shift budget, and route-shard-4 with that change had not
-finished when this was written. The engine is not signed off. Its best routed database is
-route-engine-10 (the repository's RTL, no post-route repair, laid out and
-signed off with route-shard-2's views, and lost with the old machine's build
-folder), whose sign-off (signoff-engine-6) reads -107.2 ps of setup at SS and
--13.6 ps of hold at FF, with DRC, LVS, IR drop, equivalence, the bench and the
-mutants passing. The flow routes the
-engine's clock nets alone ahead of the others, balances the tree with the store
-macros and the shards' feeds in place, and times the global-route repair on
-routes (runs/engine_route7.rst, runs/engine_route8.rst). The post-route repair
-as it stood made route-engine-10 worse (-386.6 ps, eco-engine-7), because its
-repair timed the repeaters it added on no wire. The round now times new nets
-on a placement estimate and clusters its clock-pin buffers
-(runs/engine_route9.rst), which still reads -335.6 ps after routing
+The design is not signed off, and no release has been named. The shard is signed
+off on route-shard-4 (417 rows) with its post-route repair, SIGNOFF PASS
+kvc_shard (signoff-shard-10, RTL of bac613b, constraints of 8e197bf, +34.2 ps of
+setup, +1.7 ps of hold), under a minimum output delay of -15 ps that holds each
+output until 13 ps after the edge, as the band's registers need
+(runs/shard_budget.rst). Its views are new, and the engine has not been laid out
+or signed off on them. The engine is not signed off. Its best routed database is
+route-engine-10 (the repository's RTL, no post-route repair, laid out and signed
+off with the views of route-shard-2, which had the earlier output budget of +15
+ps, and lost with the old machine's build folder), whose sign-off
+(signoff-engine-6) reads -107.2 ps of setup at SS and -13.6 ps of hold at FF,
+with DRC, LVS, IR drop, equivalence, the bench and the mutants passing. The flow
+routes the engine's clock nets alone ahead of the others, balances the tree with
+the store macros and the shards' feeds in place, and times the global-route
+repair on routes (runs/engine_route7.rst, runs/engine_route8.rst). The
+post-route repair as it stood made route-engine-10 worse (-386.6 ps,
+eco-engine-7), because its repair timed the repeaters it added on no wire. The
+round now times new nets on a placement estimate and clusters its clock-pin
+buffers (runs/engine_route9.rst), which still reads -335.6 ps after routing
 (eco-engine-8). The late kit update is built by script and checked. Its ECO
 signed off on the shard from route-shard-2, under the earlier output budget
-(SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2). On
-the engine it ran only from route-engine-6 (eco-kit-engine-1,
+(SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has not run on
+route-shard-4. On the engine it ran only from route-engine-6 (eco-kit-engine-1,
 runs/engine_eco.rst), whose detailed route left 114 violations where dispatch
 nets run through two shards, so the engine's ECO database, its sign-off
 (signoff-engine-eco-1) and the hand-off files built from it are not usable. No
@@ -52,21 +47,21 @@ clean `make signoff` has run in one go.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| GET hit latency | at most 14 cycles | 14 | signoff-shard-7 (5543b8e), RTL of bac613b |
-| One-word rate, compactor running | 1.0 request a cycle | 1.0 in the bench's window; a burst to one shard can hold req_ready low for one to three cycles, in 10 of 1,024 consecutive windows of 8,192 cycles (0.99999 a cycle) | signoff-shard-7 (5543b8e), RTL of bac613b, run workload; rate-probe-2 (RTL of 4120c49) |
-| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-7 (5543b8e), RTL of bac613b, run two_word |
-| SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-7 (5543b8e), RTL of bac613b, run set_only |
-| Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-7 (5543b8e), RTL of bac613b, run buckets |
+| GET hit latency | at most 14 cycles | 14 | signoff-shard-10, RTL of bac613b |
+| One-word rate, compactor running | 1.0 request a cycle | 1.0 in the bench's window; a burst to one shard can hold req_ready low for one to three cycles, in 10 of 1,024 consecutive windows of 8,192 cycles (0.99999 a cycle) | signoff-shard-10, RTL of bac613b, run workload; rate-probe-2 (RTL of 4120c49) |
+| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-10, RTL of bac613b, run two_word |
+| SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-10, RTL of bac613b, run set_only |
+| Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-10, RTL of bac613b, run buckets |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-9, RTL of bac613b |
-| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (survivor 18 caught since fc2b71e in a run on a copy of that tree) | signoff-shard-7 (5543b8e), RTL of bac613b |
+| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-10, RTL of bac613b |
 | Coverage, engine | 90% of lines and branches | 100% of lines and branches | bench-9, RTL of bac613b |
-| Shard cells | about 20,000 | 20,811 synthesized, 28,222 routed (fill, decap and tap cells apart) | route-shard-2 with eco-shard-4 (5543b8e) |
+| Shard cells | about 20,000 | 20,811 synthesized, 28,183 placed at sign-off | route-shard-4, signoff-shard-10 |
 | Top's own cells | 88,000 planned (limit 176,000) | 89,858 synthesized | route-engine-7, RTL of bac613b |
-| Shard setup WNS at SS, sign-off | 0 | +15.0 ps on the earlier output budget; -2.5 ps on route-shard-3 with its post-route repair, 2 endpoints (open) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e); signoff-shard-8 (8e3eee8, slack, clocks and electrical) |
-| Shard hold WNS, sign-off | 0 | +0.3 ps (FF, both modes) on the earlier output budget; on the corrected budget -10.1 ps at FF at the chain inputs' first flops, outputs +34.4 ps before the repair, on route-shard-3 (open) | signoff-shard-7 on route-shard-2 with eco-shard-4 (5543b8e); signoff-shard-8 (8e3eee8); slack-shard-budget-1 (32af119) |
-| Shard IR drop | 1% a rail | 0.51% | signoff-shard-7 (5543b8e) |
-| Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-7 (5543b8e) |
-| Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-2 (8cbb3e5, fc158da), scripts/check_floorplan.tcl of 65c8120 |
+| Shard setup WNS at SS, sign-off | 0 | +34.2 ps | signoff-shard-10 on route-shard-4 with its post-route repair (constraints of 8e197bf) |
+| Shard hold WNS, sign-off | 0 | +1.7 ps (FF, a scan hop inside the shard), under the corrected output budget of -15 ps; +8.9 ps before the post-route repair | signoff-shard-10 on route-shard-4; slack-shard-budget-3 (8e197bf) |
+| Shard IR drop | 1% a rail | 0.50% | signoff-shard-10 |
+| Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-10 |
+| Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-4, scripts/check_floorplan.tcl of 65c8120 |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -107.2 ps (269 endpoints, TNS -7,146 ps), hold -13.6 ps at FF and -13.2 ps at SS (open; no post-route repair) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac, detailed route at 14 threads), sign-off from 3a78fdd |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement, flow of 69146ac) |
@@ -76,20 +71,20 @@ clean `make signoff` has run in one go.
 | Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco on the earlier output budget; not run under the corrected one | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e), from route-shard-2 |
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
 | Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 in the shard after its ECO | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1 |
-| SLVT share | at most 25% a level | engine 1.2% | route-engine-10 (RTL bac613b, flow of 69146ac) |
+| SLVT share | at most 25% a level | engine 1.2%, shard 1.6% | route-engine-10 (RTL bac613b, flow of 69146ac); check-levels on route-shard-4 |
 | Engine IR drop | 2% a rail | 1.43% and 1.52% | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine power (TT, workload) | none stated | 228.0 mW | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine slew | 0.32 ns at SS on every pin | 264 pins over, worst 0.902 ns on the dispatch nets into u_shard1 (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 150.8 ps, 534 of 27,167 pins over; port skew 64.0 ps at SS, 153 of 1,308 registers over (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Flat timing | 0 | func setup -107.2 ps at SS, hold -13.2 ps at SS and -23.0 ps at FF (channel 0 receive entries behind u_shard0), shift hold -5.7 ps at FF (open) | scripts/flat_timing.tcl of 3a78fdd on route-engine-10 and route-shard-2 with eco-shard-4 (earlier output budget) |
-| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's three pass again on route-shard-2 with eco-shard-4 (5543b8e) |
-| Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-2 (shard settings of 8cbb3e5, flow of fc158da) |
+| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's scan shift (6 chains, 6,598 flops) and level check, and the four-state check, pass again on route-shard-4 (scripts of b46801e) |
+| Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-4, signoff-shard-10 |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
 Sign-off figures of the engine are in runs/engine_route9.rst (signoff-engine-6),
-those of the shard and its ECO in runs/engine_route5.rst, and all of them in
-runs/signoff.csv. The engine's mutant and coverage figures (bench-9) come from
+those of the shard in runs/shard_budget.rst (signoff-shard-10), those of the
+shard's ECO in runs/engine_route5.rst, and all of them in runs/signoff.csv. The engine's mutant and coverage figures (bench-9) come from
 `signoff run signoff/kvc_engine.toml --only design,bench` and `--only
 coverage,mutants` on the working tree of bac613b; the other bench figures from
 the shard's sign-off run, which runs the same testbench. No run has yet built
@@ -221,25 +216,22 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   Within the groups the tree leaves a median spread of 10.8 ps, up to 115.5 ps
   in one store group, and the store's groups end the stage at 601.0 to 614.0 ps
   against a flop median of 629.3 ps; why was not read.
-- The shard's outputs had a minimum delay of +15 ps, 28 ps more lenient than
-  the band registers allow. With -15 ps the outputs of route-shard-3 hold by
-  +34.4 ps at FF, so that budget was not what limited the shard's hold. The
-  chain inputs missed shift hold by 9.4 ps before the post-route repair and
-  10.1 ps after it, because the flow repairs on the func SDC, which now
-  carries their shift minimum (runs/shard_budget.rst). A
-  shard under the corrected budget has not signed off, and its views, the
-  engine's sign-off, flat timing and the shard's kit-update ECO have not been
-  run on one. The engine's figures below still come from route-engine-10 with
-  route-shard-2's views.
-- route-shard-3 reads -51.8 ps of setup before its post-route repair and
-  -2.5 ps after it, where route-shard-2 read -9.1 ps and +15.0 ps. It is the first shard run with the tree stage's
-  slew margins and the shared flow's later changes, and its global route
-  ended at TNS -5,443.5 ps against -223.4 ps. Its post-route detailed route
-  took much longer to converge than route-shard-2's.
-- route-shard-2 signed off with +0.3 ps of hold: its post-route repair routes
-  every net again, which moved hold by 7 ps and more against the repair's
-  estimate (the detailed route of changed nets alone crashed). Flat timing did
-  not show the shard's own paths among the ten worst.
+- The shard's outputs now have a minimum delay of -15 ps, and route-shard-4
+  signs off under it. The engine's figures in this file (its sign-off and flat
+  timing) still come from route-engine-10, laid out with route-shard-2's views
+  under the earlier budget of +15 ps. The engine's flow on route-shard-4's
+  views (route-engine-11) had reached the clock tree stage when this was
+  written, and the shard's kit-update ECO has not run on route-shard-4.
+- The shard holds by +1.7 ps at sign-off, on a scan hop inside it. Its
+  post-route repair asks for 10 ps of hold, and routes every net again
+  afterwards (the detailed route of changed nets alone crashed), which takes
+  7 ps and more of it. Flat timing has read hold inside a shard 4 to 6 ps
+  worse than the shard alone, so the shard may miss hold there.
+- route-shard-3 and route-shard-4 come from the same synthesis, and differ
+  only in the chain inputs' minimum delay in the func SDC. Their global routes
+  read -29.3 ps and +11.3 ps, and their detailed routes -51.8 ps and +38.5 ps
+  before the post-route repair. Which change of the tree stage moved setup by
+  that much was not traced.
 - The late kit update signed off on the shard from route-shard-2 under the
   earlier output budget (SIGNOFF PASS kvc_shard_eco). On the engine its
   database has routing violations (above). count-banned (0
@@ -254,8 +246,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   changes the grid and has not been tried. The thread count does not change
   the memory.
 - make signoff from a clean checkout has not run in one go. On this machine
-  the shard's first detailed route took 2:14 h at six threads and its
-  post-route detailed route over 2 h, against about 35 minutes for each of
+  route-shard-4's first detailed route took 1:54 h at six threads and its
+  post-route detailed route 2:26 h, against about 35 minutes for each of
   route-shard-2's post-route detailed routes (runs/engine_route5.rst).
 - The bench's RESPONSE_PLACES must follow the response stage by hand; a
   mismatch left a test without effect once (fc2b71e).
