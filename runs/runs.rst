@@ -1662,3 +1662,14 @@ late, and are filled only for the routed runs whose records give them.
      - 28,183
      - 4,368.3
      - shard_budget.rst (SIGNOFF PASS kvc_shard; IR 0.50%, 17.8 mW, mutants 29 of 30)
+   * - eco-kit-shard-2
+     - kvc_shard_eco, from route-shard-4's final database (signoff-shard-10), kit update in build/kit_update (make check-kit-update passes on it), make build/kvc_shard_eco/7_eco_grt.odb of 6f1cc08
+     - kit-update repair stage (7_eco_grt); detailed route not run
+     - +23.2 (updated RC, extracted, before the repair)
+     - 
+     - +2.3 (FF, before the repair)
+     - 
+     - 
+     - 
+     - 
+     - shard_budget.rst; 0 banned instances, 11 delay buffers in 11 clock groups, 1 clock-pin buffer, 46 hold buffers, 116 nets to route again

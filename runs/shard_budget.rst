@@ -221,6 +221,24 @@ there.
    the two bucket macros against the north edge and the logic around and
    below them.
 
+Kit update on route-shard-4
+---------------------------
+
+The kit update's repair stage on route-shard-4's final database
+(eco-kit-shard-2, ``make build/kvc_shard_eco/7_eco_grt.odb``) ran, and its
+detailed route did not::
+
+    [INFO FLW-0063] routed, extracted: worst setup slack 23.2 ps, worst hold slack 2.3 ps
+    [INFO FLW-0033] 0 banned instances swapped
+    [INFO FLW-0068] routed clock balance: 23 groups from 310.6 to 334.8 ps at SS, 11 delay buffers in 11 groups
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 46 hold buffers.
+    [INFO FLW-0060] 116 nets to route again
+
+Under the update's wire capacitance the repair stage's own timing reads 11.0
+ps less setup than route-shard-4's final stage read with the installed rules
+(+34.2 ps), and the shard holds no banned cell.
+
 Not run
 -------
 
@@ -228,6 +246,7 @@ Not run
   engine's flow was started on those views (route-engine-11) and reached the
   clock tree stage before this session ended; the engine's figures elsewhere
   still come from route-engine-10 with route-shard-2's views.
-- The kit update's ECO on route-shard-4. Its sign-off (signoff-shard-eco-2)
-  stands on route-shard-2 and the earlier budget.
+- The detailed route, final stage and sign-off of the kit update's ECO on
+  route-shard-4. The ECO's only sign-off (signoff-shard-eco-2) stands on
+  route-shard-2 and the earlier budget.
 - route-shard-2 itself under the corrected budget, since its database was lost.

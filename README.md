@@ -36,8 +36,8 @@ round now times new nets on a placement estimate and clusters its clock-pin
 buffers (runs/engine_route9.rst), which still reads -335.6 ps after routing
 (eco-engine-8). The late kit update is built by script and checked. Its ECO
 signed off on the shard from route-shard-2, under the earlier output budget
-(SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has not run on
-route-shard-4. On the engine it ran only from route-engine-6 (eco-kit-engine-1,
+(SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has run on route-shard-4
+only to its repair stage. On the engine it ran only from route-engine-6 (eco-kit-engine-1,
 runs/engine_eco.rst), whose detailed route left 114 violations where dispatch
 nets run through two shards, so the engine's ECO database, its sign-off
 (signoff-engine-eco-1) and the hand-off files built from it are not usable. No
@@ -67,8 +67,8 @@ clean `make signoff` has run in one go.
 | Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement, flow of 69146ac) |
 | Engine after the post-route repair of 3a78fdd | 0 at sign-off | -386.6 ps, TNS -66,345.1 ps, hold -166.9 ps in the flow's own extraction (the repair's repeaters timed on no wire) | eco-engine-7 on route-engine-10 |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac) |
-| Kit update cost on a routed engine | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4 |
-| Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco on the earlier output budget; not run under the corrected one | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e), from route-shard-2 |
+| Kit update cost on a routed level | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6); shard 11.0 ps of setup, in the flow's own timing (route-shard-4) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4; eco-kit-shard-2 against route-shard-4's final stage |
+| Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco on the earlier output budget; on route-shard-4 only the ECO's repair stage has run, which reads +23.2 ps and +2.3 ps before its repair, and its detailed route and sign-off have not | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e), from route-shard-2; eco-kit-shard-2 (6f1cc08) |
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
 | Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 in the shard after its ECO | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1 |
 | SLVT share | at most 25% a level | engine 1.2%, shard 1.6% | route-engine-10 (RTL bac613b, flow of 69146ac); check-levels on route-shard-4 |
@@ -221,7 +221,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   timing) still come from route-engine-10, laid out with route-shard-2's views
   under the earlier budget of +15 ps. The engine's flow on route-shard-4's
   views (route-engine-11) had reached the clock tree stage when this was
-  written, and the shard's kit-update ECO has not run on route-shard-4.
+  written, and the shard's kit-update ECO ran on route-shard-4 only to its repair
+  stage (eco-kit-shard-2: +23.2 ps of setup under the update's wire
+  capacitance, no banned cell).
 - The shard holds by +1.7 ps at sign-off, on a scan hop inside it. Its
   post-route repair asks for 10 ps of hold, and routes every net again
   afterwards (the detailed route of changed nets alone crashed), which takes
