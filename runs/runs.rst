@@ -1673,3 +1673,14 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - shard_budget.rst; 0 banned instances, 11 delay buffers in 11 clock groups, 1 clock-pin buffer, 46 hold buffers, 116 nets to route again
+   * - route-engine-11
+     - kvc_engine, route-shard-4's views, RTL of bac613b, make engine of 6f1cc08 at eight threads
+     - clock tree stage (4_cts: -27.5 ps, 5,373 hold buffers at 4,505 endpoints, where tree-engine-1 added 3,907); in its global-route stage when this row was written, which the session's end cuts off
+     - +1.5 (placement)
+     - 0.0
+     - -17.5 (placement, before any hold repair)
+     - 
+     - 
+     - 96,849
+     - 
+     - shard_budget.rst; scripts/check_floorplan.tcl and signoff --early pass on its placement

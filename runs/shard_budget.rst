@@ -212,7 +212,7 @@ whose capturing group took six delay buffers in the repair's clock balance.
 The repair reported no endpoint that it could not take to its 10 ps margin
 (no RSZ-0064), and after the detailed route of every net the worst reads
 +1.7 ps, as route-shard-2's moved by 7 ps and more. Flat timing has read hold
-inside a shard 4 to 6 ps worse than the shard alone, so this path may miss
+inside a shard several ps worse than the shard alone, so this path may miss
 there.
 
 .. figure:: kvc_shard_route4.png
@@ -242,11 +242,16 @@ ps less setup than route-shard-4's final stage read with the installed rules
 Not run
 -------
 
-- The engine on route-shard-4's views, its sign-off and flat timing. The
-  engine's flow was started on those views (route-engine-11) and reached the
-  clock tree stage before this session ended; the engine's figures elsewhere
-  still come from route-engine-10 with route-shard-2's views.
-- The detailed route, final stage and sign-off of the kit update's ECO on
-  route-shard-4. The ECO's only sign-off (signoff-shard-eco-2) stands on
+- The engine on route-shard-4's views to the end, its sign-off and flat
+  timing. Its flow on those views (route-engine-11, make engine) placed at
+  +1.5 ps, passed the floorplan check and the early sign-off on its placement,
+  and ended its clock tree stage at -27.5 ps with 5,373 hold buffers, where
+  tree-engine-1 on route-shard-2's views had -9.3 ps and 3,907. Its global
+  route was running when this was written. Why the tree stage needed more
+  hold buffers was not read. The engine's figures elsewhere still come from
+  route-engine-10 with route-shard-2's views.
+- The final stage and sign-off of the kit update's ECO on route-shard-4. Its
+  detailed route was started late and was still running when this was
+  written. The ECO's only sign-off (signoff-shard-eco-2) stands on
   route-shard-2 and the earlier budget.
 - route-shard-2 itself under the corrected budget, since its database was lost.

@@ -37,11 +37,11 @@ buffers (runs/engine_route9.rst), which still reads -335.6 ps after routing
 (eco-engine-8). The late kit update is built by script and checked. Its ECO
 signed off on the shard from route-shard-2, under the earlier output budget
 (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has run on route-shard-4
-only to its repair stage. On the engine it ran only from route-engine-6 (eco-kit-engine-1,
-runs/engine_eco.rst), whose detailed route left 114 violations where dispatch
-nets run through two shards, so the engine's ECO database, its sign-off
-(signoff-engine-eco-1) and the hand-off files built from it are not usable. No
-clean `make signoff` has run in one go.
+only to its repair stage. On the engine it ran only from route-engine-6
+(eco-kit-engine-1, runs/engine_eco.rst), whose detailed route left 114
+violations where dispatch nets run through two shards, so the engine's ECO
+database, its sign-off (signoff-engine-eco-1) and the hand-off files built from
+it are not usable. No clean `make signoff` has run in one go.
 
 ## Targets and results
 
@@ -84,11 +84,12 @@ clean `make signoff` has run in one go.
 
 Sign-off figures of the engine are in runs/engine_route9.rst (signoff-engine-6),
 those of the shard in runs/shard_budget.rst (signoff-shard-10), those of the
-shard's ECO in runs/engine_route5.rst, and all of them in runs/signoff.csv. The engine's mutant and coverage figures (bench-9) come from
-`signoff run signoff/kvc_engine.toml --only design,bench` and `--only
-coverage,mutants` on the working tree of bac613b; the other bench figures from
-the shard's sign-off run, which runs the same testbench. No run has yet built
-both levels from a clean checkout in one go.
+shard's ECO in runs/engine_route5.rst, and all of them in runs/signoff.csv. The
+engine's mutant and coverage figures (bench-9) come from `signoff run
+signoff/kvc_engine.toml --only design,bench` and `--only coverage,mutants` on
+the working tree of bac613b; the other bench figures from the shard's sign-off
+run, which runs the same testbench. No run has yet built both levels from a
+clean checkout in one go.
 
 ## Using the repository
 
@@ -220,14 +221,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   signs off under it. The engine's figures in this file (its sign-off and flat
   timing) still come from route-engine-10, laid out with route-shard-2's views
   under the earlier budget of +15 ps. The engine's flow on route-shard-4's
-  views (route-engine-11) had reached the clock tree stage when this was
-  written, and the shard's kit-update ECO ran on route-shard-4 only to its repair
+  views (route-engine-11) had ended its clock tree stage at -27.5 ps with 5,373
+  hold buffers and was in its global route when this was written, and the shard's kit-update ECO ran on route-shard-4 only to its repair
   stage (eco-kit-shard-2: +23.2 ps of setup under the update's wire
   capacitance, no banned cell).
 - The shard holds by +1.7 ps at sign-off, on a scan hop inside it. Its
   post-route repair asks for 10 ps of hold, and routes every net again
   afterwards (the detailed route of changed nets alone crashed), which takes
-  7 ps and more of it. Flat timing has read hold inside a shard 4 to 6 ps
+  7 ps and more of it. Flat timing has read hold inside a shard several ps
   worse than the shard alone, so the shard may miss hold there.
 - route-shard-3 and route-shard-4 come from the same synthesis, and differ
   only in the chain inputs' minimum delay in the func SDC. Their global routes
