@@ -292,6 +292,6 @@ The shard's files of that build come from its ECO database of route-shard-2,
 which signed off (SIGNOFF PASS kvc_shard_eco) under an earlier minimum output
 delay of +15 ps. That budget let an output change 15 ps before the edge, where
 the band's registers need it held until 13 ps after. The shard now signs off
-under -15 ps (route-shard-4, signoff-shard-10), but its kit-update ECO has not
-run on that layout, so the shard's hand-off files of that build must not be
-used either.
+under -15 ps (route-shard-4, signoff-shard-10), but its kit-update ECO has
+only reached its repair stage on that layout, so the shard's hand-off files
+of that build must not be used either.

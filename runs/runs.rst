@@ -1652,7 +1652,7 @@ late, and are filled only for the routed runs whose records give them.
      - 4,368.3
      - shard_budget.rst (FAIL: slack, only the pending row kvc_shard:slack with nothing under it)
    * - signoff-shard-10
-     - kvc_shard, the same database, the pending row removed
+     - kvc_shard, the same database, working tree of b46801e with the pending row removed (committed as 6f1cc08)
      - whole signoff run with --record
      - +34.2
      - 

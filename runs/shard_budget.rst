@@ -156,9 +156,10 @@ repaired one slew and added 143 hold buffers at the 131 endpoints within its
 Sign-off
 --------
 
-``signoff run signoff/kvc_shard.toml -j 6 --record`` on the final database
-(signoff-shard-9) passed every check but one, which failed only because the
-``kvc_shard:slack`` row in signoff/pending had nothing left under it::
+``signoff run signoff/kvc_shard.toml -j 6 --record`` on the final database,
+from the working tree of b46801e (signoff-shard-9), passed every check but
+one, which failed only because the ``kvc_shard:slack`` row in signoff/pending
+had nothing left under it::
 
     FAIL  slack        36 of 37 items passed, 229 s
             fail pending/*: nothing fails under the pending row kvc_shard:slack: remove the row
@@ -166,7 +167,8 @@ Sign-off
     PASS  mutants      2 of 2 items passed, 1182 s
     figures: ... setup_slack_ns=0.034203 hold_slack_ns=0.001668 ...
 
-With the row removed, the same run again (signoff-shard-10) gave::
+With the row removed, the same run again (signoff-shard-10, the tree
+committed as 6f1cc08) gave::
 
     PASS  slack        36 of 36 items passed, 193 s
     PASS  clocks       10 of 10 items passed, 1028 s

@@ -17,9 +17,9 @@ with route-shard-2. The requirements estimated about 98,000 cells, of which
 
 The design is not signed off, and no release has been named. The shard is signed
 off on route-shard-4 (417 rows) with its post-route repair, SIGNOFF PASS
-kvc_shard (signoff-shard-10, RTL of bac613b, constraints of 8e197bf, +34.2 ps of
-setup, +1.7 ps of hold), under a minimum output delay of -15 ps that holds each
-output until 13 ps after the edge, as the band's registers need
+kvc_shard (signoff-shard-10 at 6f1cc08, RTL of bac613b, constraints of 8e197bf,
++34.2 ps of setup, +1.7 ps of hold), under a minimum output delay of -15 ps that
+holds each output until 13 ps after the edge, as the band's registers need
 (runs/shard_budget.rst). Its views are new, and the engine has not been laid out
 or signed off on them. The engine is not signed off. Its best routed database is
 route-engine-10 (the repository's RTL, no post-route repair, laid out and signed
@@ -47,31 +47,31 @@ it are not usable. No clean `make signoff` has run in one go.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| GET hit latency | at most 14 cycles | 14 | signoff-shard-10, RTL of bac613b |
-| One-word rate, compactor running | 1.0 request a cycle | 1.0 in the bench's window; a burst to one shard can hold req_ready low for one to three cycles, in 10 of 1,024 consecutive windows of 8,192 cycles (0.99999 a cycle) | signoff-shard-10, RTL of bac613b, run workload; rate-probe-2 (RTL of 4120c49) |
-| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-10, RTL of bac613b, run two_word |
-| SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-10, RTL of bac613b, run set_only |
-| Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-10, RTL of bac613b, run buckets |
+| GET hit latency | at most 14 cycles | 14 | signoff-shard-10 (6f1cc08), RTL of bac613b |
+| One-word rate, compactor running | 1.0 request a cycle | 1.0 in the bench's window; a burst to one shard can hold req_ready low for one to three cycles, in 10 of 1,024 consecutive windows of 8,192 cycles (0.99999 a cycle) | signoff-shard-10 (6f1cc08), RTL of bac613b, run workload; rate-probe-2 (RTL of 4120c49) |
+| Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-10 (6f1cc08), RTL of bac613b, run two_word |
+| SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-10 (6f1cc08), RTL of bac613b, run set_only |
+| Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-10 (6f1cc08), RTL of bac613b, run buckets |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-9, RTL of bac613b |
-| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-10, RTL of bac613b |
+| Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-10 (6f1cc08), RTL of bac613b |
 | Coverage, engine | 90% of lines and branches | 100% of lines and branches | bench-9, RTL of bac613b |
-| Shard cells | about 20,000 | 20,811 synthesized, 28,183 placed at sign-off | route-shard-4, signoff-shard-10 |
+| Shard cells | about 20,000 | 20,811 synthesized, 28,183 placed at sign-off | route-shard-4 (8e197bf), signoff-shard-10 (6f1cc08) |
 | Top's own cells | 88,000 planned (limit 176,000) | 89,858 synthesized | route-engine-7, RTL of bac613b |
-| Shard setup WNS at SS, sign-off | 0 | +34.2 ps | signoff-shard-10 on route-shard-4 with its post-route repair (constraints of 8e197bf) |
-| Shard hold WNS, sign-off | 0 | +1.7 ps (FF, a scan hop inside the shard), under the corrected output budget of -15 ps; +8.9 ps before the post-route repair | signoff-shard-10 on route-shard-4; slack-shard-budget-3 (8e197bf) |
-| Shard IR drop | 1% a rail | 0.50% | signoff-shard-10 |
-| Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-10 |
-| Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-4, scripts/check_floorplan.tcl of 65c8120 |
+| Shard setup WNS at SS, sign-off | 0 | +34.2 ps | signoff-shard-10 (6f1cc08) on route-shard-4 with its post-route repair (constraints of 8e197bf) |
+| Shard hold WNS, sign-off | 0 | +1.7 ps (FF, a scan hop inside the shard), under the corrected output budget of -15 ps; +8.9 ps before the post-route repair | signoff-shard-10 (6f1cc08) on route-shard-4; slack-shard-budget-3 (8e197bf) |
+| Shard IR drop | 1% a rail | 0.50% | signoff-shard-10 (6f1cc08) |
+| Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-10 (6f1cc08) |
+| Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-4 (8e197bf), scripts/check_floorplan.tcl of 65c8120 |
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -107.2 ps (269 endpoints, TNS -7,146 ps), hold -13.6 ps at FF and -13.2 ps at SS (open; no post-route repair) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac, detailed route at 14 threads), sign-off from 3a78fdd |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement, flow of 69146ac) |
 | Engine after the post-route repair of 3a78fdd | 0 at sign-off | -386.6 ps, TNS -66,345.1 ps, hold -166.9 ps in the flow's own extraction (the repair's repeaters timed on no wire) | eco-engine-7 on route-engine-10 |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac) |
-| Kit update cost on a routed level | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6); shard 11.0 ps of setup, in the flow's own timing (route-shard-4) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4; eco-kit-shard-2 against route-shard-4's final stage |
+| Kit update cost on a routed level | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6); shard 11.0 ps of setup, in the flow's own timing (route-shard-4) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4; eco-kit-shard-2 (6f1cc08) against route-shard-4's final stage |
 | Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco on the earlier output budget; on route-shard-4 only the ECO's repair stage has run, which reads +23.2 ps and +2.3 ps before its repair, and its detailed route and sign-off have not | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e), from route-shard-2; eco-kit-shard-2 (6f1cc08) |
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
 | Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 in the shard after its ECO | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1 |
-| SLVT share | at most 25% a level | engine 1.2%, shard 1.6% | route-engine-10 (RTL bac613b, flow of 69146ac); check-levels on route-shard-4 |
+| SLVT share | at most 25% a level | engine 1.2%, shard 1.6% | route-engine-10 (RTL bac613b, flow of 69146ac); check-levels of b46801e on route-shard-4 |
 | Engine IR drop | 2% a rail | 1.43% and 1.52% | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine power (TT, workload) | none stated | 228.0 mW | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
@@ -79,7 +79,7 @@ it are not usable. No clean `make signoff` has run in one go.
 | Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 150.8 ps, 534 of 27,167 pins over; port skew 64.0 ps at SS, 153 of 1,308 registers over (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Flat timing | 0 | func setup -107.2 ps at SS, hold -13.2 ps at SS and -23.0 ps at FF (channel 0 receive entries behind u_shard0), shift hold -5.7 ps at FF (open) | scripts/flat_timing.tcl of 3a78fdd on route-engine-10 and route-shard-2 with eco-shard-4 (earlier output budget) |
 | Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's scan shift (6 chains, 6,598 flops) and level check, and the four-state check, pass again on route-shard-4 (scripts of b46801e) |
-| Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-4, signoff-shard-10 |
+| Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-4 (8e197bf), signoff-shard-10 (6f1cc08) |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
 Sign-off figures of the engine are in runs/engine_route9.rst (signoff-engine-6),
