@@ -145,7 +145,7 @@ Requests
      - GET = 0, SET = 1, 2 and 3 reserved
    * - ``id``
      - 17:2
-     - Request ID, echoed in the response
+     - Request ID, echoed in the response. IDs need not be unique.
    * - ``length``
      - 23:18
      - Value bytes, 0 to 40
@@ -316,7 +316,9 @@ the compactor, meet on one key, bucket, slot, segment or bank.
        response.
    * - Snapshot against counting
      - The hold register takes every counter and live-byte count from one
-       core cycle. An event of that cycle is in this snapshot or the next.
+       core cycle. An event of that cycle is in this snapshot or the next. A
+       copy taken while the core is in reset may mix cleared and uncleared
+       counts.
    * - Error injection against a SET
      - Exactly one SET record write is altered. If no SET is in flight
        (accepted and not yet answered) when the arming frame enters
@@ -442,12 +444,14 @@ read as 0 and are ignored on write.
      - 0x000
      - ``REG_LOW_WATER``
      - 4:0
-     - A write clamps the whole 32-bit data value to 2 to 16.
+     - A write clamps the whole 32-bit data value, read as unsigned, to 2 to
+       16.
    * - 0
      - 0x001
      - ``REG_DROP_MARK``
      - 4:0
-     - A write clamps the whole 32-bit data value to 1 to 16. The core uses
+     - A write clamps the whole 32-bit data value, read as unsigned, to 1 to
+       16. The core uses
        the lower of this and the low-water mark.
    * - 0
      - 0x002
@@ -533,10 +537,12 @@ is ready.
      - DROP fix-ups sent, those for an unreadable header included
    * - 8
      - ``COUNT_CORRECTED``
-     - Store words read, by GETs or the compactor, with a corrected lane
+     - Store words read, by GETs or the compactor, with a corrected lane (a
+       GET that takes the written word counts as a read)
    * - 9
      - ``COUNT_UNCORRECTABLE``
      - Store words read, by GETs or the compactor, with an uncorrectable lane
+       (a GET that takes the written word counts as a read)
    * - 10
      - ``COUNT_SWAP_FAILURES``
      - MOVE_FAIL results

@@ -620,7 +620,8 @@ GET latency
 
 GET latency is counted in ``clk`` cycles from the edge at which the request is
 taken to the first edge at which ``resp_valid`` is seen high. It must be at most
-14 for a GET hit with nothing else in flight. Cycle *n* below follows the
+14 for a GET hit with no other request in flight and no cleaning running.
+Cycle *n* below follows the
 (*n* - 1)-th edge after the one at which the request is taken, so the ingress
 buffer, loaded at the handshake, holds the request in cycle 1. Each row gives
 the register that holds the request in that cycle.
@@ -707,7 +708,10 @@ The rules at issue are:
 
 A shard therefore sustains one request a cycle to a hot bucket, one lookup a
 cycle to different buckets, and one read-modify-write every two cycles to
-different buckets. CHECKs are lookups with no write-back.
+different buckets. CHECKs are lookups with no write-back. At the engine one
+hot key runs at one request a cycle. Several keys of one bucket run below that,
+since a GET is not granted on the bank that the SET before it writes (section
+Request path).
 
 Throughput
 ----------
@@ -717,7 +721,8 @@ one-word records and one every two cycles with two-word records. The workload
 is 3 GETs to 1 SET over uniformly hashed keys, with a working set of half the
 store's words and overwrites that keep the compactor moving records. The
 testbench measures the rates over 8,192 cycles of steady state, offering
-requests at the target rate, and fails if no record was moved in that window or
+requests at the target rate (a new request every cycle, or every second cycle
+for two-word records, each held until it is taken), and fails if no record was moved in that window or
 any DROP was sent.
 
 Store bandwidth
