@@ -290,10 +290,8 @@ but the engine's files do not describe a usable block yet:
   passes DRC), and the timing views carry the broken nets' parasitics (setup
   -3.2 ns at SS on those nets).
 
-The shard's files of that build come from its ECO database of route-shard-2,
-which signed off (SIGNOFF PASS kvc_shard_eco) under an earlier minimum output
-delay of +15 ps. That budget let an output change 15 ps before the edge, where
-the band's registers need it held until 13 ps after. The shard now signs off
-under -15 ps (route-shard-4, signoff-shard-10), but its kit-update ECO has
-only reached its repair stage on that layout, so the shard's hand-off files
-of that build must not be used either.
+The shard's files of that build came from its ECO database of route-shard-2,
+which had an earlier minimum output delay of +15 ps, and must not be used. The
+shard's ECO database now comes from route-shard-4 and signs off under -15 ps
+(SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-3). ``make handoff`` has not
+run on it, because it builds the engine's ECO as well.

@@ -1663,24 +1663,35 @@ late, and are filled only for the routed runs whose records give them.
      - 4,368.3
      - shard_budget.rst (SIGNOFF PASS kvc_shard; IR 0.50%, 17.8 mW, mutants 29 of 30)
    * - eco-kit-shard-2
-     - kvc_shard_eco, from route-shard-4's final database (signoff-shard-10), kit update in build/kit_update (make check-kit-update passes on it), make build/kvc_shard_eco/7_eco_grt.odb of 6f1cc08
-     - kit-update repair stage (7_eco_grt); detailed route not run
-     - +23.2 (updated RC, extracted, before the repair)
+     - kvc_shard_eco, from route-shard-4's final database (signoff-shard-10), kit update in build/kit_update (make check-kit-update passes on it); repair stage by make of 6f1cc08, detailed route (six threads), final stage and views by make of 054a70f
+     - final database, extracted, views
+     - +22.5 (+23.2 in the repair stage, before its repair)
+     - 0
+     - +5.3 (FF; +2.3 before the repair)
      - 
-     - +2.3 (FF, before the repair)
+     - 0
+     - 28,241
+     - 4,373.0
+     - shard_budget.rst; 0 banned instances, 11 delay buffers in 11 clock groups, 1 clock-pin buffer, 46 hold buffers, 116 nets released; detailed route 2:00 h
+   * - signoff-shard-eco-3
+     - kvc_shard_eco, eco-kit-shard-2, checkout of 054a70f
+     - whole signoff run with --record
+     - +22.5
+     - 
+     - +5.3 (FF)
      - 
      - 
-     - 
-     - 
-     - shard_budget.rst; 0 banned instances, 11 delay buffers in 11 clock groups, 1 clock-pin buffer, 46 hold buffers, 116 nets to route again
+     - 28,241
+     - 4,373.0
+     - shard_budget.rst (SIGNOFF PASS kvc_shard_eco, 29 passed; IR 0.51%, 17.9 mW, mutants 29 of 30)
    * - route-engine-11
-     - kvc_engine, route-shard-4's views, RTL of bac613b, make engine of 6f1cc08 at eight threads
-     - clock tree stage (4_cts: -27.5 ps, 5,373 hold buffers at 4,505 endpoints, where tree-engine-1 added 3,907); in its global-route stage when this row was written, which the session's end cuts off
-     - +1.5 (placement)
-     - 0.0
-     - -17.5 (placement, before any hold repair)
+     - kvc_engine, route-shard-4's views, RTL of bac613b, make engine of 6f1cc08 at eight threads through the clock tree stage, the global-route stage from its 4_cts.odb by make of 054a70f
+     - global-route stage (4_cts: -27.5 ps, 5,373 hold buffers at 4,505 endpoints, where tree-engine-1 added 3,907); in its detailed route when this row was written
+     - -97.2 (-203.7 before repair, -24.3 on the stage's own route)
+     - -3,038.8
+     - -21.2 (-30.0 before repair, 47 hold buffers)
      - 
      - 
-     - 96,849
-     - 
-     - shard_budget.rst; scripts/check_floorplan.tcl and signoff --early pass on its placement
+     - 108,692
+     - 118,282
+     - shard_budget.rst; scripts/check_floorplan.tcl and signoff --early pass on its placement; worst paths from channel 3's taken_key_select[4] into u_scheduler.continuation_header

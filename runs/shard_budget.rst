@@ -226,9 +226,9 @@ there.
 Kit update on route-shard-4
 ---------------------------
 
-The kit update's repair stage on route-shard-4's final database
-(eco-kit-shard-2, ``make build/kvc_shard_eco/7_eco_grt.odb``) ran, and its
-detailed route did not::
+The kit update's ECO on route-shard-4's final database (eco-kit-shard-2) ran
+in two sessions. The first ran its repair stage
+(``make build/kvc_shard_eco/7_eco_grt.odb`` of 6f1cc08)::
 
     [INFO FLW-0063] routed, extracted: worst setup slack 23.2 ps, worst hold slack 2.3 ps
     [INFO FLW-0033] 0 banned instances swapped
@@ -239,7 +239,60 @@ detailed route did not::
 
 Under the update's wire capacitance the repair stage's own timing reads 11.0
 ps less setup than route-shard-4's final stage read with the installed rules
-(+34.2 ps), and the shard holds no banned cell.
+(+34.2 ps), and the shard holds no banned cell. The second session
+(checkout of 054a70f, whose flow and constraints are 6f1cc08's) ran its
+detailed route at six threads, 2:00 h to 0 violations (7,998, 1,124, 673, 62,
+1, 1 and 0 at the end of its passes), then the final stage, GDS and views
+(``make eco-kvc_shard``), and the sign-off (signoff-shard-eco-3,
+``signoff run signoff/kvc_shard_eco.toml -j 8 --record``)::
+
+    PASS  slack        36 of 36 items passed, 257 s
+    PASS  frozen       5 of 5 items passed, 300 s
+    PASS  clocks       10 of 10 items passed, 717 s
+    PASS  drc          3 of 3 items passed, 1123 s
+    PASS  mutants      2 of 2 items passed, 1171 s
+    figures: ... power_mw=17.903 period_ns=0.943 setup_slack_ns=0.022529 hold_slack_ns=0.005296 ...
+    SIGNOFF PASS kvc_shard_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-shard-10 (route-shard-4, installed rules)
+     - signoff-shard-eco-3 (its kit-update ECO)
+   * - setup at SS (ps)
+     - +34.2
+     - +22.5
+   * - hold (ps)
+     - +1.7 (FF)
+     - +5.3 (FF, ``u_fixup_queue.entry[93]`` into ``entry[95]/SI``)
+   * - output hold at FF (ps)
+     - pass
+     - +32.1 (``chan_data[106]``)
+   * - clock pin slew at TT (ps)
+     - 53.3
+     - 53.6
+   * - port skew at SS (ps)
+     - 31.1
+     - 23.2
+   * - IR drop
+     - 0.50%
+     - 0.51% (VSS)
+   * - power at TT, workload (mW)
+     - 17.8
+     - 17.9
+   * - placed cells
+     - 28,183
+     - 28,241
+
+``scripts/count_banned.py`` finds 0 banned instances among the ECO's 28,243
+cell instances, and ``scripts/check_frozen_macros.tcl`` finds both bucket
+macros in their frozen places. The sign-off counts 58 cells added and 16,357
+nets whose wires differ from the frozen database's, against the 116 nets that
+the repair stage released. The detailed route routes every net again from its
+guides, as in the post-route repair above, and took as long as a full route.
+Hold
+went from +1.7 to +5.3 ps with the ECO's 46 hold buffers.
 
 Not run
 -------
@@ -252,8 +305,4 @@ Not run
   route was running when this was written. Why the tree stage needed more
   hold buffers was not read. The engine's figures elsewhere still come from
   route-engine-10 with route-shard-2's views.
-- The final stage and sign-off of the kit update's ECO on route-shard-4. Its
-  detailed route was started late and was still running when this was
-  written. The ECO's only sign-off (signoff-shard-eco-2) stands on
-  route-shard-2 and the earlier budget.
 - route-shard-2 itself under the corrected budget, since its database was lost.

@@ -57,15 +57,15 @@ kvc_shard_eco,bench_hot_key_rate,1
 kvc_shard_eco,bench_one_word_rate,1
 kvc_shard_eco,bench_set_only_rate,0.6406
 kvc_shard_eco,bench_two_word_rate,0.5
-kvc_shard_eco,cell_area_um2,4377.38
+kvc_shard_eco,cell_area_um2,4373.01
 kvc_shard_eco,core_area_um2,10829.2
 kvc_shard_eco,die_area_um2,11284.2
 kvc_shard_eco,excepted_endpoints,0
 kvc_shard_eco,exceptions,2
-kvc_shard_eco,hold_slack_ns,0.003981
+kvc_shard_eco,hold_slack_ns,0.005296
 kvc_shard_eco,period_ns,0.943
-kvc_shard_eco,power_mw,17.9602
-kvc_shard_eco,setup_slack_ns,0.016967
+kvc_shard_eco,power_mw,17.9028
+kvc_shard_eco,setup_slack_ns,0.022529
 kvc_shard_eco,synth_cells,20811
 kvc_shard_eco,timed_endpoints,28052
-kvc_shard_eco,wire_length_um,230124
+kvc_shard_eco,wire_length_um,229777

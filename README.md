@@ -34,10 +34,9 @@ post-route repair as it stood made route-engine-10 worse (-386.6 ps,
 eco-engine-7), because its repair timed the repeaters it added on no wire. The
 round now times new nets on a placement estimate and clusters its clock-pin
 buffers (runs/engine_route9.rst), which still reads -335.6 ps after routing
-(eco-engine-8). The late kit update is built by script and checked. Its ECO
-signed off on the shard from route-shard-2, under the earlier output budget
-(SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-2), and has run on route-shard-4
-only to its repair stage. On the engine it ran only from route-engine-6
+(eco-engine-8). The late kit update is built by script and checked. Its ECO signs off on the
+shard from route-shard-4 (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-3 at
+054a70f, +22.5 ps of setup, +5.3 ps of hold). On the engine it ran only from route-engine-6
 (eco-kit-engine-1, runs/engine_eco.rst), whose detailed route left 114
 violations where dispatch nets run through two shards, so the engine's ECO
 database, its sign-off (signoff-engine-eco-1) and the hand-off files built from
@@ -67,10 +66,10 @@ it are not usable. No clean `make signoff` has run in one go.
 | Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement, flow of 69146ac) |
 | Engine after the post-route repair of 3a78fdd | 0 at sign-off | -386.6 ps, TNS -66,345.1 ps, hold -166.9 ps in the flow's own extraction (the repair's repeaters timed on no wire) | eco-engine-7 on route-engine-10 |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac) |
-| Kit update cost on a routed level | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6); shard 11.0 ps of setup, in the flow's own timing (route-shard-4) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4; eco-kit-shard-2 (6f1cc08) against route-shard-4's final stage |
-| Shard after the kit update by ECO, sign-off | 0 | setup +17.0 ps, hold +4.0 ps, SIGNOFF PASS kvc_shard_eco on the earlier output budget; on route-shard-4 only the ECO's repair stage has run, which reads +23.2 ps and +2.3 ps before its repair, and its detailed route and sign-off have not | signoff-shard-eco-2 on eco-kit-shard-1 (fc2b71e), from route-shard-2; eco-kit-shard-2 (6f1cc08) |
+| Kit update cost on a routed level | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6); shard 11.7 ps of setup at sign-off, hold 3.6 ps better after the ECO's hold repair (route-shard-4) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4; signoff-shard-eco-3 (054a70f) against signoff-shard-10 (6f1cc08) |
+| Shard after the kit update by ECO, sign-off | 0 | setup +22.5 ps, hold +5.3 ps (FF), IR 0.51%, clock pin slew 53.6 ps, port skew 23.2 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-3 (054a70f) on eco-kit-shard-2, from route-shard-4 |
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
-| Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 in the shard after its ECO | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1 |
+| Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 among 28,243 in the shard after its ECO on route-shard-4 | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1; the same script on eco-kit-shard-2 (054a70f) |
 | SLVT share | at most 25% a level | engine 1.2%, shard 1.6% | route-engine-10 (RTL bac613b, flow of 69146ac); check-levels of b46801e on route-shard-4 |
 | Engine IR drop | 2% a rail | 1.43% and 1.52% | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine power (TT, workload) | none stated | 228.0 mW | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
@@ -221,10 +220,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   signs off under it. The engine's figures in this file (its sign-off and flat
   timing) still come from route-engine-10, laid out with route-shard-2's views
   under the earlier budget of +15 ps. The engine's flow on route-shard-4's
-  views (route-engine-11) had ended its clock tree stage at -27.5 ps with 5,373
-  hold buffers and was in its global route when this was written, and the shard's kit-update ECO ran on route-shard-4 only to its repair
-  stage (eco-kit-shard-2: +23.2 ps of setup under the update's wire
-  capacitance, no banned cell).
+  views (route-engine-11) ended its clock tree stage at -27.5 ps with 5,373
+  hold buffers and its global-route stage at -97.2 ps of setup and -21.2 ps of
+  hold, and was in its detailed route when this was written.
 - The shard holds by +1.7 ps at sign-off, on a scan hop inside it. Its
   post-route repair asks for 10 ps of hold, and routes every net again
   afterwards (the detailed route of changed nets alone crashed), which takes
@@ -235,11 +233,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   read -29.3 ps and +11.3 ps, and their detailed routes -51.8 ps and +38.5 ps
   before the post-route repair. Which change of the tree stage moved setup by
   that much was not traced.
-- The late kit update signed off on the shard from route-shard-2 under the
-  earlier output budget (SIGNOFF PASS kvc_shard_eco). On the engine its
-  database has routing violations (above). count-banned (0
-  banned among 214,628 instances, the shard counted four times) and
-  check-frozen-macros pass at both levels on those databases.
+- The late kit update signs off on the shard from route-shard-4 (SIGNOFF PASS
+  kvc_shard_eco, signoff-shard-eco-3), with 0 banned instances and both bucket
+  macros in their frozen places. On the engine its only database
+  (eco-kit-engine-1, from route-engine-6) has routing violations (above).
+  count-banned (0 banned among 214,628 instances, the shard counted four
+  times) and check-frozen-macros passed at both levels on that database with
+  the earlier shard ECO (eco-kit-shard-1).
 - The shard's utilization reads 52.50% at placement on the locked 417 rows,
   against 52% within 0.38 points: the floorplan check counts the bucket macros'
   halos up to the core's top edge, which the outline's derivation did not.
