@@ -301,8 +301,13 @@ Not run
   timing. Its flow on those views (route-engine-11, make engine) placed at
   +1.5 ps, passed the floorplan check and the early sign-off on its placement,
   and ended its clock tree stage at -27.5 ps with 5,373 hold buffers, where
-  tree-engine-1 on route-shard-2's views had -9.3 ps and 3,907. Its global
-  route was running when this was written. Why the tree stage needed more
-  hold buffers was not read. The engine's figures elsewhere still come from
-  route-engine-10 with route-shard-2's views.
+  tree-engine-1 on route-shard-2's views had -9.3 ps and 3,907. Why the tree
+  stage needed more hold buffers was not read. Its global-route stage ended
+  at -97.2 ps of setup and -21.2 ps of hold (grt-engine-10c on route-shard-2's
+  views: -72.4 ps and -10.9 ps), on the same paths from the receive entries'
+  selects into the scheduler's words. Its detailed route at 14 threads took
+  62 minutes for its first pass (81,211 violations, 36.8 GB), where
+  route-engine-10's whole detailed route took 91 minutes on the earlier
+  machine, and was still running when this was written. The engine's figures
+  elsewhere still come from route-engine-10 with route-shard-2's views.
 - route-shard-2 itself under the corrected budget, since its database was lost.

@@ -20,8 +20,9 @@ off on route-shard-4 (417 rows) with its post-route repair, SIGNOFF PASS
 kvc_shard (signoff-shard-10 at 6f1cc08, RTL of bac613b, constraints of 8e197bf,
 +34.2 ps of setup, +1.7 ps of hold), under a minimum output delay of -15 ps that
 holds each output until 13 ps after the edge, as the band's registers need
-(runs/shard_budget.rst). Its views are new, and the engine has not been laid out
-or signed off on them. The engine is not signed off. Its best routed database is
+(runs/shard_budget.rst). The engine's flow on its views (route-engine-11) has
+reached the detailed route, after a global-route stage at -97.2 ps of setup,
+and has not been signed off. The engine is not signed off. Its best routed database is
 route-engine-10 (the repository's RTL, no post-route repair, laid out and signed
 off with the views of route-shard-2, which had the earlier output budget of +15
 ps, and lost with the old machine's build folder), whose sign-off
@@ -34,13 +35,13 @@ post-route repair as it stood made route-engine-10 worse (-386.6 ps,
 eco-engine-7), because its repair timed the repeaters it added on no wire. The
 round now times new nets on a placement estimate and clusters its clock-pin
 buffers (runs/engine_route9.rst), which still reads -335.6 ps after routing
-(eco-engine-8). The late kit update is built by script and checked. Its ECO signs off on the
-shard from route-shard-4 (SIGNOFF PASS kvc_shard_eco, signoff-shard-eco-3 at
-054a70f, +22.5 ps of setup, +5.3 ps of hold). On the engine it ran only from route-engine-6
-(eco-kit-engine-1, runs/engine_eco.rst), whose detailed route left 114
-violations where dispatch nets run through two shards, so the engine's ECO
-database, its sign-off (signoff-engine-eco-1) and the hand-off files built from
-it are not usable. No clean `make signoff` has run in one go.
+(eco-engine-8). The late kit update is built by script and checked. Its ECO
+signs off on the shard from route-shard-4 (SIGNOFF PASS kvc_shard_eco,
+signoff-shard-eco-3 at 054a70f, +22.5 ps of setup, +5.3 ps of hold). On the
+engine it ran only from route-engine-6 (eco-kit-engine-1, runs/engine_eco.rst),
+whose detailed route left 114 violations where dispatch nets run through two
+shards, so the engine's ECO database, its sign-off (signoff-engine-eco-1) and
+the hand-off files built from it are not usable. No clean `make signoff` has run in one go.
 
 ## Targets and results
 
@@ -64,6 +65,7 @@ it are not usable. No clean `make signoff` has run in one go.
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -107.2 ps (269 endpoints, TNS -7,146 ps), hold -13.6 ps at FF and -13.2 ps at SS (open; no post-route repair) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac, detailed route at 14 threads), sign-off from 3a78fdd |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement, flow of 69146ac) |
+| Engine after the clock tree and global route, route-shard-4's views | 0 at sign-off | tree -27.5 ps with 5,373 hold buffers; global-route stage -97.2 ps, TNS -3,038.8 ps, hold -21.2 ps (open) | route-engine-11 (RTL bac613b, flow of 6f1cc08, global-route stage by make of 054a70f) |
 | Engine after the post-route repair of 3a78fdd | 0 at sign-off | -386.6 ps, TNS -66,345.1 ps, hold -166.9 ps in the flow's own extraction (the repair's repeaters timed on no wire) | eco-engine-7 on route-engine-10 |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac) |
 | Kit update cost on a routed level | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6); shard 11.7 ps of setup at sign-off, hold 3.6 ps better after the ECO's hold repair (route-shard-4) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4; signoff-shard-eco-3 (054a70f) against signoff-shard-10 (6f1cc08) |
