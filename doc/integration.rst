@@ -107,7 +107,7 @@ The uncertainty is 30 ps for setup and 8 ps for hold in both modes. Each reset
 passes a two-flop synchronizer in its own domain, so the chip may assert and
 release the two resets in any order. The minimum lengths are derived in the
 specification, section Reset. Note that the clocks must run while a reset is
-held, because every flop takes its reset synchronously. clk_ring may stop
+held, because every flop takes its reset synchronously. ``clk_ring`` may stop
 outside a ring reset. The core keeps serving, and the ring resumes with its
 clock.
 
