@@ -1685,13 +1685,13 @@ late, and are filled only for the routed runs whose records give them.
      - 4,373.0
      - shard_budget.rst (SIGNOFF PASS kvc_shard_eco, 29 passed; IR 0.51%, 17.9 mW, mutants 29 of 30)
    * - route-engine-11
-     - kvc_engine, route-shard-4's views, RTL of bac613b, make engine of 6f1cc08 at eight threads through the clock tree stage, the global-route stage from its 4_cts.odb by make of 054a70f
-     - global-route stage (4_cts: -27.5 ps, 5,373 hold buffers at 4,505 endpoints, where tree-engine-1 added 3,907); in its detailed route when this row was written
-     - -97.2 (-203.7 before repair, -24.3 on the stage's own route)
-     - -3,038.8
-     - -21.2 (-30.0 before repair, 47 hold buffers)
+     - kvc_engine, route-shard-4's views, RTL of bac613b, make engine of 6f1cc08 at eight threads through the clock tree stage, the later stages from its 4_cts.odb by make of 054a70f (detailed route at 14 threads)
+     - final database, extracted (no post-route repair); global-route stage -97.2 ps (-203.7 before repair, -24.3 on the stage's own route), hold -21.2 ps; 4_cts -27.5 ps with 5,373 hold buffers at 4,505 endpoints, where tree-engine-1 added 3,907
+     - -118.3 (u_scheduler.value_granted[12] into u_scheduler.second_word[44])
+     - -11,351.0
+     - -30.2 (SS, u_ingress.spare[469] into a store write register's scan input)
      - 
-     - 
+     - 0
      - 108,692
      - 118,282
-     - shard_budget.rst; scripts/check_floorplan.tcl and signoff --early pass on its placement; worst paths from channel 3's taken_key_select[4] into u_scheduler.continuation_header
+     - shard_budget.rst; detailed route 3:40 h (81,211, 18,965, 15,249, 832, 53, 17, 16, 16, 0), peak 39.9 GB; scripts/check_floorplan.tcl and signoff --early pass on its placement

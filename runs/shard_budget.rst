@@ -306,8 +306,13 @@ Not run
   at -97.2 ps of setup and -21.2 ps of hold (grt-engine-10c on route-shard-2's
   views: -72.4 ps and -10.9 ps), on the same paths from the receive entries'
   selects into the scheduler's words. Its detailed route at 14 threads took
-  62 minutes for its first pass (81,211 violations, 36.8 GB), where
-  route-engine-10's whole detailed route took 91 minutes on the earlier
-  machine, and was still running when this was written. The engine's figures
-  elsewhere still come from route-engine-10 with route-shard-2's views.
+  3:40 h to 0 violations (81,211 after the first pass, peak 39.9 GB), where
+  route-engine-10's took 91 minutes on the earlier machine. The final stage
+  (no post-route repair) reads -118.3 ps of setup (TNS -11,351.0 ps,
+  ``u_scheduler.value_granted[12]`` into ``u_scheduler.second_word[44]``) and
+  -30.2 ps of hold at SS (``u_ingress.spare[469]`` into a store write
+  register's scan input) in the flow's own extraction, against route-engine-10's
+  -107.2 ps and -13.6 ps at sign-off. Its sign-off and flat timing had not run
+  when this was written, so the engine's figures elsewhere still come from
+  route-engine-10 with route-shard-2's views.
 - route-shard-2 itself under the corrected budget, since its database was lost.

@@ -21,8 +21,8 @@ kvc_shard (signoff-shard-10 at 6f1cc08, RTL of bac613b, constraints of 8e197bf,
 +34.2 ps of setup, +1.7 ps of hold), under a minimum output delay of -15 ps that
 holds each output until 13 ps after the edge, as the band's registers need
 (runs/shard_budget.rst). The engine's flow on its views (route-engine-11) has
-reached the detailed route, after a global-route stage at -97.2 ps of setup,
-and has not been signed off. The engine is not signed off. Its best routed database is
+reached its final database (0 routing violations, -118.3 ps of setup and -30.2
+ps of hold at SS in the flow's own extraction), which has not been signed off. The engine is not signed off. Its best routed database is
 route-engine-10 (the repository's RTL, no post-route repair, laid out and signed
 off with the views of route-shard-2, which had the earlier output budget of +15
 ps, and lost with the old machine's build folder), whose sign-off
@@ -65,7 +65,7 @@ the hand-off files built from it are not usable. No clean `make signoff` has run
 | Engine setup WNS at SS, routed and extracted | 0 at sign-off | -107.2 ps (269 endpoints, TNS -7,146 ps), hold -13.6 ps at FF and -13.2 ps at SS (open; no post-route repair) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac, detailed route at 14 threads), sign-off from 3a78fdd |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement, flow of 69146ac) |
-| Engine after the clock tree and global route, route-shard-4's views | 0 at sign-off | tree -27.5 ps with 5,373 hold buffers; global-route stage -97.2 ps, TNS -3,038.8 ps, hold -21.2 ps (open) | route-engine-11 (RTL bac613b, flow of 6f1cc08, global-route stage by make of 054a70f) |
+| Engine on route-shard-4's views, flow's own timing | 0 at sign-off | tree -27.5 ps with 5,373 hold buffers; global-route stage -97.2 ps, TNS -3,038.8 ps, hold -21.2 ps; final stage after a detailed route with 0 violations -118.3 ps, TNS -11,351.0 ps, hold -30.2 ps at SS (open, not signed off) | route-engine-11 (RTL bac613b, flow of 6f1cc08, later stages by make of 054a70f) |
 | Engine after the post-route repair of 3a78fdd | 0 at sign-off | -386.6 ps, TNS -66,345.1 ps, hold -166.9 ps in the flow's own extraction (the repair's repeaters timed on no wire) | eco-engine-7 on route-engine-10 |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac) |
 | Kit update cost on a routed level | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6); shard 11.7 ps of setup at sign-off, hold 3.6 ps better after the ECO's hold repair (route-shard-4) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4; signoff-shard-eco-3 (054a70f) against signoff-shard-10 (6f1cc08) |
@@ -223,8 +223,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   timing) still come from route-engine-10, laid out with route-shard-2's views
   under the earlier budget of +15 ps. The engine's flow on route-shard-4's
   views (route-engine-11) ended its clock tree stage at -27.5 ps with 5,373
-  hold buffers and its global-route stage at -97.2 ps of setup and -21.2 ps of
-  hold, and was in its detailed route when this was written.
+  hold buffers, its global-route stage at -97.2 ps of setup and -21.2 ps of
+  hold, and its final stage at -118.3 ps and -30.2 ps at SS, with no sign-off
+  or flat timing run on it yet.
 - The shard holds by +1.7 ps at sign-off, on a scan hop inside it. Its
   post-route repair asks for 10 ps of hold, and routes every net again
   afterwards (the detailed route of changed nets alone crashed), which takes
