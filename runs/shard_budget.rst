@@ -312,7 +312,13 @@ Not run
   ``u_scheduler.value_granted[12]`` into ``u_scheduler.second_word[44]``) and
   -30.2 ps of hold at SS (``u_ingress.spare[469]`` into a store write
   register's scan input) in the flow's own extraction, against route-engine-10's
-  -107.2 ps and -13.6 ps at sign-off. Its sign-off and flat timing had not run
-  when this was written, so the engine's figures elsewhere still come from
+  -107.2 ps and -13.6 ps at sign-off. Flat timing in func mode
+  (``make flat-timing``, route-engine-11 with route-shard-4) reads the same
+  setup and SS hold, -14.6 ps of hold at FF, and -11.8 ps at FF from
+  ``u_shard0/chan_data[84]`` into ``g_channel[0].u_receive.entry[84]``, where
+  route-engine-10 with the earlier shard read -23.0 ps on those paths. It also
+  finds one driven net with no parasitics (``load_slew28568/Y``). Its shift
+  mode and clock reports, and the engine's sign-off, were cut off by the
+  session's end, so the engine's sign-off figures elsewhere still come from
   route-engine-10 with route-shard-2's views.
 - route-shard-2 itself under the corrected budget, since its database was lost.
