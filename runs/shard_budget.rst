@@ -318,7 +318,8 @@ Not run
   ``u_shard0/chan_data[84]`` into ``g_channel[0].u_receive.entry[84]``, where
   route-engine-10 with the earlier shard read -23.0 ps on those paths. It also
   finds one driven net with no parasitics (``load_slew28568/Y``). Its shift
-  mode and clock reports, and the engine's sign-off, were cut off by the
-  session's end, so the engine's sign-off figures elsewhere still come from
+  mode and clock reports and the engine's sign-off were stopped unfinished
+  near the session's end, to free the machine for CI, so the engine's sign-off
+  figures elsewhere still come from
   route-engine-10 with route-shard-2's views.
 - route-shard-2 itself under the corrected budget, since its database was lost.

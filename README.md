@@ -78,7 +78,7 @@ the hand-off files built from it are not usable. No clean `make signoff` has run
 | Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine slew | 0.32 ns at SS on every pin | 264 pins over, worst 0.902 ns on the dispatch nets into u_shard1 (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
 | Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 150.8 ps, 534 of 27,167 pins over; port skew 64.0 ps at SS, 153 of 1,308 registers over (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
-| Flat timing | 0 | func setup -118.3 ps at SS, hold -30.2 ps at SS (scan inputs of store write registers) and -14.6 ps at FF; u_shard0's outputs into the channel 0 receive entries -11.8 ps at FF, where route-engine-10 with the earlier shard read -23.0 ps; one net of the engine's SPEF unannotated (load_slew28568/Y); shift mode and clocks cut off by the session's end (open) | scripts/flat_timing.tcl of 054a70f on route-engine-11 and route-shard-4 (func mode only) |
+| Flat timing | 0 | func setup -118.3 ps at SS, hold -30.2 ps at SS (scan inputs of store write registers) and -14.6 ps at FF; u_shard0's outputs into the channel 0 receive entries -11.8 ps at FF, where route-engine-10 with the earlier shard read -23.0 ps; one net of the engine's SPEF unannotated (load_slew28568/Y); shift mode and clock reports not run to the end (open) | scripts/flat_timing.tcl of 054a70f on route-engine-11 and route-shard-4 (func mode only) |
 | Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's scan shift (6 chains, 6,598 flops) and level check, and the four-state check, pass again on route-shard-4 (scripts of b46801e) |
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-4 (8e197bf), signoff-shard-10 (6f1cc08) |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
