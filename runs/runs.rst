@@ -1689,7 +1689,7 @@ late, and are filled only for the routed runs whose records give them.
      - final database, extracted (no post-route repair); global-route stage -97.2 ps (-203.7 before repair, -24.3 on the stage's own route), hold -21.2 ps; 4_cts -27.5 ps with 5,373 hold buffers at 4,505 endpoints, where tree-engine-1 added 3,907
      - -118.3 (u_scheduler.value_granted[12] into u_scheduler.second_word[44])
      - -11,351.0
-     - -30.2 (SS, u_ingress.spare[469] into a store write register's scan input)
+     - -30.2 (SS, after the tree and global-route stages' hold repair; u_ingress.spare[469] into a store write register's scan input)
      - 
      - 0
      - 108,692

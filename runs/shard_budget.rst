@@ -294,32 +294,75 @@ guides, as in the post-route repair above, and took as long as a full route.
 Hold
 went from +1.7 to +5.3 ps with the ECO's 46 hold buffers.
 
+Engine on route-shard-4's views
+-------------------------------
+
+route-engine-11 (make engine; through the clock tree stage at 6f1cc08 with
+eight threads, the later stages at 054a70f with its detailed route at 14
+threads) is the engine's flow on the new views, without a post-route repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-engine-11 (route-shard-4's views)
+     - tree-engine-1, grt-engine-10c, route-engine-10 (route-shard-2's views)
+   * - placement, setup (ps)
+     - +1.5
+     - 
+   * - clock tree stage, setup (ps) and hold buffers
+     - -27.5, 5,373
+     - -9.3, 3,907
+   * - global-route stage, setup and hold (ps)
+     - -97.2, -21.2
+     - -72.4, -10.9
+   * - detailed route
+     - 3:40 h at 14 threads, 0 violations, peak 39.9 GB
+     - 91 minutes at 14 threads on the earlier machine, 0 violations
+   * - final stage, setup at SS (ps)
+     - -118.3 (TNS -11,351.0)
+     - -107.2 at sign-off
+   * - final stage, hold (ps)
+     - -30.2 at SS
+     - -13.6 at FF at sign-off
+
+The floorplan check and the early sign-off pass on its placement. The worst
+setup paths are the known ones from the receive entries' selects and the
+scheduler's grants into the scheduler's words
+(``u_scheduler.value_granted[12]`` into ``u_scheduler.second_word[44]``), and
+the worst hold path at SS runs from ``u_ingress.spare[469]`` into a store write
+register's scan input. Flat timing in func mode (``make flat-timing``, with
+route-shard-4) reads::
+
+    FAIL  SS parasitics: 1 driven nets without, 0 partially annotated, first load_slew28568/Y
+    FAIL  FF parasitics: 1 driven nets without, 0 partially annotated, first load_slew28568/Y
+    FAIL  kvc_engine func SS setup worst slack   -118.3 ps
+    FAIL  kvc_engine func SS hold  worst slack    -30.2 ps
+    ok    kvc_engine func FF setup worst slack    181.3 ps
+    FAIL  kvc_engine func FF hold  worst slack    -14.6 ps
+
+The hold at FF from ``u_shard0/chan_data[84]`` into
+``g_channel[0].u_receive.entry[84]`` reads -11.8 ps, where route-engine-10
+with the shard under the earlier budget read -23.0 ps on those paths. The
+corrected budget therefore takes about 11 ps off that miss and does not close
+it. Why the tree stage needed more hold buffers, and why the global-route
+stage reads 25 ps worse on the new views, were not read.
+
+.. figure:: kvc_engine_route11.png
+
+   route-engine-11's final DEF drawn by ``make build/kvc_engine/layout.png``:
+   the band's and the corridor's signal routing over the value store. The
+   shards are missing from this picture, since KLayout reported the
+   ``kvc_shard`` macro as not found in the shard's LEF and drew an empty
+   cell (``Macro not found in LEF file: kvc_shard - creating dummy macro``);
+   why was not traced.
+
 Not run
 -------
 
-- The engine on route-shard-4's views to the end, its sign-off and flat
-  timing. Its flow on those views (route-engine-11, make engine) placed at
-  +1.5 ps, passed the floorplan check and the early sign-off on its placement,
-  and ended its clock tree stage at -27.5 ps with 5,373 hold buffers, where
-  tree-engine-1 on route-shard-2's views had -9.3 ps and 3,907. Why the tree
-  stage needed more hold buffers was not read. Its global-route stage ended
-  at -97.2 ps of setup and -21.2 ps of hold (grt-engine-10c on route-shard-2's
-  views: -72.4 ps and -10.9 ps), on the same paths from the receive entries'
-  selects into the scheduler's words. Its detailed route at 14 threads took
-  3:40 h to 0 violations (81,211 after the first pass, peak 39.9 GB), where
-  route-engine-10's took 91 minutes on the earlier machine. The final stage
-  (no post-route repair) reads -118.3 ps of setup (TNS -11,351.0 ps,
-  ``u_scheduler.value_granted[12]`` into ``u_scheduler.second_word[44]``) and
-  -30.2 ps of hold at SS (``u_ingress.spare[469]`` into a store write
-  register's scan input) in the flow's own extraction, against route-engine-10's
-  -107.2 ps and -13.6 ps at sign-off. Flat timing in func mode
-  (``make flat-timing``, route-engine-11 with route-shard-4) reads the same
-  setup and SS hold, -14.6 ps of hold at FF, and -11.8 ps at FF from
-  ``u_shard0/chan_data[84]`` into ``g_channel[0].u_receive.entry[84]``, where
-  route-engine-10 with the earlier shard read -23.0 ps on those paths. It also
-  finds one driven net with no parasitics (``load_slew28568/Y``). Its shift
-  mode and clock reports and the engine's sign-off were stopped unfinished
-  near the session's end, to free the machine for CI, so the engine's sign-off
-  figures elsewhere still come from
-  route-engine-10 with route-shard-2's views.
+- The engine's sign-off on route-engine-11, and the shift mode and clock
+  reports of its flat timing. Both were started and stopped unfinished near
+  the session's end to free the machine for CI, so the engine's sign-off
+  figures elsewhere still come from route-engine-10 with route-shard-2's
+  views.
 - route-shard-2 itself under the corrected budget, since its database was lost.

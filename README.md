@@ -22,9 +22,10 @@ kvc_shard (signoff-shard-10 at 6f1cc08, RTL of bac613b, constraints of 8e197bf,
 holds each output until 13 ps after the edge, as the band's registers need
 (runs/shard_budget.rst). The engine's flow on its views (route-engine-11) has
 reached its final database (0 routing violations, -118.3 ps of setup and -30.2
-ps of hold at SS in the flow's own extraction), which has not been signed off. The engine is not signed off. Its best routed database is
-route-engine-10 (the repository's RTL, no post-route repair, laid out and signed
-off with the views of route-shard-2, which had the earlier output budget of +15
+ps of hold at SS in the flow's own extraction), which has not been signed off.
+The engine is not signed off. Its last routed database with a sign-off run is
+route-engine-10 (the repository's RTL, no post-route repair, laid out and run
+through sign-off with the views of route-shard-2, which had the earlier output budget of +15
 ps, and lost with the old machine's build folder), whose sign-off
 (signoff-engine-6) reads -107.2 ps of setup at SS and -13.6 ps of hold at FF,
 with DRC, LVS, IR drop, equivalence, the bench and the mutants passing. The flow
@@ -67,7 +68,7 @@ the hand-off files built from it are not usable. No clean `make signoff` has run
 | Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement, flow of 69146ac) |
 | Engine on route-shard-4's views, flow's own timing | 0 at sign-off | tree -27.5 ps with 5,373 hold buffers; global-route stage -97.2 ps, TNS -3,038.8 ps, hold -21.2 ps; final stage after a detailed route with 0 violations -118.3 ps, TNS -11,351.0 ps, hold -30.2 ps at SS (open, not signed off) | route-engine-11 (RTL bac613b, flow of 6f1cc08, later stages by make of 054a70f) |
 | Engine after the post-route repair of 3a78fdd | 0 at sign-off | -386.6 ps, TNS -66,345.1 ps, hold -166.9 ps in the flow's own extraction (the repair's repeaters timed on no wire) | eco-engine-7 on route-engine-10 |
-| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac) |
+| Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac); route-engine-11 (RTL bac613b, detailed route by make of 054a70f) |
 | Kit update cost on a routed level | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6); shard 11.7 ps of setup at sign-off, hold 3.6 ps better after the ECO's hold repair (route-shard-4) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4; signoff-shard-eco-3 (054a70f) against signoff-shard-10 (6f1cc08) |
 | Shard after the kit update by ECO, sign-off | 0 | setup +22.5 ps, hold +5.3 ps (FF), IR 0.51%, clock pin slew 53.6 ps, port skew 23.2 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-3 (054a70f) on eco-kit-shard-2, from route-shard-4 |
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
@@ -224,8 +225,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   under the earlier budget of +15 ps. The engine's flow on route-shard-4's
   views (route-engine-11) ended its clock tree stage at -27.5 ps with 5,373
   hold buffers, its global-route stage at -97.2 ps of setup and -21.2 ps of
-  hold, and its final stage at -118.3 ps and -30.2 ps at SS, with no sign-off
-  or flat timing run on it yet.
+  hold, and its final stage at -118.3 ps and -30.2 ps at SS. Its flat timing
+  has run in func mode only (table above), and its sign-off has not run to the
+  end (runs/shard_budget.rst).
 - The shard holds by +1.7 ps at sign-off, on a scan hop inside it. Its
   post-route repair asks for 10 ps of hold, and routes every net again
   afterwards (the detailed route of changed nets alone crashed), which takes
