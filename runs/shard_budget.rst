@@ -348,14 +348,17 @@ corrected budget therefore takes about 11 ps off that miss and does not close
 it. Why the tree stage needed more hold buffers, and why the global-route
 stage reads 25 ps worse on the new views, were not read.
 
+The first drawing of this DEF had no shards. KLayout reported
+``Macro not found in LEF file: kvc_shard - creating dummy macro``, because it
+takes a relative LEF path from the DEF's folder, and the Makefile gave the
+shard's LEF relative to the checkout. The Makefile now gives that path from
+the checkout's root, and the picture below was drawn again with it.
+
 .. figure:: kvc_engine_route11.png
 
    route-engine-11's final DEF drawn by ``make build/kvc_engine/layout.png``:
-   the band's and the corridor's signal routing over the value store. The
-   shards are missing from this picture, since KLayout reported the
-   ``kvc_shard`` macro as not found in the shard's LEF and drew an empty
-   cell (``Macro not found in LEF file: kvc_shard - creating dummy macro``);
-   why was not traced.
+   the shards' outlines along the north edge, and the band's and the
+   corridor's signal routing over the value store.
 
 Not run
 -------

@@ -13,7 +13,7 @@ shards of 20,811 and the top's 89,858, route-shard-2 and route-engine-7) with
 with route-shard-2. The requirements estimated about 98,000 cells, of which
 18,000 in the top's own logic.
 
-![The routed engine, run route-engine-6: the four shards along the north edge, the band under them and the value store with its corridor, drawn with the signal routing](runs/kvc_engine_route4.png)
+![The routed engine, run route-engine-11: the four shards along the north edge, the band under them and the value store with its corridor, drawn with the signal routing](runs/kvc_engine_route11.png)
 
 The design is not signed off, and no release has been named. The shard is signed
 off on route-shard-4 (417 rows) with its post-route repair, SIGNOFF PASS
