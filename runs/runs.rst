@@ -1695,3 +1695,25 @@ late, and are filled only for the routed runs whose records give them.
      - 108,692
      - 118,282
      - shard_budget.rst; detailed route 3:40 h (81,211, 18,965, 15,249, 832, 53, 17, 16, 16, 0), peak 39.9 GB; scripts/check_floorplan.tcl and signoff --early pass on its placement
+   * - flat-timing-11
+     - route-engine-11 with route-shard-4, scripts of 067a568
+     - the flat-timing recipe's five sessions
+     - -118.3
+     - 
+     - -30.2 (SS), -14.6 (FF)
+     - 
+     - 
+     - 
+     - 
+     - shard_budget.rst (FAIL func and shift; u_shard0's outputs into the channel 0 receive entries -11.8 ps at FF; shift hold -3.0 ps at FF; one net without parasitics, load_slew28568/Y; the clock sessions pass)
+   * - signoff-engine-7
+     - kvc_engine, route-engine-11 with route-shard-4's views, checkout of 067a568
+     - whole signoff run with --record
+     - -118.3
+     - -13,750 (501 endpoints)
+     - -30.2 (SS), -16.1 (FF)
+     - 
+     - 
+     - 
+     - 
+     - shard_budget.rst (SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical; IR 1.42% and 1.52%, 229.1 mW, mutants 29 of 30 and 20 of 20)

@@ -360,12 +360,91 @@ the checkout's root, and the picture below was drawn again with it.
    the shards' outlines along the north edge, and the band's and the
    corridor's signal routing over the value store.
 
+Engine sign-off on route-engine-11
+----------------------------------
+
+signoff-engine-7 (``signoff run signoff/kvc_engine.toml -j 8 --record`` on a
+checkout of 067a568, 2:24 h) reads the shards through route-shard-4's views.
+It ends ``SIGNOFF OPEN kvc_engine (not signed off): 26 passed; open: slack,
+clocks, electrical``, the same three checks as signoff-engine-6. DRC, LVS,
+routing, IR drop, equivalence, the bench, coverage and the mutants (29 of 30
+and 20 of 20, survivor 28 as before) pass::
+
+    fail setup/func/SS: -0.1183 ns (at least 0), u_scheduler.value_granted[12]$_DFF_P_/QN to u_scheduler.second_word[44]$_DFF_P_/D; 501 of 57478 endpoints miss, by 13.75 ns in all
+    fail hold/func/SS: -0.030156 ns (at least 0), u_ingress.spare[469]$_DFF_P_/QN to u_store.g_bank[0].g_lane[7].u_ram.write_data[6]$_DFF_P_/SI; 72 of 57512 endpoints miss, by 0.5287 ns in all
+    fail hold/func/FF: -0.01611 ns (at least 0), u_shard0/chan_data[84] to g_channel[0].u_receive.entry[84]$_DFF_P_/D; 193 of 57512 endpoints miss, by 0.6315 ns in all
+    fail slew/func/TT: 121.71 ps (at most 60), g_channel[0].u_receive.entry[443]$_DFF_P_/CLK; 523 of 27167 pins over
+    fail port_skew/func/SS/clk: 0.081207 ns (at most 0.04715), u_ingress.spare[304]$_DFF_P_/CLK at 0.4567, mean 0.5379; 279 of 1308 port registers over
+    fail slew/func/SS: 287 pins over; worst place23487/A 0.9305 ns (at most 0.32), u_shard1/disp_data[482] 0.879 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst _099641_/Y 24.86 fF (at most 23.04)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine sign-off
+     - signoff-engine-6 (route-engine-10, route-shard-2's views)
+     - signoff-engine-7 (route-engine-11, route-shard-4's views)
+   * - setup at SS (ps), endpoints
+     - -107.2, 269
+     - -118.3, 501
+   * - hold at SS and FF (ps)
+     - -13.2, -13.6
+     - -30.2, -16.1 (193 endpoints at FF)
+   * - clock pin slew at TT (ps), pins over
+     - 150.8, 534
+     - 121.7, 523
+   * - port skew at SS (ps), registers over
+     - 64.0, 153
+     - 81.2, 279
+   * - signal slew misses at SS
+     - 264
+     - 287, and one capacitance miss
+   * - IR drop, VDD and VSS
+     - 1.43%, 1.52%
+     - 1.42%, 1.52%
+   * - power at TT
+     - 228.0 mW
+     - 229.1 mW
+
+The hold misses at FF are the shards' outputs into the channel receive
+entries. In the sign-off's report, ``u_shard0/clk`` is clocked at 157.9 ps and
+the view gives 222.4 ps from it to ``chan_data[84]``, while
+``g_channel[0].u_receive.entry[84]`` is clocked at 391.6 ps through its entry's
+clock gate and the five delay buffers below it. Flat timing puts the launching
+register inside the shard at 297.0 ps, so the receive entry is clocked 94.6 ps
+after it, where the shard's output budget allows 30 ps of skew. The global-route
+stage's hold repair had ended at +5.6 ps on its own estimate (RSZ-0064, under
+its 10 ps margin). The views read these paths 4.3 ps worse than flat timing
+(-16.1 against -11.8 ps).
+
+Flat timing on route-engine-11
+------------------------------
+
+flat-timing-11 (``make flat-timing`` on 067a568, all five sessions) ends with
+rc 2::
+
+    FAIL  kvc_engine func SS setup worst slack   -118.3 ps
+    FAIL  kvc_engine func SS hold  worst slack    -30.2 ps
+    FAIL  kvc_engine func FF hold  worst slack    -14.6 ps
+    ok    kvc_engine shift SS hold  worst slack      9.3 ps
+    FAIL  kvc_engine shift FF hold  worst slack     -3.0 ps
+    FAIL  SS parasitics: 1 driven nets without, 0 partially annotated, first load_slew28568/Y
+    ok    53583 register clock pins, skew over all register clock pins 473.9 ps at SS
+    ok    53583 register clock pins, skew over all register clock pins 291.9 ps at FF
+
+The shift-mode miss runs from ``u_response.access_stage[12]`` into
+``capture_stage[12]`` through two hold buffers. The net without parasitics is
+driven by ``load_slew28568``, which has no load. On the placed database it
+drove the scan input of ``g_channel[1].u_receive.entry[936]``: the scan inputs
+wait on the scan enable net until the chains are stitched, the placement's
+repair buffered that net, and the stitch moved the scan input to its chain and
+left the buffer. The stitch does not remove such buffers yet. Changing it would
+change the tree stage of both levels, so it was left for the next layout.
+
 Not run
 -------
 
-- The engine's sign-off on route-engine-11, and the shift mode and clock
-  reports of its flat timing. Both were started and stopped unfinished near
-  the session's end to free the machine for CI, so the engine's sign-off
-  figures elsewhere still come from route-engine-10 with route-shard-2's
-  views.
+- A post-route repair or hold ECO on route-engine-11. The engine's ECO round
+  routes every net again from its guides (about 3:40 h here), so it could not
+  run and be signed off within this session.
 - route-shard-2 itself under the corrected budget, since its database was lost.

@@ -1,22 +1,22 @@
 name,figure,value
 kvc_engine,bench_get_hit_latency,14
 kvc_engine,bench_hot_key_rate,1
-kvc_engine,bench_one_word_rate,0.9999
+kvc_engine,bench_one_word_rate,1
 kvc_engine,bench_set_only_rate,0.6406
 kvc_engine,bench_two_word_rate,0.5
-kvc_engine,cell_area_um2,18465.2
+kvc_engine,cell_area_um2,18513.9
 kvc_engine,core_area_um2,163824
 kvc_engine,die_area_um2,167349
 kvc_engine,excepted_endpoints,2802
 kvc_engine,exceptions,16
-kvc_engine,hold_slack_ns,-0.01363
+kvc_engine,hold_slack_ns,-0.030156
 kvc_engine,max_delays_ns,0.943
 kvc_engine,period_ns,0.943
-kvc_engine,power_mw,226.039
-kvc_engine,setup_slack_ns,-0.10716
-kvc_engine,synth_cells,87068
-kvc_engine,timed_endpoints,111782
-kvc_engine,wire_length_um,1.87608e+06
+kvc_engine,power_mw,229.088
+kvc_engine,setup_slack_ns,-0.118304
+kvc_engine,synth_cells,89858
+kvc_engine,timed_endpoints,115822
+kvc_engine,wire_length_um,1.88662e+06
 kvc_engine_eco,bench_get_hit_latency,14
 kvc_engine_eco,bench_hot_key_rate,1
 kvc_engine_eco,bench_one_word_rate,0.9999

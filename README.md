@@ -20,15 +20,15 @@ off on route-shard-4 (417 rows) with its post-route repair, SIGNOFF PASS
 kvc_shard (signoff-shard-10 at 6f1cc08, RTL of bac613b, constraints of 8e197bf,
 +34.2 ps of setup, +1.7 ps of hold), under a minimum output delay of -15 ps that
 holds each output until 13 ps after the edge, as the band's registers need
-(runs/shard_budget.rst). The engine's flow on its views (route-engine-11) has
-reached its final database (0 routing violations, -118.3 ps of setup and -30.2
-ps of hold at SS in the flow's own extraction), which has not been signed off.
-The engine is not signed off. Its last routed database with a sign-off run is
-route-engine-10 (the repository's RTL, no post-route repair, laid out and run
-through sign-off with the views of route-shard-2, which had the earlier output budget of +15
-ps, and lost with the old machine's build folder), whose sign-off
-(signoff-engine-6) reads -107.2 ps of setup at SS and -13.6 ps of hold at FF,
-with DRC, LVS, IR drop, equivalence, the bench and the mutants passing. The flow
+(runs/shard_budget.rst). The engine is not signed off. Its flow on those views
+(route-engine-11, the repository's RTL, no post-route repair) reaches its final
+database with no routing violation, and its sign-off (signoff-engine-7 at
+067a568) reads -118.3 ps of setup at SS and -30.2 ps of hold at SS (-16.1 ps at
+FF, where the shards' outputs meet the channel receive entries), with clock pin
+slew, port skew and signal slew also open, and DRC, LVS, IR drop, equivalence,
+the bench, coverage and the mutants passing. Its earlier database route-engine-10,
+laid out on route-shard-2's views under the earlier output budget, read -107.2
+ps and -13.6 ps at FF (signoff-engine-6). The flow
 routes the engine's clock nets alone ahead of the others, balances the tree with
 the store macros and the shards' feeds in place, and times the global-route
 repair on routes (runs/engine_route7.rst, runs/engine_route8.rst). The
@@ -63,10 +63,10 @@ the hand-off files built from it are not usable. No clean `make signoff` has run
 | Shard IR drop | 1% a rail | 0.50% | signoff-shard-10 (6f1cc08) |
 | Shard power (TT, workload) | none stated | 17.8 mW | signoff-shard-10 (6f1cc08) |
 | Shard utilization | 52% within a row pair (0.38 points) | 52.50% at placement on 417 rows (open) | route-shard-4 (8e197bf), scripts/check_floorplan.tcl of 65c8120 |
-| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -107.2 ps (269 endpoints, TNS -7,146 ps), hold -13.6 ps at FF and -13.2 ps at SS (open; no post-route repair) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac, detailed route at 14 threads), sign-off from 3a78fdd |
+| Engine setup WNS at SS, routed and extracted | 0 at sign-off | -118.3 ps (501 endpoints, 13.75 ns in all), hold -30.2 ps at SS (scan inputs of the store write registers), -17.5 ps at TT and -16.1 ps at FF (u_shard0's outputs into the channel 0 receive entries, 193 endpoints) (open; no post-route repair); route-engine-10 with route-shard-2's views read -107.2 ps, -13.2 ps at SS and -13.6 ps at FF | signoff-engine-7 (067a568) on route-engine-11 (RTL bac613b, route-shard-4's views); signoff-engine-6 on route-engine-10 |
 | Engine after the clock tree and global route | 0 at sign-off | +0.8 ps and +3.1 ps, hold +9.6 ps and +7.3 ps | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 | Engine after the clock tree and global route, repository's RTL | 0 at sign-off | tree -9.3 ps, hold +9.7 ps; global route with the clock nets first and the repair timed on routes -72.4 ps, TNS -1,401.6 ps, hold -10.9 ps (open) | tree-engine-1 and grt-engine-10c (RTL bac613b, route-engine-9's placement, flow of 69146ac) |
-| Engine on route-shard-4's views, flow's own timing | 0 at sign-off | tree -27.5 ps with 5,373 hold buffers; global-route stage -97.2 ps, TNS -3,038.8 ps, hold -21.2 ps; final stage after a detailed route with 0 violations -118.3 ps, TNS -11,351.0 ps, hold -30.2 ps at SS (open, not signed off) | route-engine-11 (RTL bac613b, flow of 6f1cc08, later stages by make of 054a70f) |
+| Engine on route-shard-4's views, flow's own timing | 0 at sign-off | tree -27.5 ps with 5,373 hold buffers; global-route stage -97.2 ps, TNS -3,038.8 ps, hold -21.2 ps; final stage after a detailed route with 0 violations -118.3 ps, TNS -11,351.0 ps, hold -30.2 ps at SS (open; sign-off in the rows below) | route-engine-11 (RTL bac613b, flow of 6f1cc08, later stages by make of 054a70f) |
 | Engine after the post-route repair of 3a78fdd | 0 at sign-off | -386.6 ps, TNS -66,345.1 ps, hold -166.9 ps in the flow's own extraction (the repair's repeaters timed on no wire) | eco-engine-7 on route-engine-10 |
 | Engine routing | no violation | 0 routing and 0 antenna violations after detailed route | route-engine-10 (RTL bac613b, flow of 69146ac); route-engine-11 (RTL bac613b, detailed route by make of 054a70f) |
 | Kit update cost on a routed level | 20 ps of setup kept for it | 29.9 ps of setup and 7.8 ps of hold (route-engine-5); 31.9 ps of setup, hold 0.5 ps better (route-engine-6); shard 11.7 ps of setup at sign-off, hold 3.6 ps better after the ECO's hold repair (route-shard-4) | kit-cost-1, rules of 11acc93 on route-engine-5 (e96a565 RTL); eco-kit-engine-1's first extraction on route-engine-6 (127f69b RTL), flow and rules of e4321c4; signoff-shard-eco-3 (054a70f) against signoff-shard-10 (6f1cc08) |
@@ -74,18 +74,19 @@ the hand-off files built from it are not usable. No clean `make signoff` has run
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
 | Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 among 28,243 in the shard after its ECO on route-shard-4 | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1; the same script on eco-kit-shard-2 (054a70f) |
 | SLVT share | at most 25% a level | engine 1.2%, shard 1.6% | route-engine-10 (RTL bac613b, flow of 69146ac); check-levels of b46801e on route-shard-4 |
-| Engine IR drop | 2% a rail | 1.43% and 1.52% | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
-| Engine power (TT, workload) | none stated | 228.0 mW | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
-| Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
-| Engine slew | 0.32 ns at SS on every pin | 264 pins over, worst 0.902 ns on the dispatch nets into u_shard1 (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
-| Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 150.8 ps, 534 of 27,167 pins over; port skew 64.0 ps at SS, 153 of 1,308 registers over (open) | signoff-engine-6 on route-engine-10 (RTL bac613b, flow of 69146ac), sign-off from 3a78fdd |
-| Flat timing | 0 | func setup -118.3 ps at SS, hold -30.2 ps at SS (scan inputs of store write registers) and -14.6 ps at FF; u_shard0's outputs into the channel 0 receive entries -11.8 ps at FF, where route-engine-10 with the earlier shard read -23.0 ps; one net of the engine's SPEF unannotated (load_slew28568/Y); shift mode and clock reports not run to the end (open) | scripts/flat_timing.tcl of 054a70f on route-engine-11 and route-shard-4 (func mode only) |
+| Engine IR drop | 2% a rail | 1.42% and 1.52% | signoff-engine-7 (067a568) on route-engine-11 |
+| Engine power (TT, workload) | none stated | 229.1 mW | signoff-engine-7 (067a568) on route-engine-11 |
+| Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-7 (067a568) on route-engine-11 |
+| Engine slew and capacitance | 0.32 ns at SS on every pin, each pin's capacitance limit | 287 pins over the slew limit, worst 0.931 ns on the dispatch nets into u_shard1; one pin over its capacitance limit (24.86 fF against 23.04) (open) | signoff-engine-7 (067a568) on route-engine-11 |
+| Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 121.7 ps, 523 of 27,167 pins over; port skew 81.2 ps at SS (279 of 1,308 registers over), 60.5 ps at TT, 47.7 ps at FF (open) | signoff-engine-7 (067a568) on route-engine-11 |
+| Flat timing | 0 | func setup -118.3 ps at SS, hold -30.2 ps at SS (scan inputs of store write registers) and -14.6 ps at FF; u_shard0's outputs into the channel 0 receive entries -11.8 ps at FF, where route-engine-10 with the earlier shard read -23.0 ps; shift hold -3.0 ps at FF; one net of the engine's SPEF unannotated (load_slew28568/Y, a buffer left without a load when the scan chains were stitched); the clock sessions pass (open) | flat-timing-11: scripts/flat_timing.tcl of 067a568 on route-engine-11 and route-shard-4 |
 | Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's scan shift (6 chains, 6,598 flops) and level check, and the four-state check, pass again on route-shard-4 (scripts of b46801e) |
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-4 (8e197bf), signoff-shard-10 (6f1cc08) |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
-Sign-off figures of the engine are in runs/engine_route9.rst (signoff-engine-6),
-those of the shard in runs/shard_budget.rst (signoff-shard-10), those of the
+Sign-off figures of the engine are in runs/shard_budget.rst (signoff-engine-7;
+signoff-engine-6 in runs/engine_route9.rst), those of the shard in the same
+record (signoff-shard-10), those of the
 shard's ECO in runs/engine_route5.rst, and all of them in runs/signoff.csv. The
 engine's mutant and coverage figures (bench-9) come from `signoff run
 signoff/kvc_engine.toml --only design,bench` and `--only coverage,mutants` on
@@ -152,10 +153,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 ## Open items
 
 - The engine is not signed off (signoff/pending lists every miss with its
-  figure). Its best routed database, route-engine-10, reads -107.2 ps of setup
-  and -13.6 ps of hold at sign-off (signoff-engine-6), before any post-route
-  repair. The worst paths run from the receive entries' selects through
-  fifteen stages into the scheduler's words.
+  figure). Its routed database on the shard's current views, route-engine-11,
+  reads -118.3 ps of setup and -30.2 ps of hold at sign-off (signoff-engine-7),
+  before any post-route repair; route-engine-10, on the earlier views, read
+  -107.2 ps and -13.6 ps (signoff-engine-6). The worst paths run from the
+  scheduler's grants and the receive entries' selects through up to fifteen
+  stages into the scheduler's words.
 - The post-route repair of 3a78fdd took route-engine-10 to -386.6 ps
   (eco-engine-7): its repair_design added 411 repeaters that it timed on no
   wire (EST-0027), BUFx2 cells that then drove up to 89 fF, and one clock-pin
@@ -220,14 +223,22 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
   in one store group, and the store's groups end the stage at 601.0 to 614.0 ps
   against a flop median of 629.3 ps; why was not read.
 - The shard's outputs now have a minimum delay of -15 ps, and route-shard-4
-  signs off under it. The engine's figures in this file (its sign-off and flat
-  timing) still come from route-engine-10, laid out with route-shard-2's views
-  under the earlier budget of +15 ps. The engine's flow on route-shard-4's
-  views (route-engine-11) ended its clock tree stage at -27.5 ps with 5,373
-  hold buffers, its global-route stage at -97.2 ps of setup and -21.2 ps of
-  hold, and its final stage at -118.3 ps and -30.2 ps at SS. Its flat timing
-  has run in func mode only (table above), and its sign-off has not run to the
-  end (runs/shard_budget.rst).
+  signs off under it. The engine's flow on route-shard-4's views
+  (route-engine-11) ended its clock tree stage at -27.5 ps with 5,373 hold
+  buffers, its global-route stage at -97.2 ps of setup and -21.2 ps of hold,
+  and its final stage at -118.3 ps and -30.2 ps at SS. At FF the shards'
+  outputs still miss hold into the channel receive entries, by 16.1 ps at
+  sign-off on the shard's views and 11.8 ps in flat timing, because the top's
+  tree clocks those entries 94.6 ps after the launching shard register, where
+  the shard's budget allows 30 ps of skew. The global-route stage's hold
+  repair ended at +5.6 ps on its own estimate, under its 10 ps margin
+  (RSZ-0064), and no post-route repair ran (runs/shard_budget.rst).
+- The scan stitch leaves a buffer without a load where the placement's repair
+  had buffered the scan enable net, on which the scan inputs wait until the
+  chains are stitched. On route-engine-11 one such buffer (load_slew28568)
+  drives nothing, so its net has no parasitics and flat timing fails its
+  annotation item. The stitch does not yet remove such buffers; the change
+  would alter the tree stage of both levels and has not been made.
 - The shard holds by +1.7 ps at sign-off, on a scan hop inside it. Its
   post-route repair asks for 10 ps of hold, and routes every net again
   afterwards (the detailed route of changed nets alone crashed), which takes
