@@ -1717,3 +1717,14 @@ late, and are filled only for the routed runs whose records give them.
      - 
      - 
      - shard_budget.rst (SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical; IR 1.42% and 1.52%, 229.1 mW, mutants 29 of 30 and 20 of 20)
+   * - checks-engine-11
+     - route-engine-11 with route-shard-4, scripts of 19177b0
+     - make scan-shift-kvc_engine, make check-levels-kvc_engine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 221,424 (all levels)
+     - 
+     - shard_budget.rst (scan shift passes on 37 chains, 27,167 own flops; levels pass, engine SLVT 2.0%)

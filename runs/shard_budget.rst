@@ -441,6 +441,11 @@ repair buffered that net, and the stitch moved the scan input to its chain and
 left the buffer. The stitch does not remove such buffers yet. Changing it would
 change the tree stage of both levels, so it was left for the next layout.
 
+The engine's own scan shift (``make scan-shift-kvc_engine``, 37 chains,
+27,167 own flops, 307 s) and level check (``make check-levels-kvc_engine``:
+221,424 cells over all levels against 336,000, 24 SRAMs, engine SLVT 2.0%)
+pass on route-engine-11 with route-shard-4 (checks-engine-11).
+
 Not run
 -------
 

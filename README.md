@@ -9,8 +9,8 @@ and answers on a 384-bit response bus. A register ring on its own 100 MHz clock
 sets thresholds and reads counters. The target is ASAP7 at 1.06 GHz (0.943 ns at
 SS, 0.63 V, 100 C). As built, the engine synthesizes to 173,102 cells (four
 shards of 20,811 and the top's 89,858, route-shard-2 and route-engine-7) with
-24 SRAMs, and the level check counted 210,142 placed cells on route-engine-6
-with route-shard-2. The requirements estimated about 98,000 cells, of which
+24 SRAMs, and the level check counted 221,424 cells in the final databases of
+route-engine-11 and route-shard-4. The requirements estimated about 98,000 cells, of which
 18,000 in the top's own logic.
 
 ![The routed engine, run route-engine-11: the four shards along the north edge, the band under them and the value store with its corridor, drawn with the signal routing](runs/kvc_engine_route11.png)
@@ -73,14 +73,14 @@ the hand-off files built from it are not usable. No clean `make signoff` has run
 | Shard after the kit update by ECO, sign-off | 0 | setup +22.5 ps, hold +5.3 ps (FF), IR 0.51%, clock pin slew 53.6 ps, port skew 23.2 ps, SIGNOFF PASS kvc_shard_eco | signoff-shard-eco-3 (054a70f) on eco-kit-shard-2, from route-shard-4 |
 | Engine after the kit update by ECO | every target met | not usable: 114 routing violations inside shards 1 and 2, LVS short, setup -3,229.5 ps on those nets, hold -88.7 ps (open) | signoff-engine-eco-1 on eco-kit-engine-1 (route-engine-6, RTL 127f69b), ECO stages and sign-off from e4321c4 |
 | Banned instances | none at either level | 0 among 214,628 instances over the flat engine after both ECOs (shard counted four times), 0 among 28,243 in the shard after its ECO on route-shard-4 | scripts/count_banned.py of e4321c4 on eco-kit-engine-1 with eco-kit-shard-1; the same script on eco-kit-shard-2 (054a70f) |
-| SLVT share | at most 25% a level | engine 1.2%, shard 1.6% | route-engine-10 (RTL bac613b, flow of 69146ac); check-levels of b46801e on route-shard-4 |
+| SLVT share | at most 25% a level | engine 2.0% (2,189 cells), shard 1.6% | make check-levels-kvc_engine of 19177b0 on route-engine-11 with route-shard-4; check-levels of b46801e on route-shard-4 |
 | Engine IR drop | 2% a rail | 1.42% and 1.52% | signoff-engine-7 (067a568) on route-engine-11 |
 | Engine power (TT, workload) | none stated | 229.1 mW | signoff-engine-7 (067a568) on route-engine-11 |
 | Engine DRC and LVS | no marker, every pin on its net | pass | signoff-engine-7 (067a568) on route-engine-11 |
 | Engine slew and capacitance | 0.32 ns at SS on every pin, each pin's capacitance limit | 287 pins over the slew limit, worst 0.931 ns on the dispatch nets into u_shard1; one pin over its capacitance limit (24.86 fF against 23.04) (open) | signoff-engine-7 (067a568) on route-engine-11 |
 | Engine clock pin slew and port skew | 60 ps at TT, 47.15 ps at the port registers | 121.7 ps, 523 of 27,167 pins over; port skew 81.2 ps at SS (279 of 1,308 registers over), 60.5 ps at TT, 47.7 ps at FF (open) | signoff-engine-7 (067a568) on route-engine-11 |
 | Flat timing | 0 | func setup -118.3 ps at SS, hold -30.2 ps at SS (scan inputs of store write registers) and -14.6 ps at FF; u_shard0's outputs into the channel 0 receive entries -11.8 ps at FF, where route-engine-10 with the earlier shard read -23.0 ps; shift hold -3.0 ps at FF; one net of the engine's SPEF unannotated (load_slew28568/Y, a buffer left without a load when the scan chains were stitched); the clock sessions pass (open) | flat-timing-11: scripts/flat_timing.tcl of 067a568 on route-engine-11 and route-shard-4 |
-| Scan shift, four-state check, level check | pass | pass (210,142 cells against 336,000) | own checks of 65c8120 on route-engine-6 and route-shard-2; the shard's scan shift (6 chains, 6,598 flops) and level check, and the four-state check, pass again on route-shard-4 (scripts of b46801e) |
+| Scan shift, four-state check, level check | pass | pass (221,424 cells against 336,000, 24 SRAMs) | the engine's scan shift (37 chains, 27,167 own flops) and level check of 19177b0 on route-engine-11 with route-shard-4; the shard's scan shift (6 chains, 6,598 flops) and level check, and the four-state check, on route-shard-4 (scripts of b46801e) |
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-4 (8e197bf), signoff-shard-10 (6f1cc08) |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
