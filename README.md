@@ -53,9 +53,9 @@ the hand-off files built from it are not usable. No clean `make signoff` has run
 | Two-word rate, compactor running | 0.5 request a cycle | 0.5 | signoff-shard-10 (6f1cc08), RTL of bac613b, run two_word |
 | SET-only rate (characteristic) | stated, no bound | 0.6406 | signoff-shard-10 (6f1cc08), RTL of bac613b, run set_only |
 | Hot key, one request a cycle | 1.0 | 1.0 | signoff-shard-10 (6f1cc08), RTL of bac613b, run buckets |
-| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-9, RTL of bac613b |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-9, RTL of bac613b; signoff-engine-7 (067a568) |
 | Mutants caught, shard | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-shard-10 (6f1cc08), RTL of bac613b |
-| Coverage, engine | 90% of lines and branches | 100% of lines and branches | bench-9, RTL of bac613b |
+| Coverage, engine | 90% of lines and branches | 100% of lines and branches | bench-9, RTL of bac613b; signoff-engine-7 (067a568) passes coverage |
 | Shard cells | about 20,000 | 20,811 synthesized, 28,183 placed at sign-off | route-shard-4 (8e197bf), signoff-shard-10 (6f1cc08) |
 | Top's own cells | 88,000 planned (limit 176,000) | 89,858 synthesized | route-engine-7, RTL of bac613b |
 | Shard setup WNS at SS, sign-off | 0 | +34.2 ps | signoff-shard-10 (6f1cc08) on route-shard-4 with its post-route repair (constraints of 8e197bf) |
