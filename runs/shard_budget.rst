@@ -451,5 +451,8 @@ Not run
 
 - A post-route repair or hold ECO on route-engine-11. The engine's ECO round
   routes every net again from its guides (about 3:40 h here), so it could not
-  run and be signed off within this session.
+  run and be signed off within this session. Routing only the changed nets and
+  keeping the other wires had stopped on the engine in every round on a pin
+  without an access point (DRT-1231) of a net that was not touched
+  (eco-engine-6, runs/engine_route6.rst), so that was not tried again.
 - route-shard-2 itself under the corrected budget, since its database was lost.
