@@ -106,8 +106,7 @@ build/kvc_engine/6_final.gds: build/kvc_shard/6_final.gds
 # the run records (scripts/layout_picture.py).
 PICTURE_LEFS = $(subst $(eval) ,$(comma),$(KIT_LEFS))
 comma = ,
-# KLayout takes a relative LEF path from the DEF's folder, not from here.
-PICTURE_LEFS_kvc_engine = ,$(CURDIR)/build/kvc_shard/views/kvc_shard.lef
+PICTURE_LEFS_kvc_engine = ,build/kvc_shard/views/kvc_shard.lef
 build/%/layout.png: build/%/6_final.odb scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd input=build/$*/6_final.def \
 	  -rd lefs=$(PICTURE_LEFS)$(PICTURE_LEFS_$*) -rd out=$@ > build/$*/logs/layout_picture.log 2>&1

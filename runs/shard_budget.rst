@@ -351,8 +351,9 @@ stage reads 25 ps worse on the new views, were not read.
 The first drawing of this DEF had no shards. KLayout reported
 ``Macro not found in LEF file: kvc_shard - creating dummy macro``, because it
 takes a relative LEF path from the DEF's folder, and the Makefile gave the
-shard's LEF relative to the checkout. The Makefile now gives that path from
-the checkout's root, and the picture below was drawn again with it.
+shard's LEF relative to the checkout. scripts/layout_picture.py now makes
+every LEF path absolute and stops on a LEF that does not exist (seen to fail
+once on a made-up path), and the picture below was drawn again with it.
 
 .. figure:: kvc_engine_route11.png
 

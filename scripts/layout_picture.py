@@ -2,6 +2,8 @@
 # routing by layer, the macros' and blocks' obstructions in grey, and no
 # supply straps, which would cover the picture.
 # Usage: klayout -zz -r scripts/layout_picture.py -rd input=FILE.def -rd lefs=A.lef,B.lef -rd out=FILE.png
+import os
+
 import pya
 
 SUPPLY_DATATYPE = 10
@@ -9,7 +11,13 @@ ROUTING = {12: 0xb0b0b0, 14: 0x3070ff, 16: 0x20a040, 18: 0xff9000, 20: 0xc030c0,
 OBSTRUCTION = 3
 
 options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split(",")
+# KLayout reads a relative LEF path from the DEF's folder, and a LEF that it
+# cannot find leaves its macros as empty cells with only a warning.
+lef_files = [os.path.abspath(path) for path in lefs.split(",")]
+missing = [path for path in lef_files if not os.path.isfile(path)]
+if missing:
+    raise RuntimeError("no such LEF: " + ", ".join(missing))
+options.lefdef_config.lef_files = lef_files
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.special_routing_datatype = SUPPLY_DATATYPE
 
