@@ -84,10 +84,10 @@ the hand-off files built from it are not usable. No clean `make signoff` has run
 | Shard outline, frozen | 100.224 x 112.59 um | 100.224 x 112.59 um, 11,284.2 um2 | route-shard-4 (8e197bf), signoff-shard-10 (6f1cc08) |
 | Engine outline, frozen | 440.208 x 380.16 um, aspect at most 1.5 | 440.208 x 380.16 um (1.16), 167,349.5 um2 | route-engine-6 (RTL 127f69b, flow f7c8d50) |
 
-Sign-off figures of the engine are in runs/shard_budget.rst (signoff-engine-7;
-signoff-engine-6 in runs/engine_route9.rst), those of the shard in the same
-record (signoff-shard-10), those of the
-shard's ECO in runs/engine_route5.rst, and all of them in runs/signoff.csv. The
+Sign-off figures of the engine (signoff-engine-7), the shard (signoff-shard-10)
+and the shard's ECO (signoff-shard-eco-3) are in runs/shard_budget.rst, the
+earlier engine's (signoff-engine-6) in runs/engine_route9.rst, and the last
+recorded run of each level in runs/signoff.csv. The
 engine's mutant and coverage figures (bench-9) come from `signoff run
 signoff/kvc_engine.toml --only design,bench` and `--only coverage,mutants` on
 the working tree of bac613b; the other bench figures from the shard's sign-off
